@@ -1,0 +1,148 @@
+.. ============================================================================
+.. interface.rst : ports, registers and reset behaviour
+.. ============================================================================
+
+=====================================
+vsetin-rfi interface specification
+=====================================
+
+1 Ports
+=======
+
+The top-level ports are listed below. All ``fb_*`` and ``bf_*`` signals are
+in the clk domain, and all ``apb_*`` signals in the pclk domain.
+
+============== ====== ===== =========================================================
+port           dir    width function
+============== ====== ===== =========================================================
+clk            in     1     core clock, 127.5 MHz
+rst_n          in     1     core reset, active low, asynchronous assertion
+fb_valid       in     1     input beat
+fb_data        in     320   16 elements then 4 references, 8 + 8 bit each
+bf_valid       out    1     output beat, LATENCY cycles after each input beat
+bf_data        out    384   16 elements, 12 + 12 bit each (3 fraction bits)
+pclk           in     1     APB clock, 50 MHz, asynchronous to clk
+presetn        in     1     APB reset, active low, asynchronous assertion
+apb_psel       in     1     APB3 select
+apb_penable    in     1     APB3 enable
+apb_pwrite     in     1     APB3 write
+apb_paddr      in     12    byte address
+apb_pwdata     in     32    write data
+apb_prdata     out    32    read data, valid with apb_pready
+apb_pready     out    1     transfer done
+apb_pslverr    out    1     transfer error, valid with apb_pready
+scan_en        in     1     scan shift enable
+scan_mode      in     1     scan mode (bypasses reset synchronizers)
+scan_in        in     9     chain inputs
+scan_out       out    9     chain outputs, low while scan_mode is 0
+============== ====== ===== =========================================================
+
+The beat formats, the counting rules and the arithmetic are given in the
+block specification (vsetin-rfi block specification, sections 2 and 3).
+LATENCY is 13 cycles from the edge that samples ``fb_valid`` high to the edge
+after which ``bf_valid`` is high, and it holds for every beat.
+
+2 Registers
+===========
+
+Registers are 32 bits wide at word addresses. An access to an address that
+is not listed, or with apb_paddr[1:0] not zero, ends with PSLVERR and changes
+nothing. A write to a read-only register or field is ignored without error.
+Counters are 16 bits, stop at 0xFFFF and are cleared by any write to them.
+
+========= ============= ====== ========== ==============================================
+address   name          access reset      function
+========= ============= ====== ========== ==============================================
+0x000     ID            RO     0x52464931 block identifier
+0x004     CTRL          RW     0          [0] ENABLE, [1] BYPASS
+0x008     INT_FRAMES    RW     1          [9:0] frames per integration, 0 taken as 1
+0x00C     DIAG_LOAD     RW     0          FP32 added to R's diagonal before the solve
+0x010     START_GAP     RW     16         [15:0] idle cycles that start a count,
+                                          0 taken as 1
+0x014     STATUS        mixed  0          [0] OVERRUN (write 1 to clear),
+                                          [1] ARMED, [2] COUNTING, [3] SOLVER_BUSY (RO)
+0x018     SOLVE_FAIL    RC     0          channels whose solve failed
+0x01C     SOLVE_MISS    RC     0          channels that ended while the solver was busy
+0x020     WEIGHT_SAT    RC     0          weights with a saturated component
+0x024     OUT_SAT       RC     0          partition output beats with a saturated
+                                          component
+0x028     UPDATE_MAX    RC     0          [15:0] largest weight update latency, cycles
+0x02C     INTEGRATIONS  RC     0          integrations completed
+0x030     WEIGHT_ADDR   RW     0          [11:10] partition, [9:4] channel,
+                                          [3:2] element, [1:0] reference
+0x034     WEIGHT_DATA   RO     0          [23:0] the addressed weight {im, re}; each
+                                          read fetches it from the partition
+========= ============= ====== ========== ==============================================
+
+ARMED is set while ENABLE is set and the sequencer waits for a start gap.
+COUNTING is set while beats are counted. SOLVER_BUSY is set from the moment
+the solver takes a channel until its broadcast ends. INTEGRATIONS counts the
+frames that end an integration. WEIGHT_DATA reads zero for a channel that has
+had no update since reset.
+
+3 APB transfers
+===============
+
+The APB slave runs in the pclk domain, and every register lives in the core
+domain. Each access phase raises a request, held stable with address, data
+and direction, which is synchronized to clk. The core performs the access,
+raises an acknowledge and holds read data until the request falls. PREADY
+rises for one pclk cycle once the acknowledge has been seen, so every access
+has wait states. The bridge then waits for the acknowledge to fall before it
+accepts the next access.
+
+A read of WEIGHT_DATA waits for the partition's weight SRAM port, whose
+priority is weight former writes, then prefetch reads, then readback. It
+returns the weight as the SRAM holds it at the read. A readback of a channel
+whose weights are being rewritten returns the old or the new weight; the
+order is free.
+
+A write to CTRL, INT_FRAMES, DIAG_LOAD or START_GAP takes effect in the core
+cycle after the request is seen. INT_FRAMES and DIAG_LOAD are sampled at the
+start of each integration, so a change during an integration applies to the
+next. Clearing ENABLE stops counting at the next cycle and abandons the
+integration. A counter write and an increment in the same cycle leave the
+counter at zero.
+
+4 Resets
+========
+
+4.1 Core reset (rst_n)
+----------------------
+
+rst_n clears every core register: the registers, counters, sequencer,
+weight-valid maps, burst sums and pipelines. SRAM contents are kept but
+unused, since the weight-valid maps are cleared and the first frame of an
+integration writes before it reads. While the core is in reset, including the
+two synchronizer cycles after rst_n rises, ``fb_valid`` is ignored and
+``bf_valid`` is low. Beats in the pipeline when rst_n falls are lost.
+
+An APB access while the core is in reset, or one that is waiting for the core
+when rst_n falls, ends at once with PSLVERR and read data zero. The bridge
+sees the core leave reset through a synchronized flag, so an access in the
+first pclk cycle after rst_n rises ends with PSLVERR. A write caught by the
+core reset is not done (the core registers hold their reset values).
+
+4.2 APB reset (presetn)
+-----------------------
+
+presetn clears only the APB state machine and the request. The address, data,
+direction and read-data registers of the handshake have no reset, so a reset
+on one side never changes what the other side is reading. While presetn is
+low PREADY is low. The core registers and the stream are not affected.
+
+A write caught by presetn is done whole if the core saw the request before it
+fell, otherwise not at all. Software reads the register back to know which.
+After presetn rises the bridge accepts no access until the core has ended any
+access it took (the synchronized core-busy level is low). An access whose
+setup phase fell inside presetn ends with PSLVERR.
+
+4.3 Minimum reset length
+------------------------
+
+Each reset must be held low for at least 160 ns. The figure covers, for
+rst_n, the two-flop synchronizer and the partition retiming register
+(3 x 7.843 ns) and the reset-state flag reaching the pclk side (2 x 20 ns),
+76 ns in all. For presetn it covers the request falling on the clk side
+(2 x 7.843 ns plus one cycle) and the core-busy level returning to pclk
+(3 x 20 ns), 84 ns in all. Both resets may be applied together.

@@ -1,0 +1,439 @@
+.. ============================================================================
+.. specification.rst : vsetin-rfi block specification
+.. ============================================================================
+
+=================================
+vsetin-rfi block specification
+=================================
+
+1 Design
+========
+
+vsetin-rfi is the reference-antenna interference canceller of the station
+processing ASIC. It serves 16 station elements and four reference signals
+taken from two dual-polarized auxiliary horns. For each of 64 channels it
+integrates the reference covariance R (4 x 4, Hermitian) and the
+element-to-reference cross-covariance C (16 x 4), forms the weights
+W = C R^-1 and emits every element sample minus its weighted references,
+y_e = x_e - sum_k W_ek r_k. Weights from one integration are applied during
+the next.
+
+The block is built on IHP SG13G2 and closed at 127.5 MHz at the slow corner
+(1.08 V, 125 C). A sky130 synthesis of the same RTL is kept as a reference.
+It has two levels. The top, ``vsetin_rfi``, contains the reference-covariance
+accumulator, the FP32 Cholesky solver, the integration sequencer, the APB3
+registers and the port registers. The partition, ``rfi_partition``, is
+hardened once and placed four times (``u_partition_0`` to ``u_partition_3``).
+Partition p handles elements 4p to 4p+3.
+
+The ports, registers and every outcome visible at them are specified in the
+interface document (vsetin-rfi interface specification). This document gives
+the function, the arithmetic, the units and the physical plan.
+
+2 Stream
+========
+
+2.1 Beats, bursts and frames
+----------------------------
+
+An input beat is one channel-sample, qualified by ``fb_valid``. Element e
+(0 to 15) is ``fb_data[16e+15:16e]`` and reference k (0 to 3) is
+``fb_data[256+16k+15:256+16k]``. Each sample has its real part in the low
+byte and its imaginary part in the high byte, both two's complement. The
+filterbank sends each channel as a burst of 64 samples, channels 0 to 63 in
+turn, so a frame holds 4,096 beats. The stream has no backpressure and no
+channel number.
+
+An output beat carries element e as ``bf_data[24e+23:24e]`` with the real
+part in the low 12 bits. Every input beat gives exactly one output beat,
+``LATENCY`` cycles after it (section 4.3), whatever the block's state, so the
+beamformer can count beats.
+
+2.2 Counting
+------------
+
+The sequencer counts beats only while CTRL.ENABLE is set. Setting ENABLE arms
+it. Counting starts at the first beat that follows at least START_GAP cycles
+with ``fb_valid`` low, and that beat is channel 0, sample 0 of frame 0 of a
+new integration. The same gap restarts the count in the same way while the
+block is counting, so a filterbank that stops and starts again is always
+counted from its first beat. START_GAP must therefore be set longer than any
+pause that can occur inside a stream. Clearing ENABLE stops counting at once
+and abandons the integration in progress.
+
+Once counting, every beat advances the sample count. Sample 63 of channel 63
+ends a frame, and INT_FRAMES frames form one integration. INT_FRAMES and
+DIAG_LOAD are sampled at the first beat of each integration.
+
+2.3 Minimum beat interval and integration
+-----------------------------------------
+
+A lane performs one complex multiply-accumulate per cycle, so the minimum
+beat interval is ``SAMPLE_INTERVAL = 4 * ceil(4 / LANES)`` cycles (4 cycles at
+the default of four lanes). A counted beat is integrated when it is the first
+beat after counting starts, or when at least SAMPLE_INTERVAL cycles have
+passed since the last integrated beat. A counted beat that comes sooner is
+not integrated, still advances the sample count, and sets STATUS.OVERRUN.
+
+A beat that is not integrated (not counting, or inside the interval) gives an
+output beat of zero data. An integrated beat gives the cancelled samples of
+section 3.6.
+
+At the end of each burst (sample 63) the burst sums are added into C and R.
+At the end of the last frame of an integration the channel's C and R are
+final and R is offered to the solver. If the solver is still busy with an
+earlier channel, the channel keeps its old weights and SOLVE_MISS is counted.
+
+3 Arithmetic
+============
+
+Every step below is exact integer arithmetic or one of the three FP32
+operations of section 3.2, in the order given. The reference model
+(``model/``) follows the same order, so it matches the RTL bit for bit and
+the testbench compares outputs exactly.
+
+3.1 Products and sums
+---------------------
+
+A product with a conjugate is formed as
+
+* ``p = u conj(v)``: ``p.re = u.re v.re + u.im v.im``,
+  ``p.im = u.im v.re - u.re v.im``.
+
+For every integrated beat the partition forms ``x_e conj(r_k)`` for its four
+elements and the four references, and the top forms ``r_i conj(r_j)`` for
+i > j and ``|r_k|^2 = r_k.re^2 + r_k.im^2``. Products are 17 + 17 bit. Burst
+sums over 64 samples are kept in 23 + 23 bit registers. The first frame of an
+integration writes the burst sums into the SRAM, and later frames add to
+them, giving the integrated C and R as 32 + 32 bit two's complement integers.
+INT_FRAMES is 1 to 1023, and 1023 x 64 x 32,768 = 2,145,386,496 fits.
+
+3.2 FP32 operations
+-------------------
+
+The solver and the weight former use IEEE 754 binary32 with these rules.
+
+* ``fadd(a, b)`` and ``fmul(a, b)`` round to nearest, ties to even.
+  ``fsub(a, b)`` is ``fadd(a, -b)``, where negation flips the sign bit.
+* An input with a zero exponent field is taken as a zero of its sign
+  (flush to zero). A result whose exponent after rounding is below the
+  smallest normal exponent is a zero: its sign is the product's sign for
+  ``fmul``, and for ``fadd`` the sign of the exact sum.
+* An exact zero sum is +0, unless both operands are -0.
+* A result above the largest finite value is an infinity of its sign. An
+  input with an all-ones exponent field is taken as an infinity of its sign
+  (its fraction is ignored). ``inf - inf`` and ``0 x inf`` give +0. These
+  values do not occur in normal operation and are specified so that model
+  and RTL agree.
+* ``fconv(i)`` converts a 32-bit two's complement integer to binary32,
+  rounding to nearest, ties to even. ``fconv(0)`` is +0.
+
+3.3 Reciprocal square root
+--------------------------
+
+``rsqrt(d)`` is formed from a table seed and two Newton steps. For a positive
+normal d with unbiased exponent E = 2q + s (s is 0 or 1) and fraction bits
+f[22:0], the table index is ``{s, f[22:18]}`` (6 bits). Table entry i holds
+the 8-bit value ``t = round(256 / sqrt(m))`` with
+``m = 2^s (1 + (f5 + 0.5) / 32)``, where f5 is the index's low five bits and
+round is half away from zero. Every entry lies in 128 to 255. The seed is
+the binary32 value ``t x 2^(-8-q)``, that is sign 0, biased exponent
+``127 - q - 1`` and fraction ``{t[6:0], 16'b0}``.
+
+Each Newton step takes y to ``fmul(y, fsub(1.5, fmul(fmul(h, y), y)))`` with
+``h = fmul(d, 0.5)``, evaluated in exactly that order. Two steps follow the
+seed.
+
+3.4 Solver
+----------
+
+The solver takes the integrated R of one channel (the 16 integers of the
+refcov SRAM words, section 5) and produces Q = R^-1 as 16 FP32 values.
+
+Loading: ``A_kk = fadd(fconv(R_kk), DIAG_LOAD)`` for k = 0..3, and
+``A_ij = (fconv(R_ij.re), fconv(R_ij.im))`` for i > j.
+
+Cholesky factor A = L L^H, with L lower triangular and a real diagonal. For
+j = 0..3 in turn:
+
+* ``d_j = A_jj``, then ``d_j = fsub(d_j, n_jk)`` for k = 0..j-1 in turn, with
+  ``n_jk = fadd(fmul(L_jk.re, L_jk.re), fmul(L_jk.im, L_jk.im))``.
+* If d_j is zero or negative (sign bit set, or zero exponent), the solve has
+  failed (section 3.7).
+* ``g_j = rsqrt(d_j)``, the reciprocal of L_jj.
+* For each i > j: ``t = A_ij``, then ``t = t - L_ik conj(L_jk)`` for
+  k = 0..j-1 in turn (components with fsub, the product as in section 3.1
+  with ``fmul``, ``fadd`` for the real part and ``fsub`` for the imaginary
+  part), then ``L_ij = (fmul(t.re, g_j), fmul(t.im, g_j))``.
+
+Inverse of the factor, X = L^-1 (lower triangular): ``X_jj = g_j``. For each
+i > j: ``s = (fmul(L_ij.re, g_j), fmul(L_ij.im, g_j))``, then
+``s = s + L_ik X_kj`` for k = j+1..i-1 in turn, with the plain complex
+product ``re = fsub(fmul(u.re, v.re), fmul(u.im, v.im))``,
+``im = fadd(fmul(u.re, v.im), fmul(u.im, v.re))`` and component-wise fadd,
+then ``X_ij = (fmul(s.re, -g_i), fmul(s.im, -g_i))``.
+
+Product Q = X^H X:
+
+* Diagonal: ``Q_aa = fmul(g_a, g_a)``, then ``Q_aa = fadd(Q_aa, n)`` for
+  k = a+1..3 in turn, with ``n = fadd(fmul(X_ka.re, X_ka.re),
+  fmul(X_ka.im, X_ka.im))``.
+* Below the diagonal, a > b: ``s = (fmul(g_a, X_ab.re), fmul(g_a, X_ab.im))``,
+  then ``s = s + conj(X_ka) X_kb`` for k = a+1..3 in turn, with
+  ``re = fadd(fmul(u.re, v.re), fmul(u.im, v.im))``,
+  ``im = fsub(fmul(u.re, v.im), fmul(u.im, v.re))``, u = X_ka, v = X_kb.
+  Then ``Q_ab = s``.
+
+The 16 values are broadcast in this order, two per beat (low word first):
+Q00, Q11, Q22, Q33, Q10.re, Q10.im, Q20.re, Q20.im, Q30.re, Q30.im,
+Q21.re, Q21.im, Q31.re, Q31.im, Q32.re, Q32.im.
+
+The solver executes this operation graph on four multipliers, four adders
+and a seed unit from a static schedule that a script generates from the
+graph (``rtl/gen/``). The schedule fixes the number of cycles; the graph
+fixes the result.
+
+3.5 Weight former
+-----------------
+
+For each element e of the partition (0..3 in turn) and each reference k
+(0..3 in turn), with ``c_j = (fconv(C_ej.re), fconv(C_ej.im))`` and
+``q_jk`` equal to Q_jk for j > k, conj(Q_kj) for j < k and (Q_jj, +0) for
+j = k:
+
+* ``P_j = c_j q_jk`` with the plain complex product of section 3.4,
+* ``W_ek = fadd(fadd(P_0, P_1), fadd(P_2, P_3))`` component-wise.
+
+Each component is then converted to 12 bits with 10 fraction bits: the value
+times 1024 is rounded half away from zero to an integer and saturated to
+-2048 .. 2047. A weight with either component saturated is counted in
+WEIGHT_SAT. If the solve failed, all 16 weights of the channel are written as
+zero and nothing is counted in WEIGHT_SAT.
+
+The weight former uses two FP32 multipliers and two FP32 adders, one complex
+product every two cycles.
+
+3.6 Subtraction
+---------------
+
+For an integrated beat of channel c, with the 12 + 12 bit weights W_ek that
+the partition holds for c (zero until the channel's first update since
+reset):
+
+* ``acc = sum_k W_ek r_k``, exact complex integer (units of 2^-10), with the
+  complex product formed by three real multipliers,
+* ``diff = x_e 2^10 - acc``, component-wise,
+* ``y_e = floor((diff + 64) / 128)``, that is 3 fraction bits rounded half
+  up, saturated to -2048 .. 2047.
+
+An output beat with any component saturated in a partition is counted in
+OUT_SAT (once per partition and beat). With CTRL.BYPASS set, ``y_e = 8 x_e``
+for integrated beats and the weights are not used.
+
+3.7 Failed solve
+----------------
+
+A pivot d_j that is zero or negative marks the channel's solve as failed. Its
+weights are written as zero (and marked valid), and SOLVE_FAIL is counted.
+DIAG_LOAD is the intended remedy for a singular or ill-conditioned R.
+
+4 Units and pipeline
+====================
+
+4.1 Units
+---------
+
+The top contains these units.
+
+=================== ===========================================================
+unit                function
+=================== ===========================================================
+rfi_input_stage     ``fb_*`` port registers, one kept copy of the references
+                    and of the inverse broadcast per partition
+rfi_sequencer       gap detection, sample, channel and frame counters, tags,
+                    interval check, overrun, update latency measurement
+rfi_refcov          10 products per beat, burst sums, read-add-write of R,
+                    hand-over of the final R to the solver
+rfi_solver          conversion, loading, Cholesky, L^-1, Q = X^H X, broadcast
+rfi_apb_regs        APB3 slave in the pclk domain, four-phase handshake,
+                    core register file
+rfi_output_stage    ``bf_*`` port registers, zero beats for beats that are
+                    not integrated
+=================== ===========================================================
+
+The partition contains these units.
+
+=================== ===========================================================
+unit                function
+=================== ===========================================================
+rfi_xcov_lane       x LANES, products x_e conj(r_k), burst sums in two banks
+rfi_xcov_store      read-add-write of the burst sums into the two xcov SRAMs
+rfi_weight_former   Q store, W = C Q, conversion, weight SRAM writes,
+                    weight-valid map
+rfi_weight_cache    prefetch of the next channel's 16 weights, readback
+rfi_subtract_lane   x LANES, y_e = x_e - sum_k W_ek r_k, one reference a cycle
+=================== ===========================================================
+
+Shared leaf modules are ``rfi_fp_mul``, ``rfi_fp_add``, ``rfi_fp_from_int``,
+``rfi_sram_512x64``, ``rfi_clock_gate``, ``rfi_sync`` and
+``rfi_reset_sync``. The kit-specific wrappers (``rfi_sram_512x64``,
+``rfi_clock_gate``) have an IHP and a sky130 variant with identical cycle
+behaviour (``rtl/ihp/`` and ``rtl/sky130/``).
+
+4.2 Partition interface
+-----------------------
+
+The top drives the partition from registers, and the partition registers
+every input at its edge. The sample group carries one integrated beat per
+``smp_valid`` cycle, never closer than SAMPLE_INTERVAL cycles. The tags are
+events that can come with ``smp_valid`` low, because the first or last beat
+of a burst may not be integrated.
+
+================= =============================================================
+signal            meaning
+================= =============================================================
+smp_valid         an integrated beat: smp_elem (elements 4p..4p+3, 16 bits
+                  each as on fb_data) and smp_ref (the four references)
+smp_channel       channel of the current burst, changing with smp_first and
+                  held until the next; 63 while the sequencer is not counting,
+                  so the weight cache prefetches channel 0
+smp_first         first beat of a burst (sample 0): the burst's bank starts
+                  from zero
+smp_last          last beat of a burst (sample 63): the burst's sums go to
+                  the SRAM once the last products have landed
+smp_int_first     held for the burst: it is in the first frame of its
+                  integration (the SRAM is written, not added to)
+smp_int_last      held for the burst: it is in the last frame, so the
+                  channel's C is final after this burst's read-add-write
+inv_valid         beat of the inverse broadcast, 8 beats per channel in
+                  consecutive cycles; inv_data holds two FP32 values in the
+                  order of section 3.4, low word first
+inv_channel       channel of the broadcast, held during its 8 beats
+inv_ok            the solve succeeded; held during the 8 beats
+wgt_done          one-cycle pulse when the channel's 8 weight words are
+                  written
+rbk_req           one-cycle pulse requesting weight rbk_addr
+                  (channel x 16 + e x 4 + k)
+rbk_ack           one-cycle pulse; rbk_data holds the weight from then until
+                  the next rbk_ack
+cfg_bypass        CTRL.BYPASS, static
+sts_weight_sat    one-cycle pulse per saturated weight
+sts_out_sat       one-cycle pulse per output beat with a saturated component
+out_valid         output beat of an integrated beat, out_data element e' at
+                  [24e'+23:24e']
+================= =============================================================
+
+The weight former starts on a broadcast whose channel matches the last
+channel whose C became final (smp_int_last), and ignores any other. The
+weight SRAM port is shared in this priority: weight former writes, prefetch
+reads, readback reads. A readback waits at most 40 cycles.
+
+4.3 Latency
+-----------
+
+The data latency is fixed. The planned pipeline is listed below, and
+``LATENCY`` is measured by the testbench and stated in the interface
+document. It must not exceed 20 cycles.
+
+======== ======================================================================
+cycle    step
+======== ======================================================================
+1        top input register (west strip)
+2        sequencer tags, kept per-partition copy of the references
+3        partition input register
+4 to 9   weight operand, complex multiply, four accumulations
+10, 11   subtraction, rounding, saturation
+12       partition output register
+13       top output register (east strip)
+======== ======================================================================
+
+4.4 Weight update
+-----------------
+
+New weights must be in every partition within 384 cycles of a channel's last
+integrated sample, and the solver must accept one channel per 256-cycle
+burst. The sequencer measures each channel's update latency from the input
+register of the channel's last integrated sample to the wgt_done pulses and
+keeps the largest in UPDATE_MAX. The planned budget is listed below.
+
+============================================================== ==========
+step                                                           cycles
+============================================================== ==========
+last sample to final burst sum                                 8
+read-add-write of R, handed to the solver                      18
+solver (load, Cholesky chain, inverse and product)             180
+broadcast (8 beats) and partition register                     10
+weight former (64 complex products on two multipliers)         140
+conversion and the last weight SRAM writes                     10
+total                                                          366
+============================================================== ==========
+
+5 Memories
+==========
+
+All 13 memories are 512 x 64 single-port SRAMs behind ``rfi_sram_512x64``
+(ports ``clk``, ``ce``, ``we``, ``addr[8:0]``, ``wdata[63:0]``,
+``rdata[63:0]``, whole-word writes). On IHP the wrapper holds
+RM_IHPSG13_1P_512x64_c2_bm_bist with the BIST inputs tied off and A_DLY tied
+to 1. On sky130 it holds two sky130_sram_2kbyte_1rw1r_32x512_8, read through
+the 1RW port.
+
+The wrapper registers the macro output in flops with no logic in front,
+loaded only at the edge after a read. A read with ``ce`` high and ``we`` low
+at edge t drives ``rdata`` from edge t+1 until the edge after the next read,
+on both kits. A write does not change ``rdata``. Contents are undefined after
+reset.
+
+The word maps are given below, with the low 32 bits of a word named first.
+
+================ ========= ====================================================
+instance         level     words of channel c (address 8c + w)
+================ ========= ====================================================
+u_refcov_ram     top       w0 R00, R11; w1 R22, R33; w2 R10.re, R10.im;
+                           w3 R20; w4 R30; w5 R21; w6 R31; w7 R32
+u_xcov_ram_0     partition w = 4 (e mod 2) + k: C_ek.re, C_ek.im for local
+                           elements e = 0, 1
+u_xcov_ram_1     partition the same for local elements e = 2, 3
+u_weight_ram     partition w = 2e + k/2: W_e,2m in bits 23:0 and W_e,2m+1 in
+                           bits 47:24 (m = k/2), each {im[11:0], re[11:0]},
+                           bits 63:48 zero
+================ ========= ====================================================
+
+Weights are single-buffered. Channel c is rewritten while the stream is on
+channels c+1 and c+2 and next read about 15,500 cycles later. Each partition
+keeps a 64-bit weight-valid map, cleared by reset, and uses zero weights for
+a channel until its first update.
+
+6 Clocks, resets, modes and scan
+================================
+
+The two clocks are listed below.
+
+========= ====== ========================= ==================
+clock     port   func                      shift
+========= ====== ========================= ==================
+clk       clk    127.5 MHz (7.843 ns)      25 MHz (40 ns)
+pclk      pclk   50 MHz (20 ns)            25 MHz (40 ns)
+========= ====== ========================= ==================
+
+pclk is asynchronous to clk. The modes are ``func`` (scan_mode = 0,
+scan_en = 0) and ``shift`` (scan_mode = 1, scan_en = 1).
+
+``rst_n`` resets the core domain and ``presetn`` the APB domain. Both assert
+asynchronously and are released through ``rfi_reset_sync`` (two flops). The
+partitions receive the synchronized core reset at their ``rst_n`` pin and
+retime it by one register, so all four leave reset in the same cycle. In
+shift mode scan_mode bypasses the reset synchronizers and the retiming
+register, and scan_en drives the clock gates' test enable.
+
+The only crossings are the APB request/acknowledge handshake, the core-busy
+level and the reset-state flags, each through ``rfi_sync`` (two flops). The
+behaviour of each reset alone, and its minimum length, are given in the
+interface document.
+
+Scan chains 2p and 2p+1 (core domain) start on a top flop beside the south
+edge, run through partition p's ``scan_in[1:0]`` to ``scan_out[1:0]`` and end
+on a top flop beside the south edge. Chain 8 holds the pclk domain. No chain
+mixes clocks or ends on a synchronizer's first stage. ``scan_out`` is forced
+low when scan_mode is 0. The scan ports stand in the RTL with outputs tied
+low until the chains are stitched in the layout.
