@@ -39,8 +39,9 @@ scan_out       out    9     chain outputs, low while scan_mode is 0
 
 The beat formats, the counting rules and the arithmetic are given in the
 block specification (vsetin-rfi block specification, sections 2 and 3).
-LATENCY is 13 cycles from the edge that samples ``fb_valid`` high to the edge
-after which ``bf_valid`` is high, and it holds for every beat.
+A beat sampled on ``fb_*`` at clock edge n is driven on ``bf_*`` from edge
+n + 12 and sampled by the beamformer at edge n + 13, so LATENCY is 13 cycles
+for every beat.
 
 2 Registers
 ===========

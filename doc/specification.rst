@@ -331,9 +331,9 @@ reads, readback reads. A readback waits at most 40 cycles.
 4.3 Latency
 -----------
 
-The data latency is fixed. The planned pipeline is listed below, and
-``LATENCY`` is measured by the testbench and stated in the interface
-document. It must not exceed 20 cycles.
+The data latency is fixed at 13 register stages, listed below, against the
+limit of 20 cycles. At the partition, a beat sampled by the input register at
+edge m leaves the output register at edge m + 9.
 
 ======== ======================================================================
 cycle    step
