@@ -61,6 +61,12 @@ counted from its first beat. START_GAP must therefore be set longer than any
 pause that can occur inside a stream. Clearing ENABLE stops counting at once
 and abandons the integration in progress.
 
+While the sequencer is not counting, the weight cache holds channel 0's
+weights ready, so the first burst after ENABLE uses them. A restart gap while
+counting gives the cache no time to fetch channel 0, so the first burst after
+such a restart is cancelled with zero weights (its output is 8 x_e). Every
+later burst uses its channel's weights.
+
 Once counting, every beat advances the sample count. Sample 63 of channel 63
 ends a frame, and INT_FRAMES frames form one integration. INT_FRAMES and
 DIAG_LOAD are sampled at the first beat of each integration.
