@@ -64,8 +64,9 @@ and abandons the integration in progress.
 While the sequencer is not counting, the weight cache holds channel 0's
 weights ready, so the first burst after ENABLE uses them. A restart gap while
 counting gives the cache no time to fetch channel 0, so the first burst after
-such a restart is cancelled with zero weights (its output is 8 x_e). Every
-later burst uses its channel's weights.
+such a restart is cancelled with zero weights (its output is 8 x_e), unless
+the count stopped in channel 63, whose successor is channel 0. Every later
+burst uses its channel's weights.
 
 Once counting, every beat advances the sample count. Sample 63 of channel 63
 ends a frame, and INT_FRAMES frames form one integration. INT_FRAMES and
