@@ -444,3 +444,74 @@ on a top flop beside the south edge. Chain 8 holds the pclk domain. No chain
 mixes clocks or ends on a synchronizer's first stage. ``scan_out`` is forced
 low when scan_mode is 0. The scan ports stand in the RTL with outputs tied
 low until the chains are stitched in the layout.
+
+7 Floorplan and clocking
+========================
+
+7.1 Outline
+-----------
+
+The die is a 3:2 rectangle, long from west to east. The four partitions form
+a stack of rows, because every partition takes its inputs from the west edge
+and sends its outputs to the east edge, and no signal crosses a partition.
+The top's own logic lies in an L along the south edge (APB, scan, refcov and
+solver) and the west edge (filterbank port registers and the kept copies).
+A narrow strip on the east edge holds the beamformer port registers.
+
+The first floorplan uses the regions below. Section 8 derives the outline
+from the measured area and gives the coordinates in use.
+
+============= ============== ================ =====================================================
+region        x (um)         y (um)           contents
+============= ============== ================ =====================================================
+south band    0 to 3240      0 to 230         refcov SRAM at the band's north side (pins facing
+                                              south), refcov, solver, sequencer, APB, scan I/O
+west strip    0 to 120       240 to 2150      fb port registers, kept copies beside each
+                                              partition, clock root and trunk
+partition p   120 to 3210    240 + 480p to    u_partition_p, orientation R0
+                             710 + 480p
+east strip    3210 to 3240   240 to 2150      bf port registers and buffers
+============= ============== ================ =====================================================
+
+A partition is 3090 x 470 um. Its three SRAMs form a strip along the north
+edge (xcov 0, xcov 1, weight, from west to east, starting 60 um from the west
+edge, 20 um apart), pins facing south into a logic band 265 um tall. The
+cross-covariance lanes sit under the xcov SRAMs, the weight former between
+xcov 1 and the weight SRAM, and the subtraction lanes in the open area east
+of the strip. The SRAMs block Metal1 to Metal4, so the partition's long
+west-to-east routes use Metal5. Channels between partitions are 10 um wide,
+within the limit of 40 um.
+
+7.2 Layers and power
+--------------------
+
+The partition routes signals on Metal1 to Metal5. Its grid has Metal1 rails,
+Metal5 straps across the SRAMs' Metal4 supply pins and TopMetal1 straps,
+which are its supply pins. The top routes signals up to TopMetal1. Its grid
+has Metal1 rails, TopMetal1 straps over its own regions and TopMetal2 straps
+that carry power only and join the partitions' TopMetal1 pins. The static IR
+limit of 3% a rail is shared as 1.5% for the top and 1.5% for the partition,
+since the drops add. The top is fed at both ends of each TopMetal2 strap.
+
+7.3 Clock arrival windows
+-------------------------
+
+The clock root is at the west edge in the middle of the stack. The insertion
+budget at the slow corner is 1.2 ns from the port to a partition pin and
+3.5 ns inside the partition, 4.7 ns against the limit of 5.1 ns. Skew over
+every flop and SRAM of the flat design must stay within 0.8 ns, and the SRAM
+clock pins must be early with respect to the registers that take their
+output. The windows below meet both with a spread of 0.75 ns.
+
+============================================ ==================
+sinks                                        arrival (ns, slow)
+============================================ ==================
+SRAM clock pins                              4.25 to 4.40
+SRAM output registers (in the wrappers)      4.70 to 4.80
+other partition flops                        4.45 to 4.80
+top port registers (fb, bf, APB, scan)       4.80 to 5.00
+other top flops                              4.45 to 5.00
+============================================ ==================
+
+The filterbank and the beamformer are balanced to 5.1 ns, so the top's port
+registers sit at the late end of the spread.

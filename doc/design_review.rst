@@ -1,0 +1,91 @@
+.. ============================================================================
+.. design_review.rst : faults found in the plan and their fixes
+.. ============================================================================
+
+=========================
+vsetin-rfi design review
+=========================
+
+1 Findings
+==========
+
+The plan was reviewed against the statement of work by readers who had no
+part in it. Each finding below was shown with a failing case, and the plan
+was fixed before the RTL was written. The last column names the testbench
+run (tb/README.rst) or layout run (runs/) that shows the fix.
+
+==== ======== ============================================ ============================================ ==================================
+id   severity failing case                                 fix                                          covered by
+==== ======== ============================================ ============================================ ==================================
+R1   serious  The sky130 SRAM model drives its output      The SRAM wrapper registers the macro output  bench run with the sky130 models
+              unknown from 1 ns after every rising edge,   on both kits, loaded only at the edge after  (weight readback held through the
+              so a consumer that takes the data two edges  a read, so read data holds until the next    APB handshake)
+              after a read sees X on sky130 and the word   read.
+              on IHP.
+R2   serious  The IHP macro's clock-to-output is 6.42 to   Output register beside the macro's pin edge  placed and routed timing of every
+              6.73 ns at the slow corner, leaving under    with no logic in front. SRAM clock pins      SRAM path at both corners, flat
+              0.5 ns of the period, and its data input     placed early with respect to their           skew script
+              needs about 1 ns of hold.                    registers (section 7 of the specification).
+R3   serious  The stream carries no channel number, so     Counting starts only after a start gap, and  bench run ``restart``
+              ENABLE set mid-stream takes an arbitrary     the filterbank starts every stream at
+              beat as channel 0 and mixes channels in      channel 0 after such a gap.
+              every C and R.
+R4   serious  A beat inside the minimum interval was       Every input beat gives an output beat at     bench run ``overrun``
+              dropped with no output, so the beamformer    the fixed latency (zero data when not
+              lost its count, and short bursts overran the integrated), OVERRUN is set, and a channel
+              solver.                                      that ends while the solver is busy keeps
+                                                           its weights and is counted.
+R5   serious  A reset of one side cleared the handshake's  Only the request, the acknowledge and the    bench runs ``reset_core``,
+              address, data or read-data registers while   state machines are reset. The outcome of a   ``reset_apb`` and ``reset_both``
+              the other side still used them.              write caught by either reset is specified.
+R6   serious  The area budget assumed 16 um2 a cell while  Budget at 19 um2 a cell, area designed in    first synthesis (runs/), outline
+              scan flops are 63.5 um2 and the kit has no   from the first RTL, outline derived from     and utilization at the floorplan
+              full adder, so the die came to 7.37 mm2.     the measured area.
+R7   serious  The lane rows of the unit table were too     Unit table rebuilt for all lanes with        first synthesis by unit, bench
+              small for their own multipliers (16          three-multiplier products, two FP            figure ``weight_update_cycles``
+              multipliers and 1,472 flops in four lanes).  multipliers in each weight former, solver
+                                                           held to its cycle budget.
+R8   minor    After ENABLE is set again, nothing has       While the sequencer is not counting the      bench run ``toggle``
+              fetched channel 0, so its first burst uses   weight cache fetches channel 0.
+              another channel's weights.
+R9   minor    An APB access whose setup phase falls inside PREADY is low while presetn is asserted,     bench run ``reset_apb``
+              presetn completes in reset or hangs.         and an access whose setup was missed ends
+                                                           with PSLVERR.
+R10  minor    In shift mode the partition's reset          scan_mode bypasses the retiming register as  scan shift simulation
+              retiming register can reset the partition    it bypasses the synchronizers.
+              in mid-shift.
+R11  minor    Port registers at 4.7 ns pass sign-off but   Clock arrival windows of section 7 of the    flat insertion and skew script
+              lose 0.4 ns at integration against blocks    specification.
+              balanced to 5.1 ns.
+R12  minor    scan_out leaves partition pins up to         Chains start and end on top flops beside the timing in both modes, scan shift
+              1,900 um from the south edge and cannot meet south edge, and scan_out is forced low     simulation
+              8 ns in the func mode.                       when scan_mode is 0.
+R13  minor    At LANES = 3 the interval is 8 cycles, as at LANES = 3 is not used.                       none needed
+              2, so the third lane adds cells for nothing.
+==== ======== ============================================ ============================================ ==================================
+
+2 Second review
+===============
+
+A second reading of the plan found the cases below. Each is entered with
+its outcome.
+
+==== ======== ============================================ ============================================ ==================================
+id   severity failing case                                 fix                                          covered by
+==== ======== ============================================ ============================================ ==================================
+S1   serious  A filterbank that stops after channel 20,    START_GAP is a register. A gap of at least   bench run ``restart``
+              sample 29 and starts again at channel 0 is   START_GAP idle cycles restarts the count at
+              counted from the old position, since a gap   channel 0, sample 0 with a new integration,
+              did not restart the count, and every later   also while counting.
+              sum mixes two channels.
+S2   serious  After an APB reset, a late acknowledge of a  The core's busy level is synchronized to     bench run ``reset_apb``
+              readback taken before the reset completes    pclk, and after presetn the bridge starts
+              the next access, so a write is lost.         no access until it is low.
+S3   serious  The register count of the plan leaves about  Open. The measured area of the first         first synthesis (runs/)
+              6 um2 for each remaining cell if the die is  synthesis decides the outline, and the
+              to stay within 7 mm2.                        miss is listed if it remains.
+S4   serious  Port registers at 4.8 to 5.0 ns, partition   The arrival windows are narrowed so that     flat insertion and skew script
+              flops at 4.3 to 4.8 ns and SRAM clocks 0.3   the whole spread is within 0.75 ns (section
+              to 0.5 ns earlier spread over 1.2 ns,        7 of the specification).
+              against the skew limit of 0.8 ns.
+==== ======== ============================================ ============================================ ==================================
