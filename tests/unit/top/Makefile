@@ -1,0 +1,80 @@
+# ============================================================================
+# Makefile : unit tests of the top-level RTL
+# ============================================================================
+# Every test runs in the team simulator and in Verilator, on each kit where
+# it touches a kit cell. A test passes when it exits 0 and prints PASS.
+
+REPO      := $(abspath ../../..)
+BUILD     ?= $(REPO)/build/top_rtl/unit
+RTL       := $(REPO)/rtl
+TESTS     := $(REPO)/tests/unit/top
+THREADS   ?= 4
+
+include $(REPO)/tools/unit_sim.mk
+
+# ----------------------------------------------------------------------------
+# Kit models
+# ----------------------------------------------------------------------------
+IHP_REF    := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SKY130_REF := $(PDK_ROOT)/sky130A/libs.ref
+
+IHP_DEFINES    := -DFUNCTIONAL
+IHP_MODELS     := $(IHP_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+                  $(IHP_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                  $(IHP_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                  $(IHP_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+SKY130_DEFINES := -DFUNCTIONAL -DUNIT_DELAY=
+SKY130_MODELS  := $(SKY130_REF)/sky130_fd_sc_hd/verilog/primitives.v \
+                  $(SKY130_REF)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
+                  $(SKY130_REF)/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
+
+# ----------------------------------------------------------------------------
+# Tests
+# ----------------------------------------------------------------------------
+# Each test is TOP.KIT, with its RTL files below; kit "none" needs no model.
+TESTS_RUN := tb_sram.ihp tb_sram.sky130 tb_clock_gate.ihp tb_clock_gate.sky130
+
+FILES_tb_sram       := $(RTL)/KIT/rfi_clock_gate.sv $(RTL)/KIT/rfi_sram_512x64.sv
+FILES_tb_clock_gate := $(RTL)/KIT/rfi_clock_gate.sv
+
+kit_defines = $(if $(filter ihp,$(1)),$(IHP_DEFINES),$(if $(filter sky130,$(1)),$(SKY130_DEFINES)))
+kit_models  = $(if $(filter ihp,$(1)),$(IHP_MODELS),$(if $(filter sky130,$(1)),$(SKY130_MODELS)))
+test_top    = $(basename $(1))
+test_kit    = $(subst .,,$(suffix $(1)))
+test_files  = $(call kit_defines,$(call test_kit,$(1))) $(call kit_models,$(call test_kit,$(1))) \
+              $(subst KIT,$(call test_kit,$(1)),$(FILES_$(call test_top,$(1)))) \
+              $(TESTS)/$(call test_top,$(1)).sv
+
+.PHONY: all sim verilator lint clean
+all: sim verilator
+
+sim: $(addprefix $(BUILD)/,$(addsuffix .sim.pass,$(TESTS_RUN)))
+verilator: $(addprefix $(BUILD)/,$(addsuffix .vl.pass,$(TESTS_RUN)))
+
+$(BUILD)/%.f:
+	@mkdir -p $(BUILD)
+	@printf '%s\n' $(call test_files,$*) > $@
+
+# A run that prints no PASS line fails, also when the simulator exits 0
+$(BUILD)/%.sim.pass: $(BUILD)/%.f FORCE
+	@rm -f $@
+	-$(call unit_sim,$<,$(call test_top,$*),$(BUILD)/$*.sim.log); echo "exit $$?" >> $(BUILD)/$*.sim.log
+	@grep -E '^(PASS|FAIL)' $(BUILD)/$*.sim.log | sed 's/^/$* sim: /'
+	@grep -q '^exit 0$$' $(BUILD)/$*.sim.log && grep -q '^PASS' $(BUILD)/$*.sim.log \
+	  && ! grep -q '^FAIL' $(BUILD)/$*.sim.log && touch $@ || { echo "$* sim: FAIL"; exit 1; }
+
+$(BUILD)/%.vl.pass: $(BUILD)/%.f FORCE
+	@rm -f $@
+	@rm -rf $(BUILD)/$*.vl && mkdir -p $(BUILD)/$*.vl
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+	  --top-module $(call test_top,$*) -f $< -Mdir $(BUILD)/$*.vl -j $(THREADS) \
+	  > $(BUILD)/$*.vl.build.log 2>&1 || { tail -20 $(BUILD)/$*.vl.build.log; exit 1; }
+	-$(BUILD)/$*.vl/V$(call test_top,$*) > $(BUILD)/$*.vl.log 2>&1; echo "exit $$?" >> $(BUILD)/$*.vl.log
+	@grep -E '^(PASS|FAIL)' $(BUILD)/$*.vl.log | sed 's/^/$* verilator: /'
+	@grep -q '^exit 0$$' $(BUILD)/$*.vl.log && grep -q '^PASS' $(BUILD)/$*.vl.log \
+	  && ! grep -q '^FAIL' $(BUILD)/$*.vl.log && touch $@ || { echo "$* verilator: FAIL"; exit 1; }
+
+FORCE:
+
+clean:
+	rm -rf $(BUILD)
