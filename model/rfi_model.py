@@ -1,0 +1,485 @@
+# ============================================================================
+# rfi_model.py : cycle-approximate, bit-exact model of vsetin-rfi
+# ============================================================================
+
+import os
+import sys
+from dataclasses import dataclass, field
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import fp32    # noqa: E402
+import solver  # noqa: E402
+
+LANES = 4
+SAMPLE_INTERVAL = 4 * ((4 + LANES - 1) // LANES)
+CHANNELS = 64
+SAMPLES = 64
+ELEMENTS = 16
+REFS = 4
+PARTITIONS = 4
+ELEMENTS_PER_PARTITION = ELEMENTS // PARTITIONS
+BURST_CYCLES = SAMPLES * SAMPLE_INTERVAL
+COUNTER_MAX = 0xFFFF
+
+WEIGHT_FRACTION_BITS = 10
+WEIGHT_MIN, WEIGHT_MAX = -2048, 2047
+OUTPUT_MIN, OUTPUT_MAX = -2048, 2047
+
+# ----------------------------------------------------------------------------
+# Register map
+# ----------------------------------------------------------------------------
+
+ADDR = {
+    "ID":           0x000,
+    "CTRL":         0x004,
+    "INT_FRAMES":   0x008,
+    "DIAG_LOAD":    0x00C,
+    "START_GAP":    0x010,
+    "STATUS":       0x014,
+    "SOLVE_FAIL":   0x018,
+    "SOLVE_MISS":   0x01C,
+    "WEIGHT_SAT":   0x020,
+    "OUT_SAT":      0x024,
+    "UPDATE_MAX":   0x028,
+    "INTEGRATIONS": 0x02C,
+    "WEIGHT_ADDR":  0x030,
+    "WEIGHT_DATA":  0x034,
+}
+COUNTERS = ("SOLVE_FAIL", "SOLVE_MISS", "WEIGHT_SAT", "OUT_SAT", "INTEGRATIONS")
+CTRL_ENABLE = 1
+CTRL_BYPASS = 2
+
+PAIRS = [(1, 0), (2, 0), (3, 0), (2, 1), (3, 1), (3, 2)]
+
+
+# ----------------------------------------------------------------------------
+# Inputs, settings and results
+# ----------------------------------------------------------------------------
+
+@dataclass
+class Beat:
+    time: int
+    data: int
+
+
+@dataclass
+class Write:
+    # Takes effect for every beat at or after time
+    time: int
+    addr: int
+    data: int
+
+
+@dataclass
+class Params:
+    # Cycles from a channel's last beat until the solver is idle again
+    solver_window: int = 200
+    # A burst of channel c starting more than this after c's last beat of a
+    # solved integration uses the new weights
+    weight_apply: int = 450
+    # Idle cycles before a beat count towards START_GAP whatever ENABLE is
+    idle_while_disabled: bool = True
+    # The weight former ignores a broadcast once another channel became final
+    drop_superseded: bool = True
+
+
+@dataclass
+class Result:
+    outputs: list
+    counters: dict
+    overrun: int
+    weights: list
+    finals: list = field(default_factory=list)
+    accepts: list = field(default_factory=list)
+    bursts: list = field(default_factory=list)
+    broadcasts: list = field(default_factory=list)
+    integrated: int = 0
+
+    def final_registers(self):
+        values = {"STATUS": self.overrun}
+        values.update(self.counters)
+        return [(ADDR[name], values[name]) for name in
+                ("STATUS", "SOLVE_FAIL", "SOLVE_MISS", "WEIGHT_SAT",
+                 "OUT_SAT", "INTEGRATIONS")]
+
+
+# ----------------------------------------------------------------------------
+# Beat formats
+# ----------------------------------------------------------------------------
+
+def signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def unpack_input(data):
+    samples = []
+    for index in range(ELEMENTS + REFS):
+        word = (data >> (16 * index)) & 0xFFFF
+        samples.append((signed(word, 8), signed(word >> 8, 8)))
+    return samples[:ELEMENTS], samples[ELEMENTS:]
+
+
+def pack_input(elements, refs):
+    data = 0
+    for index, (re, im) in enumerate(list(elements) + list(refs)):
+        data |= (((im & 0xFF) << 8) | (re & 0xFF)) << (16 * index)
+    return data
+
+
+def pack_output(values):
+    data = 0
+    for index, (re, im) in enumerate(values):
+        data |= (((im & 0xFFF) << 12) | (re & 0xFFF)) << (24 * index)
+    return data
+
+
+def unpack_output(data):
+    return [(signed(data >> (24 * e), 12), signed(data >> (24 * e + 12), 12))
+            for e in range(ELEMENTS)]
+
+
+def pack_weight(re, im):
+    return ((im & 0xFFF) << 12) | (re & 0xFFF)
+
+
+# ----------------------------------------------------------------------------
+# Weight former
+# ----------------------------------------------------------------------------
+
+def q_entry(q, j, k):
+    if j > k:
+        return q[f"Q{j}{k}re"], q[f"Q{j}{k}im"]
+    if j < k:
+        return q[f"Q{k}{j}re"], fp32.neg(q[f"Q{k}{j}im"])
+    return q[f"Q{j}{j}"], fp32.POS_ZERO
+
+
+def complex_product(u_re, u_im, v_re, v_im):
+    re = fp32.fsub(fp32.fmul(u_re, v_re), fp32.fmul(u_im, v_im))
+    im = fp32.fadd(fp32.fmul(u_re, v_im), fp32.fmul(u_im, v_re))
+    return re, im
+
+
+def form_weights(cross, q):
+    # cross[e][k] = (re, im) integers; returns weights[e][k] and saturations
+    weights = []
+    saturated = 0
+    for e in range(ELEMENTS):
+        converted = [(fp32.fconv(re), fp32.fconv(im)) for re, im in cross[e]]
+        row = []
+        for k in range(REFS):
+            terms = [complex_product(*converted[j], *q_entry(q, j, k))
+                     for j in range(REFS)]
+            total_re = fp32.fadd(fp32.fadd(terms[0][0], terms[1][0]),
+                                 fp32.fadd(terms[2][0], terms[3][0]))
+            total_im = fp32.fadd(fp32.fadd(terms[0][1], terms[1][1]),
+                                 fp32.fadd(terms[2][1], terms[3][1]))
+            re, sat_re = fp32.to_fixed(total_re, WEIGHT_FRACTION_BITS,
+                                       WEIGHT_MIN, WEIGHT_MAX)
+            im, sat_im = fp32.to_fixed(total_im, WEIGHT_FRACTION_BITS,
+                                       WEIGHT_MIN, WEIGHT_MAX)
+            saturated += sat_re or sat_im
+            row.append((re, im))
+        weights.append(tuple(row))
+    return tuple(weights), saturated
+
+
+ZERO_WEIGHTS = tuple(tuple((0, 0) for _ in range(REFS)) for _ in range(ELEMENTS))
+
+_solve_cache = {}
+
+
+def solve_channel(refcov, cross, diag):
+    # Returns (weights, saturated weights, ok); memoized across runs
+    key = (tuple(refcov), cross, diag)
+    if key not in _solve_cache:
+        q_list, ok = solver.solve(refcov, diag)
+        if ok:
+            q = dict(zip(solver.solver_outputs(), q_list))
+            weights, saturated = form_weights(cross, q)
+        else:
+            weights, saturated = ZERO_WEIGHTS, 0
+        _solve_cache[key] = (weights, saturated, ok)
+    return _solve_cache[key]
+
+
+# ----------------------------------------------------------------------------
+# Per-beat arithmetic
+# ----------------------------------------------------------------------------
+
+def beat_products(elements, refs):
+    cross = []
+    for x_re, x_im in elements:
+        row = []
+        for r_re, r_im in refs:
+            row.append((x_re * r_re + x_im * r_im, x_im * r_re - x_re * r_im))
+        cross.append(row)
+    refcov = [r_re * r_re + r_im * r_im for r_re, r_im in refs]
+    pairs_re = []
+    for i, j in PAIRS:
+        u_re, u_im = refs[i]
+        v_re, v_im = refs[j]
+        pairs_re += [u_re * v_re + u_im * v_im, u_im * v_re - u_re * v_im]
+    return cross, refcov + pairs_re
+
+
+def saturate(value, low, high):
+    if value < low:
+        return low, True
+    if value > high:
+        return high, True
+    return value, False
+
+
+def cancel(elements, refs, weights, bypass):
+    # Returns the output samples and the partitions with a saturated component
+    outputs = []
+    saturated = [False] * PARTITIONS
+    for e, (x_re, x_im) in enumerate(elements):
+        if bypass:
+            outputs.append((8 * x_re, 8 * x_im))
+            continue
+        acc_re = 0
+        acc_im = 0
+        for (w_re, w_im), (r_re, r_im) in zip(weights[e], refs):
+            acc_re += w_re * r_re - w_im * r_im
+            acc_im += w_re * r_im + w_im * r_re
+        y_re, sat_re = saturate(((x_re << 10) - acc_re + 64) >> 7,
+                                OUTPUT_MIN, OUTPUT_MAX)
+        y_im, sat_im = saturate(((x_im << 10) - acc_im + 64) >> 7,
+                                OUTPUT_MIN, OUTPUT_MAX)
+        if sat_re or sat_im:
+            saturated[e // ELEMENTS_PER_PARTITION] = True
+        outputs.append((y_re, y_im))
+    return outputs, saturated
+
+
+# ----------------------------------------------------------------------------
+# Block model
+# ----------------------------------------------------------------------------
+
+class RfiModel:
+    def __init__(self, params=None):
+        self.params = params or Params()
+        self.ctrl = 0
+        self.int_frames_reg = 1
+        self.diag_reg = 0
+        self.start_gap_reg = 16
+        self.enable_time = None
+        self.counters = {name: 0 for name in COUNTERS}
+        self.overrun = 0
+
+        self.state = "off"
+        self.last_beat_time = -1
+        self.sample = 0
+        self.channel = 0
+        self.frame = 0
+        self.int_frames = 1
+        self.diag = 0
+        self.integration_pending = True
+        self.last_integrated = None
+        self.burst_cross = None
+        self.burst_refcov = None
+        self.burst_weights = ZERO_WEIGHTS
+
+        self.cross_store = [None] * CHANNELS
+        self.refcov_store = [None] * CHANNELS
+        self.solver_idle_at = -1
+        self.pending = []
+        self.last_final = None
+        self.history = [[] for _ in range(CHANNELS)]
+
+        self.result = Result(outputs=[], counters=self.counters, overrun=0,
+                             weights=[])
+
+    # registers
+
+    def count(self, name, amount=1):
+        self.counters[name] = min(COUNTER_MAX, self.counters[name] + amount)
+
+    def write(self, write):
+        addr, data = write.addr, write.data & 0xFFFFFFFF
+        if addr == ADDR["CTRL"]:
+            was_enabled = self.ctrl & CTRL_ENABLE
+            self.ctrl = data & 3
+            if not was_enabled and self.ctrl & CTRL_ENABLE:
+                self.state = "armed"
+                self.enable_time = write.time
+            elif was_enabled and not self.ctrl & CTRL_ENABLE:
+                self.state = "off"
+        elif addr == ADDR["INT_FRAMES"]:
+            self.int_frames_reg = data & 0x3FF
+        elif addr == ADDR["DIAG_LOAD"]:
+            self.diag_reg = data
+        elif addr == ADDR["START_GAP"]:
+            self.start_gap_reg = data & 0xFFFF
+        elif addr == ADDR["STATUS"]:
+            if data & 1:
+                self.overrun = 0
+        else:
+            for name in COUNTERS:
+                if addr == ADDR[name]:
+                    self.counters[name] = 0
+
+    # solver and weight former
+
+    def offer(self, time, channel):
+        if time >= self.solver_idle_at:
+            self.solver_idle_at = time + self.params.solver_window
+            weights, saturated, ok = solve_channel(
+                self.refcov_store[channel], self.cross_store[channel], self.diag)
+            if not ok:
+                self.count("SOLVE_FAIL")
+            self.pending.append((time + self.params.solver_window, channel,
+                                 time, weights, saturated))
+            self.result.accepts.append((time, channel))
+            return True
+        self.count("SOLVE_MISS")
+        return False
+
+    def deliver(self, until):
+        while self.pending and self.pending[0][0] <= until:
+            arrival, channel, end, weights, saturated = self.pending.pop(0)
+            taken = (not self.params.drop_superseded) or self.last_final == channel
+            if taken:
+                self.history[channel].append((end, weights))
+                self.count("WEIGHT_SAT", saturated)
+            self.result.broadcasts.append((arrival, channel, taken))
+
+    def weights_at(self, channel, start):
+        current = ZERO_WEIGHTS
+        for end, weights in self.history[channel]:
+            if start - end > self.params.weight_apply:
+                current = weights
+        return current
+
+    # stream
+
+    def idle_cycles(self, time):
+        idle = time - self.last_beat_time - 1
+        if not self.params.idle_while_disabled and self.enable_time is not None:
+            idle = min(idle, time - max(self.last_beat_time + 1, self.enable_time))
+        return idle
+
+    def start_count(self):
+        self.state = "counting"
+        self.sample = 0
+        self.channel = 0
+        self.frame = 0
+        self.integration_pending = True
+        self.last_integrated = None
+
+    def beat(self, beat):
+        time = beat.time
+        assert time > self.last_beat_time
+        self.deliver(time)
+        idle = self.idle_cycles(time)
+        self.last_beat_time = time
+        enabled = bool(self.ctrl & CTRL_ENABLE)
+
+        if enabled and idle >= max(1, self.start_gap_reg):
+            self.start_count()
+        if self.state != "counting":
+            self.result.outputs.append(0)
+            return
+
+        if self.integration_pending:
+            self.int_frames = max(1, self.int_frames_reg)
+            self.diag = self.diag_reg
+            self.integration_pending = False
+
+        integrated = (self.last_integrated is None
+                      or time - self.last_integrated >= SAMPLE_INTERVAL)
+        if not integrated:
+            self.overrun = 1
+
+        if self.sample == 0:
+            self.burst_cross = [[(0, 0)] * REFS for _ in range(ELEMENTS)]
+            self.burst_refcov = [0] * 16
+            self.burst_weights = self.weights_at(self.channel, time)
+            self.result.bursts.append((time, self.channel))
+
+        output = 0
+        if integrated:
+            self.last_integrated = time
+            self.result.integrated += 1
+            elements, refs = unpack_input(beat.data)
+            cross, refcov = beat_products(elements, refs)
+            for e in range(ELEMENTS):
+                row = self.burst_cross[e]
+                products = cross[e]
+                self.burst_cross[e] = [(a + c, b + d) for (a, b), (c, d)
+                                       in zip(row, products)]
+            self.burst_refcov = [a + b for a, b in zip(self.burst_refcov, refcov)]
+            values, saturated = cancel(elements, refs, self.burst_weights,
+                                       bool(self.ctrl & CTRL_BYPASS))
+            self.count("OUT_SAT", sum(saturated))
+            output = pack_output(values)
+        self.result.outputs.append(output)
+
+        if self.sample == SAMPLES - 1:
+            self.end_burst(time)
+        self.advance()
+
+    def end_burst(self, time):
+        channel = self.channel
+        if self.frame == 0:
+            self.cross_store[channel] = tuple(tuple(row) for row in self.burst_cross)
+            self.refcov_store[channel] = list(self.burst_refcov)
+        else:
+            self.cross_store[channel] = tuple(
+                tuple((a + c, b + d) for (a, b), (c, d) in zip(old, new))
+                for old, new in zip(self.cross_store[channel], self.burst_cross))
+            self.refcov_store[channel] = [a + b for a, b in
+                                          zip(self.refcov_store[channel],
+                                              self.burst_refcov)]
+        if self.frame == self.int_frames - 1:
+            self.last_final = channel
+            accepted = self.offer(time, channel)
+            self.result.finals.append((time, channel, accepted))
+
+    def advance(self):
+        self.sample += 1
+        if self.sample < SAMPLES:
+            return
+        self.sample = 0
+        self.channel += 1
+        if self.channel < CHANNELS:
+            return
+        self.channel = 0
+        self.frame += 1
+        if self.frame == self.int_frames:
+            self.count("INTEGRATIONS")
+            self.frame = 0
+            self.integration_pending = True
+
+    def finish(self):
+        self.deliver(float("inf"))
+        weights = []
+        for partition in range(PARTITIONS):
+            for channel in range(CHANNELS):
+                final = self.history[channel][-1][1] if self.history[channel] \
+                    else ZERO_WEIGHTS
+                for local in range(ELEMENTS_PER_PARTITION):
+                    element = partition * ELEMENTS_PER_PARTITION + local
+                    for ref in range(REFS):
+                        weights.append(pack_weight(*final[element][ref]))
+        self.result.weights = weights
+        self.result.overrun = self.overrun
+        return self.result
+
+
+def run(beats, writes, params=None):
+    model = RfiModel(params)
+    writes = sorted(writes, key=lambda w: w.time)
+    position = 0
+    for beat in beats:
+        while position < len(writes) and writes[position].time <= beat.time:
+            model.write(writes[position])
+            position += 1
+        model.beat(beat)
+    for write in writes[position:]:
+        model.write(write)
+    return model.finish()
