@@ -1,0 +1,175 @@
+# ============================================================================
+# Makefile : synthesis, layout, views and sign-off of vsetin-rfi
+# ============================================================================
+
+include tools/tools.mk
+
+SHELL         := /bin/bash
+.SHELLFLAGS   := -o pipefail -c
+.DELETE_ON_ERROR:
+
+PARTITION     := rfi_partition
+TOP           := vsetin_rfi
+BUILD         := build
+PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SKY130        ?= $(PDK_ROOT)/sky130A/libs.ref
+SRAM          := RM_IHPSG13_1P_512x64_c2_bm_bist
+
+# ----------------------------------------------------------------------------
+# Kit views
+# ----------------------------------------------------------------------------
+IHP_SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                 $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+IHP_LEFS      := $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+                 $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+                 $(PLATFORM_DIR)/lef/$(SRAM).lef
+SKY130_SRAM   := sky130_sram_2kbyte_1rw1r_32x512_8
+SKY130_LIBS   := $(SKY130)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+                 $(SKY130)/sky130_sram_macros/lib/$(SKY130_SRAM)_TT_1p8V_25C.lib
+SKY130_LEFS   := $(SKY130)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
+                 $(SKY130)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
+                 $(SKY130)/sky130_sram_macros/lef/$(SKY130_SRAM).lef
+
+GDS_TECH      := $(PLATFORM_DIR)/sg13g2.lyt
+GDS_INPUTS     = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/$(SRAM).gds
+
+.PHONY: all synth floorplan place cts route gds views signoff sky130 clean \
+        synth-partition synth-top
+all: views
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+# Each level's source list is rewritten only when its content changes, so
+# that make follows the sources by content rather than by time.
+define source_list
+$(BUILD)/$(1)/files.txt: $(2) FORCE
+	@mkdir -p $$(@D)
+	@python3 flow/design_files.py $(2) $(3) > $$@.new
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+
+$(BUILD)/$(1)/sources.sha: $(BUILD)/$(1)/files.txt FORCE
+	@sha256sum $$$$(cat $$<) $(4) > $$@.new
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+endef
+
+SKY130_DESIGN := $(firstword $(wildcard designs/vsetin_rfi_sky130.json) design.json)
+
+$(eval $(call source_list,$(PARTITION),designs/$(PARTITION).json,,constraints/$(PARTITION)*.sdc tools/synth.tcl))
+$(eval $(call source_list,$(TOP),design.json,,constraints/$(TOP)*.sdc tools/synth.tcl))
+$(eval $(call source_list,$(TOP)_sky130,$(SKY130_DESIGN),rtl/ihp/=rtl/sky130/,constraints/$(TOP)*.sdc tools/synth.tcl))
+
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+synth: synth-partition synth-top
+synth-partition: $(BUILD)/$(PARTITION)/synth/synth.v
+synth-top: $(BUILD)/$(TOP)/synth/synth.v
+
+$(BUILD)/$(PARTITION)/synth/synth.v: $(BUILD)/$(PARTITION)/sources.sha
+	$(call synthesize,$(PARTITION),$(@D),$(BUILD)/$(PARTITION)/files.txt,constraints/$(PARTITION)_flow.sdc,$(IHP_SLOW_LIBS),$(IHP_LEFS),$(SYNTH_DONT_USE_IHP),,rst_n)
+	python3 flow/unit_area.py $@ $(IHP_SLOW_LIBS) > $(@D)/units.txt
+
+# The top takes the partition as a hardened block: its timing view once the
+# partition has one, else a black box.
+PARTITION_SLOW_LIB := $(BUILD)/$(PARTITION)/views/$(PARTITION)_slow.lib
+$(BUILD)/$(TOP)/synth/synth.v: $(BUILD)/$(TOP)/sources.sha
+	$(call synthesize,$(TOP),$(@D),$(BUILD)/$(TOP)/files.txt,constraints/$(TOP)_flow.sdc,$(IHP_SLOW_LIBS) $(wildcard $(PARTITION_SLOW_LIB)),$(IHP_LEFS),$(SYNTH_DONT_USE_IHP),$(PARTITION),rst_n presetn)
+	python3 flow/unit_area.py $@ $(IHP_SLOW_LIBS) > $(@D)/units.txt
+
+# ----------------------------------------------------------------------------
+# Reference synthesis on sky130
+# ----------------------------------------------------------------------------
+sky130: $(BUILD)/$(TOP)_sky130/synth/synth.v
+$(BUILD)/$(TOP)_sky130/synth/synth.v: $(BUILD)/$(TOP)_sky130/sources.sha
+	$(call synthesize,$(TOP),$(@D),$(BUILD)/$(TOP)_sky130/files.txt,constraints/$(TOP)_sky130.sdc,$(SKY130_LIBS),$(SKY130_LEFS),$(SYNTH_DONT_USE_SKY130),,rst_n presetn)
+	python3 flow/unit_area.py $@ $(SKY130_LIBS) > $(@D)/units.txt
+
+# ----------------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------------
+# $(call stages,LEVEL,NETLIST,BLOCK_VIEWS): every stage reads the database
+# of the stage before it and writes its own, so a change restarts the flow
+# at the stage that it touches.
+define stages
+$(1)_LAYOUT := $(BUILD)/$(1)/layout
+$(1)_ENV    := LEVEL=$(1) RESULTS_DIR=$(BUILD)/$(1)/layout PLATFORM_DIR=$(PLATFORM_DIR) \
+               NETLIST=$(2) FLOW_SDC=constraints/$(1)_flow.sdc BLOCK_VIEWS='$(3)'
+$(1)_COMMON := flow/setup.tcl flow/settings_$(1).tcl constraints/$(1).sdc constraints/$(1)_flow.sdc
+
+$(BUILD)/$(1)/layout/floorplan.odb: $(2) flow/$(1)_floorplan.tcl $$($(1)_COMMON) $(4)
+	mkdir -p $$(@D) && $$($(1)_ENV) $$(call layout,flow/$(1)_floorplan.tcl,$$(@D)/floorplan.log)
+$(BUILD)/$(1)/layout/grid.odb: $(BUILD)/$(1)/layout/floorplan.odb flow/$(1)_grid.tcl $$($(1)_COMMON)
+	$$($(1)_ENV) $$(call layout,flow/$(1)_grid.tcl,$$(@D)/grid.log)
+$(BUILD)/$(1)/layout/scan.odb: $(BUILD)/$(1)/layout/grid.odb flow/scan_swap.tcl $$($(1)_COMMON)
+	$$($(1)_ENV) $$(call layout,flow/scan_swap.tcl,$$(@D)/scan.log)
+$(BUILD)/$(1)/layout/place.odb: $(BUILD)/$(1)/layout/scan.odb flow/place.tcl $$($(1)_COMMON)
+	$$($(1)_ENV) $$(call layout,flow/place.tcl,$$(@D)/place.log)
+$(BUILD)/$(1)/layout/cts.odb: $(BUILD)/$(1)/layout/place.odb flow/clock_tree.tcl $$($(1)_COMMON)
+	$$($(1)_ENV) $$(call layout,flow/clock_tree.tcl,$$(@D)/cts.log)
+$(BUILD)/$(1)/layout/groute.odb: $(BUILD)/$(1)/layout/cts.odb flow/global_route.tcl $$($(1)_COMMON)
+	$$($(1)_ENV) $$(call layout,flow/global_route.tcl,$$(@D)/groute.log)
+$(BUILD)/$(1)/layout/route.odb: $(BUILD)/$(1)/layout/groute.odb flow/detail_route.tcl $$($(1)_COMMON)
+	$$($(1)_ENV) $$(call layout,flow/detail_route.tcl,$$(@D)/route.log)
+$(BUILD)/$(1)/layout/antenna.odb: $(BUILD)/$(1)/layout/route.odb flow/antenna.tcl $$($(1)_COMMON)
+	$$($(1)_ENV) $$(call layout,flow/antenna.tcl,$$(@D)/antenna.log)
+$(BUILD)/$(1)/layout/final.odb: $(BUILD)/$(1)/layout/antenna.odb flow/fill.tcl $$($(1)_COMMON)
+	$$($(1)_ENV) $$(call layout,flow/fill.tcl,$$(@D)/final.log)
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/layout/final.odb flow/gds.py
+	$$(call gds_merge,$(BUILD)/$(1)/layout/final.def,$$@,$(BUILD)/$(1)/layout/gds.log,$(IHP_LEFS) $(5),$(GDS_INPUTS) $(6))
+$(BUILD)/$(1)/layout/%.png: $(BUILD)/$(1)/layout/%.odb flow/picture.tcl
+	$$(call picture,$(BUILD)/$(1)/layout/$$*.def,$$@,$(5))
+endef
+
+PARTITION_VIEWS := $(BUILD)/$(PARTITION)/views
+PARTITION_BLOCK := $(PARTITION) $(PARTITION_VIEWS)/$(PARTITION).lef $(PARTITION_VIEWS)/$(PARTITION)
+
+$(eval $(call stages,$(PARTITION),$(BUILD)/$(PARTITION)/synth/synth.v,,,,))
+$(eval $(call stages,$(TOP),$(BUILD)/$(TOP)/synth/synth.v,$(PARTITION_BLOCK),$(PARTITION_VIEWS)/$(PARTITION).lef $(PARTITION_VIEWS)/$(PARTITION)_slow.lib $(PARTITION_VIEWS)/$(PARTITION)_fast.lib,$(PARTITION_VIEWS)/$(PARTITION).lef,$(BUILD)/$(PARTITION)/final.gds))
+
+LEVELS := $(PARTITION) $(TOP)
+floorplan: $(foreach l,$(LEVELS),$(BUILD)/$(l)/layout/floorplan.odb)
+place:     $(foreach l,$(LEVELS),$(BUILD)/$(l)/layout/place.odb)
+cts:       $(foreach l,$(LEVELS),$(BUILD)/$(l)/layout/cts.odb)
+route:     $(foreach l,$(LEVELS),$(BUILD)/$(l)/layout/final.odb)
+gds:       $(foreach l,$(LEVELS),$(BUILD)/$(l)/final.gds)
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# GDS, abstract, timing views one corner a session, netlist, parasitics and
+# constraints of each level.
+define views
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/layout/final.odb flow/views.tcl constraints/$(1)_views.sdc
+	mkdir -p $$(@D)
+	$$($(1)_ENV) VIEWS_DIR=$$(@D) VIEW_CORNER=none $$(call layout,flow/views.tcl,$$(@D)/abstract.log)
+$(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/layout/final.odb flow/views.tcl constraints/$(1)_views.sdc
+	mkdir -p $$(@D)
+	$$($(1)_ENV) VIEWS_DIR=$$(@D) VIEW_CORNER=$$* $$(call layout,flow/views.tcl,$$(@D)/$$*.log)
+$(1)-views: $(BUILD)/$(1)/views/$(1).lef $(foreach c,slow typ fast,$(BUILD)/$(1)/views/$(1)_$(c).lib) $(BUILD)/$(1)/final.gds
+endef
+$(foreach l,$(LEVELS),$(eval $(call views,$(l))))
+views: $(foreach l,$(LEVELS),$(l)-views)
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+signoff: views
+	signoff run signoff/$(PARTITION).toml
+	signoff run signoff/$(TOP).toml
+
+early-%:
+	signoff run signoff/$*.toml --early $(firstword $(wildcard $(BUILD)/$*/layout/place.def) $(BUILD)/$*/synth/synth.v)
+
+equivalence-%: $(BUILD)/%/synth/synth.v
+	$(call equivalence,$*,$(BUILD)/$*/equivalence,$(firstword $(wildcard $(BUILD)/$*/layout/final.v) $<),$(BUILD)/$*/synth,$(BUILD)/$*/files.txt,$(IHP_SLOW_LIBS),$(if $(filter $(TOP),$*),$(PARTITION)),clk pclk,scan_out,scan_en)
+
+# ----------------------------------------------------------------------------
+# Simulation and model
+# ----------------------------------------------------------------------------
+# Targets for the testbench and the reference model go here.
+
+clean:
+	rm -rf $(BUILD)/$(PARTITION) $(BUILD)/$(TOP) $(BUILD)/$(TOP)_sky130

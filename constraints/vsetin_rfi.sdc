@@ -1,0 +1,123 @@
+# ============================================================================
+# vsetin_rfi.sdc : top-level constraints by mode
+# ============================================================================
+# The mode comes from SIGNOFF_MODE (func, shift) or from sdc_mode, which the
+# flow SDC sets to flow and the view SDC to views. Both of those time the
+# functional clocks with scan_en and scan_mode left free.
+
+if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {
+    set mode $::env(SIGNOFF_MODE)
+} elseif {[info exists ::sdc_mode]} {
+    set mode $::sdc_mode
+} else {
+    set mode func
+}
+
+source /opt/signoff/sdc.tcl
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+# clk and pclk are asynchronous. Their only crossings are bounded below.
+set clk_period  [dict get {func 7.843 flow 7.843 views 7.843 shift 40.0} $mode]
+set pclk_period [dict get {func 20.0  flow 20.0  views 20.0  shift 40.0} $mode]
+
+create_clock -name clk  -period $clk_period  [get_ports clk]
+create_clock -name pclk -period $pclk_period [get_ports pclk]
+set_clock_uncertainty -setup 0.25 [get_clocks {clk pclk}]
+set_clock_uncertainty -hold  0.05 [get_clocks {clk pclk}]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+# func holds the scan controls low and shift holds them high. The flow and
+# view modes hold scan_mode low and leave scan_en free, so that hold repair
+# sees the shift paths at the functional clock.
+if {$mode eq "shift"} {
+    set_case_analysis 1 [get_ports {scan_mode scan_en}]
+} elseif {$mode eq "func"} {
+    set_case_analysis 0 [get_ports {scan_mode scan_en}]
+} else {
+    set_case_analysis 0 [get_ports scan_mode]
+}
+
+# ----------------------------------------------------------------------------
+# Derates, drivers and loads
+# ----------------------------------------------------------------------------
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# The views leave the driver out, because the timing model would count it
+# into every arc. The sky130 reference names its own driver.
+set driver [expr {[info exists ::sdc_driver] ? $::sdc_driver : {sg13g2_buf_2 X}}]
+if {$mode ne "views"} {
+    set_driving_cell -lib_cell [lindex $driver 0] -pin [lindex $driver 1] [all_inputs]
+}
+set_load 0.020 [all_outputs]
+set_max_fanout 8 [current_design]
+
+# ----------------------------------------------------------------------------
+# Filterbank, west edge
+# ----------------------------------------------------------------------------
+set core_outside [at_mean_arrival clk]
+set fb_ports [get_ports {fb_valid fb_data[*]}]
+set_input_delay {*}$core_outside -max 3.5 $fb_ports
+set_input_delay {*}$core_outside -min 0.0 $fb_ports
+
+# ----------------------------------------------------------------------------
+# Beamformer, east edge
+# ----------------------------------------------------------------------------
+set bf_ports [get_ports {bf_valid bf_data[*]}]
+set_output_delay {*}$core_outside -max 3.1 $bf_ports
+set_output_delay {*}$core_outside -min 0.0 $bf_ports
+
+# ----------------------------------------------------------------------------
+# APB3, south edge
+# ----------------------------------------------------------------------------
+set apb_outside [at_mean_arrival pclk]
+set apb_input_ports  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set apb_output_ports [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_input_delay  {*}$apb_outside -max 9.0 $apb_input_ports
+set_input_delay  {*}$apb_outside -min 0.0 $apb_input_ports
+set_output_delay {*}$apb_outside -max 8.0 $apb_output_ports
+set_output_delay {*}$apb_outside -min 0.0 $apb_output_ports
+
+# ----------------------------------------------------------------------------
+# Scan, south edge
+# ----------------------------------------------------------------------------
+# Chains 0 to 7 shift on clk and chain 8 on pclk. The controls are held by
+# case analysis in both timed modes and are timed on clk in the others.
+set scan_core_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set scan_core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set scan_controls     [get_ports {scan_en scan_mode}]
+set_input_delay  {*}$core_outside -max 9.0 [concat $scan_core_inputs $scan_controls]
+set_input_delay  {*}$core_outside -min 0.0 [concat $scan_core_inputs $scan_controls]
+set_output_delay {*}$core_outside -max 8.0 $scan_core_outputs
+set_output_delay {*}$core_outside -min 0.0 $scan_core_outputs
+set_input_delay  {*}$apb_outside  -max 9.0 [get_ports {scan_in[8]}]
+set_input_delay  {*}$apb_outside  -min 0.0 [get_ports {scan_in[8]}]
+set_output_delay {*}$apb_outside  -max 8.0 [get_ports {scan_out[8]}]
+set_output_delay {*}$apb_outside  -min 0.0 [get_ports {scan_out[8]}]
+
+# ----------------------------------------------------------------------------
+# Asynchronous resets
+# ----------------------------------------------------------------------------
+# rst_n and presetn assert asynchronously and are released through their
+# reset synchronizers; in shift mode they reach the domains directly. The
+# bound keeps the assertion within one core cycle, and the release is timed
+# from the synchronizers' last stage.
+set_max_delay -ignore_clock_latency 6.0 -from [get_ports {rst_n presetn}]
+set_false_path -hold -from [get_ports {rst_n presetn}]
+
+# ----------------------------------------------------------------------------
+# Flow mode
+# ----------------------------------------------------------------------------
+# With scan_en free the scan budgets of 9 and 8 ns would be timed against
+# the 7.843 ns clock, which no sign-off mode does: shift times them at 40 ns.
+# The flow therefore keeps only their hold checks.
+if {$mode in {flow views}} {
+    set_false_path -setup -from [concat $scan_core_inputs $scan_controls [get_ports {scan_in[8]}]]
+    set_false_path -setup -to [concat $scan_core_outputs [get_ports {scan_out[8]}]]
+}

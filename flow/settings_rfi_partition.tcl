@@ -1,0 +1,101 @@
+# ============================================================================
+# settings_rfi_partition.tcl : partition layout settings by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# The outline is (cell area + SRAM area) / 0.63. Its height h and width w
+# follow from the die at 3:2: the die is w + 150 um wide (120 um west strip,
+# 30 um east strip) and 4h + 280 um tall (south band 240 um, channels and the
+# north margin 40 um), so w = 6h + 270.
+set target_utilization  0.63
+set row_height          3.78
+set site_width          0.48
+
+set sram_west_offset    60.0
+set sram_gap            20.0
+set sram_halo           10.0
+set sram_pin_halo       12.0
+
+set pin_layers_h        {Metal3}
+set pin_layers_v        {Metal2}
+set pin_band_margin     8.0
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set rail_width          0.44
+set top_strap_width     2.2
+set top_strap_pitch     75.6
+set top_strap_offset    13.6
+set sram_strap_width    2.0
+set sram_strap_pitch    24.0
+set sram_strap_offset   4.0
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density       0.68
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# A balanced trunk in x: one driver at the clock pin, two branch buffers and
+# four taps along the logic band, all on Metal5 under a double-width rule.
+set trunk_cell          sg13g2_buf_16
+set trunk_taps          4
+set tree_max_skew       0.25
+set tree_cluster_size   8
+set tree_cluster_diameter 60
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set signal_layers       Metal2-Metal5
+set clock_layers        Metal4-Metal5
+set layer_adjustments   {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_margin      10
+set fill_cells          {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# Synchronizer and reset stages stay out of the chains.
+set scan_exclude        {*u_reset_sync* *u_sync* *sync_stage*}
+set scan_chains         {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]}}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+set port_buffer         sg13g2_buf_4
+set place_padding       1
+set setup_margin        0.1
+set hold_margin         0.1
+
+# ----------------------------------------------------------------------------
+# Clock trunk
+# ----------------------------------------------------------------------------
+# Built from the outline and the clock pin: a root buffer at the pin, then a
+# trunk balanced in x along the middle of the logic band, ending in taps at
+# one eighth, three eighths, five eighths and seven eighths of the width.
+set tap_weight_y        2.0
+
+proc clock_trunk {} {
+    set block  [ord::get_db_block]
+    set dbu    [$block getDbUnitsPerMicron]
+    set die    [$block getDieArea]
+    set width  [expr {[$die xMax] / double($dbu)}]
+    set pin    [lindex [[$block findBTerm clk] getBPins] 0]
+    set pin_y  [expr {([[$pin getBBox] yMin] + [[$pin getBBox] yMax]) / 2.0 / $dbu}]
+    set band_y [expr {round($pin_y / $::row_height) * $::row_height}]
+
+    set taps {}
+    foreach k {0 1 2 3} {
+        lappend taps [list clock_trunk_tap_$k [expr {(2 * $k + 1) * $width / 8.0}] $band_y {}]
+    }
+    set west [list clock_trunk_west [expr {$width / 4.0}] $band_y [lrange $taps 0 1]]
+    set east [list clock_trunk_east [expr {3.0 * $width / 4.0}] $band_y [lrange $taps 2 3]]
+    set middle [list clock_trunk_middle [expr {$width / 2.0}] $band_y [list $west $east]]
+    return [list clock_trunk_root 4.0 $band_y [list $middle]]
+}

@@ -1,0 +1,121 @@
+# ============================================================================
+# settings_vsetin_rfi.tcl : top-level layout settings by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# The die is the stack of four partitions with the south band below it, the
+# west strip beside it and the east strip after it.
+set row_height          3.78
+set site_width          0.48
+set south_band          240.0
+set west_strip          120.0
+set east_strip          30.0
+set channel             10.0
+set north_margin        10.0
+
+set sram_x              600.0
+set sram_halo           10.0
+set sram_pin_halo       36.0
+set partition_halo      2.0
+
+set pin_layers_h        {Metal3}
+set pin_layers_v        {Metal2}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+# TopMetal2 carries about 0.5 W, fed at both ends of each strap. With straps
+# of width w at pitch p per net the drop at the middle of a strap is
+# I R / 8 = (0.42 A p / H) (0.011 ohm L / w) / 8, which is 8 mV (0.7 %) for
+# w = 4 um and p = 40 um on a die of 3.2 x 2.2 mm.
+set rail_width          0.44
+set tm1_strap_width     2.2
+set tm1_strap_pitch     75.6
+set tm1_strap_offset    13.6
+set tm2_strap_width     4.0
+set tm2_strap_pitch     40.0
+set tm2_strap_offset    10.0
+set sram_strap_width    2.0
+set sram_strap_pitch    24.0
+set sram_strap_offset   4.0
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_exclude        {*stage_1* *stage_2*}
+set scan_chains         {}
+
+# ----------------------------------------------------------------------------
+# Placement and repair
+# ----------------------------------------------------------------------------
+set place_density       0.70
+set place_padding       1
+set port_buffer         sg13g2_buf_4
+set setup_margin        0.1
+set hold_margin         0.1
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+set trunk_cell          sg13g2_buf_16
+set tap_weight_y        1.0
+set tree_max_skew       0.25
+set tree_cluster_size   8
+set tree_cluster_diameter 60
+
+# The root sits at the clock pin in the middle of the stack. One branch runs
+# up and down the west strip with a tap beside each partition's clock pin;
+# the other runs along the south band to the east strip and up it.
+proc clock_trunk {} {
+    set block  [ord::get_db_block]
+    set dbu    [$block getDbUnitsPerMicron]
+    set die    [$block getDieArea]
+    set width  [expr {[$die xMax] / double($dbu)}]
+    set pin    [lindex [[$block findBTerm clk] getBPins] 0]
+    set root_y [expr {([[$pin getBBox] yMin] + [[$pin getBBox] yMax]) / 2.0 / $dbu}]
+    set west_x [expr {$::west_strip / 2.0}]
+    set east_x [expr {$width - $::east_strip / 2.0}]
+    set south_y [expr {$::south_band / 2.0}]
+
+    # Partition taps at their clock pins
+    set west_taps {}
+    set east_taps {}
+    foreach inst [lsort -command compare_name [partitions]] {
+        set clock [$inst findITerm clk]
+        lassign [$clock getAvgXY] found x y
+        set y [expr {$y / double($dbu)}]
+        set index [string index [$inst getName] end]
+        lappend west_taps [list clock_trunk_partition_$index $west_x $y {}]
+        lappend east_taps [list clock_trunk_east_$index $east_x $y {}]
+    }
+
+    set south_taps {}
+    foreach k {0 1 2 3} {
+        lappend south_taps [list clock_trunk_south_$k [expr {(2 * $k + 1) * $width / 8.0}] $south_y {}]
+    }
+    set east [list clock_trunk_east [expr {$width - $::east_strip / 2.0}] $south_y $east_taps]
+    set south [list clock_trunk_south $west_x $south_y [concat $south_taps [list $east]]]
+    set west [list clock_trunk_west $west_x $root_y $west_taps]
+    return [list clock_trunk_root 4.0 $root_y [list $west $south]]
+}
+
+proc partitions {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq "rfi_partition"} { lappend found $inst }
+    }
+    return $found
+}
+
+proc compare_name {a b} { string compare [$a getName] [$b getName] }
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set signal_layers       Metal2-TopMetal1
+set clock_layers        Metal4-Metal5
+set layer_adjustments   {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set antenna_margin      10
+set fill_cells          {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

@@ -1,0 +1,93 @@
+# ============================================================================
+# setup.tcl : libraries, corners and stage database handling
+# ============================================================================
+
+set level    $::env(LEVEL)
+set stage_dir $::env(RESULTS_DIR)
+set platform $::env(PLATFORM_DIR)
+file mkdir $stage_dir
+
+# ----------------------------------------------------------------------------
+# Libraries and corners
+# ----------------------------------------------------------------------------
+set sram_cell RM_IHPSG13_1P_512x64_c2_bm_bist
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow fast"}]
+set corner_files {
+    slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
+    typ  {sg13g2_stdcell_typ_1p20V_25C   typ_1p20V_25C}
+    fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+}
+
+define_corners {*}$corners
+foreach corner $corners {
+    lassign [dict get $corner_files $corner] cells sram
+    read_liberty -corner $corner $platform/lib/$cells.lib
+    read_liberty -corner $corner $platform/lib/${sram_cell}_$sram.lib
+}
+
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $platform/lef/${sram_cell}.lef
+
+# A hardened block is read from its abstract and its timing view of each
+# corner, named PREFIX_CORNER.lib.
+foreach {block lef prefix} [expr {[info exists ::env(BLOCK_VIEWS)] ? $::env(BLOCK_VIEWS) : ""}] {
+    read_lef $lef
+    foreach corner $corners { read_liberty -corner $corner ${prefix}_$corner.lib }
+}
+
+# ----------------------------------------------------------------------------
+# Settings of this level
+# ----------------------------------------------------------------------------
+source flow/settings_$level.tcl
+
+set dont_use_cells {
+    sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+    sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_dl*
+    sg13g2_ebufn_* sg13g2_einvn_*
+}
+
+# ----------------------------------------------------------------------------
+# Stage databases
+# ----------------------------------------------------------------------------
+proc apply_constraints {} {
+    read_sdc $::env(FLOW_SDC)
+    source $::platform/setRC.tcl
+    set_dont_use $::dont_use_cells
+    if {[llength [[ord::get_db_block] getTrackGrids]] > 0} {
+        set_routing_layers -signal $::signal_layers -clock $::clock_layers
+    }
+}
+
+set clock_tree_built 0
+
+proc load_stage {name} {
+    read_db $::stage_dir/$name.odb
+    set ::clock_tree_built [expr {$name ni {floorplan grid scan place}}]
+    apply_constraints
+    if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
+}
+
+proc save_stage {name} {
+    write_db $::stage_dir/$name.odb
+    write_def $::stage_dir/$name.def
+    write_verilog $::stage_dir/$name.v
+    write_sdc $::stage_dir/$name.sdc
+}
+
+proc report_stage {name} {
+    set report $::stage_dir/$name.rpt
+    report_design_area                                  > $report
+    report_worst_slack -max -digits 3                  >> $report
+    report_worst_slack -min -digits 3                  >> $report
+    report_tns -digits 3                               >> $report
+    report_checks -path_delay max -group_path_count 5 -format end >> $report
+    report_checks -path_delay max -digits 3            >> $report
+    report_checks -path_delay min -digits 3            >> $report
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+    puts "== $name: [exec grep -m1 -i {design area} $report]"
+    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    set tns   [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+    puts [format "== %s: setup %.3f hold %.3f tns %.1f" $name $setup $hold $tns]
+}
