@@ -46,6 +46,8 @@ ADDR = {
     "WEIGHT_ADDR":  0x030,
     "WEIGHT_DATA":  0x034,
 }
+FINAL_REGISTERS = ("STATUS", "SOLVE_FAIL", "SOLVE_MISS", "WEIGHT_SAT",
+                   "OUT_SAT", "INTEGRATIONS")
 COUNTERS = ("SOLVE_FAIL", "SOLVE_MISS", "WEIGHT_SAT", "OUT_SAT", "INTEGRATIONS")
 CTRL_ENABLE = 1
 CTRL_BYPASS = 2
@@ -82,6 +84,9 @@ class Params:
     idle_while_disabled: bool = True
     # The weight former ignores a broadcast once another channel became final
     drop_superseded: bool = True
+    # The solver takes DIAG_LOAD from an integration that started while it
+    # was busy, instead of from the channel's own integration
+    diag_from_next: bool = False
 
 
 @dataclass
@@ -94,14 +99,17 @@ class Result:
     accepts: list = field(default_factory=list)
     bursts: list = field(default_factory=list)
     broadcasts: list = field(default_factory=list)
+    starts: list = field(default_factory=list)
     integrated: int = 0
+    frames: int = 0
 
     def final_registers(self):
         values = {"STATUS": self.overrun}
         values.update(self.counters)
-        return [(ADDR[name], values[name]) for name in
-                ("STATUS", "SOLVE_FAIL", "SOLVE_MISS", "WEIGHT_SAT",
-                 "OUT_SAT", "INTEGRATIONS")]
+        return [(ADDR[name], values[name]) for name in FINAL_REGISTERS]
+
+    def final_values(self):
+        return dict(zip(FINAL_REGISTERS, (value for _, value in self.final_registers())))
 
 
 # ----------------------------------------------------------------------------
@@ -287,6 +295,7 @@ class RfiModel:
         self.cross_store = [None] * CHANNELS
         self.refcov_store = [None] * CHANNELS
         self.solver_idle_at = -1
+        self.diag_history = []
         self.pending = []
         self.last_final = None
         self.history = [[] for _ in range(CHANNELS)]
@@ -328,12 +337,9 @@ class RfiModel:
     def offer(self, time, channel):
         if time >= self.solver_idle_at:
             self.solver_idle_at = time + self.params.solver_window
-            weights, saturated, ok = solve_channel(
-                self.refcov_store[channel], self.cross_store[channel], self.diag)
-            if not ok:
-                self.count("SOLVE_FAIL")
-            self.pending.append((time + self.params.solver_window, channel,
-                                 time, weights, saturated))
+            self.pending.append((time + self.params.solver_window, channel, time,
+                                 self.refcov_store[channel],
+                                 self.cross_store[channel], self.diag))
             self.result.accepts.append((time, channel))
             return True
         self.count("SOLVE_MISS")
@@ -341,7 +347,14 @@ class RfiModel:
 
     def deliver(self, until):
         while self.pending and self.pending[0][0] <= until:
-            arrival, channel, end, weights, saturated = self.pending.pop(0)
+            arrival, channel, end, refcov, cross, diag = self.pending.pop(0)
+            if self.params.diag_from_next:
+                for start, value in self.diag_history:
+                    if end < start <= arrival:
+                        diag = value
+            weights, saturated, ok = solve_channel(refcov, cross, diag)
+            if not ok:
+                self.count("SOLVE_FAIL")
             taken = (not self.params.drop_superseded) or self.last_final == channel
             if taken:
                 self.history[channel].append((end, weights))
@@ -381,6 +394,7 @@ class RfiModel:
 
         if enabled and idle >= max(1, self.start_gap_reg):
             self.start_count()
+            self.result.starts.append(time)
         if self.state != "counting":
             self.result.outputs.append(0)
             return
@@ -388,6 +402,7 @@ class RfiModel:
         if self.integration_pending:
             self.int_frames = max(1, self.int_frames_reg)
             self.diag = self.diag_reg
+            self.diag_history.append((time, self.diag))
             self.integration_pending = False
 
         integrated = (self.last_integrated is None
@@ -450,6 +465,7 @@ class RfiModel:
             return
         self.channel = 0
         self.frame += 1
+        self.result.frames += 1
         if self.frame == self.int_frames:
             self.count("INTEGRATIONS")
             self.frame = 0

@@ -1,0 +1,745 @@
+#!/usr/bin/env python3
+# ============================================================================
+# gen_cases.py : testbench cases from the block model
+# ============================================================================
+
+import argparse
+import cmath
+import math
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import fp32       # noqa: E402
+import rfi_model  # noqa: E402
+from rfi_model import ADDR, Beat, Params, Write  # noqa: E402
+
+SAMPLES = rfi_model.SAMPLES
+CHANNELS = rfi_model.CHANNELS
+REGULAR = rfi_model.SAMPLE_INTERVAL - 1
+SETUP_GAP = 64
+START = 24
+
+# Timing margins around the approximations of the model
+SOLVER_WINDOW = 200
+SOLVER_MARGIN = 60
+REUSE_GUARD = 700
+SETTLE = 450
+LONG_GAP = 500
+MODE1_DELAY = 20
+MODE1_LATEST = 100
+STRETCH = 300
+
+
+# ----------------------------------------------------------------------------
+# Sample scenes
+# ----------------------------------------------------------------------------
+
+def clip8(value):
+    return max(-128, min(127, int(math.floor(value + 0.5))))
+
+
+def quantize(value):
+    return clip8(value.real), clip8(value.imag)
+
+
+def gaussian(rng, sigma):
+    return complex(rng.gauss(0.0, sigma), rng.gauss(0.0, sigma))
+
+
+def phasor(rng, low, high):
+    return cmath.rect(rng.uniform(low, high), rng.uniform(0.0, 2.0 * math.pi))
+
+
+class Scene:
+    # Interferers seen by every element and every reference
+    def __init__(self, rng, interferers=1, power=24.0, element_gain=(0.5, 1.0),
+                 ref_gain=(0.6, 1.0), signal=2.0, noise=1.0, ref_noise=1.0):
+        self.power = power
+        self.signal = signal
+        self.noise = noise
+        self.ref_noise = ref_noise
+        self.element_gains = [[phasor(rng, *element_gain) for _ in range(16)]
+                              for _ in range(interferers)]
+        self.ref_gains = [[phasor(rng, *ref_gain) for _ in range(4)]
+                          for _ in range(interferers)]
+
+    def sample(self, rng):
+        sources = [gaussian(rng, self.power) for _ in self.ref_gains]
+        elements = []
+        for e in range(16):
+            value = sum(g[e] * s for g, s in zip(self.element_gains, sources))
+            value += gaussian(rng, self.signal) + gaussian(rng, self.noise)
+            elements.append(quantize(value))
+        refs = []
+        for k in range(4):
+            value = sum(a[k] * s for a, s in zip(self.ref_gains, sources))
+            refs.append(quantize(value + gaussian(rng, self.ref_noise)))
+        return elements, refs
+
+    def draw(self, rng, count=SAMPLES):
+        return [self.sample(rng) for _ in range(count)]
+
+
+def silence_elements(samples):
+    return [([(0, 0)] * 16, refs) for _, refs in samples]
+
+
+def random_samples(rng, count, sigma=25.0):
+    return [([quantize(gaussian(rng, sigma)) for _ in range(16)],
+             [quantize(gaussian(rng, sigma)) for _ in range(4)])
+            for _ in range(count)]
+
+
+# ----------------------------------------------------------------------------
+# Case construction
+# ----------------------------------------------------------------------------
+
+class Case:
+    def __init__(self, name, seed, title, shows, rules, int_frames=1,
+                 diag=0x43800000, start_gap=16, ctrl=1):
+        self.name = name
+        self.title = title
+        self.shows = shows
+        self.rules = rules
+        self.rng = random.Random(seed)
+        self.lines = []
+        self.writes = []
+        self.expect = {}
+        self.start_gap = start_gap
+        self.write("INT_FRAMES", int_frames, 0)
+        self.write("DIAG_LOAD", diag, 0)
+        self.write("START_GAP", start_gap, 0)
+        self.write("CTRL", ctrl, 0)
+        self.preroll(SETUP_GAP)
+
+    def write(self, register, value, mode):
+        self.writes.append((len(self.lines), mode, ADDR[register], value & 0xFFFFFFFF))
+
+    def beat(self, sample, gap=REGULAR):
+        assert 0 <= gap <= 0xFFFF
+        self.lines.append((gap, rfi_model.pack_input(*sample)))
+
+    def send(self, samples, gaps=REGULAR, first_gap=None):
+        if isinstance(gaps, int):
+            gaps = [gaps] * len(samples)
+        gaps = list(gaps)
+        if first_gap is not None:
+            gaps[0] = first_gap
+        for sample, gap in zip(samples, gaps):
+            self.beat(sample, gap)
+
+    def preroll(self, gap=REGULAR):
+        # A zero beat gives a zero output whether or not it is counted, so
+        # the outcome does not hang on when the preceding write completed
+        self.beat(([(0, 0)] * 16, [(0, 0)] * 4), gap)
+
+    def enable(self, ctrl=1, gap=REGULAR):
+        self.write("CTRL", ctrl, 0)
+        self.preroll(gap)
+
+    # timing for the model
+
+    def timeline(self, mode1_delay=MODE1_DELAY, stretch=0):
+        mode0 = {beat for beat, mode, _, _ in self.writes if mode == 0}
+        times = []
+        time = -1
+        for index, (gap, _) in enumerate(self.lines):
+            time += gap + 1 + (stretch if index in mode0 else 0)
+            times.append(time)
+        beats = [Beat(t, data) for t, (_, data) in zip(times, self.lines)]
+        writes = []
+        for beat, mode, addr, data in self.writes:
+            when = times[beat] if mode == 0 else times[beat] + mode1_delay
+            writes.append(Write(when, addr, data))
+        return beats, writes
+
+    def run(self, params=None, **timing):
+        beats, writes = self.timeline(**timing)
+        return rfi_model.run(beats, writes, params or Params(solver_window=SOLVER_WINDOW))
+
+
+# ----------------------------------------------------------------------------
+# Robustness checks
+# ----------------------------------------------------------------------------
+
+def check_margins(case, result):
+    lower = SOLVER_WINDOW - SOLVER_MARGIN
+    upper = min(SOLVER_WINDOW + SOLVER_MARGIN, rfi_model.BURST_CYCLES)
+    for end, channel, _ in result.finals:
+        for accepted, other in result.accepts:
+            distance = end - accepted
+            assert not (lower < distance < upper), (
+                f"{case.name}: channel {channel} ends {distance} cycles after "
+                f"the solver took channel {other}")
+    for accepted, channel in result.accepts:
+        later = [start for start, c in result.bursts if c == channel and start > accepted]
+        if later:
+            assert later[0] - accepted > REUSE_GUARD, (
+                f"{case.name}: channel {channel} restarts {later[0] - accepted} "
+                f"cycles after its update")
+
+
+    ctrl_times = [w.time for w in case.timeline()[1] if w.addr == ADDR["CTRL"]]
+    for time in result.starts[1:] + ctrl_times:
+        earlier = [accepted for accepted, _ in result.accepts if accepted < time]
+        if earlier:
+            assert time - earlier[-1] > SETTLE, (
+                f"{case.name}: count start or CTRL write {time - earlier[-1]} "
+                f"cycles after a solve")
+
+
+def observable(result):
+    return result.outputs, result.final_registers(), result.weights
+
+
+def check_variants(case, nominal):
+    window_low = SOLVER_WINDOW - SOLVER_MARGIN + 1
+    window_high = min(SOLVER_WINDOW + SOLVER_MARGIN - 1, rfi_model.BURST_CYCLES)
+    variants = [
+        ("short solver window", Params(solver_window=window_low), {}),
+        ("long solver window", Params(solver_window=window_high), {}),
+        ("early weights", Params(solver_window=SOLVER_WINDOW, weight_apply=window_high + 44), {}),
+        ("late weights", Params(solver_window=SOLVER_WINDOW, weight_apply=REUSE_GUARD), {}),
+        ("idle counted only while enabled",
+         Params(solver_window=SOLVER_WINDOW, idle_while_disabled=False), {}),
+        ("broadcast kept after another final",
+         Params(solver_window=SOLVER_WINDOW, drop_superseded=False), {}),
+        ("DIAG_LOAD of a later integration",
+         Params(solver_window=SOLVER_WINDOW, diag_from_next=True), {}),
+        ("immediate writes", None, {"mode1_delay": 0}),
+        ("slow writes", None, {"mode1_delay": MODE1_LATEST}),
+        ("lengthened write gaps", None, {"stretch": STRETCH}),
+    ]
+    reference = observable(nominal)
+    for label, params, timing in variants:
+        other = observable(case.run(params, **timing))
+        for part, mine, theirs in zip(("outputs", "registers", "weights"), reference, other):
+            if mine != theirs:
+                index = next(i for i, (a, b) in enumerate(zip(mine, theirs)) if a != b)
+                raise AssertionError(f"{case.name}: {part} differ at {index} with {label}")
+
+
+def check_expect(case, result):
+    values = result.final_values()
+    for key, value in case.expect.items():
+        assert values[key] == value, f"{case.name}: {key} = {values[key]}, expected {value}"
+
+
+# ----------------------------------------------------------------------------
+# Cases
+# ----------------------------------------------------------------------------
+
+def case_workload():
+    case = Case("workload", 101, "Sustained workload",
+                "Three frames at one beat every 4 cycles, one integration a frame. "
+                "A strong interferer in the elements and the references is "
+                "cancelled from the second frame on.",
+                "1, 2.2, 2.3, 3.1 to 3.6")
+    scenes = [Scene(case.rng, interferers=1 + channel % 2) for channel in range(CHANNELS)]
+    case.beat(scenes[0].sample(case.rng), START)
+    first = True
+    for frame in range(3):
+        for channel in range(CHANNELS):
+            samples = scenes[channel].draw(case.rng)
+            if first:
+                samples = samples[1:]
+                first = False
+            case.send(samples)
+    case.expect = {"INTEGRATIONS": 3, "SOLVE_MISS": 0, "SOLVE_FAIL": 0, "STATUS": 0}
+    return case
+
+
+def case_int2():
+    case = Case("int2", 202, "Two frames per integration",
+                "The first frame writes the sums and the second adds to them and "
+                "solves. INT_FRAMES written during the first frame applies from the "
+                "next integration, which a start gap opens after four channels of "
+                "the second frame and which uses the new weights.",
+                "2.2, 2.3, 3.1",
+                int_frames=2)
+    scenes = [Scene(case.rng, interferers=1 + channel % 2) for channel in range(CHANNELS)]
+    for channel in range(CHANNELS):
+        if channel == 10:
+            case.write("INT_FRAMES", 1, 1)
+        case.send(scenes[channel].draw(case.rng), first_gap=START if channel == 0 else None)
+    for channel in range(4):
+        case.send(scenes[channel].draw(case.rng))
+    for channel in range(4):
+        case.send(scenes[channel].draw(case.rng), first_gap=LONG_GAP if channel == 0 else None)
+    case.expect = {"INTEGRATIONS": 0, "SOLVE_MISS": 0, "SOLVE_FAIL": 0, "STATUS": 0}
+    return case
+
+
+def case_overrun():
+    case = Case("overrun", 303, "Beats inside the minimum interval",
+                "Beats inside the minimum interval after the count starts, at burst "
+                "ends and starts, and across the frame and integration boundary. "
+                "Bursts of 128 cycles make the solver miss every other channel.",
+                "2.1, 2.3")
+    scenes = [Scene(case.rng) for _ in range(CHANNELS)]
+    fast = [1] * SAMPLES
+
+    def paced(*changes):
+        gaps = [REGULAR] * SAMPLES
+        for index, gap in changes:
+            gaps[index] = gap
+        return gaps
+
+    for channel in range(CHANNELS):
+        samples = scenes[channel].draw(case.rng)
+        if channel == 0:
+            gaps = paced((0, START), (1, 0), (2, 2), (63, 2))
+        elif channel == 2:
+            gaps = paced((0, 1), (1, 5))
+        elif channel == 63:
+            gaps = paced((62, 6), (63, 0))
+        elif 5 <= channel <= 59:
+            gaps = fast
+        else:
+            gaps = paced()
+        # The channel taken by the solver just before a missed one keeps
+        # zero weights whether or not its broadcast is used
+        if channel == 4 or (6 <= channel <= 58 and channel % 2 == 0):
+            samples = silence_elements(samples)
+        case.send(samples, gaps)
+    for channel in range(4):
+        gaps = paced((0, 0), (1, 8)) if channel == 0 else paced()
+        case.send(scenes[channel].draw(case.rng), gaps)
+    case.expect = {"INTEGRATIONS": 1, "SOLVE_MISS": 28, "SOLVE_FAIL": 0, "STATUS": 1}
+    return case
+
+
+def case_singular():
+    case = Case("singular", 404, "Singular R and saturation",
+                "Zero references fail the solve at DIAG_LOAD = 0, and four equal "
+                "references pass it only by rounding. A positive DIAG_LOAD solves "
+                "both, and a negative one fails every channel. Weak references "
+                "saturate the weights, which saturate the outputs once the "
+                "references are strong.",
+                "3.2 to 3.7",
+                diag=0)
+    rng = case.rng
+    normal = [Scene(rng, interferers=2) for _ in range(6)]
+    strong = Scene(rng, power=40.0, element_gain=(0.05, 0.15), ref_gain=(0.9, 1.0))
+
+    def zero_refs(samples, refs):
+        return [(elements, [(0, 0) if k in refs else r for k, r in enumerate(rs)])
+                for elements, rs in samples]
+
+    def repeated_refs(samples):
+        return [(elements, [rs[0]] * 4) for elements, rs in samples]
+
+    def weak_refs(count):
+        samples = []
+        for _ in range(count):
+            source = gaussian(rng, 40.0)
+            elements = [quantize(source * 0.9 + gaussian(rng, 2.0)) for _ in range(16)]
+            refs = [quantize(source * 0.05 + gaussian(rng, 0.7)) for _ in range(4)]
+            samples.append((elements, refs))
+        return samples
+
+    def segment(channels, builders, diag=None):
+        gap = START
+        if diag is not None:
+            case.write("DIAG_LOAD", diag, 0)
+            gap = LONG_GAP
+        for position, channel in enumerate(channels):
+            case.send(builders[channel](), first_gap=gap if position == 0 else None)
+
+    first = {
+        0: lambda: zero_refs(normal[0].draw(rng), range(4)),
+        1: lambda: repeated_refs(normal[1].draw(rng)),
+        2: lambda: zero_refs(normal[2].draw(rng), [3]),
+        3: lambda: weak_refs(SAMPLES),
+        4: lambda: normal[4].draw(rng),
+        5: lambda: normal[5].draw(rng),
+    }
+    second = dict(first)
+    second[3] = lambda: strong.draw(rng)
+    segment(range(6), first)
+    segment(range(6), second, diag=fp32.from_float(2000.0))
+    segment(range(4), second, diag=fp32.from_float(-1.0e12))
+    case.expect = {"INTEGRATIONS": 0, "SOLVE_MISS": 0, "STATUS": 0}
+    return case
+
+
+def case_restart():
+    case = Case("restart", 505, "Arming and restarting the count",
+                "ENABLE set in a continuous stream arms the sequencer. Counting "
+                "starts after a gap of START_GAP = 24 cycles but not after 23, and "
+                "a gap of 24 inside a burst restarts it at channel 0.",
+                "2.2",
+                start_gap=24, ctrl=0)
+    rng = case.rng
+    scenes = [Scene(rng, interferers=1 + channel % 2) for channel in range(6)]
+    other = random_samples(rng, 100)
+    case.send(other[:20], first_gap=START + 16)
+    case.write("CTRL", 1, 1)
+    case.send(other[20:60])
+    case.send(other[60:70], 0)
+    case.send(other[70:100], first_gap=23)
+
+    for channel in range(6):
+        samples = scenes[channel].draw(rng)
+        gaps = [REGULAR] * SAMPLES
+        if channel == 0:
+            gaps[0] = 24
+        if channel == 2:
+            gaps[20] = 23
+        if channel == 5:
+            samples = samples[:30]
+            gaps = [15] * 30
+        case.send(samples, gaps[:len(samples)])
+    for channel in range(6):
+        case.send(scenes[channel].draw(rng), first_gap=24 if channel == 0 else None)
+    case.expect = {"INTEGRATIONS": 0, "SOLVE_MISS": 0, "SOLVE_FAIL": 0, "STATUS": 0}
+    return case
+
+
+def case_toggle():
+    case = Case("toggle", 606, "ENABLE cleared and set again",
+                "ENABLE cleared in a gap inside a burst abandons the burst. Set "
+                "again, the count restarts at channel 0 after a start gap, with "
+                "channel 0's own weights. Close beats while disabled set no "
+                "OVERRUN, and BYPASS gives 8 x_e.",
+                "2.2, 2.3, 3.6")
+    rng = case.rng
+    scenes = [Scene(rng, interferers=1 + channel % 2) for channel in range(6)]
+
+    def segment(channels):
+        for channel in channels:
+            case.send(scenes[channel].draw(rng), first_gap=START if channel == 0 else None)
+
+    def abandon():
+        # A slow start on channel 5 lets the last update land before the clear
+        samples = scenes[5].draw(rng)
+        case.send(samples[:40], 15)
+        case.write("CTRL", 0, 0)
+        case.send(samples[40:])
+        case.send(random_samples(rng, 30), 0)
+
+    case.beat(scenes[0].sample(rng), START)
+    case.send(scenes[0].draw(rng, SAMPLES - 1))
+    segment(range(1, 5))
+    abandon()
+    case.enable(1)
+    segment(range(5))
+    abandon()
+    case.enable(3)
+    segment(range(4))
+    case.expect = {"INTEGRATIONS": 0, "SOLVE_MISS": 0, "SOLVE_FAIL": 0, "STATUS": 0,
+                   "OUT_SAT": 0}
+    return case
+
+
+CASES = [case_workload, case_int2, case_overrun, case_singular, case_restart,
+         case_toggle]
+
+
+# ----------------------------------------------------------------------------
+# Figures
+# ----------------------------------------------------------------------------
+
+def output_power(result, first, count):
+    total = 0
+    for data in result.outputs[first:first + count]:
+        for re, im in rfi_model.unpack_output(data):
+            total += re * re + im * im
+    return total / (count * 16 * 64.0)
+
+
+def figures(case, result):
+    values = {}
+    if case.name == "workload":
+        frame = SAMPLES * CHANNELS
+        powers = [output_power(result, 1 + index * frame, frame) for index in range(3)]
+        for index, power in enumerate(powers):
+            values[f"output_power_frame{index}"] = f"{power:.2f}"
+        values["suppression_db"] = f"{10 * math.log10(powers[0] / (0.5 * (powers[1] + powers[2]))):.1f}"
+    return values
+
+
+# ----------------------------------------------------------------------------
+# Files
+# ----------------------------------------------------------------------------
+
+def write_lines(path, lines):
+    with open(path, "w") as handle:
+        handle.write("".join(line + "\n" for line in lines))
+
+
+def write_case(case, result, out):
+    base = os.path.join(out, case.name)
+    write_lines(base + ".stim.hex",
+                [f"{0:04x}{gap:04x}{data:080x}" for gap, data in case.lines])
+    write_lines(base + ".ctrl.hex",
+                [f"000{beat:05x}{mode:01x}{addr:03x}{data:08x}"
+                 for beat, mode, addr, data in case.writes])
+    write_lines(base + ".resp.hex",
+                [f"{0:04x}{data:096x}" for data in result.outputs])
+    write_lines(base + ".final.hex",
+                [f"{addr:03x}{value:08x}0" for addr, value in result.final_registers()])
+    write_lines(base + ".weights.hex", [f"{weight:06x}" for weight in result.weights])
+
+    beats, _ = case.timeline()
+    int_frames = next(data for _, _, addr, data in case.writes if addr == ADDR["INT_FRAMES"])
+    meta = {
+        "case": case.name,
+        "generator": "model/gen_cases.py",
+        "beats": len(case.lines),
+        "cycles": beats[-1].time + 1,
+        "frames": result.frames,
+        "int_frames": int_frames,
+        "integrated_beats": result.integrated,
+        "solves": len(result.accepts),
+        "weight_updates": sum(taken for _, _, taken in result.broadcasts),
+        "apb_writes": len(case.writes),
+    }
+    for name, value in result.final_values().items():
+        meta[name.lower()] = value
+    meta.update(figures(case, result))
+    width = max(len(key) for key in meta)
+    write_lines(base + ".meta", [f"{key:{width}} = {value}" for key, value in meta.items()])
+    return meta
+
+
+def wrap(text, width):
+    rows = []
+    row = ""
+    for word in str(text).split():
+        if row and len(row) + len(word) + 1 > width:
+            rows.append(row)
+            row = word
+        else:
+            row = f"{row} {word}" if row else word
+    rows.append(row)
+    return rows
+
+
+def rst_table(headers, rows, widths):
+    rule = " ".join("=" * width for width in widths)
+    lines = [rule, " ".join(f"{h:{w}}" for h, w in zip(headers, widths)).rstrip(), rule]
+    for row in rows:
+        cells = [wrap(cell, width) for cell, width in zip(row, widths)]
+        for index in range(max(len(cell) for cell in cells)):
+            parts = [cell[index] if index < len(cell) else "" for cell in cells]
+            lines.append(" ".join(f"{p:{w}}" for p, w in zip(parts, widths)).rstrip())
+    lines.append(rule)
+    return "\n".join(lines) + "\n"
+
+
+README_DESIGN = """\
+.. ============================================================================
+.. README.rst : generated testbench cases
+.. ============================================================================
+
+==========================
+vsetin-rfi testbench cases
+==========================
+
+1 Cases
+=======
+
+Each case is a stream of input beats with its register writes, and the
+output beats, final registers and weights that the reference model in
+``model/`` expects. Every file in this directory is generated by
+``model/gen_cases.py`` and must not be edited by hand. The command
+``python3 model/gen_cases.py --out tests/cases`` regenerates all of them
+identically, because every random source has a fixed seed.
+
+The cases are listed below with the sections of the vsetin-rfi block
+specification that they exercise.
+
+"""
+
+README_FILES = """
+2 Files
+=======
+
+Each case NAME has the files listed below. Every line is hexadecimal with
+the most significant digit first.
+
+"""
+
+README_WRITES = """
+The first four writes of every case set INT_FRAMES, DIAG_LOAD, START_GAP and
+CTRL before beat 0. A write of mode 0 is done in the gap before its beat,
+and the testbench lengthens that gap until the write has completed. A write
+of mode 1 starts when its beat is sent, and the stream does not wait for it.
+
+The final registers are read once the stream has been idle for at least
+1,000 cycles, so that the last weight updates have landed. Only bit 0
+(OVERRUN) of STATUS is given, and its other bits are masked in the
+comparison.
+
+3 Timing margins
+================
+
+The model is exact in its arithmetic but approximates the timing of the
+solver, the weight update and the APB writes. The values with which the
+cases were generated, and the margins that every case keeps around them, are
+listed below.
+
+"""
+
+README_CHECKS = """
+A channel that ends one full burst at the minimum interval (256 cycles)
+after the last channel the solver took is always taken, because the solver
+must accept one channel per burst. The generator asserts every margin above.
+It also runs the model with each timing at the edge of its margin, with
+every gap before a mode 0 write lengthened by {stretch} cycles, with idle
+cycles counted only from the write that sets ENABLE, with the weight former
+using a broadcast even after another channel has become final, and with the
+solver taking DIAG_LOAD from an integration that started while it was busy.
+Every variant must give exactly the same files.
+
+Every ENABLE that a mode 0 write sets is followed by a beat of zero data and
+then a start gap. A zero beat gives a zero output beat whether or not it is
+counted, so the outcome does not depend on how long the write takes. In the
+overrun case every channel that the solver takes just before a channel it
+misses has zero element data, so its weights stay zero whether or not its
+broadcast is used.
+"""
+
+
+def write_readme(out, entries):
+    parts = [README_DESIGN]
+    parts.append(rst_table(
+        ["case", "beats", "cycles", "shows", "sections"],
+        [[case.name, f"{meta['beats']:,}", f"{meta['cycles']:,}", case.shows, case.rules]
+         for case, meta in entries],
+        [9, 6, 6, 44, 10]))
+    total_beats = sum(meta["beats"] for _, meta in entries)
+    total_cycles = sum(meta["cycles"] for _, meta in entries)
+    sentence = (f"The cases hold {total_beats:,} beats and {total_cycles:,} cycles in all. "
+                "Their expected registers are listed below.")
+    parts.append("\n" + "\n".join(wrap(sentence, 76)) + "\n\n")
+    parts.append(rst_table(
+        ["case", "INT_FRAMES", "frames", "OVERRUN", "SOLVE_FAIL", "SOLVE_MISS",
+         "WEIGHT_SAT", "OUT_SAT", "INTEGRATIONS"],
+        [[case.name, meta["int_frames"], meta["frames"], meta["status"],
+          meta["solve_fail"], meta["solve_miss"], meta["weight_sat"],
+          meta["out_sat"], meta["integrations"]] for case, meta in entries],
+        [9, 10, 6, 7, 10, 10, 10, 7, 12]))
+    parts.append(README_FILES)
+    parts.append(rst_table(
+        ["file", "digits", "line"],
+        [["NAME.stim.hex", "88", "``{ctrl[15:0], gap[15:0], fb_data[319:0]}`` for one input "
+          "beat, where gap is the number of cycles with fb_valid low before the beat "
+          "and ctrl is 0"],
+         ["NAME.ctrl.hex", "20", "``{12'h0, beat[19:0], mode[3:0], addr[11:0], data[31:0]}`` "
+          "for one APB write"],
+         ["NAME.resp.hex", "100", "``{mask[15:0], bf_data[383:0]}`` for the output beat of "
+          "each input beat (mask bit 0 would exclude the beat from the comparison, and it "
+          "is never set)"],
+         ["NAME.final.hex", "12", "``{addr[11:0], value[31:0], 4'h0}`` for one register "
+          "read at the end, in the order STATUS, SOLVE_FAIL, SOLVE_MISS, WEIGHT_SAT, "
+          "OUT_SAT, INTEGRATIONS"],
+         ["NAME.weights.hex", "6", "``{im[11:0], re[11:0]}`` of the weight at WEIGHT_ADDR "
+          "index partition x 1024 + channel x 16 + element x 4 + reference, 4,096 lines"],
+         ["NAME.meta", "", "``key = value`` lines with the sizes and the expected registers"]],
+        [16, 6, 54]))
+    parts.append(README_WRITES)
+    low = SOLVER_WINDOW - SOLVER_MARGIN
+    high = min(SOLVER_WINDOW + SOLVER_MARGIN, rfi_model.BURST_CYCLES)
+    parts.append(rst_table(
+        ["quantity", "model", "margin kept"],
+        [["solver busy after the end of a channel it takes", f"{SOLVER_WINDOW} cycles",
+          f"no channel ends {low + 1} to {high - 1} cycles after a channel the solver took"],
+         ["new weights used by a burst that starts this long after the channel's last beat",
+          f"{Params().weight_apply} cycles",
+          f"no burst of a solved channel starts within {REUSE_GUARD} cycles of its last beat"],
+         ["start gap or CTRL write after a channel the solver took", "",
+          f"more than {SETTLE} cycles"],
+         ["mode 1 write takes effect after its beat", f"{MODE1_DELAY} cycles",
+          f"same outcome for 0 and {MODE1_LATEST} cycles"]],
+        [40, 10, 36]))
+    parts.append(README_CHECKS.format(stretch=STRETCH))
+    with open(os.path.join(out, "README.rst"), "w") as handle:
+        handle.write("".join(parts))
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+
+def build(factory):
+    case = factory()
+    result = case.run()
+    check_margins(case, result)
+    check_expect(case, result)
+    check_variants(case, result)
+    return case, result
+
+
+LINE_DIGITS = {".stim.hex": 88, ".ctrl.hex": 20, ".resp.hex": 100,
+               ".final.hex": 12, ".weights.hex": 6}
+
+
+def check_directory(directory, jobs):
+    import filecmp
+    import subprocess
+    import tempfile
+    with tempfile.TemporaryDirectory() as scratch:
+        subprocess.run([sys.executable, os.path.abspath(__file__), "--out", scratch,
+                        "--jobs", str(jobs)], check=True, stdout=subprocess.DEVNULL)
+        names = sorted(os.listdir(scratch))
+        failures = []
+        for name in names:
+            mine = os.path.join(directory, name)
+            if not os.path.exists(mine):
+                failures.append(f"missing {name}")
+            elif not filecmp.cmp(mine, os.path.join(scratch, name), shallow=False):
+                failures.append(f"differs {name}")
+            for suffix, digits in LINE_DIGITS.items():
+                if name.endswith(suffix):
+                    with open(os.path.join(scratch, name)) as handle:
+                        lines = handle.read().splitlines()
+                    if any(len(line) != digits for line in lines):
+                        failures.append(f"line width {name}")
+                    if suffix == ".weights.hex" and len(lines) != 4096:
+                        failures.append(f"line count {name}")
+        extra = set(os.listdir(directory)) - set(names)
+        failures += [f"not generated {name}" for name in sorted(extra)]
+    for failure in failures:
+        print(failure)
+    print(f"{len(names)} files checked, {len(failures)} failures")
+    return 1 if failures or not names else 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Generate the testbench cases.")
+    parser.add_argument("--out", required=True, help="output directory")
+    parser.add_argument("--case", action="append", help="generate only this case")
+    parser.add_argument("--jobs", type=int, default=4, help="parallel cases")
+    parser.add_argument("--check", action="store_true",
+                        help="compare with the files in --out instead of writing")
+    args = parser.parse_args()
+
+    if args.check:
+        sys.exit(check_directory(args.out, args.jobs))
+
+    factories = [f for f in CASES if not args.case or f.__name__[5:] in args.case]
+    os.makedirs(args.out, exist_ok=True)
+    if args.jobs > 1 and len(factories) > 1:
+        import multiprocessing
+        with multiprocessing.Pool(min(args.jobs, len(factories))) as pool:
+            built = pool.map(build, factories)
+    else:
+        built = [build(factory) for factory in factories]
+
+    entries = []
+    for case, result in built:
+        meta = write_case(case, result, args.out)
+        entries.append((case, meta))
+        print(f"{case.name:10} beats {meta['beats']:6} cycles {meta['cycles']:7} "
+              + " ".join(f"{k}={v}" for k, v in result.final_values().items()))
+    if not args.case:
+        write_readme(args.out, entries)
+
+
+if __name__ == "__main__":
+    main()
