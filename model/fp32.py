@@ -2,6 +2,7 @@
 # fp32.py : bit-exact binary32 operations on bit patterns
 # ============================================================================
 
+import struct
 from fractions import Fraction
 
 MASK32 = 0xFFFFFFFF
@@ -224,10 +225,8 @@ def to_fixed(x, fraction_bits, low, high):
 # ----------------------------------------------------------------------------
 
 def to_float(x):
-    import struct
     return struct.unpack("<f", struct.pack("<I", x & MASK32))[0]
 
 
 def from_float(value):
-    import struct
     return struct.unpack("<I", struct.pack("<f", value))[0]

@@ -1,0 +1,109 @@
+# ============================================================================
+# test_rfi_model.py : stream, interval and output rules of the model
+# ============================================================================
+
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import rfi_model as model  # noqa: E402
+from rfi_model import ADDR, Beat, Write  # noqa: E402
+
+ENABLE = [Write(0, ADDR["CTRL"], 1)]
+
+
+def beat_data(element=(1, -2), ref=(0, 0)):
+    return model.pack_input([element] * 16, [ref] * 4)
+
+
+def stream(gaps, data=None, start=100):
+    beats = []
+    time = start - 1
+    for gap in gaps:
+        time += gap + 1
+        beats.append(Beat(time, data if data is not None else beat_data()))
+    return beats
+
+
+def first_element(result, index):
+    return model.unpack_output(result.outputs[index])[0]
+
+
+def test_formats():
+    elements = [(e - 8, 7 - e) for e in range(16)]
+    refs = [(-128, 127), (5, -5), (0, 1), (-1, 0)]
+    assert model.unpack_input(model.pack_input(elements, refs)) == (elements, refs)
+    values = [(2047, -2048)] + [(e, -e) for e in range(1, 16)]
+    assert model.unpack_output(model.pack_output(values)) == values
+
+
+def test_start_gap_boundary():
+    enable = [Write(50, ADDR["CTRL"], 1)]
+    result = model.run(stream([0, 15, 15, 16, 3], start=40), enable)
+    counted = [output != 0 for output in result.outputs]
+    assert counted == [False, False, False, True, True]
+    assert first_element(result, 3) == (8, -16)
+    assert result.starts == [result.bursts[0][0]]
+
+
+def test_interval_and_overrun():
+    result = model.run(stream([20, 1, 1, 1, 1]), ENABLE)
+    integrated = [output != 0 for output in result.outputs]
+    assert integrated == [True, False, True, False, True]
+    assert result.overrun == 1
+    result = model.run(stream([20, 3, 3, 3]), ENABLE)
+    assert all(result.outputs) and result.overrun == 0
+
+
+def test_not_counted_sets_no_overrun():
+    result = model.run(stream([20, 0, 0, 0]), [])
+    assert result.outputs == [0, 0, 0, 0]
+    assert result.overrun == 0
+
+
+def test_output_rounding():
+    # x = 1, r = 1 and W = 3/1024 give diff = 1021, so y = floor(1085/128) = 8
+    weights = tuple(tuple((3, 0) for _ in range(4)) for _ in range(16))
+    elements = [(1, 0)] * 16
+    refs = [(1, 0), (0, 0), (0, 0), (0, 0)]
+    values, saturated = model.cancel(elements, refs, weights, False)
+    assert values[0] == (8, 0) and not any(saturated)
+    refs = [(-128, 0)] * 4
+    big = tuple(tuple((2047, 0) for _ in range(4)) for _ in range(16))
+    values, saturated = model.cancel([(127, 0)] * 16, refs, big, False)
+    assert values[0] == (2047, 0) and all(saturated)
+    values, _ = model.cancel([(-3, 5)] * 16, refs, big, True)
+    assert values[0] == (-24, 40)
+
+
+def test_frame_and_solve():
+    gaps = [20] + [3] * (model.SAMPLES * model.CHANNELS - 1)
+    data = beat_data((10, 3), (7, -2))
+    result = model.run(stream(gaps, data), ENABLE + [Write(0, ADDR["DIAG_LOAD"], 0x3F800000)])
+    assert result.counters["INTEGRATIONS"] == 1
+    assert result.counters["SOLVE_MISS"] == 0
+    assert len(result.accepts) == model.CHANNELS
+    assert result.frames == 1
+
+
+def test_counter_saturation():
+    block = model.RfiModel()
+    block.counters["OUT_SAT"] = 0xFFFE
+    block.count("OUT_SAT", 5)
+    assert block.counters["OUT_SAT"] == 0xFFFF
+    block.write(Write(0, ADDR["OUT_SAT"], 0))
+    assert block.counters["OUT_SAT"] == 0
+
+
+def main():
+    tests = [value for name, value in sorted(globals().items())
+             if name.startswith("test_") and callable(value)]
+    for test in tests:
+        test()
+        print("pass", test.__name__)
+    print(f"{len(tests)} tests passed")
+
+
+if __name__ == "__main__":
+    main()
