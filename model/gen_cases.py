@@ -23,8 +23,9 @@ SETUP_GAP = 64
 START = 24
 
 # Timing margins around the approximations of the model
-SOLVER_WINDOW = 200
+SOLVER_WINDOW = Params().solver_window
 SOLVER_MARGIN = 60
+EARLIEST_APPLY = 300
 REUSE_GUARD = 700
 SETTLE = 450
 LONG_GAP = 500
@@ -180,8 +181,6 @@ def check_margins(case, result):
             assert later[0] - accepted > REUSE_GUARD, (
                 f"{case.name}: channel {channel} restarts {later[0] - accepted} "
                 f"cycles after its update")
-
-
     ctrl_times = [w.time for w in case.timeline()[1] if w.addr == ADDR["CTRL"]]
     for time in result.starts[1:] + ctrl_times:
         earlier = [accepted for accepted, _ in result.accepts if accepted < time]
@@ -201,7 +200,7 @@ def check_variants(case, nominal):
     variants = [
         ("short solver window", Params(solver_window=window_low), {}),
         ("long solver window", Params(solver_window=window_high), {}),
-        ("early weights", Params(solver_window=SOLVER_WINDOW, weight_apply=window_high + 44), {}),
+        ("early weights", Params(solver_window=SOLVER_WINDOW, weight_apply=EARLIEST_APPLY), {}),
         ("late weights", Params(solver_window=SOLVER_WINDOW, weight_apply=REUSE_GUARD), {}),
         ("idle counted only while enabled",
          Params(solver_window=SOLVER_WINDOW, idle_while_disabled=False), {}),
@@ -239,15 +238,10 @@ def case_workload():
                 "cancelled from the second frame on.",
                 "1, 2.2, 2.3, 3.1 to 3.6")
     scenes = [Scene(case.rng, interferers=1 + channel % 2) for channel in range(CHANNELS)]
-    case.beat(scenes[0].sample(case.rng), START)
-    first = True
     for frame in range(3):
         for channel in range(CHANNELS):
-            samples = scenes[channel].draw(case.rng)
-            if first:
-                samples = samples[1:]
-                first = False
-            case.send(samples)
+            first = frame == 0 and channel == 0
+            case.send(scenes[channel].draw(case.rng), first_gap=START if first else None)
     case.expect = {"INTEGRATIONS": 3, "SOLVE_MISS": 0, "SOLVE_FAIL": 0, "STATUS": 0}
     return case
 
@@ -421,9 +415,7 @@ def case_toggle():
         case.send(samples[40:])
         case.send(random_samples(rng, 30), 0)
 
-    case.beat(scenes[0].sample(rng), START)
-    case.send(scenes[0].draw(rng, SAMPLES - 1))
-    segment(range(1, 5))
+    segment(range(5))
     abandon()
     case.enable(1)
     segment(range(5))
@@ -488,6 +480,7 @@ def write_case(case, result, out):
     int_frames = next(data for _, _, addr, data in case.writes if addr == ADDR["INT_FRAMES"])
     meta = {
         "case": case.name,
+        "title": case.title,
         "generator": "model/gen_cases.py",
         "beats": len(case.lines),
         "cycles": beats[-1].time + 1,
