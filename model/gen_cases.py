@@ -450,7 +450,8 @@ def figures(case, result):
         powers = [output_power(result, 1 + index * frame, frame) for index in range(3)]
         for index, power in enumerate(powers):
             values[f"output_power_frame{index}"] = f"{power:.2f}"
-        values["suppression_db"] = f"{10 * math.log10(powers[0] / (0.5 * (powers[1] + powers[2]))):.1f}"
+        cancelled = 0.5 * (powers[1] + powers[2])
+        values["suppression_db"] = f"{10 * math.log10(powers[0] / cancelled):.1f}"
     return values
 
 
