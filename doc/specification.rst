@@ -68,6 +68,11 @@ such a restart is cancelled with zero weights (its output is 8 x_e), unless
 the count stopped in channel 63, whose successor is channel 0. Every later
 burst uses its channel's weights.
 
+Idle cycles count towards START_GAP whether or not ENABLE is set. Only a
+change of ENABLE from 0 to 1 arms the sequencer, so a write that leaves
+ENABLE set does not re-arm it. A solve and a weight update in progress
+complete after ENABLE is cleared or the count restarts.
+
 Once counting, every beat advances the sample count. Sample 63 of channel 63
 ends a frame, and INT_FRAMES frames form one integration. INT_FRAMES and
 DIAG_LOAD are sampled at the first beat of each integration.
@@ -90,6 +95,10 @@ At the end of each burst (sample 63) the burst sums are added into C and R.
 At the end of the last frame of an integration the channel's C and R are
 final and R is offered to the solver. If the solver is still busy with an
 earlier channel, the channel keeps its old weights and SOLVE_MISS is counted.
+The missed channel is then the last channel whose C became final, so the
+weight former also ignores the broadcast of the earlier channel, which keeps
+its old weights as well. The solver uses the DIAG_LOAD sampled for the
+integration that produced the channel's R.
 
 3 Arithmetic
 ============
@@ -146,6 +155,8 @@ the 8-bit value ``t = round(256 / sqrt(m))`` with
 round is half away from zero. Every entry lies in 128 to 255. The seed is
 the binary32 value ``t x 2^(-8-q)``, that is sign 0, biased exponent
 ``127 - q - 1`` and fraction ``{t[6:0], 16'b0}``.
+
+The seed is formed from the bit fields in the same way whatever d is.
 
 Each Newton step takes y to ``fmul(y, fsub(1.5, fmul(fmul(h, y), y)))`` with
 ``h = fmul(d, 0.5)``, evaluated in exactly that order. Two steps follow the
@@ -241,7 +252,8 @@ for integrated beats and the weights are not used.
 ----------------
 
 A pivot d_j that is zero or negative marks the channel's solve as failed. Its
-weights are written as zero (and marked valid), and SOLVE_FAIL is counted.
+weights are written as zero (and marked valid), and the solver counts
+SOLVE_FAIL.
 DIAG_LOAD is the intended remedy for a singular or ill-conditioned R.
 
 4 Units and pipeline

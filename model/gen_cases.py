@@ -137,9 +137,10 @@ class Case:
         # the outcome does not hang on when the preceding write completed
         self.beat(([(0, 0)] * 16, [(0, 0)] * 4), gap)
 
-    def enable(self, ctrl=1, gap=REGULAR):
+    def enable(self, ctrl=1):
+        # The write goes into the start gap of the next beat, so the count
+        # starts there from the armed state, however long the write takes
         self.write("CTRL", ctrl, 0)
-        self.preroll(gap)
 
     # timing for the model
 
@@ -202,8 +203,6 @@ def check_variants(case, nominal):
         ("long solver window", Params(solver_window=window_high), {}),
         ("early weights", Params(solver_window=SOLVER_WINDOW, weight_apply=EARLIEST_APPLY), {}),
         ("late weights", Params(solver_window=SOLVER_WINDOW, weight_apply=REUSE_GUARD), {}),
-        ("idle counted only while enabled",
-         Params(solver_window=SOLVER_WINDOW, idle_while_disabled=False), {}),
         ("broadcast kept after another final",
          Params(solver_window=SOLVER_WINDOW, drop_superseded=False), {}),
         ("DIAG_LOAD of a later integration",

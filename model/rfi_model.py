@@ -291,6 +291,7 @@ class RfiModel:
         self.burst_cross = None
         self.burst_refcov = None
         self.burst_weights = ZERO_WEIGHTS
+        self.held_channel = CHANNELS - 1
 
         self.cross_store = [None] * CHANNELS
         self.refcov_store = [None] * CHANNELS
@@ -318,6 +319,8 @@ class RfiModel:
                 self.enable_time = write.time
             elif was_enabled and not self.ctrl & CTRL_ENABLE:
                 self.state = "off"
+            if self.state != "counting":
+                self.held_channel = CHANNELS - 1
         elif addr == ADDR["INT_FRAMES"]:
             self.int_frames_reg = data & 0x3FF
         elif addr == ADDR["DIAG_LOAD"]:
@@ -413,7 +416,13 @@ class RfiModel:
         if self.sample == 0:
             self.burst_cross = [[(0, 0)] * REFS for _ in range(ELEMENTS)]
             self.burst_refcov = [0] * 16
-            self.burst_weights = self.weights_at(self.channel, time)
+            # The cache holds the successor of the last burst's channel, so
+            # a restart while counting finds channel 0 only after channel 63
+            if (self.held_channel + 1) % CHANNELS == self.channel:
+                self.burst_weights = self.weights_at(self.channel, time)
+            else:
+                self.burst_weights = ZERO_WEIGHTS
+            self.held_channel = self.channel
             self.result.bursts.append((time, self.channel))
 
         output = 0
