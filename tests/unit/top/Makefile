@@ -33,10 +33,12 @@ SKY130_MODELS  := $(SKY130_REF)/sky130_fd_sc_hd/verilog/primitives.v \
 # ----------------------------------------------------------------------------
 # Each test is TOP.KIT, with its RTL files below; kit "none" needs no model.
 TESTS_RUN := tb_sram.ihp tb_sram.sky130 tb_clock_gate.ihp tb_clock_gate.sky130 \
-             tb_apb.ihp
+             tb_apb.ihp tb_refcov.ihp tb_refcov.sky130
 
 FILES_tb_sram       := $(RTL)/KIT/rfi_clock_gate.sv $(RTL)/KIT/rfi_sram_512x64.sv
 FILES_tb_clock_gate := $(RTL)/KIT/rfi_clock_gate.sv
+FILES_tb_refcov     := $(RTL)/rfi_pkg.sv $(RTL)/KIT/rfi_clock_gate.sv $(RTL)/KIT/rfi_sram_512x64.sv \
+                       $(RTL)/rfi_refcov.sv
 FILES_tb_apb        := $(RTL)/KIT/rfi_clock_gate.sv $(RTL)/rfi_sync.sv $(RTL)/rfi_reset_sync.sv \
                        $(RTL)/rfi_apb_bridge.sv $(RTL)/rfi_apb_regs.sv
 
