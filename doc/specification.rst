@@ -225,7 +225,8 @@ j = k:
 Each component is then converted to 12 bits with 10 fraction bits: the value
 times 1024 is rounded half away from zero to an integer and saturated to
 -2048 .. 2047. A weight with either component saturated is counted in
-WEIGHT_SAT. If the solve failed, all 16 weights of the channel are written as
+WEIGHT_SAT. A component that rounds to exactly -2048 is in range and is not
+counted. If the solve failed, all 16 weights of the channel are written as
 zero and nothing is counted in WEIGHT_SAT.
 
 The weight former uses two FP32 multipliers and two FP32 adders, one complex
@@ -343,16 +344,26 @@ out_valid         output beat of an integrated beat, out_data element e' at
 ================= =============================================================
 
 The weight former starts on a broadcast whose channel matches the last
-channel whose C became final (smp_int_last), and ignores any other. The
-weight SRAM port is shared in this priority: weight former writes, prefetch
-reads, readback reads. A readback waits at most 40 cycles.
+channel whose C became final (smp_int_last), and ignores any other, as well
+as any broadcast that arrives while it is busy. With inv_ok low it runs the
+same schedule and writes zeros. The xcov SRAM ports are shared by time: the
+store issues on odd cycles and the weight former on even cycles, so the
+former never waits. The weight SRAM port is shared in this priority: weight
+former writes, prefetch reads, readback reads. One readback may be
+outstanding at a time, and it waits at most 40 cycles.
+
+The weight cache's active bank takes the shadow at the first integrated beat
+of a burst, or SAMPLE_INTERVAL cycles after smp_first, whichever comes first,
+so the last beat of the previous burst still finds its own weights.
 
 4.3 Latency
 -----------
 
 The data latency is fixed at 13 register stages, listed below, against the
 limit of 20 cycles. At the partition, a beat sampled by the input register at
-edge m leaves the output register at edge m + 9.
+edge m leaves the output register at edge m + 9. At LANES = 2 a lane takes
+eight products for each beat, so the partition's latency is m + 13 and
+LATENCY is 17.
 
 ======== ======================================================================
 cycle    step
