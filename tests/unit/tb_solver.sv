@@ -108,7 +108,9 @@ module tb_solver;
       if (beat > 0 && solve_fail !== 1'b0) begin
         fail("solve_fail outside the first beat");
       end
-      if (ok && inv_data !== {expected_high, expected_low}) begin
+      // Failed solves are compared as well, since the units follow the
+      // FP32 rules for zeros and infinities and the seed takes any fields
+      if (inv_data !== {expected_high, expected_low}) begin
         fail($sformatf("beat %0d: %016x, expected %08x%08x", beat, inv_data,
                        expected_high, expected_low));
       end else begin
