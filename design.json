@@ -71,7 +71,8 @@
   "spec": "doc/specification.rst",
   "model": "model/rfi_model.py",
   "macros": [
-    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "rfi_partition"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
