@@ -44,6 +44,9 @@ foreach line [split [read $list] "\n"] {
 }
 close $list
 
+# A count by unit keeps every module, which the layout netlist does not.
+if {[setting SYNTH_KEEP_HIERARCHY 0]} { set_keep_hierarchy -all }
+
 set options [list -top $top]
 foreach dir [setting SYNTH_INCLUDES] { lappend options -include $dir }
 foreach box [setting SYNTH_BLACKBOXES] { lappend options -blackbox $box }
@@ -64,5 +67,6 @@ synthesize -effort [setting SYNTH_EFFORT 2] -stages $out/stages
 report_results               > $out/results.txt
 report_estimate              > $out/estimate.txt
 report_cell_usage -flat      > $out/cells.txt
+report_cell_usage            > $out/units.txt
 report_checks -path_count 20 > $out/paths.txt
 write_netlist $out/synth.v
