@@ -64,6 +64,39 @@ foreach iterm $sinks {
 }
 puts "Trunk: [llength $taps] taps for [llength $sinks] sinks"
 
+# Each SRAM clock pin and each clock gate gets a buffer of its own beside
+# its tap, on the tap's input, outside the leaf trees, so that it can be set
+# apart from the registers of the tap: the SRAMs ahead of their registers,
+# the gates earlier by their own delay and tree.
+proc own_driver {pin name} {
+    set tap_net [$pin getNet]
+    foreach iterm [$tap_net getITerms] {
+        if {[$iterm isOutputSignal]} { set tap_net [[[$iterm getInst] findITerm A] getNet] }
+    }
+    lassign [$pin getAvgXY] found x y
+    set driver [odb::dbInst_create $::block $::trunk_master $name]
+    $driver setLocation $x $y
+    $driver setPlacementStatus PLACED
+    [$driver findITerm A] connect $tap_net
+    set net [odb::dbNet_create $::block ${name}_net]
+    $net setSigType CLOCK
+    [$driver findITerm X] connect $net
+    $pin disconnect
+    $pin connect $net
+    return $driver
+}
+
+set sram_drivers {}
+set gate_drivers {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq $sram_cell} {
+        lappend sram_drivers [own_driver [$inst findITerm A_CLK] clock_sram_[llength $sram_drivers]]
+    } elseif {[string match "sg13g2_*lgcp_*" $master] && [[$inst findITerm CLK] getNet] ne "NULL"} {
+        lappend gate_drivers [own_driver [$inst findITerm CLK] clock_gate_[llength $gate_drivers]]
+    }
+}
+
 create_ndr -name clock_trunk -width {Metal4:Metal5 *2} -spacing {Metal4:Metal5 *2}
 foreach name $trunk_nets { assign_ndr -ndr clock_trunk -net $name }
 
@@ -78,6 +111,14 @@ foreach inst [$block getInsts] {
 # Leaf trees
 # ----------------------------------------------------------------------------
 set leaf_nets [lmap tap $taps { [lindex $tap 0] getName }]
+
+# Other clocks get a tree of the builder's own from their port.
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        set name [get_full_name [get_nets -of_objects $source]]
+        if {$name ne [$root_net getName]} { lappend leaf_nets $name }
+    }
+}
 foreach inst [$block getInsts] {
     if {[string match "sg13g2_*lgcp_*" [[$inst getMaster] getName]]} {
         lappend leaf_nets [[[$inst findITerm GCLK] getNet] getName]
@@ -90,11 +131,169 @@ clock_tree_synthesis -clk_nets $leaf_nets \
     -max_skew $tree_max_skew
 
 # ----------------------------------------------------------------------------
+# Balance
+# ----------------------------------------------------------------------------
+# The leaf trees are balanced each on its own, so their means differ by the
+# gates' delay and the taps' loads. Each tree whose registers come early is
+# delayed at its root by delay cells and buffers until its mean latency at
+# the slow corner reaches the level's target, and the SRAM clocks are set
+# sram_lead ahead of it. The root chain first lifts the whole clock to the
+# target.
+set clock_tree_built 1
+apply_constraints
+set_propagated_clock [all_clocks]
+
+proc clock_input {inst} {
+    foreach name {A CLK} {
+        set pin [$inst findITerm $name]
+        if {$pin ne "NULL"} { return $pin }
+    }
+    error "no clock input on [$inst getName]"
+}
+
+proc pin_latency {name} {
+    with_output_to_variable text [list report_arrival -scene $::balance_corner -digits 6 [get_pins $name]]
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { error "no clk arrival at $name" }
+    expr {($early + $late) / 2.0}
+}
+
+proc tree_of {iterm roots} {
+    set net [$iterm getNet]
+    while {![dict exists $roots [$net getName]]} {
+        set driver ""
+        foreach other [$net getITerms] { if {[$other isOutputSignal]} { set driver [$other getInst] } }
+        if {$driver eq ""} { return "" }
+        set net [[clock_input $driver] getNet]
+    }
+    return [$net getName]
+}
+
+proc tree_means {roots} {
+    estimate_parasitics -placement
+    set found [::clock_arrival::sinks clk]
+    set corner [lindex [dict keys $found] 0]
+    foreach key [dict keys $found] { if {[string match *slow* $key]} { set corner $key } }
+    set sums {}
+    dict for {pin latency} [dict get $found $corner] {
+        set iterm [$::block findITerm [get_full_name $pin]]
+        if {$iterm eq "NULL"} continue
+        set root [tree_of $iterm $roots]
+        if {$root eq ""} continue
+        dict lappend sums $root $latency
+    }
+    dict map {root values} $sums { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }
+}
+
+# A chain of delay cells and buffers from NET to LOADS, placed at PLACE.
+proc delay_chain {net loads place deficit} {
+    lassign $place x y
+
+    # Each round fills most of the deficit, so that the chain closes in on
+    # the target from below.
+    set deficit [expr {$deficit * $::balance_share}]
+    set cells {}
+    while {$deficit > $::coarse_delay + $::fine_delay / 2} {
+        lappend cells $::coarse_cell
+        set deficit [expr {$deficit - $::coarse_delay}]
+    }
+    while {$deficit > $::fine_delay / 2} {
+        lappend cells $::fine_cell
+        set deficit [expr {$deficit - $::fine_delay}]
+    }
+    foreach cell $cells {
+        set name clock_delay_[incr ::delay_count]
+        set inst [odb::dbInst_create $::block [$::db findMaster $cell] $name]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        [$inst findITerm A] connect $net
+        set net [odb::dbNet_create $::block ${name}_net]
+        $net setSigType CLOCK
+        [$inst findITerm X] connect $net
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    return [llength $cells]
+}
+
+proc chain_before {iterm deficit} {
+    lassign [$iterm getAvgXY] found x y
+    delay_chain [$iterm getNet] [list $iterm] [list $x $y] $deficit
+}
+
+set delay_count 0
+set balance_corner slow
+set tap_roots {}
+foreach tap $taps { dict set tap_roots [[lindex $tap 0] getName] 1 }
+set gate_roots {}
+foreach name [lrange $leaf_nets [llength $taps] end] { dict set gate_roots $name 1 }
+set all_roots [dict merge $tap_roots $gate_roots]
+
+set means [tree_means $all_roots]
+set latest [tcl::mathfunc::max {*}[dict values $means]]
+set added [chain_before [[$block findInst clock_trunk_root] findITerm A] [expr {$clock_target - $latest}]]
+puts [format "Balance: latest tree at %.3f ns, %d cells at the root" $latest $added]
+
+# A tap's chain takes the tap's tree; a gate's chain stands before its own
+# driver.
+foreach {label roots} [list taps $tap_roots gates $gate_roots] {
+    for {set round 0} {$round < $balance_rounds} {incr round} {
+        set means [tree_means $all_roots]
+        set added 0
+        dict for {root mean} $means {
+            if {![dict exists $roots $root]} continue
+            set deficit [expr {$clock_target - $mean}]
+            if {$deficit < $balance_tolerance} continue
+            set net [$block findNet $root]
+            set driver ""
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                } else {
+                    lappend loads $iterm
+                }
+            }
+            if {$label eq "taps"} {
+                set box [$driver getBBox]
+                incr added [delay_chain $net $loads [list [$box xMin] [$box yMin]] $deficit]
+            } else {
+                set gate_driver [[[clock_input $driver] getNet] getITerms]
+                set gate_driver [lindex [lmap iterm $gate_driver { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }] 0]
+                incr added [chain_before [$gate_driver findITerm A] $deficit]
+            }
+        }
+        set values [dict values $means]
+        set sorted [lsort -real -stride 2 -index 1 $means]
+        puts "Balance $label $round: earliest [lrange $sorted 0 1], latest [lrange $sorted end-1 end]"
+        puts [format "Balance %s %d: trees %.3f to %.3f ns, %d cells added" $label $round \
+            [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $added]
+        if {$added == 0} break
+    }
+}
+
+for {set round 0} {$round < $balance_rounds} {incr round} {
+    estimate_parasitics -placement
+    set added 0
+    foreach driver $sram_drivers {
+        set pin [lindex [lmap iterm [[[$driver findITerm X] getNet] getITerms] { expr {[$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "A_CLK" ? $iterm : [continue]} }] 0]
+        set name "[[$pin getInst] getName]/A_CLK"
+        set latency [pin_latency $name]
+        set deficit [expr {$clock_target - $sram_lead - $latency}]
+        puts [format "Balance SRAM %s: %.3f ns" $name $latency]
+        if {$deficit > $balance_tolerance} { incr added [chain_before [$driver findITerm A] $deficit] }
+    }
+    if {$added == 0} break
+}
+
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Repair behind the tree
 # ----------------------------------------------------------------------------
 # Port budgets follow the tree, so the constraints are read again with the
-# tree built.
-set clock_tree_built 1
+# tree built and balanced.
 apply_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -73,12 +73,13 @@ foreach inst $strip {
     $inst setPlacementStatus FIRM
     set x [expr {$x + $sram_width + $sram_gap}]
 }
-set strip_west [expr {$sram_west_offset - $sram_halo}]
+set strip_west 0.0
 set strip_east [expr {$x - $sram_gap + $sram_halo}]
 set band_top   [expr {$sram_y - $sram_pin_halo}]
 
-# Rows stop short of the macros; the channels between them take no cells,
-# and the pin edge keeps room for the pin wires.
+# Rows stop short of the macros. The strip, from the west edge to the
+# weight SRAM, takes no cells: its channels would crowd with the input
+# registers' wires, and the pin edge keeps room for the pin wires.
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_pin_halo
 odb::dbBlockage_create $block [expr {round($strip_west * $dbu)}] [expr {round($band_top * $dbu)}] \
     [expr {round($strip_east * $dbu)}] [expr {round($height * $dbu)}]

@@ -99,3 +99,19 @@ proc clock_trunk {} {
     set middle [list clock_trunk_middle [expr {$width / 2.0}] $band_y [list $west $east]]
     return [list clock_trunk_root 4.0 $band_y [list $middle]]
 }
+
+# ----------------------------------------------------------------------------
+# Clock balance
+# ----------------------------------------------------------------------------
+# The partition's flip-flops are clocked 3.1 to 3.6 ns after its clock pin,
+# so that with 1.2 ns at the top they fall at 4.3 to 4.8 ns. The SRAMs are
+# clocked 0.4 ns ahead of their registers.
+set clock_target        3.35
+set sram_lead           0.4
+set balance_tolerance   0.06
+set balance_rounds      4
+set balance_share       0.85
+set coarse_cell         sg13g2_dlygate4sd3_1
+set coarse_delay        0.62
+set fine_cell           sg13g2_buf_2
+set fine_delay          0.12

@@ -112,6 +112,21 @@ proc partitions {} {
 proc compare_name {a b} { string compare [$a getName] [$b getName] }
 
 # ----------------------------------------------------------------------------
+# Clock balance
+# ----------------------------------------------------------------------------
+# The top's own registers are clocked at 4.8 to 5.0 ns, the partitions' pins
+# about 1.2 ns after the clock port; the SRAM leads its registers by 0.4 ns.
+set clock_target        4.9
+set sram_lead           0.4
+set balance_tolerance   0.06
+set balance_rounds      4
+set balance_share       0.85
+set coarse_cell         sg13g2_dlygate4sd3_1
+set coarse_delay        0.62
+set fine_cell           sg13g2_buf_2
+set fine_delay          0.12
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 set signal_layers       Metal2-TopMetal1

@@ -43,7 +43,7 @@ source flow/settings_$level.tcl
 
 set dont_use_cells {
     sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
-    sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_dl*
+    sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_dlh* sg13g2_dll*
     sg13g2_ebufn_* sg13g2_einvn_*
 }
 
