@@ -89,3 +89,22 @@ S4   serious  Port registers at 4.8 to 5.0 ns, partition   The arrival windows a
               to 0.5 ns earlier spread over 1.2 ns,        7 of the specification).
               against the skew limit of 0.8 ns.
 ==== ======== ============================================ ============================================ ==================================
+
+3 Later changes
+===============
+
+Changes to the architecture after the RTL was written are entered here with
+the case that led to them.
+
+==== ======== ============================================ ============================================ ==================================
+id   severity failing case                                 fix                                          covered by
+==== ======== ============================================ ============================================ ==================================
+L1   serious  The solver on four multipliers and four      Two multipliers and two adders. The chain of solver unit test, bench figure
+              adders came to 25,300 cells against its      dependent operations sets the schedule, so   ``weight_update_cycles``
+              budget of 19,000, and only 22% of the        it grows from 170 to 173 cycles while the
+              multiplier slots were used.                  solver falls to 14,600 cells.
+L2   minor    A pivot with an all-ones exponent (for       Such a pivot also fails the solve.           solver unit test
+              example DIAG_LOAD set to infinity) passed
+              the check and gave meaningless weights with
+              inv_ok high.
+==== ======== ============================================ ============================================ ==================================

@@ -129,7 +129,10 @@ INT_FRAMES is 1 to 1023, and 1023 x 64 x 32,768 = 2,145,386,496 fits.
 
 The solver and the weight former use IEEE 754 binary32 with these rules.
 
-* ``fadd(a, b)`` and ``fmul(a, b)`` round to nearest, ties to even.
+* ``fadd(a, b)`` and ``fmul(a, b)`` round to nearest, ties to even. The
+  significand is rounded to 24 bits as if the exponent range were unbounded.
+  A product with a zero operand and no infinite one is a zero with the
+  product's sign.
   ``fsub(a, b)`` is ``fadd(a, -b)``, where negation flips the sign bit.
 * An input with a zero exponent field is taken as a zero of its sign
   (flush to zero). A result whose exponent after rounding is below the
@@ -206,10 +209,16 @@ The 16 values are broadcast in this order, two per beat (low word first):
 Q00, Q11, Q22, Q33, Q10.re, Q10.im, Q20.re, Q20.im, Q30.re, Q30.im,
 Q21.re, Q21.im, Q31.re, Q31.im, Q32.re, Q32.im.
 
-The solver executes this operation graph on four multipliers, four adders
-and a seed unit from a static schedule that a script generates from the
-graph (``rtl/gen/``). The schedule fixes the number of cycles; the graph
-fixes the result.
+The solver executes this operation graph on two multipliers, two adders, two
+converters and a seed unit from a static schedule that a script generates
+from the graph (``rtl/gen/gen_solver.py``). The schedule fixes the number of
+cycles and the graph fixes the result. The chain of dependent operations,
+not the number of units, sets the schedule's length: four multipliers and
+four adders gave 170 cycles at 25,300 cells, two of each give 173 cycles at
+14,600 cells. The broadcast leaves in cycles 166 to 173 after the first R
+word, and the solver is busy until then.
+
+A pivot with an all-ones exponent field also fails.
 
 3.5 Weight former
 -----------------

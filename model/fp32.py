@@ -190,7 +190,8 @@ def rsqrt(d):
 
 
 def pivot_ok(d):
-    return not (d & SIGN) and ((d >> 23) & 0xFF) != 0
+    exponent = (d >> 23) & 0xFF
+    return not (d & SIGN) and exponent != 0 and exponent != 0xFF
 
 
 # ----------------------------------------------------------------------------
