@@ -136,7 +136,8 @@ A write caught by presetn is done whole if the core saw the request before it
 fell, otherwise not at all. Software reads the register back to know which.
 After presetn rises the bridge accepts no access until the core has ended any
 access it took (the synchronized core-busy level is low). An access whose
-setup phase fell inside presetn ends with PSLVERR.
+setup phase falls inside presetn, or within two pclk cycles after it rises,
+ends with PSLVERR.
 
 4.3 Minimum reset length
 ------------------------

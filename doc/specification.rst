@@ -82,9 +82,10 @@ DIAG_LOAD are sampled at the first beat of each integration.
 
 A lane performs one complex multiply-accumulate per cycle, so the minimum
 beat interval is ``SAMPLE_INTERVAL = 4 * ceil(4 / LANES)`` cycles (4 cycles at
-the default of four lanes). A counted beat is integrated when it is the first
-beat after counting starts, or when at least SAMPLE_INTERVAL cycles have
-passed since the last integrated beat. A counted beat that comes sooner is
+the default of four lanes). A counted beat is integrated when at least
+SAMPLE_INTERVAL cycles have passed since the last integrated beat, so the
+first beat after a start gap of SAMPLE_INTERVAL - 1 cycles or more always
+is. An overrun in the cycle of a write that clears OVERRUN leaves it set. A counted beat that comes sooner is
 not integrated, still advances the sample count, and sets STATUS.OVERRUN.
 
 A beat that is not integrated (not counting, or inside the interval) gives an
@@ -393,7 +394,9 @@ New weights must be in every partition within 384 cycles of a channel's last
 integrated sample, and the solver must accept one channel per 256-cycle
 burst. The sequencer measures each channel's update latency from the input
 register of the channel's last integrated sample to the wgt_done pulses and
-keeps the largest in UPDATE_MAX. The planned budget is listed below.
+keeps the largest in UPDATE_MAX. The latency runs from the edge at which
+the input register takes the channel's last integrated sample to the edge at
+which the partitions' wgt_done is set. The planned budget is listed below.
 
 ============================================================== ==========
 step                                                           cycles
@@ -437,6 +440,11 @@ u_weight_ram     partition w = 2e + k/2: W_e,2m in bits 23:0 and W_e,2m+1 in
                            bits 47:24 (m = k/2), each {im[11:0], re[11:0]},
                            bits 63:48 zero
 ================ ========= ====================================================
+
+The first frame of an integration writes the burst sums and later frames
+add to them, so no SRAM is read before it is written. In the last frame the
+refcov reads and adds but does not write back, because it hands the sums to
+the solver and the next integration writes first.
 
 Weights are single-buffered. Channel c is rewritten while the stream is on
 channels c+1 and c+2 and next read about 15,500 cycles later. Each partition

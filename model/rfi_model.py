@@ -385,7 +385,6 @@ class RfiModel:
         self.channel = 0
         self.frame = 0
         self.integration_pending = True
-        self.last_integrated = None
 
     def beat(self, beat):
         time = beat.time
