@@ -77,7 +77,18 @@ $(BUILD)/$(PARTITION)/synth/synth.v: $(BUILD)/$(PARTITION)/sources.sha
 PARTITION_SLOW_LIB := $(BUILD)/$(PARTITION)/views/$(PARTITION)_slow.lib
 $(BUILD)/$(TOP)/synth/synth.v: $(BUILD)/$(TOP)/sources.sha
 	$(call synthesize,$(TOP),$(@D),$(BUILD)/$(TOP)/files.txt,constraints/$(TOP)_flow.sdc,$(IHP_SLOW_LIBS) $(wildcard $(PARTITION_SLOW_LIB)),$(IHP_LEFS),$(SYNTH_DONT_USE_IHP),$(PARTITION),rst_n presetn)
-	python3 flow/unit_area.py $@ $(IHP_SLOW_LIBS) > $(@D)/units.txt
+	python3 flow/unit_area.py --box $(PARTITION) $@ $(IHP_SLOW_LIBS) > $(@D)/units.txt
+
+# Cells and area by unit come from a second run that keeps every module.
+.PHONY: units
+units: $(BUILD)/$(PARTITION)/units/units.txt $(BUILD)/$(TOP)/units/units.txt
+$(BUILD)/%/units/units.txt: export SYNTH_KEEP_HIERARCHY = 1
+$(BUILD)/$(PARTITION)/units/units.txt: $(BUILD)/$(PARTITION)/sources.sha
+	$(call synthesize,$(PARTITION),$(@D),$(BUILD)/$(PARTITION)/files.txt,constraints/$(PARTITION)_flow.sdc,$(IHP_SLOW_LIBS),$(IHP_LEFS),$(SYNTH_DONT_USE_IHP),,rst_n)
+	python3 flow/unit_area.py $(@D)/synth.v $(IHP_SLOW_LIBS) > $@
+$(BUILD)/$(TOP)/units/units.txt: $(BUILD)/$(TOP)/sources.sha
+	$(call synthesize,$(TOP),$(@D),$(BUILD)/$(TOP)/files.txt,constraints/$(TOP)_flow.sdc,$(IHP_SLOW_LIBS),$(IHP_LEFS),$(SYNTH_DONT_USE_IHP),$(PARTITION),rst_n presetn)
+	python3 flow/unit_area.py --box $(PARTITION) $(@D)/synth.v $(IHP_SLOW_LIBS) > $@
 
 # ----------------------------------------------------------------------------
 # Reference synthesis on sky130

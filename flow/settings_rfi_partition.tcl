@@ -61,8 +61,9 @@ set fill_cells          {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
-# Synchronizer and reset stages stay out of the chains.
-set scan_exclude        {*u_reset_sync* *u_sync* *sync_stage*}
+# Synchronizer and reset stages stay out of the chains, and so do the SRAM
+# read registers, whose clock gate has no test enable.
+set scan_exclude        {*u_reset_sync* *u_sync* *stage_1* *stage_2* *_ram_*.rdata*}
 set scan_chains         {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]}}
 
 # ----------------------------------------------------------------------------

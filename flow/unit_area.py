@@ -1,7 +1,7 @@
 # ============================================================================
 # unit_area.py : cells and area of a netlist by unit
 # ============================================================================
-# unit_area.py NETLIST LIBERTY.. prints, for each instance of the top
+# unit_area.py [--box MODULE].. NETLIST LIBERTY.. prints, for each instance of the top
 # module, its cells and cell area with everything below it. A flat netlist
 # is split by the first part of each instance name. A cell that neither a
 # library nor the netlist defines is reported, and fails the run.
@@ -9,7 +9,12 @@ import collections
 import re
 import sys
 
-netlist, libraries = sys.argv[1], sys.argv[2:]
+arguments = sys.argv[1:]
+boxes = set()
+while arguments[0] == "--box":
+    boxes.add(arguments[1])
+    arguments = arguments[2:]
+netlist, libraries = arguments[0], arguments[1:]
 
 areas = {}
 for library in libraries:
@@ -43,7 +48,9 @@ def total(module):
         return totals[module]
     cells, area = 0, 0.0
     for master, _ in bodies[module]:
-        if master in areas:
+        if master in boxes:
+            cells += 1
+        elif master in areas:
             cells, area = cells + 1, area + areas[master]
         elif master in bodies:
             below = total(master)
@@ -59,13 +66,16 @@ top = [m for m in bodies if all(m != master for body in bodies.values() for mast
 top = top[0] if len(top) == 1 else max(bodies, key=lambda m: len(bodies[m]))
 units = collections.defaultdict(lambda: [0, 0.0])
 for master, inst in bodies[top]:
-    if master in bodies:
+    if master in boxes:
+        unit = inst
+        cells, area = 1, 0.0
+    elif master in bodies:
         unit = inst
         cells, area = total(master)
     else:
         unit = inst.split(".")[0] if "." in inst else "(top logic)"
         cells, area = 1, areas.get(master, 0.0)
-        if master not in areas:
+        if master not in areas and master not in boxes:
             unmapped[master] += 1
     units[unit][0] += cells
     units[unit][1] += area
