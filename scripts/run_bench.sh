@@ -1,0 +1,96 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run_bench.sh : build and run the top-level testbench in Verilator
+# ============================================================================
+# Usage: scripts/run_bench.sh [RUN_NAME ...]   (all runs when none is given)
+# KIT=sky130 builds against the sky130 memory and clock gate wrappers.
+set -uo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+
+kit=${KIT:-ihp}
+threads=${THREADS:-4}
+period_ns=${PERIOD_NS:-7.843}
+work=$root/build/bench/$kit
+mkdir -p "$work/logs"
+
+# Runs, as sign-off passes them
+runs=(
+  "+test=workload"
+  "+test=int2"
+  "+test=overrun"
+  "+test=singular"
+  "+test=restart"
+  "+test=toggle"
+  "+test=registers"
+  "+test=readback +seed=1"
+  "+test=reset_core +seed=2"
+  "+test=reset_apb +seed=3"
+  "+test=reset_both +seed=4"
+  "+test=reset_both +seed=5"
+)
+
+# Sources: the design description when it exists, else the RTL directory
+pdk=${PDK_ROOT:-/opt/pdk}
+case $kit in
+  ihp)
+    models=("$pdk/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
+            "$pdk/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+            "$pdk/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v"
+            "$pdk/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v")
+    defines=(-DFUNCTIONAL) ;;
+  sky130)
+    models=("$pdk/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v"
+            "$pdk/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v"
+            "$pdk/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v")
+    defines=(-DFUNCTIONAL -DUNIT_DELAY=) ;;
+  *) echo "unknown kit $kit"; exit 2 ;;
+esac
+
+if [[ -f design.json ]]; then
+  mapfile -t design < <(python3 flow/design_files.py design.json "rtl/ihp/=rtl/$kit/")
+else
+  mapfile -t design < <(ls rtl/*_pkg.sv; ls rtl/*.sv | grep -v '_pkg\.sv$'; ls rtl/$kit/*.sv)
+fi
+bench=(tb/rfi_tb_pkg.sv tb/rfi_tb_beat_monitor.sv tb/vsetin_rfi_tb.sv)
+
+# Build, when a source is newer than the binary
+binary=$work/obj/Vvsetin_rfi_tb
+if [[ ! -x $binary ]] || [[ -n $(find "${design[@]}" "${bench[@]}" -newer "$binary" 2>/dev/null) ]]; then
+echo "building the testbench for $kit in $work"
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+  --timescale 1ns/1ps -j "$threads" --top-module vsetin_rfi_tb -Mdir "$work/obj" \
+  "${defines[@]}" "${models[@]}" "${design[@]}" "${bench[@]}" \
+  > "$work/build.log" 2>&1 || { tail -30 "$work/build.log"; exit 1; }
+fi
+
+# Run
+selected=("$@")
+failed=0
+total=0
+printf '%-28s %8s  %s\n' run seconds verdict
+for run in "${runs[@]}"; do
+  name=$(echo "${run//+/}" | tr ' ' ',')
+  test=${name%%,*}
+  if (( ${#selected[@]} )) && ! printf '%s\n' "${selected[@]}" | grep -qx -e "$name" -e "${test#test=}"; then
+    continue
+  fi
+  log=$work/logs/$name.log
+  start=$(date +%s.%N)
+  # shellcheck disable=SC2086
+  "$binary" $run "+period_ns=$period_ns" > "$log" 2>&1
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  total=$(echo "$total + $seconds" | bc)
+  last=$(grep -v '^- ' "$log" | tail -1)
+  if [[ $last == "BENCH PASS" ]] && ! grep -q 'BENCH FAIL\|%Error' "$log"; then
+    verdict=pass
+  else
+    verdict="FAIL ($log)"
+    failed=$((failed + 1))
+  fi
+  printf '%-28s %8.2f  %s\n' "$name" "$seconds" "$verdict"
+  grep '^FIGURE' "$log" | sed 's/^/    /'
+done
+printf '%-28s %8.2f\n' total "$total"
+exit $((failed > 0))
