@@ -121,3 +121,26 @@ if {$mode in {flow views}} {
     set_false_path -setup -from [concat $scan_core_inputs $scan_controls [get_ports {scan_in[8]}]]
     set_false_path -setup -to [concat $scan_core_outputs [get_ports {scan_out[8]}]]
 }
+
+# ----------------------------------------------------------------------------
+# APB handshake between pclk and clk
+# ----------------------------------------------------------------------------
+# The request and its address, data and direction are held from the request
+# until the acknowledge is seen. The core samples the request through a
+# two-stage synchronizer and reads the fields only after that, so each path
+# from these registers gets one core period less margin, with no hold check.
+set request_cells [get_cells {u_apb_bridge.req*}]
+set_max_delay -ignore_clock_latency 7.0 -from $request_cells -to [get_clocks clk]
+set_false_path -hold -from $request_cells -to [get_clocks clk]
+
+# The acknowledge, busy and error levels and the read data are held until
+# the request falls. The bridge samples the levels through its synchronizers
+# and takes the error and the data only once the acknowledge is seen.
+set response_cells [get_cells {u_regs.ack* u_regs.busy* u_regs.err* u_regs.rdata*}]
+set_max_delay -ignore_clock_latency 7.0 -from $response_cells -to [get_clocks pclk]
+set_false_path -hold -from $response_cells -to [get_clocks pclk]
+
+# The core's reset state reaches the bridge through its own synchronizer.
+set core_state_sync [get_cells {u_apb_bridge.u_core_reset_sync.stage_1*}]
+set_max_delay -ignore_clock_latency 7.0 -from [get_cells {u_core_reset.stage_2*}] -to $core_state_sync
+set_false_path -hold -from [get_cells {u_core_reset.stage_2*}] -to $core_state_sync

@@ -97,6 +97,50 @@ foreach inst [$block getInsts] {
     }
 }
 
+# The trunk nets keep the fanout limit: their own drivers are grouped
+# under hub buffers, eight to a hub, placed at the middle of their group.
+set fanout_limit 8
+foreach name $trunk_nets {
+    set net [$block findNet $name]
+    set own {}
+    set others 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {[string match "clock_sram_*" [[$iterm getInst] getName]] || [string match "clock_gate_*" [[$iterm getInst] getName]]} {
+            lappend own $iterm
+        } else {
+            incr others
+        }
+    }
+    if {$others + [llength $own] <= $fanout_limit} continue
+    set own [lsort -command {apply {{a b} {
+        expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}
+    }}} $own]
+    set hub_count 0
+    for {set first 0} {$first < [llength $own]} {incr first $fanout_limit} {
+        set group [lrange $own $first [expr {$first + $fanout_limit - 1}]]
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $group {
+            lassign [$iterm getAvgXY] found x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set hub_name ${name}_hub_[incr hub_count]
+        set hub [odb::dbInst_create $block $trunk_master $hub_name]
+        $hub setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $hub setPlacementStatus PLACED
+        [$hub findITerm A] connect $net
+        set hub_net [odb::dbNet_create $block ${hub_name}_net]
+        $hub_net setSigType CLOCK
+        [$hub findITerm X] connect $hub_net
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $hub_net
+        }
+    }
+}
+
 create_ndr -name clock_trunk -width {Metal4:Metal5 *2} -spacing {Metal4:Metal5 *2}
 foreach name $trunk_nets { assign_ndr -ndr clock_trunk -net $name }
 
@@ -298,7 +342,7 @@ apply_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $setup_margin
+repair_setup $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -26,7 +26,7 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
 detailed_placement
-repair_timing -setup -setup_margin $setup_margin
+repair_setup $setup_margin
 detailed_placement
 check_placement
 

@@ -73,6 +73,11 @@ foreach inst $strip {
     $inst setPlacementStatus FIRM
     set x [expr {$x + $sram_width + $sram_gap}]
 }
+source flow/sram_registers.tcl
+foreach inst $strip {
+    puts "SRAM [$inst getName]: [place_sram_registers $inst $sram_register_row] read registers at its pins"
+}
+
 set strip_west 0.0
 set strip_east [expr {$x - $sram_gap + $sram_halo}]
 set band_top   [expr {$sram_y - $sram_pin_halo}]

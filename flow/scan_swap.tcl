@@ -50,8 +50,8 @@ foreach inst [$block getInsts] {
     # the data input, so that no pin is left open.
     [$scan findITerm SCD] connect [dict get $pins D]
     if {$status ne "NONE"} {
-        $scan setLocation {*}$location
         $scan setOrient $orient
+        $scan setLocation {*}$location
         $scan setPlacementStatus $status
     }
     incr swapped

@@ -17,6 +17,7 @@ set sram_west_offset    60.0
 set sram_gap            20.0
 set sram_halo           10.0
 set sram_pin_halo       12.0
+set sram_register_row   5
 
 set pin_layers_h        {Metal3}
 set pin_layers_v        {Metal2}

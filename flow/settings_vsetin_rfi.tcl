@@ -17,7 +17,8 @@ set north_margin        10.0
 
 set sram_x              600.0
 set sram_halo           10.0
-set sram_pin_halo       36.0
+set sram_pin_halo       4.0
+set sram_register_row   3
 set partition_halo      2.0
 
 set pin_layers_h        {Metal3}

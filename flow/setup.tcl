@@ -75,6 +75,29 @@ proc save_stage {name} {
     write_sdc $::stage_dir/$name.sdc
 }
 
+# Repair can string long chains of rebuffer cells along a late side path
+# and then stop on it. The chains on failing paths are taken out, and the
+# paths repaired again.
+proc repair_setup {margin} {
+    repair_timing -setup -setup_margin $margin
+    for {set round 0} {$round < 2 && [sta::worst_slack_cmd max] < 0} {incr round} {
+        set names {}
+        foreach path [find_timing_paths -path_delay max -group_path_count 200 -slack_max 0] {
+            foreach point [get_property $path points] {
+                set cell [get_cells -quiet -of_objects [get_property $point pin]]
+                if {$cell ne "" && [string match rebuffer* [get_full_name $cell]]} { lappend names [get_full_name $cell] }
+            }
+        }
+        set names [lsort -unique $names]
+        if {[llength $names] == 0} break
+        puts "Repair: [llength $names] rebuffer cells taken off failing paths"
+        remove_buffers {*}$names
+        estimate_parasitics -placement
+        repair_design -slew_margin 10 -cap_margin 10
+        repair_timing -setup -setup_margin $margin
+    }
+}
+
 proc report_stage {name} {
     set report $::stage_dir/$name.rpt
     report_design_area                                  > $report

@@ -67,6 +67,8 @@ set sram_width  [expr {[[$sram getMaster] getWidth] / double($dbu)}]
 set sram_y [snap [expr {$stack_bottom - $channel - $sram_height}] $row_height]
 place_macro -macro_name [$sram getName] -location [list [snap $sram_x $site_width] $sram_y] -orientation R0 -exact
 $sram setPlacementStatus FIRM
+source flow/sram_registers.tcl
+puts "SRAM [$sram getName]: [place_sram_registers $sram $sram_register_row] read registers at its pins"
 
 cut_rows -halo_width_x $partition_halo -halo_width_y $partition_halo
 
@@ -77,7 +79,7 @@ foreach lower [lrange $rows 0 end-1] upper [lrange $rows 1 end] {
 }
 odb::dbBlockage_create $block [to_dbu $stack_x] [to_dbu $stack_top] [to_dbu $stack_east] [to_dbu $height]
 
-# Rows beside the SRAM keep room for its pin wires and halo.
+# The SRAM keeps a halo; its read registers sit in the rows below it.
 odb::dbBlockage_create $block [to_dbu [expr {$sram_x - $sram_halo}]] [to_dbu [expr {$sram_y - $sram_pin_halo}]] \
     [to_dbu [expr {$sram_x + $sram_width + $sram_halo}]] [to_dbu [expr {$sram_y + $sram_height + $sram_halo}]]
 
