@@ -127,10 +127,10 @@ core reset is not done (the core registers hold their reset values).
 4.2 APB reset (presetn)
 -----------------------
 
-presetn clears only the APB state machine and the request. The address, data,
-direction and read-data registers of the handshake have no reset, so a reset
-on one side never changes what the other side is reading. While presetn is
-low PREADY is low. The core registers and the stream are not affected.
+presetn clears only the APB state machine, the request and the bridge's copy
+of the read data. The address, data and direction registers of the request
+and the core's read-data register have no reset, so a reset on one side never
+changes what the other side is reading. While presetn is low PREADY is low. The core registers and the stream are not affected.
 
 A write caught by presetn is done whole if the core saw the request before it
 fell, otherwise not at all. Software reads the register back to know which.
