@@ -30,7 +30,15 @@ foreach inst [$block getInsts] {
 # FLOORPLAN_CELL_AREA stands in for the measured area in trials of the plan.
 if {[info exists ::env(FLOORPLAN_CELL_AREA)]} { set cell_area $::env(FLOORPLAN_CELL_AREA) }
 set macro_area [expr {[llength $srams] * $sram_area}]
-set region     [expr {($cell_area + $macro_area) / $target_utilization}]
+
+# Utilization counts the cells against the area left free by the SRAM strip,
+# which takes no cells. Counting the SRAMs at 63% too would leave about
+# 0.27 mm2 of every partition empty.
+set sram_width  [expr {[[[lindex $srams 0] getMaster] getWidth] / double($dbu)}]
+set sram_height [expr {[[[lindex $srams 0] getMaster] getHeight] / double($dbu)}]
+set strip_area  [expr {($sram_west_offset + [llength $srams] * ($sram_width + $sram_gap) - $sram_gap + $sram_halo) \
+                       * ($sram_height + $sram_pin_halo + $row_height)}]
+set region      [expr {$strip_area + $cell_area / $target_utilization}]
 
 set height [expr {(-270.0 + sqrt(270.0 * 270.0 + 24.0 * $region)) / 12.0}]
 set height [expr {ceil($height / $row_height) * $row_height}]
@@ -64,8 +72,6 @@ foreach role $order {
 }
 if {[llength $strip] != [llength $srams]} { error "SRAM roles not found among [llength $srams] macros" }
 
-set sram_width  [expr {[[[lindex $srams 0] getMaster] getWidth] / double($dbu)}]
-set sram_height [expr {[[[lindex $srams 0] getMaster] getHeight] / double($dbu)}]
 set sram_y      [snap [expr {$height - $sram_height}] $row_height]
 set x           $sram_west_offset
 foreach inst $strip {
