@@ -175,7 +175,9 @@ class Graph:
                 self.parent[self.find(a)] = self.find(b)
         self.loads = defaultdict(list)
         self.drivers = defaultdict(list)
+        self.gates = {}
         self.flops = []
+        self.clocks = {}
         for cell, name, pins in module.instances:
             directions = block_ports if cell == BLOCK else None
             for pin, bits in pins.items():
@@ -190,6 +192,44 @@ class Graph:
                     (self.drivers if output else self.loads)[self.find(bit)].append((cell, name, pin_bit, pins))
             if SCAN_FLOP.match(cell):
                 self.flops.append(name)
+                self.clocks[name] = pins["CLK"][0]
+
+    def driver(self, net):
+        drivers = self.drivers.get(self.find(net))
+        return drivers[0] if drivers else None
+
+    def constant(self, net, depth=0):
+        """Value of a net tied through buffers and inverters, else None."""
+        if net in ("1'b0", "1'b1"):
+            return int(net[-1])
+        found = self.driver(net)
+        if found is None or depth > 32:
+            return None
+        cell, _, _, pins = found
+        if "tiehi" in cell or "tielo" in cell:
+            return int("tiehi" in cell)
+        for pattern, inputs, output, inverts in PASS_CELLS[:2]:
+            if pattern.match(cell):
+                value = self.constant(pins[inputs[0]][0], depth + 1)
+                return None if value is None else value ^ inverts
+        return None
+
+    def closed_gate(self, net):
+        """A clock gate on the way to net whose test enable is tied low."""
+        if net in self.gates:
+            return self.gates[net]
+        found = self.driver(net)
+        gate = None
+        if found is not None:
+            cell, name, _, pins = found
+            if "slgcp" in cell and self.constant(pins["SCE"][0]) == 0 and self.constant(pins["GATE"][0]) != 1:
+                gate = name
+            elif "slgcp" in cell or "lgcp" in cell:
+                gate = self.closed_gate(pins["CLK"][0])
+            elif re.match(r"sg13g2_(buf|inv|dlygate)", cell):
+                gate = self.closed_gate(pins["A"][0])
+        self.gates[net] = gate
+        return gate
 
     def find(self, bit):
         while bit in self.parent:
@@ -234,6 +274,7 @@ def trace(graph, module, block_ports, chain, block_lengths):
     own = 0
     inside = 0
     path = []
+    closed = defaultdict(int)
     while True:
         sinks = graph.next_sinks(net)
         if len(sinks) != 1:
@@ -246,11 +287,14 @@ def trace(graph, module, block_ports, chain, block_lengths):
         if kind == "port":
             if name != f"scan_out[{chain}]":
                 return None, f"reaches {name}"
-            return (own, inside, path), None
+            return (own, inside, path, closed), None
         if kind == "flop":
             own += 1
             path.append(name)
             net = following
+            gate = graph.closed_gate(graph.clocks[name])
+            if gate:
+                closed[gate] += 1
         else:
             instance, pin = name.split("/")
             index = int(re.search(r"\[(\d+)\]", pin).group(1))
@@ -261,6 +305,11 @@ def trace(graph, module, block_ports, chain, block_lengths):
             net = block_pin_net(module, block_ports, instance, "scan_out", index)
         if own + inside > 100000:
             return None, "loop"
+
+
+def closed_gates(result, label, closed):
+    for gate, count in closed.items():
+        result(False, f"{label}: {count} flops clocked through {gate}, whose test enable is tied low")
 
 
 # ----------------------------------------------------------------------------
@@ -306,6 +355,7 @@ def main():
             result(found is not None, f"block chain {chain}: " + (f"{found[0]} flops" if found else error))
             if found:
                 block_lengths[chain] = found[0]
+                closed_gates(result, f"block chain {chain}", found[3])
 
     # Chains of this level
     module = read_netlist(args.netlist).get(args.level)
@@ -318,11 +368,12 @@ def main():
     for chain in range(level["chains"]):
         found, error = trace(graph, module, block_ports, chain, block_lengths)
         if found:
-            own, inside, _ = found
+            own, inside, _, closed = found
             lengths[chain] = own + inside
             counted += own
             result(True, f"chain {chain}: scan_in[{chain}] to scan_out[{chain}], "
                          f"{own + inside} flops ({own} here, {inside} in the partition)")
+            closed_gates(result, f"chain {chain}", closed)
         else:
             result(False, f"chain {chain}: {error}")
     result(counted == len(graph.flops),
