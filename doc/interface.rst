@@ -120,9 +120,19 @@ two synchronizer cycles after rst_n rises, ``fb_valid`` is ignored and
 
 An APB access while the core is in reset, or one that is waiting for the core
 when rst_n falls, ends at once with PSLVERR and read data zero. The bridge
-sees the core leave reset through a synchronized flag, so an access in the
-first pclk cycle after rst_n rises ends with PSLVERR. A write caught by the
-core reset is not done (the core registers hold their reset values).
+sees the core leave reset through a synchronized flag that it must see for
+two pclk cycles, so the outcome of an access depends on the pclk cycle of its
+setup phase after rst_n rises, as listed below. A write caught by the core
+reset is not done (the core registers hold their reset values).
+
+=============================== ===========================================
+setup phase after rst_n rises   outcome
+=============================== ===========================================
+pclk cycle 1                    PSLVERR
+pclk cycles 2 to 4              PSLVERR or performed (depends on the phase
+                                of clk against pclk)
+pclk cycle 5 and later          performed
+=============================== ===========================================
 
 4.2 APB reset (presetn)
 -----------------------
@@ -134,10 +144,10 @@ changes what the other side is reading. While presetn is low PREADY is low. The 
 
 A write caught by presetn is done whole if the core saw the request before it
 fell, otherwise not at all. Software reads the register back to know which.
-After presetn rises the bridge accepts no access until the core has ended any
-access it took (the synchronized core-busy level is low). An access whose
-setup phase falls inside presetn, or within two pclk cycles after it rises,
-ends with PSLVERR.
+An access whose setup phase falls inside presetn ends with PSLVERR. An access
+whose setup phase follows the rise of presetn waits until the synchronized
+core-busy level has been low for two pclk cycles, so that the core has ended
+any access it took before the reset, and is then performed.
 
 4.3 Minimum reset length
 ------------------------

@@ -537,8 +537,8 @@ since the drops add. The top is fed at both ends of each TopMetal2 strap.
 -------------------------
 
 The clock root is at the west edge in the middle of the stack. The insertion
-budget at the slow corner is 1.2 ns from the port to a partition pin and
-3.5 ns inside the partition, 4.7 ns against the limit of 5.1 ns. Skew over
+budget at the slow corner is 1.3 ns from the port to a partition pin and
+3.5 ns inside the partition, 4.8 ns against the limit of 5.1 ns. Skew over
 every flop and SRAM of the flat design must stay within 0.8 ns, and the SRAM
 clock pins must be early with respect to the registers that take their
 output. The windows below meet both with a spread of 0.75 ns.
@@ -555,3 +555,9 @@ other top flops                              4.45 to 5.00
 
 The filterbank and the beamformer are balanced to 5.1 ns, so the top's port
 registers sit at the late end of the spread.
+
+The SRAM inputs (A_ADDR, A_DIN, A_MEN, A_WEN) need up to 1.05 ns of hold at
+the slow corner. Their clock pins lead the driving flops by as little as
+0.05 ns in these windows, so each SRAM input path needs about 1.0 ns of
+minimum delay (1.4 ns with the 5% derate). Hold repair adds these delay cells
+in the layout, and section 8 counts them.
