@@ -108,3 +108,37 @@ L2   minor    A pivot with an all-ones exponent (for       Such a pivot also fai
               the check and gave meaningless weights with
               inv_ok high.
 ==== ======== ============================================ ============================================ ==================================
+
+4 Review of the later changes
+=============================
+
+The later changes were reviewed by a reader who had no part in them, with
+concrete cases run on the RTL. Each fault is entered below with its fix.
+
+==== ======== ============================================ ============================================ ==================================
+id   severity failing case                                 fix                                          covered by
+==== ======== ============================================ ============================================ ==================================
+F1   serious  A restart within about 40 cycles of a burst  A new burst takes the bank other than the    case ``restart`` (stop inside a
+              end flipped the partition's sum bank back to one being stored, as in the refcov.         last-frame burst, restart after
+              the one still being stored, corrupting C.                                                 exactly START_GAP cycles)
+F2   serious  The weight cache fetched a channel only when The cache fetches again when the weight      case ``restart`` (pauses of 150 to
+              smp_channel changed, so after a restart or   former writes the channel it holds.          330 cycles after a last-frame
+              an ENABLE toggle it held stale or mixed                                                   channel)
+              weights.
+F3   minor    With START_GAP below about 12 a new          START_GAP values below 16 are taken as 16.   register run, case ``restart``
+              integration's first frame overwrote channel
+              0's C while the former still read it.
+F4   minor    A missed channel made the former ignore the  The former keeps a C-final flag per channel   case ``overrun`` (bursts of 120 to
+              earlier channel's broadcast, depending on    and accepts any broadcast whose flag is set. 199 cycles)
+              the burst length.
+F5   minor    The channel 63 restart rule failed for       Covered by the START_GAP minimum of F3.      case ``restart``
+              START_GAP of 10 or less.
+F6   minor    The PSLVERR windows after each reset did not The outcome is specified by pclk cycle after bench runs ``reset_core`` and
+              match the bridge.                            each reset.                                  ``reset_apb``
+F7   minor    The clock windows left the SRAM input hold   The hold need is stated (section 7.3) and    hold at the SRAM pins at both
+              and the 4.8 ns partition arrival outside the the insertion budget is 1.3 + 3.5 ns.        corners, flat skew script
+              budget.
+F8   serious  Counting the SRAMs at 63% utilization left   Utilization counts cells against the area    floorplan check, die_area_um2
+              0.27 mm2 of every partition empty and gave   the SRAM strip leaves free.                  goal
+              a 7.43 mm2 die.
+==== ======== ============================================ ============================================ ==================================
