@@ -65,7 +65,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=int2",
+      "+test=overrun",
+      "+test=singular",
+      "+test=restart",
+      "+test=toggle",
+      "+test=registers",
+      "+test=readback +seed=1",
+      "+test=reset_core +seed=2",
+      "+test=reset_apb +seed=3",
+      "+test=reset_both +seed=4",
+      "+test=reset_both +seed=5"
     ]
   },
   "spec": "doc/specification.rst",
