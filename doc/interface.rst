@@ -144,10 +144,20 @@ changes what the other side is reading. While presetn is low PREADY is low. The 
 
 A write caught by presetn is done whole if the core saw the request before it
 fell, otherwise not at all. Software reads the register back to know which.
-An access whose setup phase falls inside presetn ends with PSLVERR. An access
-whose setup phase follows the rise of presetn waits until the synchronized
-core-busy level has been low for two pclk cycles, so that the core has ended
-any access it took before the reset, and is then performed.
+presetn is released through a two-flop synchronizer, so the bridge leaves
+reset at the second pclk edge after presetn rises. An access whose setup
+phase falls inside that internal reset ends with PSLVERR. A later access
+waits until the synchronized core-busy level has been low for two pclk
+cycles, so that the core has ended any access it took before the reset, and
+is then performed. The outcome by the pclk edge that samples the setup phase
+is listed below.
+
+=============================== ===========================================
+setup phase after presetn rises outcome
+=============================== ===========================================
+pclk edges 1 and 2              PSLVERR
+pclk edge 3 and later           performed
+=============================== ===========================================
 
 4.3 Minimum reset length
 ------------------------
