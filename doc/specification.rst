@@ -94,12 +94,12 @@ section 3.6.
 
 At the end of each burst (sample 63) the burst sums are added into C and R.
 At the end of the last frame of an integration the channel's C and R are
-final and R is offered to the solver. If the solver is still busy with an
-earlier channel, the channel keeps its old weights and SOLVE_MISS is counted.
-The missed channel is then the last channel whose C became final, so the
-weight former also ignores the broadcast of the earlier channel, which keeps
-its old weights as well. The solver uses the DIAG_LOAD sampled for the
-integration that produced the channel's R.
+final and R is offered to the solver. The solver is free for a channel
+whose last beat comes at least 178 cycles after the last beat of the channel
+it took before. Otherwise the channel keeps its old weights and SOLVE_MISS is
+counted. The earlier channel still gets its update, so a miss costs only the
+missed channel. The solver uses the DIAG_LOAD sampled for the integration
+that produced the channel's R.
 
 3 Arithmetic
 ============
@@ -353,10 +353,12 @@ out_valid         output beat of an integrated beat, out_data element e' at
                   [24e'+23:24e']
 ================= =============================================================
 
-The weight former starts on a broadcast whose channel matches the last
-channel whose C became final (smp_int_last), and ignores any other, as well
-as any broadcast that arrives while it is busy. With inv_ok low it runs the
-same schedule and writes zeros. The xcov SRAM ports are shared by time: the
+The weight former keeps a C-final flag for each channel, cleared by reset.
+The store clears a channel's flag when it starts on the channel and sets it
+when it ends the read-add-write of a burst with smp_int_last. The former
+starts on a broadcast whose channel's flag is set and ignores any other, as
+well as any broadcast that arrives while it is busy. With inv_ok low it runs
+the same schedule and writes zeros. The xcov SRAM ports are shared by time: the
 store issues on odd cycles and the weight former on even cycles, so the
 former never waits. The weight SRAM port is shared in this priority: weight
 former writes, prefetch reads, readback reads. One readback may be

@@ -203,8 +203,6 @@ def check_variants(case, nominal):
         ("long solver window", Params(solver_window=window_high), {}),
         ("early weights", Params(solver_window=SOLVER_WINDOW, weight_apply=EARLIEST_APPLY), {}),
         ("late weights", Params(solver_window=SOLVER_WINDOW, weight_apply=REUSE_GUARD), {}),
-        ("broadcast kept after another final",
-         Params(solver_window=SOLVER_WINDOW, drop_superseded=False), {}),
         ("DIAG_LOAD of a later integration",
          Params(solver_window=SOLVER_WINDOW, diag_from_next=True), {}),
         ("immediate writes", None, {"mode1_delay": 0}),

@@ -82,8 +82,6 @@ class Params:
     weight_apply: int = 450
     # Idle cycles before a beat count towards START_GAP whatever ENABLE is
     idle_while_disabled: bool = True
-    # The weight former ignores a broadcast once another channel became final
-    drop_superseded: bool = True
     # The solver takes DIAG_LOAD from an integration that started while it
     # was busy, instead of from the channel's own integration
     diag_from_next: bool = False
@@ -298,7 +296,7 @@ class RfiModel:
         self.solver_idle_at = -1
         self.diag_history = []
         self.pending = []
-        self.last_final = None
+        self.cross_final = [False] * CHANNELS
         self.history = [[] for _ in range(CHANNELS)]
 
         self.result = Result(outputs=[], counters=self.counters, overrun=0,
@@ -358,7 +356,7 @@ class RfiModel:
             weights, saturated, ok = solve_channel(refcov, cross, diag)
             if not ok:
                 self.count("SOLVE_FAIL")
-            taken = (not self.params.drop_superseded) or self.last_final == channel
+            taken = self.cross_final[channel]
             if taken:
                 self.history[channel].append((end, weights))
                 self.count("WEIGHT_SAT", saturated)
@@ -458,8 +456,9 @@ class RfiModel:
             self.refcov_store[channel] = [a + b for a, b in
                                           zip(self.refcov_store[channel],
                                               self.burst_refcov)]
-        if self.frame == self.int_frames - 1:
-            self.last_final = channel
+        # The former takes a broadcast only while the channel's C is final
+        self.cross_final[channel] = self.frame == self.int_frames - 1
+        if self.cross_final[channel]:
             accepted = self.offer(time, channel)
             self.result.finals.append((time, channel, accepted))
 
