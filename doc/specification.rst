@@ -66,7 +66,8 @@ weights ready, so the first burst after ENABLE uses them. A restart gap while
 counting gives the cache no time to fetch channel 0, so the first burst after
 such a restart is cancelled with zero weights (its output is 8 x_e), unless
 the count stopped in channel 63, whose successor is channel 0. Every later
-burst uses its channel's weights.
+burst uses the newest update of its channel whose wgt_done pulse came at
+least 12 cycles before the burst's bank swap (section 4.2).
 
 Idle cycles count towards START_GAP whether or not ENABLE is set. Only a
 change of ENABLE from 0 to 1 arms the sequencer, so a write that leaves
@@ -366,7 +367,13 @@ outstanding at a time, and it waits at most 40 cycles.
 
 The weight cache's active bank takes the shadow at the first integrated beat
 of a burst, or SAMPLE_INTERVAL cycles after smp_first, whichever comes first,
-so the last beat of the previous burst still finds its own weights.
+so the last beat of the previous burst still finds its own weights. After
+the swap the shadow fetches the next channel. Every later weight former write
+to the shadow's channel is read again into the shadow, and the channel's
+weight-valid bit is followed once that read has landed, so the swap takes the
+weights the SRAM holds. An update whose wgt_done pulse comes at least 12
+cycles before the swap is always taken whole. A swap during an update takes
+the words written until a few cycles before it.
 
 4.3 Latency
 -----------
