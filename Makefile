@@ -110,7 +110,7 @@ $(1)_ENV    := LEVEL=$(1) RESULTS_DIR=$(BUILD)/$(1)/layout PLATFORM_DIR=$(PLATFO
                NETLIST=$(2) FLOW_SDC=constraints/$(1)_flow.sdc BLOCK_VIEWS='$(3)'
 $(1)_COMMON := flow/setup.tcl flow/settings_$(1).tcl constraints/$(1).sdc constraints/$(1)_flow.sdc
 
-$(BUILD)/$(1)/layout/floorplan.odb: $(2) flow/$(1)_floorplan.tcl flow/sram_registers.tcl $$($(1)_COMMON) $(4)
+$(BUILD)/$(1)/layout/floorplan.odb: $(2) flow/$(1)_floorplan.tcl flow/register_placement.tcl $$($(1)_COMMON) $(4)
 	mkdir -p $$(@D) && $$($(1)_ENV) $$(call layout,flow/$(1)_floorplan.tcl,$$(@D)/floorplan.log)
 $(BUILD)/$(1)/layout/grid.odb: $(BUILD)/$(1)/layout/floorplan.odb flow/$(1)_grid.tcl $$($(1)_COMMON)
 	$$($(1)_ENV) $$(call layout,flow/$(1)_grid.tcl,$$(@D)/grid.log)

@@ -337,12 +337,12 @@ detailed_placement
 # Repair behind the tree
 # ----------------------------------------------------------------------------
 # Port budgets follow the tree, so the constraints are read again with the
-# tree built and balanced.
+# tree built and balanced. Setup repair leaves the tree as it is balanced.
 apply_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
-repair_setup $setup_margin
+repair_setup $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

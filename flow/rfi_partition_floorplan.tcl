@@ -79,7 +79,7 @@ foreach inst $strip {
     $inst setPlacementStatus FIRM
     set x [expr {$x + $sram_width + $sram_gap}]
 }
-source flow/sram_registers.tcl
+source flow/register_placement.tcl
 foreach inst $strip {
     puts "SRAM [$inst getName]: [place_sram_registers $inst $sram_register_row] read registers at its pins"
 }

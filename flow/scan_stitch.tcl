@@ -1,17 +1,45 @@
 # ============================================================================
 # scan_stitch.tcl : scan chains stitched by location
 # ============================================================================
-# Sourced by place.tcl after global placement. Each chain of scan_chains
-# runs from its input port through a share of the scan flip-flops and back
-# to its output port: out along the south half of its band in rising x,
-# home along the north half in falling x, so both ends lie at the west edge.
+# Sourced by place.tcl after global placement. Each entry of scan_chains is
+# {input output clock through gated}: the chain takes its share of the scan
+# flip-flops of that clock, the nearest to its anchor, runs from the input
+# port through them, enters and leaves a hardened block by the pins that
+# through names ({instance in out}, or empty), and ends on its output port,
+# through an AND with scan_mode where gated is 1. With a block, the share
+# is split at the block: the first half nearest the input port, the second
+# nearest the output.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+set db    [ord::get_db]
 
-proc place_of {inst} {
-    set box [$inst getBBox]
+proc centre {box} {
     list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+}
+
+proc port_place {name} {
+    centre [[lindex [[$::block findBTerm $name] getBPins] 0] getBBox]
+}
+
+proc distance {a b} {
+    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# The clock port behind a register's clock pin, through buffers and gates
+proc clock_port {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver ""
+        foreach other [$net getITerms] { if {[$other isOutputSignal]} { set driver [$other getInst] } }
+        if {$driver eq ""} { return "" }
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} { set input [$driver findITerm CLK] }
+        if {$input eq "NULL"} { return "" }
+        set net [$input getNet]
+    }
+    return ""
 }
 
 proc cut_driver {net} {
@@ -28,49 +56,133 @@ proc cut_driver {net} {
     }
 }
 
-set flops {}
+proc output_net {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]_scan"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# Runs the chain from net through the flops in order; returns the net of the last Q.
+proc thread {net flops} {
+    foreach inst $flops {
+        set scan_input [$inst findITerm SCD]
+        $scan_input disconnect
+        $scan_input connect $net
+        set net [output_net [$inst findITerm Q]]
+    }
+    return $net
+}
+
+# Nearest-neighbour walk through the flops from a start place
+proc walk {flops start} {
+    set left $flops
+    set here $start
+    set order {}
+    while {[llength $left]} {
+        set best 0
+        set best_length 1e12
+        set index 0
+        foreach flop $left {
+            set length [distance [lrange $flop 1 2] $here]
+            if {$length < $best_length} { set best $index; set best_length $length }
+            incr index
+        }
+        set flop [lindex $left $best]
+        lappend order [lindex $flop 0]
+        set here [lrange $flop 1 2]
+        set left [lreplace $left $best $best]
+    }
+    return $order
+}
+
+# Flops by clock port
+set by_clock {}
 foreach inst [$block getInsts] {
     if {[string match "sg13g2_sdfrb*" [[$inst getMaster] getName]]} {
-        lappend flops [list $inst {*}[place_of $inst]]
+        dict lappend by_clock [clock_port [$inst findITerm CLK]] [list $inst {*}[centre [$inst getBBox]]]
     }
 }
 
-set chain_count [llength $scan_chains]
-if {$chain_count > 0 && [llength $flops] > 0} {
-    set flops [lsort -real -index 2 $flops]
-    set share [expr {int(ceil([llength $flops] / double($chain_count)))}]
-    set index 0
-    foreach chain $scan_chains {
-        lassign $chain input output
-        set band [lrange $flops [expr {$index * $share}] [expr {($index + 1) * $share - 1}]]
-        incr index
-        set half [expr {[llength $band] / 2}]
-        set outward [lsort -real -index 1 [lrange $band 0 [expr {$half - 1}]]]
-        set homeward [lsort -real -decreasing -index 1 [lrange $band $half end]]
+set gate_master [$db findMaster sg13g2_and2_1]
+foreach clock [lsort -unique [lmap chain $scan_chains { lindex $chain 2 }]] {
+    set chains [lmap chain $scan_chains { expr {[lindex $chain 2] eq $clock ? $chain : [continue]} }]
+    set flops [expr {[dict exists $by_clock $clock] ? [dict get $by_clock $clock] : {}}]
+    set share [expr {int(ceil([llength $flops] / double([llength $chains])))}]
 
-        set previous [[$block findBTerm $input] getNet]
-        foreach entry [concat $outward $homeward] {
-            set inst [lindex $entry 0]
-            set scan_input [$inst findITerm SCD]
-            $scan_input disconnect
-            $scan_input connect $previous
-            set previous [[$inst findITerm Q] getNet]
-            if {$previous eq "NULL"} {
-                set previous [odb::dbNet_create $block "[$inst getName]_scan_q"]
-                [$inst findITerm Q] connect $previous
-            }
+    # Each chain's anchor is its block's input pin, else its input port.
+    set anchors {}
+    foreach chain $chains {
+        lassign $chain input output clock through gated
+        if {[llength $through]} {
+            lassign $through inst_name in_pin out_pin
+            lappend anchors [centre [[[$block findInst $inst_name] findITerm $in_pin] getBBox]]
+        } else {
+            lappend anchors [port_place $input]
+        }
+    }
+
+    # Greedy by distance, each chain up to its share
+    set pairs {}
+    foreach flop $flops {
+        set index 0
+        foreach anchor $anchors {
+            lappend pairs [list [distance [lrange $flop 1 2] $anchor] $index $flop]
+            incr index
+        }
+    }
+    set members [lrepeat [llength $chains] {}]
+    set taken {}
+    foreach pair [lsort -real -index 0 $pairs] {
+        lassign $pair length index flop
+        set inst [lindex $flop 0]
+        if {[dict exists $taken $inst] || [llength [lindex $members $index]] >= $share} continue
+        dict set taken $inst 1
+        lset members $index [concat [lindex $members $index] [list $flop]]
+    }
+
+    foreach chain $chains group $members {
+        lassign $chain input output clock through gated
+        set input_place  [port_place $input]
+        set output_place [port_place $output]
+        set ordered [walk $group $input_place]
+
+        set net [[$block findBTerm $input] getNet]
+        if {[llength $through]} {
+            lassign $through inst_name in_pin out_pin
+            set half [expr {[llength $ordered] / 2}]
+            set block_input [[$block findInst $inst_name] findITerm $in_pin]
+            $block_input disconnect
+            set net [thread $net [lrange $ordered 0 [expr {$half - 1}]]]
+            $block_input connect $net
+            set net [output_net [[$block findInst $inst_name] findITerm $out_pin]]
+            set net [thread $net [lrange $ordered $half end]]
+        } else {
+            set net [thread $net $ordered]
         }
 
-        # The output port leaves its tie-off and takes the chain's last flop.
+        # The output port leaves its tie-off and takes the chain's end.
         set port_net [[$block findBTerm $output] getNet]
         cut_driver $port_net
-        set last [[lindex [concat $outward $homeward] end 0] findITerm Q]
-        set last_net [$last getNet]
-        $last disconnect
-        foreach iterm [$last_net getITerms] { if {$iterm ne $last} { $iterm disconnect; $iterm connect $port_net } }
-        foreach bterm [$last_net getBTerms] { error "chain end [$last getName] already drives a port" }
-        odb::dbNet_destroy $last_net
-        $last connect $port_net
-        puts "Scan chain $input -> $output: [llength $band] flip-flops"
+        if {$gated} {
+            set gate [odb::dbInst_create $block $gate_master "scan_out_gate_[string map {[ _ ] {}} $output]"]
+            set place [port_place $output]
+            $gate setLocation [expr {round([lindex $place 0] * $dbu)}] [expr {round(([lindex $place 1] + 10) * $dbu)}]
+            $gate setPlacementStatus PLACED
+            [$gate findITerm A] connect $net
+            [$gate findITerm B] connect [[$block findBTerm scan_mode] getNet]
+            [$gate findITerm X] connect $port_net
+        } else {
+            set last [lindex [$net getITerms] 0]
+            foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set last $iterm } }
+            set loads [lmap iterm [$net getITerms] { expr {$iterm eq $last ? [continue] : $iterm} }]
+            $last disconnect
+            foreach iterm $loads { $iterm disconnect; $iterm connect $port_net }
+            if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} { odb::dbNet_destroy $net }
+            $last connect $port_net
+        }
+        puts "Scan chain $input -> $output: [llength $ordered] flip-flops[expr {[llength $through] ? " through [lindex $through 0]" : ""}]"
     }
 }

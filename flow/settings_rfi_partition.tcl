@@ -65,7 +65,10 @@ set fill_cells          {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 # Synchronizer and reset stages stay out of the chains, and so do the SRAM
 # read registers, whose clock gate has no test enable.
 set scan_exclude        {*u_reset_sync* *u_sync* *stage_1* *stage_2* *_ram_*.rdata*}
-set scan_chains         {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]}}
+set scan_chains         {
+    {scan_in[0] scan_out[0] clk {} 0}
+    {scan_in[1] scan_out[1] clk {} 0}
+}
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -105,10 +108,10 @@ proc clock_trunk {} {
 # ----------------------------------------------------------------------------
 # Clock balance
 # ----------------------------------------------------------------------------
-# The partition's flip-flops are clocked 3.1 to 3.6 ns after its clock pin,
-# so that with 1.2 ns at the top they fall at 4.3 to 4.8 ns. The SRAMs are
-# clocked 0.4 ns ahead of their registers.
-set clock_target        3.35
+# The partition's flip-flops are clocked about 3.4 ns after its clock pin,
+# so that with the top's 1.0 to 1.2 ns they fall at 4.3 to 4.8 ns. The SRAMs
+# are clocked 0.4 ns ahead of their registers.
+set clock_target        3.4
 set sram_lead           0.4
 set balance_tolerance   0.06
 set balance_rounds      4

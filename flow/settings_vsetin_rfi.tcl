@@ -6,20 +6,29 @@
 # Floorplan
 # ----------------------------------------------------------------------------
 # The die is the stack of four partitions with the south band below it, the
-# west strip beside it and the east strip after it.
+# west strip beside it and the east strip after it. The east strip is 50 um
+# wide: at 30 um its registers, port buffers and vertical wires overflowed
+# global routing.
 set row_height          3.78
 set site_width          0.48
-set south_band          240.0
-set west_strip          120.0
-set east_strip          30.0
+set south_band          320.0
+set west_strip          200.0
+set east_strip          64.0
 set channel             10.0
 set north_margin        10.0
 
 set sram_x              600.0
 set sram_halo           10.0
-set sram_pin_halo       4.0
-set sram_register_row   3
+set sram_pin_halo       12.0
+set sram_register_row   5
 set partition_halo      2.0
+
+# Port register columns in the strips
+set fb_register_x       4.0
+set fb_register_columns 4
+set bf_register_offset  4.0
+set bf_register_columns 2
+set register_column_pitch 19.2
 
 set pin_layers_h        {Metal3}
 set pin_layers_v        {Metal2}
@@ -46,12 +55,22 @@ set sram_strap_offset   4.0
 # Scan
 # ----------------------------------------------------------------------------
 set scan_exclude        {*stage_1* *stage_2*}
-set scan_chains         {}
+# Chains 2p and 2p+1 run from the south edge through partition p and back;
+# chain 8 holds the pclk domain. scan_out is forced low outside shift.
+set scan_chains {}
+foreach partition {0 1 2 3} {
+    foreach pin {0 1} {
+        set chain [expr {2 * $partition + $pin}]
+        lappend scan_chains [list "scan_in\[$chain\]" "scan_out\[$chain\]" clk \
+            [list u_partition_$partition "scan_in\[$pin\]" "scan_out\[$pin\]"] 1]
+    }
+}
+lappend scan_chains {scan_in[8] scan_out[8] pclk {} 1}
 
 # ----------------------------------------------------------------------------
 # Placement and repair
 # ----------------------------------------------------------------------------
-set place_density       0.70
+set place_density       0.60
 set place_padding       1
 set port_buffer         sg13g2_buf_4
 set setup_margin        0.1
@@ -117,7 +136,7 @@ proc compare_name {a b} { string compare [$a getName] [$b getName] }
 # ----------------------------------------------------------------------------
 # The top's own registers are clocked at 4.8 to 5.0 ns, the partitions' pins
 # about 1.2 ns after the clock port; the SRAM leads its registers by 0.4 ns.
-set clock_target        4.9
+set clock_target        4.85
 set sram_lead           0.4
 set balance_tolerance   0.06
 set balance_rounds      4
@@ -132,6 +151,6 @@ set fine_delay          0.12
 # ----------------------------------------------------------------------------
 set signal_layers       Metal2-TopMetal1
 set clock_layers        Metal4-Metal5
-set layer_adjustments   {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set layer_adjustments   {Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set antenna_margin      10
 set fill_cells          {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

@@ -78,8 +78,8 @@ proc save_stage {name} {
 # Repair can string long chains of rebuffer cells along a late side path
 # and then stop on it. The chains on failing paths are taken out, and the
 # paths repaired again.
-proc repair_setup {margin} {
-    repair_timing -setup -setup_margin $margin
+proc repair_setup {margin args} {
+    repair_timing -setup -setup_margin $margin {*}$args
     for {set round 0} {$round < 2 && [sta::worst_slack_cmd max] < 0} {incr round} {
         set names {}
         foreach path [find_timing_paths -path_delay max -group_path_count 200 -slack_max 0] {
@@ -94,7 +94,7 @@ proc repair_setup {margin} {
         remove_buffers {*}$names
         estimate_parasitics -placement
         repair_design -slew_margin 10 -cap_margin 10
-        repair_timing -setup -setup_margin $margin
+        repair_timing -setup -setup_margin $margin {*}$args
     }
 }
 

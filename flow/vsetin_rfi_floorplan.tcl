@@ -67,15 +67,21 @@ set sram_width  [expr {[[$sram getMaster] getWidth] / double($dbu)}]
 set sram_y [snap [expr {$stack_bottom - $channel - $sram_height}] $row_height]
 place_macro -macro_name [$sram getName] -location [list [snap $sram_x $site_width] $sram_y] -orientation R0 -exact
 $sram setPlacementStatus FIRM
-source flow/sram_registers.tcl
+source flow/register_placement.tcl
 puts "SRAM [$sram getName]: [place_sram_registers $sram $sram_register_row] read registers at its pins"
 
 cut_rows -halo_width_x $partition_halo -halo_width_y $partition_halo
 
-# Channels between partitions carry no cells: no signal crosses a partition.
+# Channels between partitions carry neither cells nor wires: no signal
+# crosses a partition, and a channel's few tracks would only draw the long
+# west-to-east routes that belong in the south band.
+set tech [ord::get_db_tech]
 foreach lower [lrange $rows 0 end-1] upper [lrange $rows 1 end] {
-    odb::dbBlockage_create $block [to_dbu $stack_x] [to_dbu [lindex $lower 2]] \
-        [to_dbu $stack_east] [to_dbu [lindex $upper 1]]
+    set box [list [to_dbu $stack_x] [to_dbu [lindex $lower 2]] [to_dbu $stack_east] [to_dbu [lindex $upper 1]]]
+    odb::dbBlockage_create $block {*}$box
+    foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
+        odb::dbObstruction_create $block [$tech findLayer $layer] {*}$box
+    }
 }
 odb::dbBlockage_create $block [to_dbu $stack_x] [to_dbu $stack_top] [to_dbu $stack_east] [to_dbu $height]
 
@@ -125,5 +131,14 @@ set_io_pin_constraint -pin_names $scan -region [format "bottom:%.2f-%.2f" [expr 
 set_io_pin_constraint -pin_names $scan -group -order
 
 place_pins -hor_layers $pin_layers_h -ver_layers $pin_layers_v -corner_avoidance 10
+
+# ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+# The filterbank registers stand in the west strip beside their pins and
+# the beamformer registers in the east strip beside theirs, so that the
+# strips keep their own logic and their wires run straight to the pins.
+puts "Port registers: [place_port_registers fb_* $fb_register_x $fb_register_columns] filterbank"
+puts "Port registers: [place_port_registers bf_* [expr {$stack_east + $bf_register_offset}] $bf_register_columns] beamformer"
 
 save_stage floorplan
