@@ -59,7 +59,7 @@ address   name          access reset      function
 0x008     INT_FRAMES    RW     1          [9:0] frames per integration, 0 taken as 1
 0x00C     DIAG_LOAD     RW     0          FP32 added to R's diagonal before the solve
 0x010     START_GAP     RW     16         [15:0] idle cycles that start a count,
-                                          0 taken as 1
+                                          values below 16 taken as 16
 0x014     STATUS        mixed  0          [0] OVERRUN (write 1 to clear),
                                           [1] ARMED, [2] COUNTING, [3] SOLVER_BUSY (RO)
 0x018     SOLVE_FAIL    RC     0          channels whose solve failed

@@ -58,8 +58,10 @@ with ``fb_valid`` low, and that beat is channel 0, sample 0 of frame 0 of a
 new integration. The same gap restarts the count in the same way while the
 block is counting, so a filterbank that stops and starts again is always
 counted from its first beat. START_GAP must therefore be set longer than any
-pause that can occur inside a stream. Clearing ENABLE stops counting at once
-and abandons the integration in progress.
+pause that can occur inside a stream. Values below 16 are taken as 16, the
+time the weight cache needs to fetch channel 0 after a stop in channel 63.
+Clearing ENABLE stops counting at once and abandons the integration in
+progress.
 
 While the sequencer is not counting, the weight cache holds channel 0's
 weights ready, so the first burst after ENABLE uses them. A restart gap while

@@ -21,6 +21,7 @@ PARTITIONS = 4
 ELEMENTS_PER_PARTITION = ELEMENTS // PARTITIONS
 BURST_CYCLES = SAMPLES * SAMPLE_INTERVAL
 COUNTER_MAX = 0xFFFF
+START_GAP_MIN = 16
 
 WEIGHT_FRACTION_BITS = 10
 WEIGHT_MIN, WEIGHT_MAX = -2048, 2047
@@ -392,7 +393,7 @@ class RfiModel:
         self.last_beat_time = time
         enabled = bool(self.ctrl & CTRL_ENABLE)
 
-        if enabled and idle >= max(1, self.start_gap_reg):
+        if enabled and idle >= max(START_GAP_MIN, self.start_gap_reg):
             self.start_count()
             self.result.starts.append(time)
         if self.state != "counting":

@@ -71,7 +71,7 @@ module tb_sequencer;
   // Outputs are compared just before each edge, then the reference steps
   always @(posedge clk) begin
     if (rst_n) begin
-      automatic int gap = (cfg_start_gap == 0) ? 1 : cfg_start_gap;
+      automatic int gap = (cfg_start_gap < 16) ? 16 : cfg_start_gap;
       automatic bit start = in_valid && cfg_enable && idle >= gap;
       automatic bit counted = in_valid && cfg_enable && (counting || start);
       automatic bit integrated;
@@ -193,14 +193,20 @@ module tb_sequencer;
     beats(100, 1);
     beats(50, 5);
 
-    // ENABLE cleared, then set again with a gap below the interval
+    // ENABLE cleared, then set again with START_GAP below its minimum of 16
     @(negedge clk);
     cfg_enable = 1'b0;
     beats(20, 4);
     cfg_enable    = 1'b1;
-    cfg_start_gap = 16'd0;
+    cfg_start_gap = 16'd4;
     beats(10, 2);
-    gap(1);
+    gap(12);
+    beats(20, 4);
+    gap(15);
+    beats(20, 4);
+    gap(16);
+    beats(100, 4);
+    gap(16);
     beats(100, 4);
     cfg_start_gap  = 16'd16;
     cfg_int_frames = 10'd0;
