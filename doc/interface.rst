@@ -49,7 +49,10 @@ for every beat.
 Registers are 32 bits wide at word addresses. An access to an address that
 is not listed, or with apb_paddr[1:0] not zero, ends with PSLVERR and changes
 nothing. A write to a read-only register or field is ignored without error.
-Counters are 16 bits, stop at 0xFFFF and are cleared by any write to them.
+Bits that are not listed read as zero and ignore writes. A register reads
+back as written, also where the value is taken otherwise (INT_FRAMES and
+START_GAP). Counters are 16 bits, stop at 0xFFFF and are cleared by any
+write to them.
 
 ========= ============= ====== ========== ==============================================
 address   name          access reset      function
@@ -75,7 +78,8 @@ address   name          access reset      function
                                           read fetches it from the partition
 ========= ============= ====== ========== ==============================================
 
-ARMED is set while ENABLE is set and the sequencer waits for a start gap.
+ARMED is set while ENABLE is set and the sequencer waits for a start gap,
+and is clear while COUNTING is set.
 COUNTING is set while beats are counted. SOLVER_BUSY is set from the moment
 the solver takes a channel until its broadcast ends. INTEGRATIONS counts the
 frames that end an integration. WEIGHT_DATA reads zero for a channel that has
@@ -144,20 +148,11 @@ changes what the other side is reading. While presetn is low PREADY is low. The 
 
 A write caught by presetn is done whole if the core saw the request before it
 fell, otherwise not at all. Software reads the register back to know which.
-presetn is released through a two-flop synchronizer, so the bridge leaves
-reset at the second pclk edge after presetn rises. An access whose setup
-phase falls inside that internal reset ends with PSLVERR. A later access
-waits until the synchronized core-busy level has been low for two pclk
-cycles, so that the core has ended any access it took before the reset, and
-is then performed. The outcome by the pclk edge that samples the setup phase
-is listed below.
-
-=============================== ===========================================
-setup phase after presetn rises outcome
-=============================== ===========================================
-pclk edges 1 and 2              PSLVERR
-pclk edge 3 and later           performed
-=============================== ===========================================
+presetn is released through a two-flop synchronizer, so the bridge still
+misses a setup phase sampled at the first pclk edge after presetn rises, and
+that access ends with PSLVERR. A later access waits until the synchronized
+core-busy level has been low for two pclk cycles, so that the core has ended
+any access it took before the reset, and is then performed.
 
 4.3 Minimum reset length
 ------------------------
