@@ -356,6 +356,11 @@ out_valid         output beat of an integrated beat, out_data element e' at
                   [24e'+23:24e']
 ================= =============================================================
 
+Each lane keeps its burst sums in two banks. A new burst takes the bank
+other than the one being stored while a store is pending or active, and
+otherwise the bank other than the last burst's. A restart right after a
+burst end therefore never writes into the sums still being stored.
+
 The weight former keeps a C-final flag for each channel, cleared by reset.
 The store clears a channel's flag when it starts on the channel and sets it
 when it ends the read-add-write of a burst with smp_int_last. The former
