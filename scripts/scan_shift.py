@@ -288,6 +288,8 @@ def trace(graph, module, block_ports, chain, block_lengths):
             if name != f"scan_out[{chain}]":
                 return None, f"reaches {name}"
             return (own, inside, path, closed), None
+        if name in path:
+            return None, f"loops back to {name}"
         if kind == "flop":
             own += 1
             path.append(name)
@@ -303,8 +305,6 @@ def trace(graph, module, block_ports, chain, block_lengths):
             inside += block_lengths[index]
             path.append(name)
             net = block_pin_net(module, block_ports, instance, "scan_out", index)
-        if own + inside > 100000:
-            return None, "loop"
 
 
 def closed_gates(result, label, closed):
