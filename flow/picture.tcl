@@ -16,4 +16,4 @@ gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Instances/*" visible true
 gui::set_display_controls "Misc/Instances/Names" visible false
 gui::set_display_controls "Pin Markers" visible true
-save_image -width 1600 $::env(PICTURE_PNG)
+save_image -width 1000 $::env(PICTURE_PNG)

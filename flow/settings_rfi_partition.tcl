@@ -110,8 +110,9 @@ proc clock_trunk {} {
 # ----------------------------------------------------------------------------
 # The partition's flip-flops are clocked about 3.4 ns after its clock pin,
 # so that with the top's 1.0 to 1.2 ns they fall at 4.3 to 4.8 ns. The SRAMs
-# are clocked 0.4 ns ahead of their registers.
-set clock_target        3.4
+# are clocked 0.4 ns ahead of their registers. The target is set on
+# estimated wires, which read about 0.3 ns less than the routed tree.
+set clock_target        3.1
 set sram_lead           0.4
 set balance_tolerance   0.06
 set balance_rounds      4

@@ -17,7 +17,7 @@ set east_strip          64.0
 set channel             10.0
 set north_margin        10.0
 
-set sram_x              600.0
+set sram_east_margin    120.0
 set sram_halo           10.0
 set sram_pin_halo       12.0
 set sram_register_row   5
@@ -136,7 +136,9 @@ proc compare_name {a b} { string compare [$a getName] [$b getName] }
 # ----------------------------------------------------------------------------
 # The top's own registers are clocked at 4.8 to 5.0 ns, the partitions' pins
 # about 1.2 ns after the clock port; the SRAM leads its registers by 0.4 ns.
-set clock_target        4.85
+# The target is set on estimated wires, which read about 0.3 ns less than
+# the routed tree.
+set clock_target        4.6
 set sram_lead           0.4
 set balance_tolerance   0.06
 set balance_rounds      4

@@ -60,11 +60,14 @@ set stack_east   [expr {$stack_x + $partition_width}]
 # Refcov SRAM
 # ----------------------------------------------------------------------------
 # On the north side of the south band, pins facing south over the rows of
-# its interface registers.
+# its interface registers, at the east end of the band: there it is clear
+# of the APB pins and of the wires that run from the west strip into the
+# band.
 set sram [lindex [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq $sram_cell ? $inst : [continue]} }] 0]
 set sram_height [expr {[[$sram getMaster] getHeight] / double($dbu)}]
 set sram_width  [expr {[[$sram getMaster] getWidth] / double($dbu)}]
 set sram_y [snap [expr {$stack_bottom - $channel - $sram_height}] $row_height]
+set sram_x [expr {$width - $sram_east_margin - $sram_width}]
 place_macro -macro_name [$sram getName] -location [list [snap $sram_x $site_width] $sram_y] -orientation R0 -exact
 $sram setPlacementStatus FIRM
 source flow/register_placement.tcl
