@@ -128,7 +128,7 @@ F2   serious  The weight cache fetched a channel only when The cache fetches aga
 F3   minor    With START_GAP below about 12 a new          START_GAP values below 16 are taken as 16.   register run, case ``restart``
               integration's first frame overwrote channel
               0's C while the former still read it.
-F4   minor    A missed channel made the former ignore the  The former keeps a C-final flag per channel   case ``overrun`` (bursts of 120 to
+F4   minor    A missed channel made the former ignore the  The former keeps a C-final flag per channel   case ``overrun`` (bursts of 116 to
               earlier channel's broadcast, depending on    and accepts any broadcast whose flag is set. 199 cycles)
               the burst length.
 F5   minor    The channel 63 restart rule failed for       Covered by the START_GAP minimum of F3.      case ``restart``

@@ -84,10 +84,6 @@ class Scene:
         return [self.sample(rng) for _ in range(count)]
 
 
-def silence_elements(samples):
-    return [([(0, 0)] * 16, refs) for _, refs in samples]
-
-
 def random_samples(rng, count, sigma=25.0):
     return [([quantize(gaussian(rng, sigma)) for _ in range(16)],
              [quantize(gaussian(rng, sigma)) for _ in range(4)])
@@ -177,17 +173,17 @@ def check_margins(case, result):
                 f"{case.name}: channel {channel} ends {distance} cycles after "
                 f"the solver took channel {other}")
     for accepted, channel in result.accepts:
-        later = [start for start, c in result.bursts if c == channel and start > accepted]
+        later = [start for start, c, held in result.bursts
+                 if c == channel and start > accepted and held]
         if later:
             assert later[0] - accepted > REUSE_GUARD, (
                 f"{case.name}: channel {channel} restarts {later[0] - accepted} "
                 f"cycles after its update")
-    ctrl_times = [w.time for w in case.timeline()[1] if w.addr == ADDR["CTRL"]]
-    for time in result.starts[1:] + ctrl_times:
-        earlier = [accepted for accepted, _ in result.accepts if accepted < time]
-        if earlier:
-            assert time - earlier[-1] > SETTLE, (
-                f"{case.name}: count start or CTRL write {time - earlier[-1]} "
+        # The former reads the channel's C until about 330 cycles after its end
+        ends = [end for end, c in result.ends if c == channel and end > accepted]
+        if ends:
+            assert ends[0] - accepted > SETTLE, (
+                f"{case.name}: channel {channel} is stored again {ends[0] - accepted} "
                 f"cycles after a solve")
 
 
@@ -268,16 +264,26 @@ def case_overrun():
     case = Case("overrun", 303, "Beats inside the minimum interval",
                 "Beats inside the minimum interval after the count starts, at burst "
                 "ends and starts, and across the frame and integration boundary. "
-                "Bursts of 128 cycles make the solver miss every other channel.",
+                "Bursts of 116 cycles make the solver miss every other channel, and "
+                "the channel before each miss, in bursts of 128 to 199 cycles, is "
+                "still updated.",
                 "2.1, 2.3")
     scenes = [Scene(case.rng) for _ in range(CHANNELS)]
-    fast = [1] * SAMPLES
 
     def paced(*changes):
         gaps = [REGULAR] * SAMPLES
         for index, gap in changes:
             gaps[index] = gap
         return gaps
+
+    def lasting(cycles):
+        # Gaps spread so that the burst's last beat comes this long after
+        # the previous burst's
+        base, extra = divmod(cycles - SAMPLES, SAMPLES)
+        return [base + (i + 1) * extra // SAMPLES - i * extra // SAMPLES
+                for i in range(SAMPLES)]
+
+    taken_lengths = [150, 185, 199, 128]
 
     for channel in range(CHANNELS):
         samples = scenes[channel].draw(case.rng)
@@ -287,14 +293,12 @@ def case_overrun():
             gaps = paced((0, 1), (1, 5))
         elif channel == 63:
             gaps = paced((62, 6), (63, 0))
+        elif 5 <= channel <= 59 and channel % 2 == 1:
+            gaps = lasting(116)
         elif 5 <= channel <= 59:
-            gaps = fast
+            gaps = lasting(taken_lengths[(channel // 2) % len(taken_lengths)])
         else:
             gaps = paced()
-        # The channel taken by the solver just before a missed one keeps
-        # zero weights whether or not its broadcast is used
-        if channel == 4 or (6 <= channel <= 58 and channel % 2 == 0):
-            samples = silence_elements(samples)
         case.send(samples, gaps)
     for channel in range(4):
         gaps = paced((0, 0), (1, 8)) if channel == 0 else paced()
@@ -361,8 +365,12 @@ def case_restart():
     case = Case("restart", 505, "Arming and restarting the count",
                 "ENABLE set in a continuous stream arms the sequencer. Counting "
                 "starts after a gap of START_GAP = 24 cycles but not after 23, and "
-                "a gap of 24 inside a burst restarts it at channel 0.",
-                "2.2",
+                "a gap of 24 inside a burst restarts it at channel 0. Restarts "
+                "right after a stop one or three beats into a burst keep the last "
+                "channel's sums, restarts 150 to 280 cycles after a channel end "
+                "still give that channel its update, and START_GAP = 4 is taken "
+                "as 16.",
+                "2.2, 4.2",
                 start_gap=24, ctrl=0)
     rng = case.rng
     scenes = [Scene(rng, interferers=1 + channel % 2) for channel in range(6)]
@@ -386,6 +394,27 @@ def case_restart():
         case.send(samples, gaps[:len(samples)])
     for channel in range(6):
         case.send(scenes[channel].draw(rng), first_gap=24 if channel == 0 else None)
+
+    # Stop one beat into channel 6 while channel 5's sums are being stored
+    case.send(random_samples(rng, 1))
+    case.send(scenes[0].draw(rng), first_gap=24)
+    case.send(scenes[1].draw(rng))
+
+    # Restarts while channel 1's update is on its way, with channel 0 slow
+    # enough for channel 1 to come after the update
+    for pause, spacing in ((150, 8), (200, 7), (280, 6)):
+        case.send(scenes[0].draw(rng), spacing, first_gap=pause)
+        case.send(scenes[1].draw(rng))
+
+    # START_GAP = 4 is taken as 16, so gaps of 10 and 15 do not restart
+    case.write("START_GAP", 4, 0)
+    gaps = [10] * SAMPLES
+    gaps[0] = 24
+    gaps[40] = 15
+    case.send(scenes[0].draw(rng), gaps)
+    case.send(scenes[1].draw(rng))
+    case.send(random_samples(rng, 3))
+    case.send(scenes[0].draw(rng), first_gap=16)
     case.expect = {"INTEGRATIONS": 0, "SOLVE_MISS": 0, "SOLVE_FAIL": 0, "STATUS": 0}
     return case
 
@@ -582,17 +611,13 @@ after the last channel the solver took is always taken, because the solver
 must accept one channel per burst. The generator asserts every margin above.
 It also runs the model with each timing at the edge of its margin, with
 every gap before a mode 0 write lengthened by {stretch} cycles, with idle
-cycles counted only from the write that sets ENABLE, with the weight former
-using a broadcast even after another channel has become final, and with the
-solver taking DIAG_LOAD from an integration that started while it was busy.
-Every variant must give exactly the same files.
+cycles counted only from the write that sets ENABLE, and with the solver
+taking DIAG_LOAD from an integration that started while it was busy. Every
+variant must give exactly the same files.
 
 Every ENABLE that a mode 0 write sets is followed by a beat of zero data and
 then a start gap. A zero beat gives a zero output beat whether or not it is
-counted, so the outcome does not depend on how long the write takes. In the
-overrun case every channel that the solver takes just before a channel it
-misses has zero element data, so its weights stay zero whether or not its
-broadcast is used.
+counted, so the outcome does not depend on how long the write takes.
 """
 
 
@@ -638,12 +663,14 @@ def write_readme(out, entries):
     high = min(SOLVER_WINDOW + SOLVER_MARGIN, rfi_model.BURST_CYCLES)
     parts.append(rst_table(
         ["quantity", "model", "margin kept"],
-        [["solver busy after the end of a channel it takes", f"{SOLVER_WINDOW} cycles",
+        [["least distance between the last beats of two channels the solver takes",
+          f"{SOLVER_WINDOW} cycles",
           f"no channel ends {low + 1} to {high - 1} cycles after a channel the solver took"],
          ["new weights used by a burst that starts this long after the channel's last beat",
           f"{Params().weight_apply} cycles",
-          f"no burst of a solved channel starts within {REUSE_GUARD} cycles of its last beat"],
-         ["start gap or CTRL write after a channel the solver took", "",
+          f"no burst that uses a solved channel's weights starts within {REUSE_GUARD} "
+          "cycles of its last beat"],
+         ["a solved channel's sums stored again after its last beat", "",
           f"more than {SETTLE} cycles"],
          ["mode 1 write takes effect after its beat", f"{MODE1_DELAY} cycles",
           f"same outcome for 0 and {MODE1_LATEST} cycles"]],

@@ -76,8 +76,9 @@ class Write:
 
 @dataclass
 class Params:
-    # Cycles from a channel's last beat until the solver is idle again
-    solver_window: int = 200
+    # Least distance between the last beats of two channels for the solver
+    # to take both
+    solver_window: int = 178
     # A burst of channel c starting more than this after c's last beat of a
     # solved integration uses the new weights
     weight_apply: int = 450
@@ -97,6 +98,7 @@ class Result:
     finals: list = field(default_factory=list)
     accepts: list = field(default_factory=list)
     bursts: list = field(default_factory=list)
+    ends: list = field(default_factory=list)
     broadcasts: list = field(default_factory=list)
     starts: list = field(default_factory=list)
     integrated: int = 0
@@ -416,12 +418,13 @@ class RfiModel:
             self.burst_refcov = [0] * 16
             # The cache holds the successor of the last burst's channel, so
             # a restart while counting finds channel 0 only after channel 63
-            if (self.held_channel + 1) % CHANNELS == self.channel:
+            held = (self.held_channel + 1) % CHANNELS == self.channel
+            if held:
                 self.burst_weights = self.weights_at(self.channel, time)
             else:
                 self.burst_weights = ZERO_WEIGHTS
             self.held_channel = self.channel
-            self.result.bursts.append((time, self.channel))
+            self.result.bursts.append((time, self.channel, held))
 
         output = 0
         if integrated:
@@ -447,6 +450,7 @@ class RfiModel:
 
     def end_burst(self, time):
         channel = self.channel
+        self.result.ends.append((time, channel))
         if self.frame == 0:
             self.cross_store[channel] = tuple(tuple(row) for row in self.burst_cross)
             self.refcov_store[channel] = list(self.burst_refcov)

@@ -47,6 +47,22 @@ def test_start_gap_boundary():
     assert result.starts == [result.bursts[0][0]]
 
 
+def test_start_gap_minimum():
+    enable = [Write(50, ADDR["CTRL"], 1), Write(50, ADDR["START_GAP"], 4)]
+    result = model.run(stream([20, 4, 15, 16, 3], start=40), enable)
+    assert len(result.starts) == 2
+    assert result.starts[1] == result.bursts[-1][0]
+
+
+def test_miss_keeps_earlier_update():
+    # Channel 1 ends inside the solver window of channel 0, channel 2 after it
+    gaps = [20] + [3] * 63 + [1] * 64 + [3] * 64
+    result = model.run(stream(gaps, beat_data((10, 3), (7, -2))),
+                       ENABLE + [Write(0, ADDR["DIAG_LOAD"], 0x3F800000)])
+    assert result.counters["SOLVE_MISS"] == 1
+    assert [channel for _, channel, taken in result.broadcasts if taken] == [0, 2]
+
+
 def test_interval_and_overrun():
     result = model.run(stream([20, 1, 1, 1, 1]), ENABLE)
     integrated = [output != 0 for output in result.outputs]
