@@ -3,6 +3,8 @@
 # ============================================================================
 # klayout -zz -r flow/gds.py -rd def_file=D -rd out=G -rd lefs='L..' -rd gds='G..' -rd tech=T
 import os
+import sys
+
 import pya
 
 technology = pya.Technology()
@@ -20,17 +22,21 @@ for name in gds.split():
     layout.read(name)
     macro_layouts.append(layout)
 config.macro_layouts = macro_layouts
+# Every macro, the hardened partition too, is taken from its layout by name.
+config.macro_resolution_mode = 2
 
 main = pya.Layout()
 main.read(def_file, options)
 
 top = main.top_cells()
 if len(top) != 1:
-    raise SystemExit(f"expected one top cell, found {[cell.name for cell in top]}")
+    print(f"expected one top cell, found {[cell.name for cell in top]}")
+    sys.exit(1)
 
 empty = [cell.name for cell in main.each_cell() if cell.is_empty() and not cell.name.startswith("RM_IHPSG13_1P_BITKIT")]
 if empty:
-    raise SystemExit(f"cells without layout: {empty[:10]}")
+    print(f"cells without layout: {empty[:10]}")
+    sys.exit(1)
 
 main.write(out)
 print(f"wrote {out}: top cell {top[0].name}, {main.cells()} cells")

@@ -129,11 +129,17 @@ set apb  [concat {pclk presetn apb_psel apb_penable apb_pwrite apb_pready apb_ps
     [bits apb_paddr 0 11] [bits apb_pwdata 0 31] [bits apb_prdata 0 31]]
 set scan [concat {scan_en scan_mode} [bits scan_in 0 8] [bits scan_out 0 8]]
 set_io_pin_constraint -pin_names $apb  -region [format "bottom:%.2f-%.2f" 150.0 [expr {$width / 2.0}]]
-set_io_pin_constraint -pin_names $apb  -group -order
 set_io_pin_constraint -pin_names $scan -region [format "bottom:%.2f-%.2f" [expr {$width / 2.0 + 50.0}] [expr {$width - 150.0}]]
-set_io_pin_constraint -pin_names $scan -group -order
 
-place_pins -hor_layers $pin_layers_h -ver_layers $pin_layers_v -corner_avoidance 10
+# The TopMetal1 straps drop via stacks to the rails, also to the rail on the
+# die's south edge, so the south pins keep clear of each strap; that leaves
+# the south interfaces their regions but no fixed order.
+set excluded {}
+for {set x $tm1_strap_offset} {$x < $width} {set x [expr {$x + $tm1_strap_pitch}]} {
+    lappend excluded -exclude [format "bottom:%.2f-%.2f" [expr {$x - 4.0}] [expr {$x + $tm1_strap_width + 4.0}]]
+}
+
+place_pins -hor_layers $pin_layers_h -ver_layers $pin_layers_v -corner_avoidance 10 {*}$excluded
 
 # ----------------------------------------------------------------------------
 # Port registers
