@@ -1,0 +1,63 @@
+.. ============================================================================
+.. port_note.rst : sky130 to IHP SG13G2 port figures
+.. ============================================================================
+
+=====================
+vsetin-rfi port note
+=====================
+
+1 Design
+========
+
+vsetin-rfi moved from sky130 to IHP SG13G2. The same RTL builds for both
+kits. Only the two kit wrappers differ: ``rfi_sram_512x64`` and
+``rfi_clock_gate`` have a variant for each kit in ``rtl/ihp/`` and
+``rtl/sky130/``, with identical cycle behaviour. The IHP build is the product
+and is laid out as a top level with four copies of a hardened partition. The
+sky130 build is a synthesized reference only.
+
+2 Memories
+==========
+
+Each of the 13 memories is a 512 x 64 single-port SRAM behind
+``rfi_sram_512x64``. The macros of each kit are listed below.
+
+============ ====================================== ========== ============
+kit          macro                                  per memory macros
+============ ====================================== ========== ============
+IHP SG13G2   RM_IHPSG13_1P_512x64_c2_bm_bist        1          13
+sky130       sky130_sram_2kbyte_1rw1r_32x512_8      2          26
+============ ====================================== ========== ============
+
+The sky130 macro is 32 bits wide, so a memory takes two, read and written
+through the 1RW port. The sky130 macro gives read data after the falling
+edge and the IHP macro at the next rising edge. Both wrappers register the
+macro output at the edge after a read, so the same testbench passes with
+either kit's models.
+
+3 Synthesis figures
+===================
+
+Both builds were synthesized by the same script at the slow corner of their
+kit (IHP slow_1p08V_125C, sky130 ss_100C_1v60). The IHP figures count the
+partition once for each of its four copies. They are taken before scan
+insertion, the clock tree and repair.
+
+=========================== ============= ============= =================
+figure                      IHP SG13G2    sky130        run
+=========================== ============= ============= =================
+cells                       159,832       154,017       runs/sky130_reference
+registers                   27,732        27,728        runs/sky130_reference
+SRAM macros                 13            26
+unmapped cells              none          none
+slack at 7.843 ns (est.)    -0.53 ns      -0.58 ns      synthesis estimate
+=========================== ============= ============= =================
+
+The IHP figures are 4 x 33,539 partition cells and 25,676 top cells, from
+the synthesis of both levels at commit a2b7b5f. The sky130 figures come from
+one flat synthesis of the same RTL.
+
+The slack figures are synthesis estimates with ideal clocks, before repair.
+The IHP levels are closed in the layout (runs/). The sky130 build is held
+only to a clean synthesis, and the kit's SRAM view is typical only, so its
+timing figure is an estimate.
