@@ -169,7 +169,7 @@ foreach clock [lsort -unique [lmap chain $scan_chains { lindex $chain 2 }]] {
         if {$gated} {
             set gate [odb::dbInst_create $block $gate_master "scan_out_gate_[string map {[ _ ] {}} $output]"]
             set place [port_place $output]
-            $gate setLocation [expr {round([lindex $place 0] * $dbu)}] [expr {round(([lindex $place 1] + 10) * $dbu)}]
+            $gate setLocation [expr {round([lindex $place 0] * $dbu)}] [expr {round(([lindex $place 1] + $::scan_gate_offset) * $dbu)}]
             $gate setPlacementStatus PLACED
             [$gate findITerm A] connect $net
             [$gate findITerm B] connect [[$block findBTerm scan_mode] getNet]

@@ -1,0 +1,22 @@
+====
+Runs
+====
+
+Each run that decided something has a record beside this file. Slack is in
+ns at the slow corner (hold at the fast corner for sign-off runs), from the
+flow's own timing unless the stage is sign-off. Overflow is the global
+router's, in tracks; DRC counts the router's violations after the last
+detailed routing, or the sign-off deck's markers.
+
+===================================== ============ ======== ======= ======== ========== ======= ==============
+record                                stage        WNS      TNS     hold     overflow   DRC     area
+===================================== ============ ======== ======= ======== ========== ======= ==============
+01_first_synthesis                    synthesis    -1.141   -149.8  n/a      n/a        n/a     976,984 um2
+partition_congestion (before)         groute       +0.53    0       +0.10    384        n/a     1.550 mm2 die
+partition_congestion (after)          detail route +0.56    0       +0.10    0          0       1.550 mm2 die
+partition_clock_tree                  cts          +0.53    0       +0.10    n/a        n/a     1.550 mm2 die
+partition_signoff (first)             sign-off     +0.068   0       +0.068   1          0       1.574 mm2 die
+top_congestion (step 1)               groute       -0.71    -31.5   -0.98    62,238     n/a     7.57 mm2 die
+top_congestion (step 8)               sign-off DEF +0.41    0       +0.11    562        0       7.19 mm2 die
+sky130_reference                      synthesis    -0.58    n/a     n/a      n/a        n/a     154,017 cells
+===================================== ============ ======== ======= ======== ========== ======= ==============
