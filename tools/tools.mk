@@ -62,17 +62,17 @@ endef
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
-# $(call equivalence,TOP,FOLDER,NETLIST,SYNTH_FOLDER,FILELIST,LIBS,BLACKBOXES,CLOCKS,REMOVED)
+# $(call equivalence,TOP,FOLDER,NETLIST,SYNTH_FOLDER,FILELIST,LIBS,BLACKBOXES,CLOCKS,REMOVED,HELD)
 # The checker refuses links and inputs in its own folder, so the inputs are
-# copied one folder below the job.
+# copied one folder below the job. Scan outputs come off both designs, and
+# only exit 0 passes.
 define equivalence
 	rm -rf $(2) && mkdir -p $(2)/in
-	cp $(3) $(2)/in/net.v
+	python3 flow/remove_ports.py $(3) $(2)/in/net.v $(1) $(9)
 	cp -r $(4)/stages $(2)/in/stages
 	$(SYNTH) ref --top $(1) $(foreach l,$(6),--lib $(l)) $(foreach b,$(7),--blackbox $(b)) \
 	  $(foreach p,$(9),--remove-port $(p)) -I rtl -o $(2)/in/ref.v \
 	  --findings $(2)/in/findings.txt $$(cat $(5)) > $(2)/ref.log 2>&1
 	tools/equivalence_job.sh $(1) '$(6)' '$(8)' '$(10)' > $(2)/job.yaml
-	cd $(2) && $(EQUIV) --config job.yaml > check.log 2>&1; echo "exit $$?" >> $(2)/check.log
-	tail -5 $(2)/check.log
+	cd $(2) && $(EQUIV) --config job.yaml > check.log 2>&1; status=$$?; tail -5 check.log; exit $$status
 endef
