@@ -174,8 +174,11 @@ signoff: views
 early-%:
 	signoff run signoff/$*.toml --early $(firstword $(wildcard $(BUILD)/$*/layout/place.def) $(BUILD)/$*/synth/synth.v)
 
+# The last netlist of the flow against the RTL, scan held off.
+EQUIV_CLOCKS_$(PARTITION) := clk
+EQUIV_CLOCKS_$(TOP)       := clk pclk
 equivalence-%: $(BUILD)/%/synth/synth.v
-	$(call equivalence,$*,$(BUILD)/$*/equivalence,$(firstword $(wildcard $(BUILD)/$*/layout/final.v) $<),$(BUILD)/$*/synth,$(BUILD)/$*/files.txt,$(IHP_SLOW_LIBS),$(if $(filter $(TOP),$*),$(PARTITION)),clk pclk,scan_out,scan_en)
+	$(call equivalence,$*,$(BUILD)/$*/equivalence,$(firstword $(wildcard $(BUILD)/$*/layout/final.v) $<),$(BUILD)/$*/synth,$(BUILD)/$*/files.txt,$(IHP_SLOW_LIBS),$(if $(filter $(TOP),$*),$(PARTITION)),$(EQUIV_CLOCKS_$*),scan_out,scan_en scan_mode)
 
 # ----------------------------------------------------------------------------
 # Simulation and model
