@@ -565,12 +565,15 @@ sinks                                        arrival (ns, slow)
 SRAM clock pins                              4.25 to 4.40
 SRAM output registers (in the wrappers)      4.70 to 4.80
 other partition flops                        4.45 to 4.80
-top port registers (fb, bf, APB, scan)       4.80 to 5.00
+top port registers (fb, bf, scan chains 0-7) 4.80 to 5.00
 other top flops                              4.45 to 5.00
 ============================================ ==================
 
 The filterbank and the beamformer are balanced to 5.1 ns, so the top's port
-registers sit at the late end of the spread.
+registers sit at the late end of the spread. The windows and the skew limit
+apply to clk. The pclk domain (the APB bridge and scan chain 8) has a short
+tree of its own and is not balanced to clk, since the two clocks are
+asynchronous.
 
 The SRAM inputs (A_ADDR, A_DIN, A_MEN, A_WEN) need up to 1.05 ns of hold at
 the slow corner. Their clock pins lead the driving flops by as little as
