@@ -58,6 +58,12 @@ if {$mode ne "views"} {
 set_load 0.020 [all_outputs]
 set_max_fanout 8 [current_design]
 
+# Repair works on estimated wires, which come out up to 5% light against the
+# extracted ones, so the flow holds itself to 270 fF of the cells' 300.
+if {$mode eq "flow"} {
+    set_max_capacitance 0.27 [current_design]
+}
+
 # ----------------------------------------------------------------------------
 # Filterbank, west edge
 # ----------------------------------------------------------------------------
@@ -101,6 +107,12 @@ set_input_delay  {*}$apb_outside  -min 0.0 [get_ports {scan_in[8]}]
 set_output_delay {*}$apb_outside  -max 8.0 [get_ports {scan_out[8]}]
 set_output_delay {*}$apb_outside  -min 0.0 [get_ports {scan_out[8]}]
 
+# The library times SCD against the clock whatever SCE holds. In func mode
+# scan_en is held low, so no scan input reaches a register through SCD.
+if {$mode eq "func"} {
+    set_false_path -from [concat $scan_core_inputs [get_ports {scan_in[8]}]]
+}
+
 # ----------------------------------------------------------------------------
 # Asynchronous resets
 # ----------------------------------------------------------------------------
@@ -110,6 +122,12 @@ set_output_delay {*}$apb_outside  -min 0.0 [get_ports {scan_out[8]}]
 # from the synchronizers' last stage.
 set_max_delay -ignore_clock_latency 6.0 -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
+
+# In shift mode scan_mode hands both resets straight to every flop, through
+# the partitions too, and the tester holds them high while it shifts.
+if {$mode eq "shift"} {
+    set_case_analysis 1 [get_ports {rst_n presetn}]
+}
 
 # ----------------------------------------------------------------------------
 # Flow mode
@@ -122,6 +140,12 @@ if {$mode in {flow views}} {
     set_false_path -setup -to [concat $scan_core_outputs [get_ports {scan_out[8]}]]
 }
 
+# In func mode scan_en is low, so the scan inputs reach only scan flops' SI
+# pins, which the flops do not take. Their setup is timed in shift mode.
+if {$mode eq "func"} {
+    set_false_path -setup -from [concat $scan_core_inputs [get_ports {scan_in[8]}]]
+}
+
 # ----------------------------------------------------------------------------
 # APB handshake between pclk and clk
 # ----------------------------------------------------------------------------
@@ -130,15 +154,18 @@ if {$mode in {flow views}} {
 # two-stage synchronizer and reads the fields only after that, so each path
 # from these registers gets one core period less margin, with no hold check.
 set request_cells [get_cells {u_apb_bridge.req*}]
-set_max_delay -ignore_clock_latency 7.0 -from $request_cells -to [get_clocks clk]
+set request_sync  [get_pins {u_regs.u_req_sync.stage_1*/D}]
+set core_readers  [get_pins -of_objects [get_cells {u_regs.*}] -filter "direction == input"]
+set_max_delay -ignore_clock_latency 7.0 -from $request_cells -to [concat $request_sync $core_readers]
 set_false_path -hold -from $request_cells -to [get_clocks clk]
 
 # The acknowledge, busy and error levels and the read data are held until
 # the request falls. The bridge samples the levels through its synchronizers
 # and takes the error and the data only once the acknowledge is seen.
 set response_cells [get_cells {u_regs.ack* u_regs.busy* u_regs.err* u_regs.rdata*}]
-set_max_delay -ignore_clock_latency 7.0 -from $response_cells -to [get_clocks pclk]
-set_false_path -hold -from $response_cells -to [get_clocks pclk]
+set bridge_inputs  [get_pins -of_objects [get_cells {u_apb_bridge.*}] -filter "direction == input"]
+set_max_delay -ignore_clock_latency 7.0 -from $response_cells -to $bridge_inputs
+set_false_path -hold -from $response_cells -to $bridge_inputs
 
 # The core's reset state reaches the bridge through its own synchronizer.
 set core_state_sync [get_cells {u_apb_bridge.u_core_reset_sync.stage_1*}]
