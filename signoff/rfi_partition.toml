@@ -33,3 +33,9 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in and stitched by the layout flow"
+
+# Coverage points that no input reaches
+[[coverage.exclude]]
+module = "rfi_fp_add"
+text   = ["zero_16[1] & zero_16[0]"]
+reason = "the counted word always ends in four set bits, so it is never all zero whatever the operands"

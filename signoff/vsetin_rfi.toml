@@ -67,3 +67,19 @@ load_ff = 20
 [power]
 sources.VDD = [["TopMetal2", 1.00, 30.00], ["TopMetal2", 3273.08, 30.00], ["TopMetal2", 1.00, 70.00], ["TopMetal2", 3273.08, 70.00], ["TopMetal2", 1.00, 110.00], ["TopMetal2", 3273.08, 110.00], ["TopMetal2", 1.00, 150.00], ["TopMetal2", 3273.08, 150.00], ["TopMetal2", 1.00, 190.00], ["TopMetal2", 3273.08, 190.00], ["TopMetal2", 1.00, 230.00], ["TopMetal2", 3273.08, 230.00], ["TopMetal2", 1.00, 270.00], ["TopMetal2", 3273.08, 270.00], ["TopMetal2", 1.00, 310.00], ["TopMetal2", 3273.08, 310.00], ["TopMetal2", 1.00, 350.00], ["TopMetal2", 3273.08, 350.00], ["TopMetal2", 1.00, 390.00], ["TopMetal2", 3273.08, 390.00], ["TopMetal2", 1.00, 430.00], ["TopMetal2", 3273.08, 430.00], ["TopMetal2", 1.00, 470.00], ["TopMetal2", 3273.08, 470.00], ["TopMetal2", 1.00, 510.00], ["TopMetal2", 3273.08, 510.00], ["TopMetal2", 1.00, 550.00], ["TopMetal2", 3273.08, 550.00], ["TopMetal2", 1.00, 590.00], ["TopMetal2", 3273.08, 590.00], ["TopMetal2", 1.00, 630.00], ["TopMetal2", 3273.08, 630.00], ["TopMetal2", 1.00, 670.00], ["TopMetal2", 3273.08, 670.00], ["TopMetal2", 1.00, 710.00], ["TopMetal2", 3273.08, 710.00], ["TopMetal2", 1.00, 750.00], ["TopMetal2", 3273.08, 750.00], ["TopMetal2", 1.00, 790.00], ["TopMetal2", 3273.08, 790.00], ["TopMetal2", 1.00, 830.00], ["TopMetal2", 3273.08, 830.00], ["TopMetal2", 1.00, 870.00], ["TopMetal2", 3273.08, 870.00], ["TopMetal2", 1.00, 910.00], ["TopMetal2", 3273.08, 910.00], ["TopMetal2", 1.00, 950.00], ["TopMetal2", 3273.08, 950.00], ["TopMetal2", 1.00, 990.00], ["TopMetal2", 3273.08, 990.00], ["TopMetal2", 1.00, 1030.00], ["TopMetal2", 3273.08, 1030.00], ["TopMetal2", 1.00, 1070.00], ["TopMetal2", 3273.08, 1070.00], ["TopMetal2", 1.00, 1110.00], ["TopMetal2", 3273.08, 1110.00], ["TopMetal2", 1.00, 1150.00], ["TopMetal2", 3273.08, 1150.00], ["TopMetal2", 1.00, 1190.00], ["TopMetal2", 3273.08, 1190.00], ["TopMetal2", 1.00, 1230.00], ["TopMetal2", 3273.08, 1230.00], ["TopMetal2", 1.00, 1270.00], ["TopMetal2", 3273.08, 1270.00], ["TopMetal2", 1.00, 1310.00], ["TopMetal2", 3273.08, 1310.00], ["TopMetal2", 1.00, 1350.00], ["TopMetal2", 3273.08, 1350.00], ["TopMetal2", 1.00, 1390.00], ["TopMetal2", 3273.08, 1390.00], ["TopMetal2", 1.00, 1430.00], ["TopMetal2", 3273.08, 1430.00], ["TopMetal2", 1.00, 1470.00], ["TopMetal2", 3273.08, 1470.00], ["TopMetal2", 1.00, 1510.00], ["TopMetal2", 3273.08, 1510.00], ["TopMetal2", 1.00, 1550.00], ["TopMetal2", 3273.08, 1550.00], ["TopMetal2", 1.00, 1590.00], ["TopMetal2", 3273.08, 1590.00], ["TopMetal2", 1.00, 1630.00], ["TopMetal2", 3273.08, 1630.00], ["TopMetal2", 1.00, 1670.00], ["TopMetal2", 3273.08, 1670.00], ["TopMetal2", 1.00, 1710.00], ["TopMetal2", 3273.08, 1710.00], ["TopMetal2", 1.00, 1750.00], ["TopMetal2", 3273.08, 1750.00], ["TopMetal2", 1.00, 1790.00], ["TopMetal2", 3273.08, 1790.00], ["TopMetal2", 1.00, 1830.00], ["TopMetal2", 3273.08, 1830.00], ["TopMetal2", 1.00, 1870.00], ["TopMetal2", 3273.08, 1870.00], ["TopMetal2", 1.00, 1910.00], ["TopMetal2", 3273.08, 1910.00], ["TopMetal2", 1.00, 1950.00], ["TopMetal2", 3273.08, 1950.00], ["TopMetal2", 1.00, 1990.00], ["TopMetal2", 3273.08, 1990.00], ["TopMetal2", 1.00, 2030.00], ["TopMetal2", 3273.08, 2030.00], ["TopMetal2", 1.00, 2070.00], ["TopMetal2", 3273.08, 2070.00], ["TopMetal2", 1.00, 2110.00], ["TopMetal2", 3273.08, 2110.00], ["TopMetal2", 1.00, 2150.00], ["TopMetal2", 3273.08, 2150.00], ["TopMetal2", 1.00, 2190.00], ["TopMetal2", 3273.08, 2190.00]]
 sources.VSS = [["TopMetal2", 1.00, 10.00], ["TopMetal2", 3273.08, 10.00], ["TopMetal2", 1.00, 50.00], ["TopMetal2", 3273.08, 50.00], ["TopMetal2", 1.00, 90.00], ["TopMetal2", 3273.08, 90.00], ["TopMetal2", 1.00, 130.00], ["TopMetal2", 3273.08, 130.00], ["TopMetal2", 1.00, 170.00], ["TopMetal2", 3273.08, 170.00], ["TopMetal2", 1.00, 210.00], ["TopMetal2", 3273.08, 210.00], ["TopMetal2", 1.00, 250.00], ["TopMetal2", 3273.08, 250.00], ["TopMetal2", 1.00, 290.00], ["TopMetal2", 3273.08, 290.00], ["TopMetal2", 1.00, 330.00], ["TopMetal2", 3273.08, 330.00], ["TopMetal2", 1.00, 370.00], ["TopMetal2", 3273.08, 370.00], ["TopMetal2", 1.00, 410.00], ["TopMetal2", 3273.08, 410.00], ["TopMetal2", 1.00, 450.00], ["TopMetal2", 3273.08, 450.00], ["TopMetal2", 1.00, 490.00], ["TopMetal2", 3273.08, 490.00], ["TopMetal2", 1.00, 530.00], ["TopMetal2", 3273.08, 530.00], ["TopMetal2", 1.00, 570.00], ["TopMetal2", 3273.08, 570.00], ["TopMetal2", 1.00, 610.00], ["TopMetal2", 3273.08, 610.00], ["TopMetal2", 1.00, 650.00], ["TopMetal2", 3273.08, 650.00], ["TopMetal2", 1.00, 690.00], ["TopMetal2", 3273.08, 690.00], ["TopMetal2", 1.00, 730.00], ["TopMetal2", 3273.08, 730.00], ["TopMetal2", 1.00, 770.00], ["TopMetal2", 3273.08, 770.00], ["TopMetal2", 1.00, 810.00], ["TopMetal2", 3273.08, 810.00], ["TopMetal2", 1.00, 850.00], ["TopMetal2", 3273.08, 850.00], ["TopMetal2", 1.00, 890.00], ["TopMetal2", 3273.08, 890.00], ["TopMetal2", 1.00, 930.00], ["TopMetal2", 3273.08, 930.00], ["TopMetal2", 1.00, 970.00], ["TopMetal2", 3273.08, 970.00], ["TopMetal2", 1.00, 1010.00], ["TopMetal2", 3273.08, 1010.00], ["TopMetal2", 1.00, 1050.00], ["TopMetal2", 3273.08, 1050.00], ["TopMetal2", 1.00, 1090.00], ["TopMetal2", 3273.08, 1090.00], ["TopMetal2", 1.00, 1130.00], ["TopMetal2", 3273.08, 1130.00], ["TopMetal2", 1.00, 1170.00], ["TopMetal2", 3273.08, 1170.00], ["TopMetal2", 1.00, 1210.00], ["TopMetal2", 3273.08, 1210.00], ["TopMetal2", 1.00, 1250.00], ["TopMetal2", 3273.08, 1250.00], ["TopMetal2", 1.00, 1290.00], ["TopMetal2", 3273.08, 1290.00], ["TopMetal2", 1.00, 1330.00], ["TopMetal2", 3273.08, 1330.00], ["TopMetal2", 1.00, 1370.00], ["TopMetal2", 3273.08, 1370.00], ["TopMetal2", 1.00, 1410.00], ["TopMetal2", 3273.08, 1410.00], ["TopMetal2", 1.00, 1450.00], ["TopMetal2", 3273.08, 1450.00], ["TopMetal2", 1.00, 1490.00], ["TopMetal2", 3273.08, 1490.00], ["TopMetal2", 1.00, 1530.00], ["TopMetal2", 3273.08, 1530.00], ["TopMetal2", 1.00, 1570.00], ["TopMetal2", 3273.08, 1570.00], ["TopMetal2", 1.00, 1610.00], ["TopMetal2", 3273.08, 1610.00], ["TopMetal2", 1.00, 1650.00], ["TopMetal2", 3273.08, 1650.00], ["TopMetal2", 1.00, 1690.00], ["TopMetal2", 3273.08, 1690.00], ["TopMetal2", 1.00, 1730.00], ["TopMetal2", 3273.08, 1730.00], ["TopMetal2", 1.00, 1770.00], ["TopMetal2", 3273.08, 1770.00], ["TopMetal2", 1.00, 1810.00], ["TopMetal2", 3273.08, 1810.00], ["TopMetal2", 1.00, 1850.00], ["TopMetal2", 3273.08, 1850.00], ["TopMetal2", 1.00, 1890.00], ["TopMetal2", 3273.08, 1890.00], ["TopMetal2", 1.00, 1930.00], ["TopMetal2", 3273.08, 1930.00], ["TopMetal2", 1.00, 1970.00], ["TopMetal2", 3273.08, 1970.00], ["TopMetal2", 1.00, 2010.00], ["TopMetal2", 3273.08, 2010.00], ["TopMetal2", 1.00, 2050.00], ["TopMetal2", 3273.08, 2050.00], ["TopMetal2", 1.00, 2090.00], ["TopMetal2", 3273.08, 2090.00], ["TopMetal2", 1.00, 2130.00], ["TopMetal2", 3273.08, 2130.00], ["TopMetal2", 1.00, 2170.00], ["TopMetal2", 3273.08, 2170.00]]
+
+# Coverage points that no input reaches
+[[coverage.exclude]]
+module = "rfi_apb_bridge"
+text   = ["state_next = START"]
+reason = "the state register is reset to START and loaded only with listed states, so no input reaches the default"
+
+[[coverage.exclude]]
+module = "rfi_solver_program"
+text   = ["default: begin"]
+reason = "the solver's step counter returns to zero after the last listed step, so no input reaches the default"
+
+[[coverage.exclude]]
+module = "rfi_fp_add"
+text   = ["zero_16[1] & zero_16[0]"]
+reason = "the counted word always ends in four set bits, so it is never all zero whatever the operands"
