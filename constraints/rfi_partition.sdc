@@ -54,19 +54,25 @@ if {$mode ne "views"} {
 set_load 0.020 [all_outputs]
 set_max_fanout 8 [current_design]
 
+# Repair works on estimated wires, which come out up to 5% light against the
+# extracted ones, so the flow holds itself to 270 fF of the cells' 300.
+if {$mode eq "flow"} {
+    set_max_capacitance 0.27 [current_design]
+}
+
 # ----------------------------------------------------------------------------
 # West edge inputs
 # ----------------------------------------------------------------------------
 # The top drives every input from a register in the west strip beside these
 # pins, clocked 0.2 to 0.5 ns after the partition's flops. Its clock to
-# output, the 120 um wire and one buffer take about 1.5 ns, so 2.5 ns covers
+# output, a wire of up to 200 um and one buffer take about 1.5 ns, so 2.5 ns covers
 # the later clock with margin.
 set outside [at_mean_arrival clk]
 
-set sample_ports  [get_ports {smp_valid smp_elem[*] smp_ref[*] smp_channel[*] smp_first smp_last smp_int_first smp_int_last}]
-set inverse_ports  [get_ports {inv_valid inv_channel[*] inv_data[*] inv_ok}]
-set weight_ports  [get_ports {rbk_req rbk_addr[*]}]
-set control_ports  [get_ports {cfg_bypass}]
+set sample_ports      [get_ports {smp_valid smp_elem[*] smp_ref[*] smp_channel[*] smp_first smp_last smp_int_first smp_int_last}]
+set inverse_ports     [get_ports {inv_valid inv_channel[*] inv_data[*] inv_ok}]
+set weight_ports      [get_ports {rbk_req rbk_addr[*]}]
+set control_ports     [get_ports {cfg_bypass}]
 set scan_input_ports  [get_ports {scan_en scan_mode scan_in[*]}]
 
 set_input_delay {*}$outside -max 2.5 [concat $sample_ports $inverse_ports $weight_ports $control_ports $scan_input_ports]
@@ -83,8 +89,8 @@ set_input_delay {*}$outside -min 0.3 [get_ports rst_n]
 # out_* go to the east strip registers, the weight and status outputs to
 # registers of the west strip. Each leaves a register, and the top's
 # registers are clocked up to 0.5 ns later, which the negative minimum holds.
-set result_ports  [get_ports {out_valid out_data[*]}]
-set status_ports   [get_ports {wgt_done rbk_ack rbk_data[*] sts_weight_sat sts_out_sat}]
+set result_ports      [get_ports {out_valid out_data[*]}]
+set status_ports      [get_ports {wgt_done rbk_ack rbk_data[*] sts_weight_sat sts_out_sat}]
 set scan_output_ports [get_ports {scan_out[*]}]
 
 set_output_delay {*}$outside -max 2.5  [concat $result_ports $status_ports $scan_output_ports]

@@ -98,8 +98,31 @@ foreach inst [$block getInsts] {
 }
 
 # The trunk nets keep the fanout limit: their own drivers are grouped
-# under hub buffers, eight to a hub, placed at the middle of their group.
+# under hub buffers, eight to a hub, placed at the middle of their group,
+# and the hubs again under hubs until the net's fanout fits.
 set fanout_limit 8
+proc group_under_hubs {net loads name} {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $loads {
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set hub [odb::dbInst_create $::block $::trunk_master $name]
+    $hub setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+    $hub setPlacementStatus PLACED
+    [$hub findITerm A] connect $net
+    set hub_net [odb::dbNet_create $::block ${name}_net]
+    $hub_net setSigType CLOCK
+    [$hub findITerm X] connect $hub_net
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $hub_net
+    }
+    return [$hub findITerm A]
+}
+
 foreach name $trunk_nets {
     set net [$block findNet $name]
     set own {}
@@ -112,32 +135,18 @@ foreach name $trunk_nets {
             incr others
         }
     }
-    if {$others + [llength $own] <= $fanout_limit} continue
-    set own [lsort -command {apply {{a b} {
-        expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}
-    }}} $own]
-    set hub_count 0
-    for {set first 0} {$first < [llength $own]} {incr first $fanout_limit} {
-        set group [lrange $own $first [expr {$first + $fanout_limit - 1}]]
-        set sum_x 0
-        set sum_y 0
-        foreach iterm $group {
-            lassign [$iterm getAvgXY] found x y
-            incr sum_x $x
-            incr sum_y $y
+    set level 0
+    while {$others + [llength $own] > $fanout_limit} {
+        set own [lsort -command {apply {{a b} {
+            expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}
+        }}} $own]
+        set hubs {}
+        for {set first 0} {$first < [llength $own]} {incr first $fanout_limit} {
+            set group [lrange $own $first [expr {$first + $fanout_limit - 1}]]
+            lappend hubs [group_under_hubs $net $group ${name}_hub_${level}_[llength $hubs]]
         }
-        set hub_name ${name}_hub_[incr hub_count]
-        set hub [odb::dbInst_create $block $trunk_master $hub_name]
-        $hub setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-        $hub setPlacementStatus PLACED
-        [$hub findITerm A] connect $net
-        set hub_net [odb::dbNet_create $block ${hub_name}_net]
-        $hub_net setSigType CLOCK
-        [$hub findITerm X] connect $hub_net
-        foreach iterm $group {
-            $iterm disconnect
-            $iterm connect $hub_net
-        }
+        set own $hubs
+        incr level
     }
 }
 

@@ -106,7 +106,8 @@ foreach inst [$block getInsts] {
     }
 }
 
-set gate_master [$db findMaster sg13g2_and2_1]
+set gate_master   [$db findMaster sg13g2_and2_1]
+set buffer_master [$db findMaster sg13g2_buf_4]
 foreach clock [lsort -unique [lmap chain $scan_chains { lindex $chain 2 }]] {
     set chains [lmap chain $scan_chains { expr {[lindex $chain 2] eq $clock ? $chain : [continue]} }]
     set flops [expr {[dict exists $by_clock $clock] ? [dict get $by_clock $clock] : {}}]
@@ -173,7 +174,16 @@ foreach clock [lsort -unique [lmap chain $scan_chains { lindex $chain 2 }]] {
             $gate setPlacementStatus PLACED
             [$gate findITerm A] connect $net
             [$gate findITerm B] connect [[$block findBTerm scan_mode] getNet]
-            [$gate findITerm X] connect $port_net
+            set gate_net [odb::dbNet_create $block "[$gate getName]_net"]
+            [$gate findITerm X] connect $gate_net
+
+            # A kept buffer stands between the gate and the port.
+            set buffer [odb::dbInst_create $block $buffer_master "[$gate getName]_buffer"]
+            $buffer setLocation [expr {round([lindex $place 0] * $dbu)}] [expr {round(([lindex $place 1] + $::scan_gate_offset / 2) * $dbu)}]
+            $buffer setPlacementStatus PLACED
+            [$buffer findITerm A] connect $gate_net
+            [$buffer findITerm X] connect $port_net
+            set_dont_touch [get_cells [$buffer getName]]
         } else {
             set last [lindex [$net getITerms] 0]
             foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set last $iterm } }

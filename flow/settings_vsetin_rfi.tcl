@@ -74,11 +74,13 @@ set scan_gate_offset    30.0
 # ----------------------------------------------------------------------------
 # Placement and repair
 # ----------------------------------------------------------------------------
+# The first sign-off of the routed top read 0.8 ns worse setup and 0.3 ns
+# worse hold than the flow's estimate, so the top keeps wider margins.
 set place_density       0.60
 set place_padding       1
 set port_buffer         sg13g2_buf_4
-set setup_margin        0.1
-set hold_margin         0.1
+set setup_margin        0.3
+set hold_margin         0.2
 
 # ----------------------------------------------------------------------------
 # Clock tree

@@ -50,9 +50,28 @@ set dont_use_cells {
 # ----------------------------------------------------------------------------
 # Stage databases
 # ----------------------------------------------------------------------------
+# Sign-off extracts the slow corner with 1.12 times the rules' capacitance
+# and the fast corner with 0.88 times, so the flow's estimates scale the
+# platform's values alike.
+proc corner_rc {} {
+    set file [open $::platform/setRC.tcl r]
+    set text [read $file]
+    close $file
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        if {$corner ni $::corners} continue
+        foreach {line layer resistance capacitance} [regexp -all -inline {set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $text] {
+            set_layer_rc -layer $layer -corner $corner -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+        }
+        foreach {line kind resistance capacitance} [regexp -all -inline {set_wire_rc (-signal|-clock) -resistance (\S+) -capacitance (\S+)} $text] {
+            set_wire_rc $kind -corner $corner -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+        }
+    }
+}
+
 proc apply_constraints {} {
     read_sdc $::env(FLOW_SDC)
     source $::platform/setRC.tcl
+    corner_rc
     set_dont_use $::dont_use_cells
     if {[llength [[ord::get_db_block] getTrackGrids]] > 0} {
         set_routing_layers -signal $::signal_layers -clock $::clock_layers

@@ -39,3 +39,7 @@ reason = "scan flip-flops are swapped in and stitched by the layout flow"
 module = "rfi_fp_add"
 text   = ["zero_16[1] & zero_16[0]"]
 reason = "the counted word always ends in four set bits, so it is never all zero whatever the operands"
+
+[[retimed]]
+registers = ["u_weight_former.*"]
+reason    = "synthesis moves logic across the weight former's operand, conversion and adder stage registers; eqcheck proves the routed netlist equal to the RTL (make equivalence-rfi_partition)"

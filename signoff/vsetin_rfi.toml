@@ -25,9 +25,9 @@ sdc  = ["constraints/vsetin_rfi.sdc"]
 
 [[inserted]]
 hold   = { scan_en = 0, scan_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
+ports  = ["scan_in*", "scan_out*", "u_partition_*/scan_in*"]
 stage  = "layout"
-reason = "scan flip-flops are swapped in and stitched by the layout flow"
+reason = "scan flip-flops are swapped in and stitched by the layout flow, which runs each chain through the top's flops into its partition"
 
 [[crossing]]
 scheme = "reset"
@@ -40,6 +40,27 @@ scheme = "other"
 from   = ["rst_n", "presetn"]
 modes  = ["shift"]
 reason = "in shift mode scan_mode hands each reset pin straight to its domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_bridge.req", "u_regs.ack", "u_regs.busy"]
+reason = "request, acknowledge and busy levels of the four-phase APB handshake, each through rfi_sync in the other domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset.stage_2"]
+reason = "the core's reset state, which the bridge samples through its own rfi_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_bridge.req_addr", "u_apb_bridge.req_wdata", "u_apb_bridge.req_write"]
+reason = "request fields held from the request until the acknowledge; the core reads them only once its request synchronizer shows the request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.rdata", "u_regs.err"]
+to     = ["u_apb_bridge.apb_prdata", "u_apb_bridge.apb_pslverr"]
+reason = "read data and error held while the acknowledge is up; the bridge loads them only once its acknowledge synchronizer shows the acknowledge"
 
 # Clocks and resets are driven like the data ports.
 [[timing.port]]
