@@ -101,9 +101,10 @@ $(BUILD)/$(TOP)_sky130/synth/synth.v: $(BUILD)/$(TOP)_sky130/sources.sha
 # ----------------------------------------------------------------------------
 # Layout stages
 # ----------------------------------------------------------------------------
-# $(call stages,LEVEL,NETLIST,BLOCK_VIEWS): every stage reads the database
-# of the stage before it and writes its own, so a change restarts the flow
-# at the stage that it touches.
+# $(call stages,LEVEL,NETLIST,BLOCK_VIEWS,BLOCK_FILES,BLOCK_LEFS,BLOCK_GDS):
+# every stage reads the database of the stage before it and writes its own,
+# so a change restarts the flow at the stage that it touches. A level with
+# hardened blocks reads their abstracts and timing views.
 define stages
 $(1)_LAYOUT := $(BUILD)/$(1)/layout
 $(1)_ENV    := LEVEL=$(1) RESULTS_DIR=$(BUILD)/$(1)/layout PLATFORM_DIR=$(PLATFORM_DIR) \
