@@ -313,7 +313,8 @@ def case_singular():
                 "references pass it only by rounding. A positive DIAG_LOAD solves "
                 "both, and a negative one fails every channel. Weak references "
                 "saturate the weights, which saturate the outputs once the "
-                "references are strong.",
+                "references are strong. A last channel leaves a weight that "
+                "is right only if ties in C x Q round to even.",
                 "3.2 to 3.7",
                 diag=0)
     rng = case.rng
@@ -352,11 +353,23 @@ def case_singular():
         4: lambda: normal[4].draw(rng),
         5: lambda: normal[5].draw(rng),
     }
+    def tie_channel():
+        # Reference 0 alone on samples 0 and 1 sets C_e0 = (-1736, 310) for
+        # every element. Weight (e, 1) is then 190 only if each tie in the
+        # C x Q products rounds to even, and 191 if it rounds up.
+        local = random.Random(3)
+        refs = [[(16, 0), (0, 0), (0, 0), (0, 0)], [(1, 0), (0, 0), (0, 0), (0, 0)]]
+        refs += [[(int(local.gauss(0, 3.0)), int(local.gauss(0, 3.0))) for _ in range(4)]
+                 for _ in range(62)]
+        elements = {0: (-108, 19), 1: (-8, 6)}
+        return [([elements.get(s, (0, 0))] * 16, rs) for s, rs in enumerate(refs)]
+
     second = dict(first)
     second[3] = lambda: strong.draw(rng)
     segment(range(6), first)
     segment(range(6), second, diag=fp32.from_float(2000.0))
     segment(range(4), second, diag=fp32.from_float(-1.0e12))
+    segment([0], {0: tie_channel}, diag=0)
     case.expect = {"INTEGRATIONS": 0, "SOLVE_MISS": 0, "STATUS": 0}
     return case
 
