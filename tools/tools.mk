@@ -40,10 +40,13 @@ endef
 # ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------
-# $(call layout,SCRIPT,LOG): one stage of the layout flow, with the stage
-# variables already in the environment.
+# The top's solver paths close only at the higher effort.
+LAYOUT_EFFORT_vsetin_rfi := high
+
+# $(call layout,SCRIPT,LOG,EFFORT): one stage of the layout flow, with the
+# stage variables already in the environment.
 define layout
-	$(PNR) -threads $(THREADS) -exit $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
+	$(PNR) -threads $(THREADS) -effort $(or $(3),normal) -exit $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 endef
 
 # $(call picture,DEF,PNG): a picture of a layout.
