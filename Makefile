@@ -112,23 +112,23 @@ $(1)_ENV    := LEVEL=$(1) RESULTS_DIR=$(BUILD)/$(1)/layout PLATFORM_DIR=$(PLATFO
 $(1)_COMMON := flow/setup.tcl flow/settings_$(1).tcl constraints/$(1).sdc constraints/$(1)_flow.sdc
 
 $(BUILD)/$(1)/layout/floorplan.odb: $(2) flow/$(1)_floorplan.tcl flow/register_placement.tcl $$($(1)_COMMON) $(4)
-	mkdir -p $$(@D) && $$($(1)_ENV) $$(call layout,flow/$(1)_floorplan.tcl,$$(@D)/floorplan.log)
+	mkdir -p $$(@D) && $$($(1)_ENV) $$(call layout,flow/$(1)_floorplan.tcl,$$(@D)/floorplan.log,$$(LAYOUT_EFFORT_$(1)))
 $(BUILD)/$(1)/layout/grid.odb: $(BUILD)/$(1)/layout/floorplan.odb flow/$(1)_grid.tcl $$($(1)_COMMON)
-	$$($(1)_ENV) $$(call layout,flow/$(1)_grid.tcl,$$(@D)/grid.log)
+	$$($(1)_ENV) $$(call layout,flow/$(1)_grid.tcl,$$(@D)/grid.log,$$(LAYOUT_EFFORT_$(1)))
 $(BUILD)/$(1)/layout/scan.odb: $(BUILD)/$(1)/layout/grid.odb flow/scan_swap.tcl $$($(1)_COMMON)
-	$$($(1)_ENV) $$(call layout,flow/scan_swap.tcl,$$(@D)/scan.log)
+	$$($(1)_ENV) $$(call layout,flow/scan_swap.tcl,$$(@D)/scan.log,$$(LAYOUT_EFFORT_$(1)))
 $(BUILD)/$(1)/layout/place.odb: $(BUILD)/$(1)/layout/scan.odb flow/place.tcl $$($(1)_COMMON)
-	$$($(1)_ENV) $$(call layout,flow/place.tcl,$$(@D)/place.log)
+	$$($(1)_ENV) $$(call layout,flow/place.tcl,$$(@D)/place.log,$$(LAYOUT_EFFORT_$(1)))
 $(BUILD)/$(1)/layout/cts.odb: $(BUILD)/$(1)/layout/place.odb flow/clock_tree.tcl $$($(1)_COMMON)
-	$$($(1)_ENV) $$(call layout,flow/clock_tree.tcl,$$(@D)/cts.log)
+	$$($(1)_ENV) $$(call layout,flow/clock_tree.tcl,$$(@D)/cts.log,$$(LAYOUT_EFFORT_$(1)))
 $(BUILD)/$(1)/layout/groute.odb: $(BUILD)/$(1)/layout/cts.odb flow/global_route.tcl $$($(1)_COMMON)
-	$$($(1)_ENV) $$(call layout,flow/global_route.tcl,$$(@D)/groute.log)
+	$$($(1)_ENV) $$(call layout,flow/global_route.tcl,$$(@D)/groute.log,$$(LAYOUT_EFFORT_$(1)))
 $(BUILD)/$(1)/layout/route.odb: $(BUILD)/$(1)/layout/groute.odb flow/detail_route.tcl $$($(1)_COMMON)
-	$$($(1)_ENV) $$(call layout,flow/detail_route.tcl,$$(@D)/route.log)
+	$$($(1)_ENV) $$(call layout,flow/detail_route.tcl,$$(@D)/route.log,$$(LAYOUT_EFFORT_$(1)))
 $(BUILD)/$(1)/layout/antenna.odb: $(BUILD)/$(1)/layout/route.odb flow/antenna.tcl $$($(1)_COMMON)
-	$$($(1)_ENV) $$(call layout,flow/antenna.tcl,$$(@D)/antenna.log)
+	$$($(1)_ENV) $$(call layout,flow/antenna.tcl,$$(@D)/antenna.log,$$(LAYOUT_EFFORT_$(1)))
 $(BUILD)/$(1)/layout/final.odb: $(BUILD)/$(1)/layout/antenna.odb flow/fill.tcl $$($(1)_COMMON)
-	$$($(1)_ENV) $$(call layout,flow/fill.tcl,$$(@D)/final.log)
+	$$($(1)_ENV) $$(call layout,flow/fill.tcl,$$(@D)/final.log,$$(LAYOUT_EFFORT_$(1)))
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/layout/final.odb flow/gds.py
 	$$(call gds_merge,$(BUILD)/$(1)/layout/final.def,$$@,$(BUILD)/$(1)/layout/gds.log,$(IHP_LEFS) $(5),$(GDS_INPUTS) $(6))
 $(BUILD)/$(1)/layout/%.png: $(BUILD)/$(1)/layout/%.odb flow/picture.tcl
@@ -156,7 +156,7 @@ gds:       $(foreach l,$(LEVELS),$(BUILD)/$(l)/final.gds)
 define views
 $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/layout/final.odb flow/views.tcl constraints/$(1)_views.sdc
 	mkdir -p $$(@D)
-	$$($(1)_ENV) VIEWS_DIR=$$(@D) VIEW_CORNER=none $$(call layout,flow/views.tcl,$$(@D)/abstract.log)
+	$$($(1)_ENV) VIEWS_DIR=$$(@D) VIEW_CORNER=none $$(call layout,flow/views.tcl,$$(@D)/abstract.log,$$(LAYOUT_EFFORT_$(1)))
 $(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/layout/final.odb flow/views.tcl constraints/$(1)_views.sdc
 	mkdir -p $$(@D)
 	$$($(1)_ENV) VIEWS_DIR=$$(@D) VIEW_CORNER=$$* $$(call layout,flow/views.tcl,$$(@D)/$$*.log)

@@ -24,8 +24,8 @@ name = "shift"
 sdc  = ["constraints/vsetin_rfi.sdc"]
 
 [[inserted]]
-hold   = { scan_en = 0, scan_mode = 0 }
-ports  = ["scan_in*", "scan_out*", "u_partition_*/scan_in*"]
+hold   = { scan_en = 0, scan_mode = 0, "u_partition_*/scan_in*" = 0 }
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in and stitched by the layout flow, which runs each chain through the top's flops into its partition"
 
@@ -34,12 +34,6 @@ scheme = "reset"
 from   = ["rst_n", "presetn"]
 modes  = ["func"]
 reason = "asynchronous resets, released through rfi_reset_sync in each domain"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "presetn"]
-modes  = ["shift"]
-reason = "in shift mode scan_mode hands each reset pin straight to its domain"
 
 [[crossing]]
 scheme = "synchroniser"
