@@ -40,8 +40,8 @@ endef
 # ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------
-# The top's solver paths close only at the higher effort.
-LAYOUT_EFFORT_vsetin_rfi := high
+# Effort of the layout steps by level.
+LAYOUT_EFFORT_vsetin_rfi := normal
 
 # $(call layout,SCRIPT,LOG,EFFORT): one stage of the layout flow, with the
 # stage variables already in the environment.
