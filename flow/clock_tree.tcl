@@ -165,12 +165,29 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 set leaf_nets [lmap tap $taps { [lindex $tap 0] getName }]
 
-# Other clocks get a tree of the builder's own from their port.
+# Every other clock gets a root buffer at its port and a tree of the
+# builder's own below it; its gates' own drivers stay on the port's net.
+set other_roots {}
 foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-        set name [get_full_name [get_nets -of_objects $source]]
-        if {$name ne [$root_net getName]} { lappend leaf_nets $name }
+    set port_net [$block findNet [get_full_name [get_nets -of_objects [lindex [get_property $clock sources] 0]]]]
+    if {$port_net eq $root_net} continue
+    set name clock_[get_name $clock]_root
+    set root [odb::dbInst_create $block $trunk_master $name]
+    set pin [[lindex [[lindex [$port_net getBTerms] 0] getBPins] 0] getBBox]
+    $root setLocation [$pin xMin] [expr {[$pin yMax] + round(2 * $row_height * $dbu)}]
+    $root setPlacementStatus PLACED
+    set tree_net [odb::dbNet_create $block ${name}_net]
+    $tree_net setSigType CLOCK
+    foreach iterm [$port_net getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getInst] ni $gate_drivers} {
+            $iterm disconnect
+            $iterm connect $tree_net
+        }
     }
+    [$root findITerm A] connect $port_net
+    [$root findITerm X] connect $tree_net
+    lappend leaf_nets ${name}_net
+    dict set other_roots [get_name $clock] [list $port_net $root $tree_net]
 }
 foreach inst [$block getInsts] {
     if {[string match "sg13g2_*lgcp_*" [[$inst getMaster] getName]]} {
@@ -221,9 +238,9 @@ proc tree_of {iterm roots} {
     return [$net getName]
 }
 
-proc tree_means {roots} {
+proc tree_means {roots {clock clk}} {
     estimate_parasitics -placement
-    set found [::clock_arrival::sinks clk]
+    set found [::clock_arrival::sinks $clock]
     set corner [lindex [dict keys $found] 0]
     foreach key [dict keys $found] { if {[string match *slow* $key]} { set corner $key } }
     set sums {}
@@ -338,6 +355,33 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
         if {$deficit > $balance_tolerance} { incr added [chain_before [$driver findITerm A] $deficit] }
     }
     if {$added == 0} break
+}
+
+# Every other clock is balanced to its own latest tree: its root buffer's
+# tree and each of its gates' trees.
+dict for {clock_name parts} $other_roots {
+    lassign $parts port_net root tree_net
+    set roots [dict create [$tree_net getName] 1]
+    foreach driver $gate_drivers {
+        if {[[[$driver findITerm A] getNet] getName] ne [$port_net getName]} continue
+        set gate [[lindex [lmap iterm [[[$driver findITerm X] getNet] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0] getInst]
+        dict set roots [[[$gate findITerm GCLK] getNet] getName] $driver
+    }
+    for {set round 0} {$round < $balance_rounds} {incr round} {
+        set means [tree_means $roots $clock_name]
+        if {![dict size $means]} break
+        set latest [tcl::mathfunc::max {*}[dict values $means]]
+        set added 0
+        dict for {name mean} $means {
+            set deficit [expr {$latest - $mean}]
+            if {$deficit < $balance_tolerance} continue
+            set driver [expr {$name eq [$tree_net getName] ? $root : [dict get $roots $name]}]
+            incr added [chain_before [$driver findITerm A] $deficit]
+        }
+        puts [format "Balance %s %d: trees %.3f to %.3f ns, %d cells added" $clock_name $round \
+            [tcl::mathfunc::min {*}[dict values $means]] $latest $added]
+        if {$added == 0} break
+    }
 }
 
 detailed_placement
