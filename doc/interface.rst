@@ -148,9 +148,11 @@ changes what the other side is reading. While presetn is low PREADY is low. The 
 
 A write caught by presetn is done whole if the core saw the request before it
 fell, otherwise not at all. Software reads the register back to know which.
-presetn is released through a two-flop synchronizer, so the bridge still
-misses a setup phase sampled at the first pclk edge after presetn rises, and
-that access ends with PSLVERR. A later access waits until the synchronized
+presetn is released through a two-flop synchronizer: the bridge's own reset
+ends just after the second rising edge of pclk that follows the rise of
+presetn. A setup phase sampled at the first or the second of these edges is
+therefore missed, and that access ends with PSLVERR. An access whose setup
+phase is sampled at the third edge or later waits until the synchronized
 core-busy level has been low for two pclk cycles, so that the core has ended
 any access it took before the reset, and is then performed.
 
