@@ -59,8 +59,9 @@ CI_OUT_$(PARTITION)  := $(BUILD)/signoff/ci_partition
 # ----------------------------------------------------------------------------
 # The partition's abstract and timing views are made with its layout, so
 # that the top is synthesized against the slow view rather than a black box.
+# The typical view is read by the top's early sign-off run.
 CI_FLOW_$(PARTITION) := $(BUILD)/$(PARTITION)/layout/final.odb $(PARTITION_VIEWS)/$(PARTITION).lef \
-                        $(PARTITION_VIEWS)/$(PARTITION)_slow.lib $(PARTITION_VIEWS)/$(PARTITION)_fast.lib
+                        $(foreach corner,slow typ fast,$(PARTITION_VIEWS)/$(PARTITION)_$(corner).lib)
 CI_FLOW_$(TOP)       := $(BUILD)/$(TOP)/layout/final.odb
 CI_AFTER_$(TOP)      := ci-flow-$(PARTITION)
 
