@@ -127,7 +127,9 @@ $(BUILD)/$(1)/layout/route.odb: $(BUILD)/$(1)/layout/groute.odb flow/detail_rout
 	$$($(1)_ENV) $$(call layout,flow/detail_route.tcl,$$(@D)/route.log,$$(LAYOUT_EFFORT_$(1)))
 $(BUILD)/$(1)/layout/antenna.odb: $(BUILD)/$(1)/layout/route.odb flow/antenna.tcl $$($(1)_COMMON)
 	$$($(1)_ENV) $$(call layout,flow/antenna.tcl,$$(@D)/antenna.log,$$(LAYOUT_EFFORT_$(1)))
-$(BUILD)/$(1)/layout/final.odb: $(BUILD)/$(1)/layout/antenna.odb flow/fill.tcl $$($(1)_COMMON)
+$(BUILD)/$(1)/layout/repair.odb: $(BUILD)/$(1)/layout/antenna.odb flow/repair_route.tcl $$($(1)_COMMON)
+	$$($(1)_ENV) $$(call layout,flow/repair_route.tcl,$$(@D)/repair.log,$$(LAYOUT_EFFORT_$(1)))
+$(BUILD)/$(1)/layout/final.odb: $(BUILD)/$(1)/layout/repair.odb flow/fill.tcl $$($(1)_COMMON)
 	$$($(1)_ENV) $$(call layout,flow/fill.tcl,$$(@D)/final.log,$$(LAYOUT_EFFORT_$(1)))
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/layout/final.odb flow/gds.py
 	$$(call gds_merge,$(BUILD)/$(1)/layout/final.def,$$@,$(BUILD)/$(1)/layout/gds.log,$(IHP_LEFS) $(5),$(GDS_INPUTS) $(6))

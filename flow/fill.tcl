@@ -2,7 +2,7 @@
 # fill.tcl : filler cells and final timing on extracted wires
 # ============================================================================
 source flow/setup.tcl
-load_stage antenna
+load_stage repair
 
 # Plain fill only: decap cells break rule M1.b beside some cells.
 filler_placement $fill_cells

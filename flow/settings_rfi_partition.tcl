@@ -57,6 +57,9 @@ set signal_layers       Metal2-Metal5
 set clock_layers        Metal4-Metal5
 set layer_adjustments   {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_margin      10
+
+# The partition's hold passed at sign-off, so it keeps its routed design.
+set routed_hold_margin  0
 set fill_cells          {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
 # ----------------------------------------------------------------------------

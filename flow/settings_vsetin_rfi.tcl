@@ -161,4 +161,8 @@ set signal_layers       Metal2-TopMetal1
 set clock_layers        Metal4-Metal5
 set layer_adjustments   {Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set antenna_margin      10
+
+# Sign-off read hold about 0.25 ns below the flow's own extraction at the
+# fast corner, so the routed design is repaired to this much.
+set routed_hold_margin  0.35
 set fill_cells          {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
