@@ -80,7 +80,7 @@ set place_density       0.60
 set place_padding       1
 set port_buffer         sg13g2_buf_4
 set setup_margin        0.3
-set hold_margin         0.3
+set hold_margin         0.2
 
 # ----------------------------------------------------------------------------
 # Clock tree
