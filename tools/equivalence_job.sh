@@ -26,5 +26,5 @@ if [ $(echo $clocks | wc -w) -gt 1 ]; then
   echo "control_rule: off"
 fi
 if [ -n "$held" ]; then
-  echo "constants: {$(for port in $held; do printf '%s: 0, ' $port; done | sed 's/, $//')}"
+  echo "constants: {$(for port in $held; do printf "'%s': 0, " $port; done | sed 's/, $//')}"
 fi
