@@ -180,8 +180,11 @@ early-%:
 # The last netlist of the flow against the RTL, scan held off.
 EQUIV_CLOCKS_$(PARTITION) := clk
 EQUIV_CLOCKS_$(TOP)       := clk pclk
+# Functional mode: scan controls and scan data held low
+EQUIV_HELD_$(PARTITION)   := scan_en scan_mode scan_in[0] scan_in[1]
+EQUIV_HELD_$(TOP)         := scan_en scan_mode $(foreach i,0 1 2 3 4 5 6 7 8,scan_in[$(i)])
 equivalence-%: $(BUILD)/%/synth/synth.v
-	$(call equivalence,$*,$(BUILD)/$*/equivalence,$(firstword $(wildcard $(BUILD)/$*/layout/final.v) $<),$(BUILD)/$*/synth,$(BUILD)/$*/files.txt,$(IHP_SLOW_LIBS),$(if $(filter $(TOP),$*),$(PARTITION)),$(EQUIV_CLOCKS_$*),scan_out,scan_en scan_mode)
+	$(call equivalence,$*,$(BUILD)/$*/equivalence,$(firstword $(wildcard $(BUILD)/$*/layout/final.v) $<),$(BUILD)/$*/synth,$(BUILD)/$*/files.txt,$(IHP_SLOW_LIBS),$(if $(filter $(TOP),$*),$(PARTITION)),$(EQUIV_CLOCKS_$*),scan_out,$(EQUIV_HELD_$*))
 
 # ----------------------------------------------------------------------------
 # Simulation and model
@@ -190,3 +193,8 @@ equivalence-%: $(BUILD)/%/synth/synth.v
 
 clean:
 	rm -rf $(BUILD)/$(PARTITION) $(BUILD)/$(TOP) $(BUILD)/$(TOP)_sky130
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+include ci.mk
