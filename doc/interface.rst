@@ -138,6 +138,12 @@ pclk cycles 2 to 4              PSLVERR or performed (depends on the phase
 pclk cycle 5 and later          performed
 =============================== ===========================================
 
+The table holds while the bridge is idle. After presetn the bridge first
+waits for the core-busy level to be low (section 4.2), and an access that
+arrives in that wait is held until the wait ends. If rst_n rises during that
+wait, such an access is held until the core is seen out of reset and is then
+performed.
+
 4.2 APB reset (presetn)
 -----------------------
 
