@@ -170,9 +170,42 @@ views: $(foreach l,$(LEVELS),$(l)-views)
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
+# The command's verdicts and the project's own checks all run; any failure
+# fails the target at the end.
 signoff: views
-	signoff run signoff/$(PARTITION).toml
-	signoff run signoff/$(TOP).toml
+	status=0; \
+	signoff run signoff/$(PARTITION).toml || status=1; \
+	signoff run signoff/$(TOP).toml || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Own checks on the final layouts
+# ----------------------------------------------------------------------------
+CHECKS := $(BUILD)/checks
+.PHONY: own-checks scan-shift reset-x flat-timing
+own-checks:
+	status=0; \
+	$(MAKE) --no-print-directory scan-shift || status=1; \
+	$(MAKE) --no-print-directory reset-x || status=1; \
+	$(MAKE) --no-print-directory flat-timing || status=1; \
+	exit $$status
+
+scan-shift:
+	python3 scripts/scan_shift.py --level $(PARTITION) --netlist $(BUILD)/$(PARTITION)/layout/final.v --work $(CHECKS)/scan_shift/$(PARTITION)
+	python3 scripts/scan_shift.py --level $(TOP) --netlist $(BUILD)/$(TOP)/layout/final.v --block-netlist $(BUILD)/$(PARTITION)/layout/final.v --work $(CHECKS)/scan_shift/$(TOP)
+
+reset-x:
+	python3 scripts/reset_x.py --level $(PARTITION) --netlist $(BUILD)/$(PARTITION)/layout/final.v --work $(CHECKS)/reset_x/$(PARTITION)
+	python3 scripts/reset_x.py --level $(TOP) --netlist $(BUILD)/$(TOP)/layout/final.v --block-netlist $(BUILD)/$(PARTITION)/layout/final.v --work $(CHECKS)/reset_x/$(TOP)
+
+flat-timing:
+	@mkdir -p $(CHECKS)/flat_timing; status=0; \
+	for mode in func shift; do for corner in slow fast; do \
+	  CORNER=$$corner SIGNOFF_MODE=$$mode PLATFORM_DIR=$(PLATFORM_DIR) REPORT_DIR=$(CHECKS)/flat_timing/$${mode}_$$corner \
+	    sta -no_init -exit scripts/flat_timing.tcl > $(CHECKS)/flat_timing/$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|NOTE)' $(CHECKS)/flat_timing/$${mode}_$$corner.log; \
+	done; done; exit $$status
 
 early-%:
 	signoff run signoff/$*.toml --early $(firstword $(wildcard $(BUILD)/$*/layout/place.def) $(BUILD)/$*/synth/synth.v)
@@ -189,7 +222,25 @@ equivalence-%: $(BUILD)/%/synth/synth.v
 # ----------------------------------------------------------------------------
 # Simulation and model
 # ----------------------------------------------------------------------------
-# Targets for the testbench and the reference model go here.
+.PHONY: rtl-gen cases bench bench-sky130 unit
+rtl-gen:
+	python3 rtl/gen/gen_solver.py
+
+cases:
+	python3 model/gen_cases.py --out tests/cases
+	python3 model/gen_cases.py --out tests/cases --check
+
+bench:
+	scripts/run_bench.sh
+
+bench-sky130:
+	KIT=sky130 scripts/run_bench.sh
+
+unit:
+	bash tests/unit/run_fp_units.sh
+	bash tests/unit/run_solver.sh
+	bash tests/unit/partition/run_all.sh
+	$(MAKE) -C tests/unit/top
 
 clean:
 	rm -rf $(BUILD)/$(PARTITION) $(BUILD)/$(TOP) $(BUILD)/$(TOP)_sky130
