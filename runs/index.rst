@@ -22,5 +22,6 @@ top_congestion (step 8)               detail route +0.41    0       +0.11    562
 top_timing (run 1)                    sign-off     -0.80    n/a     -0.32    n/a        n/a     7.19 mm2 die
 top_timing (run 3)                    sign-off     -0.23    n/a     -0.05    455        0       7.19 mm2 die
 top_timing (run 7)                    sign-off     -0.244   -2.44   +0.02    484        0       7.19 mm2 die
+top_signoff                           sign-off     -0.244   -2.44   +0.111   484        0       7.19 mm2 die
 sky130_reference                      synthesis    -0.58    n/a     n/a      n/a        n/a     154,017 cells
 ===================================== ============ ======== ======= ======== ========== ======= ==============
