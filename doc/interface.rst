@@ -140,9 +140,10 @@ pclk cycle 5 and later          performed
 
 The table holds while the bridge is idle. After presetn the bridge first
 waits for the core-busy level to be low (section 4.2), and an access that
-arrives in that wait is held until the wait ends. If rst_n rises during that
-wait, such an access is held until the core is seen out of reset and is then
-performed.
+arrives in that wait is held until the wait ends. When rst_n rises within
+four pclk cycles after presetn, an access in pclk cycle 1 after rst_n can be
+held in that wait until the core is seen out of reset, and is then
+performed, so its outcome is PSLVERR or performed.
 
 4.2 APB reset (presetn)
 -----------------------
