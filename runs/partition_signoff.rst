@@ -44,8 +44,8 @@ listed as retimed, and the check passes.
 3 Open
 ======
 
-The testbench runs ``test=int2``, ``reset_apb`` (seed 3) and
-``reset_both`` (seeds 4 and 5) fail on the RTL, and the simulator's build of
+The testbench runs ``reset_apb`` (seed 3) and ``reset_both`` (seeds 4
+and 5) fail on the RTL, and the simulator's build of
 the bench for gate simulation and the workload stops on a generated name, so
 coverage, mutants, gate simulation, power and static IR drop could not run.
 The IR drop measured on the first run was 0.089% (1.06 mV) at 43 mW.
