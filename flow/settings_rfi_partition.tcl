@@ -67,7 +67,7 @@ set fill_cells          {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 # ----------------------------------------------------------------------------
 # Synchronizer and reset stages stay out of the chains, and so do the SRAM
 # read registers, whose clock gate has no test enable.
-set scan_exclude        {*u_reset_sync* *u_sync* *stage_1* *stage_2* *_ram_*.rdata*}
+set scan_exclude        {*u_reset_sync* *u_sync* *stage_1* *stage_2* *_ram_*.rdata* *_ram.rdata*}
 set scan_gate_offset    30.0
 set scan_chains         {
     {scan_in[0] scan_out[0] clk {} 0}

@@ -54,7 +54,9 @@ set sram_strap_offset   4.0
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
-set scan_exclude        {*stage_1* *stage_2*}
+# Synchronizer stages and the refcov SRAM's read registers, whose clock gate
+# has no test enable, stay out of the chains.
+set scan_exclude        {*stage_1* *stage_2* *_ram.rdata*}
 # Chains 2p and 2p+1 run from the south edge through partition p and back;
 # chain 8 holds the pclk domain. scan_out is forced low outside shift.
 set scan_chains {}
