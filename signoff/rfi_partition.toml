@@ -42,4 +42,4 @@ reason = "the counted word always ends in four set bits, so it is never all zero
 
 [[retimed]]
 registers = ["u_weight_former.*"]
-reason    = "synthesis moves logic across the weight former's operand, conversion and adder stage registers; eqcheck proves the routed netlist equal to the RTL (make equivalence-rfi_partition)"
+reason    = "synthesis moves logic across the weight former's operand, conversion and adder stage registers; the equivalence checker proves the routed netlist equal to the RTL (make equivalence-rfi_partition)"
