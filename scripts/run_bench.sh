@@ -3,7 +3,8 @@
 # run_bench.sh : build and run the top-level testbench in Verilator
 # ============================================================================
 # Usage: scripts/run_bench.sh [RUN_NAME ...]   (all runs when none is given)
-# KIT=sky130 builds against the sky130 memory and clock gate wrappers.
+# KIT=sky130 builds against the sky130 memory and clock gate wrappers, and
+# NETLIST=FILE runs a synthesized netlist of that kit in place of the RTL.
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -52,6 +53,12 @@ if [[ -f design.json ]]; then
   mapfile -t design < <(python3 flow/design_files.py design.json "rtl/ihp/=rtl/$kit/")
 else
   mapfile -t design < <(ls rtl/*_pkg.sv; ls rtl/*.sv | grep -v '_pkg\.sv$'; ls rtl/$kit/*.sv)
+fi
+# A synthesized netlist of the kit in place of the RTL
+if [[ -n ${NETLIST:-} ]]; then
+  design=("$NETLIST")
+  work=$work-netlist
+  mkdir -p "$work/logs"
 fi
 bench=(tb/rfi_tb_pkg.sv tb/rfi_tb_beat_monitor.sv tb/vsetin_rfi_tb.sv)
 
