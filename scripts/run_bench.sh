@@ -56,7 +56,7 @@ else
 fi
 # A synthesized netlist of the kit in place of the RTL
 if [[ -n ${NETLIST:-} ]]; then
-  design=("$NETLIST")
+  design=(rtl/rfi_pkg.sv "$NETLIST")
   work=$work-netlist
   mkdir -p "$work/logs"
 fi
