@@ -16,7 +16,7 @@ partition_congestion (before)         groute       +0.53    0       +0.10    384
 partition_congestion (after)          detail route +0.56    0       +0.10    0          0       1.550 mm2 die
 partition_clock_tree                  cts          +0.53    0       +0.10    n/a        n/a     1.550 mm2 die
 partition_signoff (first)             sign-off     +0.068   0       +0.068   1          0       1.574 mm2 die
-partition_signoff                     sign-off     +0.655   0       +0.040   7          0       1.377 mm2 die
+partition_signoff (PASS)              sign-off     +0.655   0       +0.040   7          0       1.377 mm2 die
 top_congestion (step 1)               groute       -0.71    -31.5   -0.98    62,238     n/a     7.57 mm2 die
 top_congestion (step 8)               detail route +0.41    0       +0.11    562        0       7.19 mm2 die
 top_timing (run 1)                    sign-off     -0.80    n/a     -0.32    n/a        n/a     7.19 mm2 die
