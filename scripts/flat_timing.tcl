@@ -161,7 +161,14 @@ if {[llength $sinks] == 0} finish
 # Insertion delay and skew
 # ----------------------------------------------------------------------------
 # The 5.1 ns insertion limit holds at the slow corner, the 0.8 ns skew at
-# every corner.
+# every corner. Both are the core clock's: pclk is asynchronous to it and
+# has its own short tree, so it is reported alone.
+set sinks_all $sinks
+set sinks [lmap sink $sinks_all { expr {"clk" in [lindex $sink 4] ? $sink : [continue]} }]
+if {[llength $sinks] == 0} {
+    result 0 "clock sinks: none on clk"
+    finish
+}
 set by_arrival [lsort -real -index 2 $sinks]
 lassign [lindex $by_arrival 0]   first_pin first_group first
 lassign [lindex $by_arrival end] last_pin  last_group  last
@@ -173,10 +180,10 @@ if {$corner eq "slow"} {
     note $insertion_text
 }
 result [expr {$last - $first <= 0.8}] \
-    [format "skew: %.3f ns, %.3f ns at %s to %.3f ns at %s, limit 0.8 ns" \
+    [format "skew of clk: %.3f ns, %.3f ns at %s to %.3f ns at %s, limit 0.8 ns" \
         [expr {$last - $first}] $first $first_pin $last $last_pin]
-foreach clock [lsort -unique [concat {*}[lmap sink $sinks { lindex $sink 4 }]]] {
-    set members [lsort -real -index 2 [lmap sink $sinks { expr {$clock in [lindex $sink 4] ? $sink : [continue]} }]]
+foreach clock [lsort -unique [concat {*}[lmap sink $sinks_all { lindex $sink 4 }]]] {
+    set members [lsort -real -index 2 [lmap sink $sinks_all { expr {$clock in [lindex $sink 4] ? $sink : [continue]} }]]
     note [format "skew of %s alone: %.3f ns over %d sinks, %.3f to %.3f ns" $clock \
         [expr {[lindex $members end 2] - [lindex $members 0 2]}] [llength $members] \
         [lindex $members 0 2] [lindex $members end 2]]
