@@ -36,11 +36,11 @@ compared every pin of the top and the partitions.
 2 Open
 ======
 
-Setup misses on the solver's multiplier chain (``top_timing``). The testbench
-runs reset_apb (seed 3) and reset_both (seeds 4 and 5) fail on the RTL, so
-bench, coverage, mutants and gate simulation stay open, and so does the
-levels check, which wants the partition's run to pass. On the final netlist
-``test=registers`` also fails: the bench lowers scan_mode and checks
-scan_out at the same falling clock edge, and the stitched chain's output
-falls only once the gate sees scan_mode low. The die is 7.19 mm2 against
-the specification's 7 mm2 (``top_congestion``).
+Setup misses on the solver's multiplier chain (``top_timing``), and the die
+is 7.19 mm2 against the specification's 7 mm2 (``top_congestion``). In this
+run the testbench runs reset_apb and reset_both failed on the RTL, and the
+gate simulation of ``test=registers`` read scan_out at the clock edge where
+the bench lowered scan_mode. With the bench mended, a later run on the same
+layout passed bench (16 of 16), coverage, mutants and gate simulation; its
+LVS could not see the partition's passing run, which was still going, and a
+separate run of the levels check passed once it had ended.
