@@ -24,4 +24,5 @@ top_timing (run 3)                    sign-off     -0.23    n/a     -0.05    455
 top_timing (run 7)                    sign-off     -0.244   -2.44   +0.02    484        0       7.19 mm2 die
 top_signoff                           sign-off     -0.244   -2.44   +0.111   484        0       7.19 mm2 die
 sky130_reference                      synthesis    -0.58    n/a     n/a      n/a        n/a     154,017 cells
+final_rebuild                         flat (own)   +0.149   0       +0.082   n/a        0       7.19 mm2 die
 ===================================== ============ ======== ======= ======== ========== ======= ==============
