@@ -59,8 +59,9 @@ link_design
 set ::sdc_mode flow
 read_sdc -read_dir [setting SYNTH_SDC_DIR /opt/signoff] [setting SYNTH_SDC]
 
-# Mapped for speed: the balanced goal left ripple adders in the FP units,
-# 1.1 ns short at the slow corner, for 5% fewer cells.
+# Goal and effort by level from the make include. The default is speed,
+# since the balanced goal at medium effort left ripple adders in the FP
+# units, 1.1 ns short at the slow corner.
 synthesize -effort [setting SYNTH_EFFORT 2] -goal [setting SYNTH_GOAL speed] -stages $out/stages
 
 # ----------------------------------------------------------------------------

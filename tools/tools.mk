@@ -27,9 +27,17 @@ SYNTH_DONT_USE_SKY130 := sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_* \
                          sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__dlclkp_* \
                          sky130_fd_sc_hd__sdlclkp_*
 
+# The partition is mapped at the balanced goal with high effort: it meets
+# its clock by the estimate, and the speed goal, which works past the
+# clock, gave 3.5% more cell area and a die over 7 mm2. The top keeps the
+# speed goal for the solver's FP chain.
+SYNTH_GOAL_rfi_partition   := balanced
+SYNTH_EFFORT_rfi_partition := 3
+
 define synthesize
 	mkdir -p $(2)
 	SYNTH_TOP='$(1)' SYNTH_OUT='$(2)' SYNTH_FILES='$(3)' SYNTH_SDC='$(4)' \
+	SYNTH_GOAL='$(SYNTH_GOAL_$(1))' SYNTH_EFFORT='$(SYNTH_EFFORT_$(1))' \
 	SYNTH_LIBS='$(5)' SYNTH_LEFS='$(6)' SYNTH_DONT_USE='$(7)' \
 	SYNTH_BLACKBOXES='$(8)' SYNTH_RESETS='$(9)' SYNTH_INCLUDES='rtl' SYNTH_THREADS=$(THREADS) \
 	$(SYNTH) --run-record $(2)/record.json tools/synth.tcl > $(2)/synth.log 2>&1 \
