@@ -55,9 +55,9 @@ endef
 
 SKY130_DESIGN := $(firstword $(wildcard designs/vsetin_rfi_sky130.json) design.json)
 
-$(eval $(call source_list,$(PARTITION),designs/$(PARTITION).json,,constraints/$(PARTITION)*.sdc tools/synth.tcl))
-$(eval $(call source_list,$(TOP),design.json,,constraints/$(TOP)*.sdc tools/synth.tcl))
-$(eval $(call source_list,$(TOP)_sky130,$(SKY130_DESIGN),rtl/ihp/=rtl/sky130/,constraints/$(TOP)*.sdc tools/synth.tcl))
+$(eval $(call source_list,$(PARTITION),designs/$(PARTITION).json,,constraints/$(PARTITION)*.sdc tools/synth.tcl tools/tools.mk))
+$(eval $(call source_list,$(TOP),design.json,,constraints/$(TOP)*.sdc tools/synth.tcl tools/tools.mk))
+$(eval $(call source_list,$(TOP)_sky130,$(SKY130_DESIGN),rtl/ihp/=rtl/sky130/,constraints/$(TOP)*.sdc tools/synth.tcl tools/tools.mk))
 
 FORCE:
 

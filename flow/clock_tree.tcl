@@ -19,6 +19,7 @@ set dbu   [$block getDbUnitsPerMicron]
 set root_net [$block findNet [get_full_name [get_nets -of_objects [get_ports clk]]]]
 set trunk_master [$db findMaster $trunk_cell]
 set trunk_nets {}
+set trunk_nodes {}
 set taps {}
 
 proc trunk_node {node input} {
@@ -27,6 +28,7 @@ proc trunk_node {node input} {
     $cell setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
     $cell setPlacementStatus PLACED
     [$cell findITerm A] connect $input
+    lappend ::trunk_nodes $name
     set net [odb::dbNet_create $::block ${name}_net]
     $net setSigType CLOCK
     [$cell findITerm X] connect $net
@@ -207,8 +209,8 @@ clock_tree_synthesis -clk_nets $leaf_nets \
 # gates' delay and the taps' loads. Each tree whose registers come early is
 # delayed at its root by delay cells and buffers until its mean latency at
 # the slow corner reaches the level's target, and the SRAM clocks are set
-# sram_lead ahead of it. The root chain first lifts the whole clock to the
-# target.
+# sram_lead ahead of it. Delay that a whole subtree lacks is first put on
+# the trunk, where it is common to the paths inside that subtree.
 set clock_tree_built 1
 apply_constraints
 set_propagated_clock [all_clocks]
@@ -300,20 +302,110 @@ set gate_roots {}
 foreach name [lrange $leaf_nets [llength $taps] end] { dict set gate_roots $name 1 }
 set all_roots [dict merge $tap_roots $gate_roots]
 
-set means [tree_means $all_roots]
-set latest [tcl::mathfunc::max {*}[dict values $means]]
-set added [chain_before [[$block findInst clock_trunk_root] findITerm A] [expr {$clock_target - $latest}]]
-puts [format "Balance: latest tree at %.3f ns, %d cells at the root" $latest $added]
+# Delay that every tree below a trunk node still lacks goes in once, at
+# that node's input, so that it lies on the common path of every transfer
+# between those trees and the derates cancel on it. The nodes are visited
+# from the root down; a SRAM counts with its earlier target.
+proc ancestors {net} {
+    set found {}
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+        if {$driver eq ""} { return $found }
+        lappend found [$driver getName]
+        set net [[clock_input $driver] getNet]
+    }
+}
 
-# A tap's chain takes the tap's tree; a gate's chain stands before its own
-# driver.
+proc sram_pin {driver} {
+    foreach iterm [[[$driver findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} { return $iterm }
+    }
+}
+
+proc deficits {roots} {
+    set found {}
+    dict for {root mean} [tree_means $roots] {
+        dict set found $root [list [expr {$::clock_target - $mean}] [ancestors [$::block findNet $root]]]
+    }
+    foreach driver $::sram_drivers {
+        set pin [sram_pin $driver]
+        set latency [pin_latency "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]
+        dict set found [$driver getName] [list [expr {$::clock_target - $::sram_lead - $latency}] [ancestors [$pin getNet]]]
+    }
+    return $found
+}
+
+# Gate trees and SRAMs hang on a node's output beside its trunk branches,
+# and the deepest gate tree sets the node's common delay. What the branches
+# still lack in common goes on a chain of their own with a trunk buffer at
+# its end, so that paths between the taps below share it too.
+proc branch_chain {node} {
+    set inst [$::block findInst $node]
+    set out [[$inst findITerm X] getNet]
+    set branches {}
+    set others 0
+    foreach iterm [$out getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {[[$iterm getInst] getName] in $::trunk_nodes} { lappend branches $iterm } else { incr others }
+    }
+    if {![llength $branches] || !$others} { return 0 }
+    set names [lmap iterm $branches { [$iterm getInst] getName }]
+    set below {}
+    dict for {name entry} [deficits $::all_roots] {
+        lassign $entry deficit path
+        foreach branch $names { if {$branch in $path} { lappend below $deficit; break } }
+    }
+    set deficit [tcl::mathfunc::min {*}$below]
+    if {$deficit < $::balance_tolerance} { return 0 }
+    set box [$inst getBBox]
+    set driver [odb::dbInst_create $::block $::trunk_master ${node}_branch]
+    $driver setLocation [$box xMin] [$box yMax]
+    $driver setPlacementStatus PLACED
+    lappend ::trunk_nodes ${node}_branch
+    set net [odb::dbNet_create $::block ${node}_branch_net]
+    $net setSigType CLOCK
+    [$driver findITerm A] connect $out
+    [$driver findITerm X] connect $net
+    foreach iterm $branches {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    assign_ndr -ndr clock_trunk -net ${node}_branch_net
+    set cells [chain_before [$driver findITerm A] $deficit]
+    puts [format "Balance: %.3f ns common to the %d branches of %s, %d cells" $deficit [llength $branches] $node $cells]
+    return [expr {$cells + 1}]
+}
+
+set added 0
+foreach node $trunk_nodes {
+    set below {}
+    dict for {name entry} [deficits $all_roots] {
+        lassign $entry deficit path
+        if {$node in $path} { lappend below [list $name $deficit] }
+    }
+    if {![llength $below]} continue
+    lassign [lindex [lsort -real -index 1 $below] 0] limit deficit
+    if {$deficit < $balance_tolerance} continue
+    set cells [chain_before [[$block findInst $node] findITerm A] $deficit]
+    puts [format "Balance: %.3f ns common to the %d trees below %s, %d cells, set by %s" $deficit [llength $below] $node $cells $limit]
+    incr added $cells
+    incr added [branch_chain $node]
+}
+puts "Balance: $added cells on the trunk"
+
+# A tap's chain stands before the tap's buffer, a gate's before its own
+# driver. Trees are raised to the target, or where the level's settings ask
+# for it, to the latest tree if that is later.
 foreach {label roots} [list taps $tap_roots gates $gate_roots] {
     for {set round 0} {$round < $balance_rounds} {incr round} {
         set means [tree_means $all_roots]
+        set goal $clock_target
+        if {$balance_to_latest} { set goal [expr {max($goal, [tcl::mathfunc::max {*}[dict values $means]])}] }
         set added 0
         dict for {root mean} $means {
             if {![dict exists $roots $root]} continue
-            set deficit [expr {$clock_target - $mean}]
+            set deficit [expr {$goal - $mean}]
             if {$deficit < $balance_tolerance} continue
             set net [$block findNet $root]
             set driver ""
@@ -326,8 +418,7 @@ foreach {label roots} [list taps $tap_roots gates $gate_roots] {
                 }
             }
             if {$label eq "taps"} {
-                set box [$driver getBBox]
-                incr added [delay_chain $net $loads [list [$box xMin] [$box yMin]] $deficit]
+                incr added [chain_before [$driver findITerm A] $deficit]
             } else {
                 set gate_driver [[[clock_input $driver] getNet] getITerms]
                 set gate_driver [lindex [lmap iterm $gate_driver { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }] 0]
@@ -350,7 +441,7 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
         set pin [lindex [lmap iterm [[[$driver findITerm X] getNet] getITerms] { expr {[$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "A_CLK" ? $iterm : [continue]} }] 0]
         set name "[[$pin getInst] getName]/A_CLK"
         set latency [pin_latency $name]
-        set deficit [expr {$clock_target - $sram_lead - $latency}]
+        set deficit [expr {$goal - $sram_lead - $latency}]
         puts [format "Balance SRAM %s: %.3f ns" $name $latency]
         if {$deficit > $balance_tolerance} { incr added [chain_before [$driver findITerm A] $deficit] }
     }

@@ -11,7 +11,5 @@ check_placement
 
 save_stage final
 
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $stage_dir/final.spef
-foreach corner $corners { read_spef -corner $corner $stage_dir/final.spef }
+extract_corners final
 report_stage final

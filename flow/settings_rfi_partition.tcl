@@ -38,6 +38,7 @@ set sram_strap_offset   4.0
 # Placement
 # ----------------------------------------------------------------------------
 set place_density       0.68
+set reset_sources       {}
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -113,11 +114,14 @@ proc clock_trunk {} {
 # Clock balance
 # ----------------------------------------------------------------------------
 # The partition's flip-flops are clocked about 3.4 ns after its clock pin,
-# so that with the top's 1.0 to 1.2 ns they fall at 4.3 to 4.8 ns. The SRAMs
-# are clocked 0.4 ns ahead of their registers. The target is set on
-# estimated wires, which read about 0.3 ns less than the routed tree.
+# so that with the top's 1.0 to 1.2 ns they fall at 4.3 to 4.8 ns. Every
+# tree is raised to the latest one. The SRAMs are clocked 0.3 ns ahead of
+# their registers, the least the specification allows, since at 0.4 ns they
+# set the flat skew. The target is set on estimated wires, which read about
+# 0.3 ns less than the routed tree.
 set clock_target        3.1
-set sram_lead           0.4
+set balance_to_latest   1
+set sram_lead           0.3
 set balance_tolerance   0.06
 set balance_rounds      4
 set balance_share       0.85

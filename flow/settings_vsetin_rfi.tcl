@@ -6,12 +6,14 @@
 # Floorplan
 # ----------------------------------------------------------------------------
 # The die is the stack of four partitions with the south band below it, the
-# west strip beside it and the east strip after it. The east strip is 50 um
-# wide: at 30 um its registers, port buffers and vertical wires overflowed
-# global routing.
+# west strip beside it and the east strip after it. Strips of 120 and 30 um
+# overflowed global routing with the references, the inverse and the
+# readback running up and down the west strip; strips of 170 and 62 um with
+# a band of 283.5 um still overflowed on 3,275 tracks. The band of 300 um
+# gives 6.99 mm2 with the partition's outline.
 set row_height          3.78
 set site_width          0.48
-set south_band          320.0
+set south_band          300.0
 set west_strip          200.0
 set east_strip          64.0
 set channel             10.0
@@ -82,6 +84,7 @@ set place_density       0.60
 set place_padding       1
 set port_buffer         sg13g2_buf_4
 set setup_margin        0.3
+set reset_sources       {u_core_reset.stage_2$_DFF_PN0_ u_apb_reset.stage_2$_DFF_PN0_}
 set hold_margin         0.2
 
 # ----------------------------------------------------------------------------
@@ -142,11 +145,13 @@ proc compare_name {a b} { string compare [$a getName] [$b getName] }
 # ----------------------------------------------------------------------------
 # Clock balance
 # ----------------------------------------------------------------------------
-# The top's own registers are clocked at 4.8 to 5.0 ns, the partitions' pins
-# about 1.2 ns after the clock port; the SRAM leads its registers by 0.4 ns.
-# The target is set on estimated wires, which read about 0.3 ns less than
-# the routed tree.
-set clock_target        4.6
+# The partitions' taps follow their timing views and are left where the
+# tree builder puts them. The top's own trees are balanced to the target
+# alone, set on estimated wires, which read 0.3 to 0.4 ns less than the
+# routed tree with sign-off's scaling; at 4.6 ns the latest register read
+# 5.11 ns flat. The SRAM leads its registers by 0.4 ns.
+set clock_target        4.45
+set balance_to_latest   0
 set sram_lead           0.4
 set balance_tolerance   0.06
 set balance_rounds      4
@@ -164,7 +169,10 @@ set clock_layers        Metal4-Metal5
 set layer_adjustments   {Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set antenna_margin      10
 
-# Sign-off read hold about 0.25 ns below the flow's own extraction at the
-# fast corner, so the routed design is repaired to this much.
-set routed_hold_margin  0.35
+# The routed design is repaired once more on extracted wires scaled as
+# sign-off scales them. Before the scaling, sign-off read a register path
+# 0.45 ns worse than the flow, and hold 0.25 ns worse at the fast corner;
+# after it, setup still reads about 0.15 ns worse at sign-off.
+set routed_setup_margin 0.2
+set routed_hold_margin  0.2
 set fill_cells          {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

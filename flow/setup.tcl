@@ -53,12 +53,26 @@ set dont_use_cells {
 # Sign-off extracts the slow corner with 1.12 times the rules' capacitance
 # and the fast corner with 0.88 times, so the flow's estimates scale the
 # platform's values alike.
+set corner_scale {slow 1.12 typ 1.0 fast 0.88}
+
+# Extracted wires go to the timer one corner at a time, each with its
+# capacitance scaled as sign-off scales it.
+proc extract_corners {name} {
+    extract_parasitics -for_timing -ext_model_file $::platform/IHP_rcx_patterns.rules
+    write_spef $::stage_dir/$name.spef
+    dict for {corner scale} $::corner_scale {
+        set spef $::stage_dir/${name}_$corner.spef
+        exec python3 flow/scale_spef.py $::stage_dir/$name.spef $spef $scale
+        if {$corner in $::corners} { read_spef -corner $corner $spef }
+    }
+}
+
 proc corner_rc {} {
     set file [open $::platform/setRC.tcl r]
     set text [read $file]
     close $file
-    foreach {corner scale} {slow 1.12 fast 0.88} {
-        if {$corner ni $::corners} continue
+    foreach corner $::corners {
+        set scale [dict get $::corner_scale $corner]
         foreach {line layer resistance capacitance} [regexp -all -inline {set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $text] {
             set_layer_rc -layer $layer -corner $corner -resistance $resistance -capacitance [expr {$capacitance * $scale}]
         }

@@ -24,5 +24,5 @@ if {$view_corner eq "none"} {
 read_sdc constraints/${level}_views.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-read_spef $stage_dir/final.spef
+read_spef $stage_dir/final_$view_corner.spef
 write_timing_model -library_name ${level}_$view_corner -cell_name $level $views_dir/${level}_$view_corner.lib

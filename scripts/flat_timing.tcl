@@ -4,7 +4,7 @@
 # sta -no_init -exit scripts/flat_timing.tcl, one corner and mode a session:
 # CORNER (slow, fast), SIGNOFF_MODE (func, shift) and PLATFORM_DIR, with
 # TOP_NETLIST, TOP_SPEF, BLOCK_NETLIST, BLOCK_SPEF and REPORT_DIR if the
-# layout folders' final.v and final.spef are not meant.
+# layout folders' final.v and the corner's final SPEF are not meant.
 
 set corner    $::env(CORNER)
 set mode      $::env(SIGNOFF_MODE)
@@ -16,9 +16,9 @@ proc setting {name default} {
     expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
 }
 set top_netlist   [setting TOP_NETLIST   build/vsetin_rfi/layout/final.v]
-set top_spef      [setting TOP_SPEF      build/vsetin_rfi/layout/final.spef]
+set top_spef      [setting TOP_SPEF      build/vsetin_rfi/layout/final_$corner.spef]
 set block_netlist [setting BLOCK_NETLIST build/rfi_partition/layout/final.v]
-set block_spef    [setting BLOCK_SPEF    build/rfi_partition/layout/final.spef]
+set block_spef    [setting BLOCK_SPEF    build/rfi_partition/layout/final_$corner.spef]
 set sdc_file      [setting SDC_FILE      constraints/vsetin_rfi.sdc]
 set report_dir    [setting REPORT_DIR    build/checks/flat_timing/${mode}_$corner]
 file mkdir $report_dir
