@@ -49,8 +49,9 @@ ci:
 # Sign-off checks before layout
 # ----------------------------------------------------------------------------
 # A FAIL or ERROR verdict exits non-zero, while OPEN and PARTIAL exit 0.
-CI_ONLY_$(TOP)       := lock,design,bench,mutants
-CI_ONLY_$(PARTITION) := lock,design,bench
+# Coverage runs from RTL freeze on.
+CI_ONLY_$(TOP)       := lock,design,bench,mutants,coverage
+CI_ONLY_$(PARTITION) := lock,design,bench,coverage
 CI_OUT_$(TOP)        := $(BUILD)/signoff/ci_top
 CI_OUT_$(PARTITION)  := $(BUILD)/signoff/ci_partition
 

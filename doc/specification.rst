@@ -587,15 +587,16 @@ in the layout, and section 8 counts them.
 8.1 Measured area
 -----------------
 
-The outline is derived from the measured area of the first full synthesis
-of each level (runs/01_first_synthesis and later runs). The partition holds
-about 33,500 cells and 0.546 mm2 of cell area, and three SRAMs of 0.150 mm2.
-The top holds about 25,700 cells and 0.42 mm2 of cell area, and one SRAM.
-The mean cell is 16.3 um2 at the partition and 16.4 um2 at the top. The
-partition is larger than the plan's 27,000 cells, mostly in the two FP
-multipliers of the weight former and in the lanes' multipliers, and the top
-is smaller than the plan's 30,000 because the solver uses two multipliers
-and two adders (design review L1).
+The outline is derived from the measured area of the synthesis of each
+level (runs/01_first_synthesis and later runs). The partition holds about
+31,300 cells and 0.527 mm2 of cell area, and three SRAMs of 0.150 mm2. It
+is mapped at the balanced goal, which meets the clock by the synthesis
+estimate with 3.5% less cell area than mapping for speed. The top holds
+about 26,000 cells and 0.42 mm2 of cell area, and one SRAM, mapped for
+speed because of the solver's FP chain. The partition is larger than the
+plan's 27,000 cells, mostly in the two FP multipliers of the weight former
+and in the lanes' multipliers, and the top is smaller than the plan's 30,000
+because the solver uses two multipliers and two adders (design review L1).
 
 8.2 Partition
 -------------
@@ -606,10 +607,10 @@ three SRAMs, their 20 um gaps and the 60 um west offset, 2452 um long, and
 the SRAM height with its pin halo and one row, about 207 um tall, 0.51 mm2
 in all. The partition's area is this strip plus the cell area at 63%:
 
-    0.51 + 0.546 / 0.63 = 1.377 mm2
+    0.51 + 0.527 / 0.63 = 1.347 mm2
 
-With the die at 3:2 this gives 3010 x 457 um. After scan, clock tree and
-repair the cells take 84% of the partition with the SRAMs counted.
+With the die at 3:2 this gives 2969.76 x 453.60 um. After scan, clock tree
+and repair the cells take 85% of the partition with the SRAMs counted.
 
 8.3 Top
 -------
@@ -619,13 +620,14 @@ partition stack. The west strip carries the references and the inverse to
 the four partitions and the readback data back, about 350 vertical wires,
 and the south band carries the refcov and the solver with the wires between
 them and the west strip. The plan's strips (120 and 30 um) and south band
-(240 um) overflowed at global routing, and the widths in use are a west
-strip of 200 um, an east strip of 64 um, a south band of 320 um and channels
-of 10 um (runs/top_congestion). The die is then
+(240 um) overflowed at global routing, and narrower strips than 200 and
+64 um overflowed again (runs/top_closure). With a south band of 300 um and
+channels of 10 um the die is
 
-    (3010 + 200 + 64) x (4 x 457 + 3 x 10 + 320 + north margin) um
-    = 3274 x 2196 um = 7.19 mm2
+    (2969.76 + 200 + 64) x (300 + 4 x 464.94) um
+    = 3234.24 x 2162.16 um = 6.993 mm2
 
-against the limit of 7 mm2. The miss of 0.19 mm2 is listed as open. The top's
-own cells fill about a third of the strips and band, so the remaining area
-is set by routing and not by cells.
+within the limit of 7 mm2. The partition pitch of 464.94 um is the
+partition and its channel rounded up to whole rows, and the height is
+rounded up to whole rows as well. The top's own cells fill about a third of the strips and band, so
+the remaining area is set by routing and not by cells.
