@@ -137,6 +137,9 @@ foreach name $trunk_nets {
             incr others
         }
     }
+    if {[llength $own] && $others >= $fanout_limit} {
+        error "trunk net $name has $others branches, which leave no room for its own drivers"
+    }
     set level 0
     while {$others + [llength $own] > $fanout_limit} {
         set own [lsort -command {apply {{a b} {
@@ -323,10 +326,18 @@ proc sram_pin {driver} {
     }
 }
 
+# A tap named in the level's tap_offsets aims that much after the target.
+proc root_target {root} {
+    foreach {pattern offset} $::tap_offsets {
+        if {[string match ${pattern}_net $root]} { return [expr {$::clock_target + $offset}] }
+    }
+    return $::clock_target
+}
+
 proc deficits {roots} {
     set found {}
     dict for {root mean} [tree_means $roots] {
-        dict set found $root [list [expr {$::clock_target - $mean}] [ancestors [$::block findNet $root]]]
+        dict set found $root [list [expr {[root_target $root] - $mean}] [ancestors [$::block findNet $root]]]
     }
     foreach driver $::sram_drivers {
         set pin [sram_pin $driver]
@@ -405,7 +416,7 @@ foreach {label roots} [list taps $tap_roots gates $gate_roots] {
         set added 0
         dict for {root mean} $means {
             if {![dict exists $roots $root]} continue
-            set deficit [expr {$goal - $mean}]
+            set deficit [expr {$goal + [root_target $root] - $clock_target - $mean}]
             if {$deficit < $balance_tolerance} continue
             set net [$block findNet $root]
             set driver ""

@@ -121,6 +121,7 @@ proc clock_trunk {} {
 # 0.3 ns less than the routed tree.
 set clock_target        3.1
 set balance_to_latest   1
+set tap_offsets         {}
 set sram_lead           0.3
 set balance_tolerance   0.06
 set balance_rounds      4

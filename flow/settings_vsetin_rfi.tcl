@@ -110,15 +110,20 @@ proc clock_trunk {} {
     set east_x [expr {$width - $::east_strip / 2.0}]
     set south_y [expr {$::south_band / 2.0}]
 
-    # Partition taps at their clock pins
+    # Partition taps at their clock pins, filterbank taps beside the port
+    # register columns
     set west_taps {}
+    set fb_taps {}
     set east_taps {}
+    set fb_x [expr {$::fb_register_x + $::fb_register_columns * $::register_column_pitch / 2.0}]
     foreach inst [lsort -command compare_name [partitions]] {
         set clock [$inst findITerm clk]
         lassign [$clock getAvgXY] found x y
+        set x [expr {$x / double($dbu) - $::partition_tap_inset}]
         set y [expr {$y / double($dbu)}]
         set index [string index [$inst getName] end]
-        lappend west_taps [list clock_trunk_partition_$index $west_x $y {}]
+        lappend west_taps [list clock_trunk_partition_$index $x $y {}]
+        lappend fb_taps [list clock_trunk_fb_$index $fb_x $y {}]
         lappend east_taps [list clock_trunk_east_$index $east_x $y {}]
     }
 
@@ -128,6 +133,7 @@ proc clock_trunk {} {
     }
     set east [list clock_trunk_east [expr {$width - $::east_strip / 2.0}] $south_y $east_taps]
     set south [list clock_trunk_south $west_x $south_y [concat $south_taps [list $east]]]
+    lappend west_taps [list clock_trunk_fb $fb_x $root_y $fb_taps]
     set west [list clock_trunk_west $west_x $root_y $west_taps]
     return [list clock_trunk_root 4.0 $root_y [list $west $south]]
 }
@@ -145,13 +151,17 @@ proc compare_name {a b} { string compare [$a getName] [$b getName] }
 # ----------------------------------------------------------------------------
 # Clock balance
 # ----------------------------------------------------------------------------
-# The partitions' taps follow their timing views and are left where the
-# tree builder puts them. The top's own trees are balanced to the target
-# alone, set on estimated wires, which read 0.3 to 0.4 ns less than the
-# routed tree with sign-off's scaling; at 4.6 ns the latest register read
-# 5.11 ns flat. The SRAM leads its registers by 0.4 ns.
+# The top's own trees are balanced to the target alone, set on estimated
+# wires; routed, their mean comes about 0.15 ns later. A partition tap holds
+# the partition's clock pin and the copy registers beside it, and the tree
+# builder sets it by the partition's latest flop, which lies about 0.17 ns
+# after the partition's mean. The partition taps therefore aim 0.3 ns later
+# than the top's trees, so that both levels centre on the same arrival. The
+# SRAM leads its registers by 0.4 ns.
 set clock_target        4.45
 set balance_to_latest   0
+set tap_offsets         {clock_trunk_partition_* 0.3}
+set partition_tap_inset 10.0
 set sram_lead           0.4
 set balance_tolerance   0.06
 set balance_rounds      4
@@ -172,7 +182,8 @@ set antenna_margin      10
 # The routed design is repaired once more on extracted wires scaled as
 # sign-off scales them. Before the scaling, sign-off read a register path
 # 0.45 ns worse than the flow, and hold 0.25 ns worse at the fast corner;
-# after it, setup still reads about 0.15 ns worse at sign-off.
-set routed_setup_margin 0.2
+# after it, setup still read up to 0.25 ns worse at sign-off on the refcov
+# bank paths.
+set routed_setup_margin 0.35
 set routed_hold_margin  0.2
 set fill_cells          {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

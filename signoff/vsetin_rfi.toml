@@ -80,8 +80,8 @@ load_ff = 20
 # The chip grid feeds both ends of every TopMetal2 strap (flow/power_sources.py
 # lists them from the grid's DEF).
 [power]
-sources.VDD = [["TopMetal2", 1.00, 30.00], ["TopMetal2", 3273.08, 30.00], ["TopMetal2", 1.00, 70.00], ["TopMetal2", 3273.08, 70.00], ["TopMetal2", 1.00, 110.00], ["TopMetal2", 3273.08, 110.00], ["TopMetal2", 1.00, 150.00], ["TopMetal2", 3273.08, 150.00], ["TopMetal2", 1.00, 190.00], ["TopMetal2", 3273.08, 190.00], ["TopMetal2", 1.00, 230.00], ["TopMetal2", 3273.08, 230.00], ["TopMetal2", 1.00, 270.00], ["TopMetal2", 3273.08, 270.00], ["TopMetal2", 1.00, 310.00], ["TopMetal2", 3273.08, 310.00], ["TopMetal2", 1.00, 350.00], ["TopMetal2", 3273.08, 350.00], ["TopMetal2", 1.00, 390.00], ["TopMetal2", 3273.08, 390.00], ["TopMetal2", 1.00, 430.00], ["TopMetal2", 3273.08, 430.00], ["TopMetal2", 1.00, 470.00], ["TopMetal2", 3273.08, 470.00], ["TopMetal2", 1.00, 510.00], ["TopMetal2", 3273.08, 510.00], ["TopMetal2", 1.00, 550.00], ["TopMetal2", 3273.08, 550.00], ["TopMetal2", 1.00, 590.00], ["TopMetal2", 3273.08, 590.00], ["TopMetal2", 1.00, 630.00], ["TopMetal2", 3273.08, 630.00], ["TopMetal2", 1.00, 670.00], ["TopMetal2", 3273.08, 670.00], ["TopMetal2", 1.00, 710.00], ["TopMetal2", 3273.08, 710.00], ["TopMetal2", 1.00, 750.00], ["TopMetal2", 3273.08, 750.00], ["TopMetal2", 1.00, 790.00], ["TopMetal2", 3273.08, 790.00], ["TopMetal2", 1.00, 830.00], ["TopMetal2", 3273.08, 830.00], ["TopMetal2", 1.00, 870.00], ["TopMetal2", 3273.08, 870.00], ["TopMetal2", 1.00, 910.00], ["TopMetal2", 3273.08, 910.00], ["TopMetal2", 1.00, 950.00], ["TopMetal2", 3273.08, 950.00], ["TopMetal2", 1.00, 990.00], ["TopMetal2", 3273.08, 990.00], ["TopMetal2", 1.00, 1030.00], ["TopMetal2", 3273.08, 1030.00], ["TopMetal2", 1.00, 1070.00], ["TopMetal2", 3273.08, 1070.00], ["TopMetal2", 1.00, 1110.00], ["TopMetal2", 3273.08, 1110.00], ["TopMetal2", 1.00, 1150.00], ["TopMetal2", 3273.08, 1150.00], ["TopMetal2", 1.00, 1190.00], ["TopMetal2", 3273.08, 1190.00], ["TopMetal2", 1.00, 1230.00], ["TopMetal2", 3273.08, 1230.00], ["TopMetal2", 1.00, 1270.00], ["TopMetal2", 3273.08, 1270.00], ["TopMetal2", 1.00, 1310.00], ["TopMetal2", 3273.08, 1310.00], ["TopMetal2", 1.00, 1350.00], ["TopMetal2", 3273.08, 1350.00], ["TopMetal2", 1.00, 1390.00], ["TopMetal2", 3273.08, 1390.00], ["TopMetal2", 1.00, 1430.00], ["TopMetal2", 3273.08, 1430.00], ["TopMetal2", 1.00, 1470.00], ["TopMetal2", 3273.08, 1470.00], ["TopMetal2", 1.00, 1510.00], ["TopMetal2", 3273.08, 1510.00], ["TopMetal2", 1.00, 1550.00], ["TopMetal2", 3273.08, 1550.00], ["TopMetal2", 1.00, 1590.00], ["TopMetal2", 3273.08, 1590.00], ["TopMetal2", 1.00, 1630.00], ["TopMetal2", 3273.08, 1630.00], ["TopMetal2", 1.00, 1670.00], ["TopMetal2", 3273.08, 1670.00], ["TopMetal2", 1.00, 1710.00], ["TopMetal2", 3273.08, 1710.00], ["TopMetal2", 1.00, 1750.00], ["TopMetal2", 3273.08, 1750.00], ["TopMetal2", 1.00, 1790.00], ["TopMetal2", 3273.08, 1790.00], ["TopMetal2", 1.00, 1830.00], ["TopMetal2", 3273.08, 1830.00], ["TopMetal2", 1.00, 1870.00], ["TopMetal2", 3273.08, 1870.00], ["TopMetal2", 1.00, 1910.00], ["TopMetal2", 3273.08, 1910.00], ["TopMetal2", 1.00, 1950.00], ["TopMetal2", 3273.08, 1950.00], ["TopMetal2", 1.00, 1990.00], ["TopMetal2", 3273.08, 1990.00], ["TopMetal2", 1.00, 2030.00], ["TopMetal2", 3273.08, 2030.00], ["TopMetal2", 1.00, 2070.00], ["TopMetal2", 3273.08, 2070.00], ["TopMetal2", 1.00, 2110.00], ["TopMetal2", 3273.08, 2110.00], ["TopMetal2", 1.00, 2150.00], ["TopMetal2", 3273.08, 2150.00], ["TopMetal2", 1.00, 2190.00], ["TopMetal2", 3273.08, 2190.00]]
-sources.VSS = [["TopMetal2", 1.00, 10.00], ["TopMetal2", 3273.08, 10.00], ["TopMetal2", 1.00, 50.00], ["TopMetal2", 3273.08, 50.00], ["TopMetal2", 1.00, 90.00], ["TopMetal2", 3273.08, 90.00], ["TopMetal2", 1.00, 130.00], ["TopMetal2", 3273.08, 130.00], ["TopMetal2", 1.00, 170.00], ["TopMetal2", 3273.08, 170.00], ["TopMetal2", 1.00, 210.00], ["TopMetal2", 3273.08, 210.00], ["TopMetal2", 1.00, 250.00], ["TopMetal2", 3273.08, 250.00], ["TopMetal2", 1.00, 290.00], ["TopMetal2", 3273.08, 290.00], ["TopMetal2", 1.00, 330.00], ["TopMetal2", 3273.08, 330.00], ["TopMetal2", 1.00, 370.00], ["TopMetal2", 3273.08, 370.00], ["TopMetal2", 1.00, 410.00], ["TopMetal2", 3273.08, 410.00], ["TopMetal2", 1.00, 450.00], ["TopMetal2", 3273.08, 450.00], ["TopMetal2", 1.00, 490.00], ["TopMetal2", 3273.08, 490.00], ["TopMetal2", 1.00, 530.00], ["TopMetal2", 3273.08, 530.00], ["TopMetal2", 1.00, 570.00], ["TopMetal2", 3273.08, 570.00], ["TopMetal2", 1.00, 610.00], ["TopMetal2", 3273.08, 610.00], ["TopMetal2", 1.00, 650.00], ["TopMetal2", 3273.08, 650.00], ["TopMetal2", 1.00, 690.00], ["TopMetal2", 3273.08, 690.00], ["TopMetal2", 1.00, 730.00], ["TopMetal2", 3273.08, 730.00], ["TopMetal2", 1.00, 770.00], ["TopMetal2", 3273.08, 770.00], ["TopMetal2", 1.00, 810.00], ["TopMetal2", 3273.08, 810.00], ["TopMetal2", 1.00, 850.00], ["TopMetal2", 3273.08, 850.00], ["TopMetal2", 1.00, 890.00], ["TopMetal2", 3273.08, 890.00], ["TopMetal2", 1.00, 930.00], ["TopMetal2", 3273.08, 930.00], ["TopMetal2", 1.00, 970.00], ["TopMetal2", 3273.08, 970.00], ["TopMetal2", 1.00, 1010.00], ["TopMetal2", 3273.08, 1010.00], ["TopMetal2", 1.00, 1050.00], ["TopMetal2", 3273.08, 1050.00], ["TopMetal2", 1.00, 1090.00], ["TopMetal2", 3273.08, 1090.00], ["TopMetal2", 1.00, 1130.00], ["TopMetal2", 3273.08, 1130.00], ["TopMetal2", 1.00, 1170.00], ["TopMetal2", 3273.08, 1170.00], ["TopMetal2", 1.00, 1210.00], ["TopMetal2", 3273.08, 1210.00], ["TopMetal2", 1.00, 1250.00], ["TopMetal2", 3273.08, 1250.00], ["TopMetal2", 1.00, 1290.00], ["TopMetal2", 3273.08, 1290.00], ["TopMetal2", 1.00, 1330.00], ["TopMetal2", 3273.08, 1330.00], ["TopMetal2", 1.00, 1370.00], ["TopMetal2", 3273.08, 1370.00], ["TopMetal2", 1.00, 1410.00], ["TopMetal2", 3273.08, 1410.00], ["TopMetal2", 1.00, 1450.00], ["TopMetal2", 3273.08, 1450.00], ["TopMetal2", 1.00, 1490.00], ["TopMetal2", 3273.08, 1490.00], ["TopMetal2", 1.00, 1530.00], ["TopMetal2", 3273.08, 1530.00], ["TopMetal2", 1.00, 1570.00], ["TopMetal2", 3273.08, 1570.00], ["TopMetal2", 1.00, 1610.00], ["TopMetal2", 3273.08, 1610.00], ["TopMetal2", 1.00, 1650.00], ["TopMetal2", 3273.08, 1650.00], ["TopMetal2", 1.00, 1690.00], ["TopMetal2", 3273.08, 1690.00], ["TopMetal2", 1.00, 1730.00], ["TopMetal2", 3273.08, 1730.00], ["TopMetal2", 1.00, 1770.00], ["TopMetal2", 3273.08, 1770.00], ["TopMetal2", 1.00, 1810.00], ["TopMetal2", 3273.08, 1810.00], ["TopMetal2", 1.00, 1850.00], ["TopMetal2", 3273.08, 1850.00], ["TopMetal2", 1.00, 1890.00], ["TopMetal2", 3273.08, 1890.00], ["TopMetal2", 1.00, 1930.00], ["TopMetal2", 3273.08, 1930.00], ["TopMetal2", 1.00, 1970.00], ["TopMetal2", 3273.08, 1970.00], ["TopMetal2", 1.00, 2010.00], ["TopMetal2", 3273.08, 2010.00], ["TopMetal2", 1.00, 2050.00], ["TopMetal2", 3273.08, 2050.00], ["TopMetal2", 1.00, 2090.00], ["TopMetal2", 3273.08, 2090.00], ["TopMetal2", 1.00, 2130.00], ["TopMetal2", 3273.08, 2130.00], ["TopMetal2", 1.00, 2170.00], ["TopMetal2", 3273.08, 2170.00]]
+sources.VDD = [["TopMetal2", 1.00, 30.00], ["TopMetal2", 3233.24, 30.00], ["TopMetal2", 1.00, 70.00], ["TopMetal2", 3233.24, 70.00], ["TopMetal2", 1.00, 110.00], ["TopMetal2", 3233.24, 110.00], ["TopMetal2", 1.00, 150.00], ["TopMetal2", 3233.24, 150.00], ["TopMetal2", 1.00, 190.00], ["TopMetal2", 3233.24, 190.00], ["TopMetal2", 1.00, 230.00], ["TopMetal2", 3233.24, 230.00], ["TopMetal2", 1.00, 270.00], ["TopMetal2", 3233.24, 270.00], ["TopMetal2", 1.00, 310.00], ["TopMetal2", 3233.24, 310.00], ["TopMetal2", 1.00, 350.00], ["TopMetal2", 3233.24, 350.00], ["TopMetal2", 1.00, 390.00], ["TopMetal2", 3233.24, 390.00], ["TopMetal2", 1.00, 430.00], ["TopMetal2", 3233.24, 430.00], ["TopMetal2", 1.00, 470.00], ["TopMetal2", 3233.24, 470.00], ["TopMetal2", 1.00, 510.00], ["TopMetal2", 3233.24, 510.00], ["TopMetal2", 1.00, 550.00], ["TopMetal2", 3233.24, 550.00], ["TopMetal2", 1.00, 590.00], ["TopMetal2", 3233.24, 590.00], ["TopMetal2", 1.00, 630.00], ["TopMetal2", 3233.24, 630.00], ["TopMetal2", 1.00, 670.00], ["TopMetal2", 3233.24, 670.00], ["TopMetal2", 1.00, 710.00], ["TopMetal2", 3233.24, 710.00], ["TopMetal2", 1.00, 750.00], ["TopMetal2", 3233.24, 750.00], ["TopMetal2", 1.00, 790.00], ["TopMetal2", 3233.24, 790.00], ["TopMetal2", 1.00, 830.00], ["TopMetal2", 3233.24, 830.00], ["TopMetal2", 1.00, 870.00], ["TopMetal2", 3233.24, 870.00], ["TopMetal2", 1.00, 910.00], ["TopMetal2", 3233.24, 910.00], ["TopMetal2", 1.00, 950.00], ["TopMetal2", 3233.24, 950.00], ["TopMetal2", 1.00, 990.00], ["TopMetal2", 3233.24, 990.00], ["TopMetal2", 1.00, 1030.00], ["TopMetal2", 3233.24, 1030.00], ["TopMetal2", 1.00, 1070.00], ["TopMetal2", 3233.24, 1070.00], ["TopMetal2", 1.00, 1110.00], ["TopMetal2", 3233.24, 1110.00], ["TopMetal2", 1.00, 1150.00], ["TopMetal2", 3233.24, 1150.00], ["TopMetal2", 1.00, 1190.00], ["TopMetal2", 3233.24, 1190.00], ["TopMetal2", 1.00, 1230.00], ["TopMetal2", 3233.24, 1230.00], ["TopMetal2", 1.00, 1270.00], ["TopMetal2", 3233.24, 1270.00], ["TopMetal2", 1.00, 1310.00], ["TopMetal2", 3233.24, 1310.00], ["TopMetal2", 1.00, 1350.00], ["TopMetal2", 3233.24, 1350.00], ["TopMetal2", 1.00, 1390.00], ["TopMetal2", 3233.24, 1390.00], ["TopMetal2", 1.00, 1430.00], ["TopMetal2", 3233.24, 1430.00], ["TopMetal2", 1.00, 1470.00], ["TopMetal2", 3233.24, 1470.00], ["TopMetal2", 1.00, 1510.00], ["TopMetal2", 3233.24, 1510.00], ["TopMetal2", 1.00, 1550.00], ["TopMetal2", 3233.24, 1550.00], ["TopMetal2", 1.00, 1590.00], ["TopMetal2", 3233.24, 1590.00], ["TopMetal2", 1.00, 1630.00], ["TopMetal2", 3233.24, 1630.00], ["TopMetal2", 1.00, 1670.00], ["TopMetal2", 3233.24, 1670.00], ["TopMetal2", 1.00, 1710.00], ["TopMetal2", 3233.24, 1710.00], ["TopMetal2", 1.00, 1750.00], ["TopMetal2", 3233.24, 1750.00], ["TopMetal2", 1.00, 1790.00], ["TopMetal2", 3233.24, 1790.00], ["TopMetal2", 1.00, 1830.00], ["TopMetal2", 3233.24, 1830.00], ["TopMetal2", 1.00, 1870.00], ["TopMetal2", 3233.24, 1870.00], ["TopMetal2", 1.00, 1910.00], ["TopMetal2", 3233.24, 1910.00], ["TopMetal2", 1.00, 1950.00], ["TopMetal2", 3233.24, 1950.00], ["TopMetal2", 1.00, 1990.00], ["TopMetal2", 3233.24, 1990.00], ["TopMetal2", 1.00, 2030.00], ["TopMetal2", 3233.24, 2030.00], ["TopMetal2", 1.00, 2070.00], ["TopMetal2", 3233.24, 2070.00], ["TopMetal2", 1.00, 2110.00], ["TopMetal2", 3233.24, 2110.00], ["TopMetal2", 1.00, 2150.00], ["TopMetal2", 3233.24, 2150.00]]
+sources.VSS = [["TopMetal2", 1.00, 10.00], ["TopMetal2", 3233.24, 10.00], ["TopMetal2", 1.00, 50.00], ["TopMetal2", 3233.24, 50.00], ["TopMetal2", 1.00, 90.00], ["TopMetal2", 3233.24, 90.00], ["TopMetal2", 1.00, 130.00], ["TopMetal2", 3233.24, 130.00], ["TopMetal2", 1.00, 170.00], ["TopMetal2", 3233.24, 170.00], ["TopMetal2", 1.00, 210.00], ["TopMetal2", 3233.24, 210.00], ["TopMetal2", 1.00, 250.00], ["TopMetal2", 3233.24, 250.00], ["TopMetal2", 1.00, 290.00], ["TopMetal2", 3233.24, 290.00], ["TopMetal2", 1.00, 330.00], ["TopMetal2", 3233.24, 330.00], ["TopMetal2", 1.00, 370.00], ["TopMetal2", 3233.24, 370.00], ["TopMetal2", 1.00, 410.00], ["TopMetal2", 3233.24, 410.00], ["TopMetal2", 1.00, 450.00], ["TopMetal2", 3233.24, 450.00], ["TopMetal2", 1.00, 490.00], ["TopMetal2", 3233.24, 490.00], ["TopMetal2", 1.00, 530.00], ["TopMetal2", 3233.24, 530.00], ["TopMetal2", 1.00, 570.00], ["TopMetal2", 3233.24, 570.00], ["TopMetal2", 1.00, 610.00], ["TopMetal2", 3233.24, 610.00], ["TopMetal2", 1.00, 650.00], ["TopMetal2", 3233.24, 650.00], ["TopMetal2", 1.00, 690.00], ["TopMetal2", 3233.24, 690.00], ["TopMetal2", 1.00, 730.00], ["TopMetal2", 3233.24, 730.00], ["TopMetal2", 1.00, 770.00], ["TopMetal2", 3233.24, 770.00], ["TopMetal2", 1.00, 810.00], ["TopMetal2", 3233.24, 810.00], ["TopMetal2", 1.00, 850.00], ["TopMetal2", 3233.24, 850.00], ["TopMetal2", 1.00, 890.00], ["TopMetal2", 3233.24, 890.00], ["TopMetal2", 1.00, 930.00], ["TopMetal2", 3233.24, 930.00], ["TopMetal2", 1.00, 970.00], ["TopMetal2", 3233.24, 970.00], ["TopMetal2", 1.00, 1010.00], ["TopMetal2", 3233.24, 1010.00], ["TopMetal2", 1.00, 1050.00], ["TopMetal2", 3233.24, 1050.00], ["TopMetal2", 1.00, 1090.00], ["TopMetal2", 3233.24, 1090.00], ["TopMetal2", 1.00, 1130.00], ["TopMetal2", 3233.24, 1130.00], ["TopMetal2", 1.00, 1170.00], ["TopMetal2", 3233.24, 1170.00], ["TopMetal2", 1.00, 1210.00], ["TopMetal2", 3233.24, 1210.00], ["TopMetal2", 1.00, 1250.00], ["TopMetal2", 3233.24, 1250.00], ["TopMetal2", 1.00, 1290.00], ["TopMetal2", 3233.24, 1290.00], ["TopMetal2", 1.00, 1330.00], ["TopMetal2", 3233.24, 1330.00], ["TopMetal2", 1.00, 1370.00], ["TopMetal2", 3233.24, 1370.00], ["TopMetal2", 1.00, 1410.00], ["TopMetal2", 3233.24, 1410.00], ["TopMetal2", 1.00, 1450.00], ["TopMetal2", 3233.24, 1450.00], ["TopMetal2", 1.00, 1490.00], ["TopMetal2", 3233.24, 1490.00], ["TopMetal2", 1.00, 1530.00], ["TopMetal2", 3233.24, 1530.00], ["TopMetal2", 1.00, 1570.00], ["TopMetal2", 3233.24, 1570.00], ["TopMetal2", 1.00, 1610.00], ["TopMetal2", 3233.24, 1610.00], ["TopMetal2", 1.00, 1650.00], ["TopMetal2", 3233.24, 1650.00], ["TopMetal2", 1.00, 1690.00], ["TopMetal2", 3233.24, 1690.00], ["TopMetal2", 1.00, 1730.00], ["TopMetal2", 3233.24, 1730.00], ["TopMetal2", 1.00, 1770.00], ["TopMetal2", 3233.24, 1770.00], ["TopMetal2", 1.00, 1810.00], ["TopMetal2", 3233.24, 1810.00], ["TopMetal2", 1.00, 1850.00], ["TopMetal2", 3233.24, 1850.00], ["TopMetal2", 1.00, 1890.00], ["TopMetal2", 3233.24, 1890.00], ["TopMetal2", 1.00, 1930.00], ["TopMetal2", 3233.24, 1930.00], ["TopMetal2", 1.00, 1970.00], ["TopMetal2", 3233.24, 1970.00], ["TopMetal2", 1.00, 2010.00], ["TopMetal2", 3233.24, 2010.00], ["TopMetal2", 1.00, 2050.00], ["TopMetal2", 3233.24, 2050.00], ["TopMetal2", 1.00, 2090.00], ["TopMetal2", 3233.24, 2090.00], ["TopMetal2", 1.00, 2130.00], ["TopMetal2", 3233.24, 2130.00], ["TopMetal2", 164.70, 2158.00], ["TopMetal2", 3188.90, 2158.00]]
 
 # Coverage points that no input reaches
 [[coverage.exclude]]
