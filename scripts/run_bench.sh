@@ -58,13 +58,19 @@ fi
 if [[ -n ${NETLIST:-} ]]; then
   design=(rtl/rfi_pkg.sv "$NETLIST")
   work=$work-netlist
+  # Flop models with nonblocking updates, in place of the kit's primitives
+  if [[ $kit == sky130 ]]; then
+    flops=(dfxtp_1 dfxtp_2 dfxtp_4 dfrtp_1 dfrtp_2 dfrtp_4 dfstp_1 dfstp_2 edfxtp_1)
+    for cell in "${flops[@]}"; do defines+=("-DSKY130_FD_SC_HD__${cell^^}_V"); done
+    models+=(tb/sky130_fd_sc_hd_flops.v)
+  fi
   mkdir -p "$work/logs"
 fi
 bench=(tb/rfi_tb_pkg.sv tb/rfi_tb_beat_monitor.sv tb/vsetin_rfi_tb.sv)
 
-# Build, when a source is newer than the binary
+# Build, when a source, a model or this script is newer than the binary
 binary=$work/obj/Vvsetin_rfi_tb
-if [[ ! -x $binary ]] || [[ -n $(find "${design[@]}" "${bench[@]}" -newer "$binary" 2>/dev/null) ]]; then
+if [[ ! -x $binary ]] || [[ -n $(find "${design[@]}" "${bench[@]}" "${models[@]}" "$0" -newer "$binary" 2>/dev/null) ]]; then
 echo "building the testbench for $kit in $work"
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
   --timescale 1ns/1ps -j "$threads" --top-module vsetin_rfi_tb -Mdir "$work/obj" \
