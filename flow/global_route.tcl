@@ -14,7 +14,9 @@ global_route -congestion_report_file $stage_dir/congestion.rpt -allow_congestion
 
 estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 20
+hold_reset_trees 1
 repair_timing -setup -setup_margin $setup_margin
+hold_reset_trees 0
 repair_timing -hold -hold_margin $hold_margin
 
 global_route -start_incremental

@@ -18,7 +18,9 @@ report_worst_slack -min -digits 3
 report_worst_slack -max -digits 3
 
 global_route -start_incremental
+hold_reset_trees 1
 repair_timing -setup -setup_margin $routed_setup_margin
+hold_reset_trees 0
 repair_timing -hold -hold_margin $routed_hold_margin
 detailed_placement
 global_route -end_incremental

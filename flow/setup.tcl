@@ -108,10 +108,44 @@ proc save_stage {name} {
     write_sdc $::stage_dir/$name.sdc
 }
 
+# Setup repair strung rebuffer chains of 60 cells along the core reset,
+# which spans the die, and then missed recovery at the strips. The reset
+# nets, through their buffers and the scan bypass mux, are held while setup
+# is repaired; design repair still buffers and sizes them.
+proc reset_tree_nets {} {
+    set found {}
+    foreach source $::reset_sources {
+        set register [[ord::get_db_block] findInst $source]
+        set nets {}
+        foreach iterm [[[$register findITerm Q] getNet] getITerms] {
+            if {[$iterm isInputSignal]} { lappend nets [[lindex [lmap pin [[$iterm getInst] getITerms] { expr {[$pin isOutputSignal] ? $pin : [continue]} }] 0] getNet] }
+        }
+        while {[llength $nets]} {
+            set net [lindex $nets 0]
+            set nets [lrange $nets 1 end]
+            lappend found $net
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                set pin [[$iterm getMTerm] getName]
+                if {![string match {sg13g2_buf_*} $master] && !([string match {sg13g2_mux2_*} $master] && $pin ne "S")} continue
+                lappend nets [[$inst findITerm X] getNet]
+            }
+        }
+    }
+    return $found
+}
+
+proc hold_reset_trees {held} {
+    foreach net [reset_tree_nets] { $net setDoNotTouch $held }
+}
+
 # Repair can string long chains of rebuffer cells along a late side path
 # and then stop on it. The chains on failing paths are taken out, and the
 # paths repaired again.
 proc repair_setup {margin args} {
+    hold_reset_trees 1
     repair_timing -setup -setup_margin $margin {*}$args
     for {set round 0} {$round < 2 && [sta::worst_slack_cmd max] < 0} {incr round} {
         set names {}
@@ -129,6 +163,7 @@ proc repair_setup {margin args} {
         repair_design -slew_margin 10 -cap_margin 10
         repair_timing -setup -setup_margin $margin {*}$args
     }
+    hold_reset_trees 0
 }
 
 proc report_stage {name} {
