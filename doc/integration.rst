@@ -18,16 +18,21 @@ view                top                                   partition
 =================== ===================================== ==========================================
 GDS                 build/vsetin_rfi/final.gds            build/rfi_partition/final.gds
 LEF                 build/vsetin_rfi/views/vsetin_rfi.lef build/rfi_partition/views/rfi_partition.lef
-Liberty             build/vsetin_rfi/views/*_{slow,typ,   build/rfi_partition/views/*_{slow,typ,
-                    fast}.lib                             fast}.lib
+Liberty             build/vsetin_rfi/views/               build/rfi_partition/views/
+                    vsetin_rfi_CORNER.lib                 rfi_partition_CORNER.lib
 netlist             build/vsetin_rfi/layout/final.v       build/rfi_partition/layout/final.v
-SPEF                build/vsetin_rfi/layout/*.spef        build/rfi_partition/layout/*.spef
+SPEF                build/vsetin_rfi/layout/              build/rfi_partition/layout/
+                    final_CORNER.spef                     final_CORNER.spef
 SDC                 constraints/vsetin_rfi.sdc            constraints/rfi_partition.sdc
 =================== ===================================== ==========================================
 
 Each Liberty view is written in a session of its own for its corner, from an
 SDC without driving cells, so the fast view carries fast clock-to-output
-delays. The top's GDS contains the partition's GDS by reference.
+delays. CORNER is slow, typ or fast. Each corner's SPEF is the extraction
+with its capacitance scaled for the corner (1.12 slow, 1.0 typical, 0.88
+fast, in the SPEF's capacitance unit), and final.spef beside them is the
+extraction as made. The top's GDS contains the partition's GDS by
+reference.
 
 2 Clocks and resets
 ===================
@@ -36,8 +41,12 @@ delays. The top's GDS contains the partition's GDS by reference.
 ``pclk`` on the south edge. The two clocks are asynchronous, and the only
 crossings inside the block are the APB handshake and the reset-state flags.
 The filterbank and the beamformer must be balanced to a core clock insertion
-of 5.1 ns at the slow corner, which is where the block's port registers are
-clocked (vsetin-rfi block specification, section 7.3).
+of 5.1 ns at the slow corner (vsetin-rfi block specification, section 7.3).
+In the delivered layout the block's port registers are clocked at 4.58 to
+4.79 ns at the slow corner, ahead of the 4.8 to 5.0 ns that the
+specification plans, so a neighbour balanced to 5.1 ns sees up to 0.52 ns
+of skew at the ports. The port budgets above are met at sign-off with the
+block's own clock arrival.
 
 ``rst_n`` and ``presetn`` are asynchronous, active low and must be held for
 at least 160 ns. Each can be applied alone (vsetin-rfi interface

@@ -62,3 +62,13 @@ The slack figures are synthesis estimates with ideal clocks, before repair.
 The IHP levels are timed again in the layout (runs/). The sky130 build is held
 only to a clean synthesis, and the kit's SRAM view is typical only, so its
 timing figure is an estimate.
+
+4 Testbench on both kits
+========================
+
+The testbench passes all 12 runs unchanged on the RTL with either kit's
+wrappers and models, on the IHP netlists at sign-off, and on the sky130
+synthesized netlist (runs/sky130_reference). For the sky130 netlist the
+kit's flop cells are replaced by nonblocking models in the simulation
+(tb/sky130_fd_sc_hd_flops.v), because the Verilator build runs the kit's
+flop primitives as blocking updates.

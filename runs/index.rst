@@ -24,5 +24,16 @@ top_timing (run 3)                    sign-off     -0.23    n/a     -0.05    455
 top_timing (run 7)                    sign-off     -0.244   -2.44   +0.02    484        0       7.19 mm2 die
 top_signoff                           sign-off     -0.244   -2.44   +0.111   484        0       7.19 mm2 die
 sky130_reference                      synthesis    -0.58    n/a     n/a      n/a        n/a     154,017 cells
+sky130_reference (frozen RTL)         synthesis    -0.48    n/a     n/a      n/a        n/a     168,413 cells
 final_rebuild                         flat (own)   +0.149   0       +0.082   n/a        0       7.19 mm2 die
+top_closure (run 1)                   sign-off     +0.028   0       +0.198   n/a        n/a     7.19 mm2 die
+top_closure (run 2)                   sign-off     -0.004   -0.004  +0.177   n/a        n/a     6.993 mm2 die
+top_closure (run 5)                   sign-off     +0.266   0       +0.084   738        n/a     6.993 mm2 die
+top_closure (run 7)                   sign-off     +0.199   0       +0.157   n/a        n/a     6.993 mm2 die
+partition_signoff (balanced, PASS)    sign-off     +0.733   0       +0.065   n/a        0       1.347 mm2 die
+top_closure (run 8, PASS)             sign-off     +0.485   0       +0.190   798        0       6.993 mm2 die
 ===================================== ============ ======== ======= ======== ========== ======= ==============
+
+The layout pictures beside this file (vsetin_rfi_layout.png and
+rfi_partition_layout.png) show the layouts of top_closure run 8 and of the
+balanced partition, drawn by flow/picture.tcl.

@@ -46,3 +46,30 @@ restructures, while eqcheck proved the routed netlist equal to the RTL:
 listed as retimed, and the check passes. Bench, coverage, mutants, gate
 simulation, power and IR drop failed on earlier runs while testbench runs
 failed on the RTL; with the bench mended they pass on the same layout.
+
+3 Balanced synthesis and the new clock tree
+===========================================
+
+The partition was synthesized again at the balanced goal with high effort,
+which gave 3.5% less cell area than the speed goal, and laid out with the
+clock tree of runs/top_closure (common trunk delay, every tree raised to
+the latest, SRAMs 0.3 ns ahead) and the extraction scaled by corner. The
+whole sign-off gave SIGNOFF PASS on 28 checks, in 25 minutes at 8 threads
+beside other runs.
+
+=============================== ================= =================
+figure                          first PASS        this run
+=============================== ================= =================
+outline                         3010 x 457 um     2970 x 454 um
+synthesized cells               33,536            31,341
+cell area                       0.706 mm2         0.694 mm2
+setup slack, func slow          +0.655 ns         +0.733 ns
+hold slack, func fast           +0.040 ns         +0.065 ns
+clock latency (mean, slow)      3.37 ns           3.52 ns
+clock skew, port skew           0.389, 0.287 ns   0.262, 0.187 ns
+power, workload                 43.7 mW           43.9 mW
+static IR drop                  0.082%            0.096%
+mutants caught                  86.7%             86.7% (control 90%)
+lines and branches covered      not listed        99.4%, 99.3%
+router and deck violations      0 and 0           0 and 0
+=============================== ================= =================

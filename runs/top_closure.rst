@@ -22,8 +22,8 @@ clock tree now puts delay that a whole subtree lacks on the trunk node
 above it. The deepest gate tree (the refcov bank gate) still set the south
 node's common delay 1.4 ns short of what the taps needed, so the trunk
 branches below a node get a chain of their own with a trunk buffer at its
-end. On the failing path the clocks now part after 3.46 ns of common
-trunk.
+end. On the failing path of run 0 the clocks now part after 3.46 ns of
+common trunk.
 
 Two more causes showed on the way. Sign-off read a register path 0.45 ns
 worse than the flow, since it scales the extracted capacitance by 1.12 at
@@ -41,8 +41,34 @@ reset, which spans the die, and recovery then missed at the west strip by
 2   partition at the balanced goal, band 300 um, branch chains    6.993      -0.004     +0.177
 3   as 2, extraction scaled by corner, routed setup repair        6.993      +0.200     +0.046
 4   as 3, top trees at 4.45 ns, partition SRAM lead 0.3 ns        6.993      -0.071     +0.025
-5   as 4, reset trees held (committed)                            6.993      +0.266     +0.084
+5   as 4, reset trees held                                        6.993      +0.266     +0.084
+6   as 5, filterbank taps, partition taps 0.3 ns later            6.993      -0.034     +0.154
+7   as 6, routed setup margin 0.35 ns                             6.993      +0.199     +0.157
+8   as 7, reset trees held only around setup repair (committed)   6.993      +0.485     +0.190
 === ============================================================= ========== ========== ==========
+
+The whole sign-off of run 7 failed the electrical check: the reset nets,
+held from placement on, kept what design repair had left at placement, a
+buffer with a fanout of 179 and 2.574 ns of slew at the filterbank
+registers' resets against 2.507 ns.
+
+::
+
+    fail fanout/func/slow_1p08V_125C: 5 pins over; worst fanout10676/X 179 (at most 8)
+    fail slew/func/slow_1p08V_125C: 69 pins over; worst u_input_stage.in_data[228]$_DFF_PP0_/RESET_B 2.574 ns (at most 2.507)
+
+In run 8 the reset nets are held only while setup is repaired, and the
+electrical check passes. The whole run of run 7 was stopped during DRC.
+An earlier whole run, on run 5, had two errors of its own: LVS found no
+sign-off of the partition, because both levels ran side by side and the
+top reached LVS first, and the IR drop sources of the configuration lay
+on the old die's edge, 40 um outside the new one. The sources are now
+generated again from the grid, and the partition is signed off first.
+
+Run 6 missed on two refcov bank registers, ``u_refcov.acc_bank_q`` to
+``u_refcov.g_bank[0].slots[0][3][22]``, through a string of ``sg13g2_inv_2``
+rebuffer cells each driving 90 to 210 fF. The flow read +0.22 ns there;
+with the routed setup margin at 0.35 ns the routed repair sized them up.
 
 Run 2 missed on one endpoint, ``u_apb_bridge.req_addr[5]`` to
 ``u_regs.rdata[8]`` under its 7 ns bound, through a ``sg13g2_nand3_1``
@@ -88,28 +114,78 @@ ends with no violation.
 The project's flat timing check (scripts/flat_timing.tcl, slow corner,
 func mode) read the following on each layout.
 
-=========================== ============ ============ ============
-figure                      landed       run 1        run 5
-=========================== ============ ============ ============
-clk skew                    1.371 ns     1.209 ns     0.879 ns
-latest clk sink             4.98 ns      4.877 ns     4.785 ns
-earliest clk sink (SRAM)    3.61 ns      3.668 ns     3.906 ns
-partition flops             n/a          3.91-4.55    4.15-4.52
-top flops                   n/a          4.51-4.88    4.40-4.79
-=========================== ============ ============ ============
+=========================== ============ ============ ============ ============ ============
+figure                      landed       run 1        run 5        run 7        run 8
+=========================== ============ ============ ============ ============ ============
+clk skew                    1.371 ns     1.209 ns     0.879 ns     0.594 ns     0.614 ns
+latest clk sink             4.98 ns      4.877 ns     4.785 ns     4.855 ns     4.871 ns
+earliest clk sink (SRAM)    3.61 ns      3.668 ns     3.906 ns     4.261 ns     4.257 ns
+partition flops             n/a          3.91-4.55    4.15-4.52    4.53-4.78    4.53-4.80
+top flops (not ports)       n/a          4.51-4.88    4.40-4.79    4.55-4.86    4.52-4.87
+top port registers          n/a          4.51-4.73    4.42-4.71    4.57-4.76    4.58-4.79
+=========================== ============ ============ ============ ============ ============
 
-The partition's own flops now fall within 0.37 ns of each other. The skew
-still misses the 0.8 ns limit by 0.079 ns, between the partitions' SRAM
-clock pins and the top's refcov bank registers, and stays listed. With the
-scaled extraction and the top's trees left at 4.6 ns the latest sink read
+Up to run 5 the filterbank port registers shared the partitions' taps, and
+the tree builder set those taps by the partitions' latest flops from their
+timing views, so the partitions centred about 0.27 ns ahead of the top's
+own trees. In run 7 the filterbank registers have taps of their own, and
+the partition taps aim 0.3 ns after the top's target. With the scaled
+extraction and the top's trees at 4.6 ns, the latest sink had read
 5.114 ns, over the insertion limit, which is why the top's target went to
-4.45 ns. The windows of the specification's section 7.3 are not met: the
-partition flops sit about 0.3 ns early of theirs, the top's port registers
-about 0.3 ns early of 4.8 ns.
+4.45 ns in run 4.
 
-4 Not checked here
+In runs 7 and 8 every SRAM clock pin and every partition flop lies within
+the windows of the specification's section 7.3. In run 8 the top's port
+registers lie 0.01 to 0.22 ns ahead of their window of 4.80 to 5.00 ns, and
+the SRAM output registers up to 0.11 ns ahead of theirs; the windows are
+targets that the check reports, and the skew and insertion limits hold at
+both corners and in both modes (fast corner: skew 0.287 ns, hold +0.080
+ns). The partition's own mean latency is 3.52 ns at the slow corner,
+0.02 ns over the 3.5 ns that section 7.3 budgets inside it.
+
+4 Whole sign-off
+================
+
+The partition was signed off whole on its final layout, and then the top
+on run 8, each with ``signoff run --record`` at 8 and 12 threads. Both
+gave SIGNOFF PASS, in 26 and 24 minutes.
+
+::
+
+    SIGNOFF PASS rfi_partition: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+    PASS  slack        42 of 42 items passed, 141 s
+    PASS  drc          3 of 3 items passed, 1458 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF PASS vsetin_rfi: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The figures of the top's run are below; runs/signoff.csv holds them all.
+
+=============================== =================================
+figure                          top, run 8
+=============================== =================================
+die                             3234.24 x 2162.16 um, 6.993 mm2
+setup slack, slow               +0.485 ns
+hold slack, fast                +0.190 ns
+clock latency, skew (slow)      4.78 ns, 0.49 ns
+port skew                       0.25 ns
+power, workload                 224.5 mW (SRAMs 175.6 mW)
+static IR drop                  0.393%
+coverage, lines and branches    99.8%, 99.5%
+mutants caught                  93.3% (control 95%)
+router and deck violations      0 and 0
+=============================== =================================
+
+The project's own checks passed on the same layouts: scan shift through
+all nine chains of the top and both chains of the partition, no control
+output unknown after reset at either level, and flat timing at the slow
+and fast corners in both modes (section 3).
+
+5 Not checked here
 ==================
 
 The slack-only runs do not judge DRC, LVS, power or the other checks; the
 whole sign-off of the committed layout is recorded in runs/signoff.csv and
-runs/index.rst. Rows 1 to 4 were not run whole.
+runs/index.rst. Rows 1 to 6 were not run whole. Runs 6 and 7 were
+built in a scratch folder at 4 threads from the clock tree on, the others
+at 8 threads; the layout of run 7 came out the same at 8 threads, to the
+byte in the partition and to the reported area and slack in the top.
