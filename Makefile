@@ -56,7 +56,11 @@ endef
 SKY130_DESIGN := $(firstword $(wildcard designs/vsetin_rfi_sky130.json) design.json)
 
 $(eval $(call source_list,$(PARTITION),designs/$(PARTITION).json,,constraints/$(PARTITION)*.sdc tools/synth.tcl tools/tools.mk))
-$(eval $(call source_list,$(TOP),design.json,,constraints/$(TOP)*.sdc tools/synth.tcl tools/tools.mk))
+# The top is synthesized against the partition's slow timing view, so that
+# view's content is one of its sources.
+PARTITION_SLOW_LIB := $(BUILD)/$(PARTITION)/views/$(PARTITION)_slow.lib
+$(eval $(call source_list,$(TOP),design.json,,constraints/$(TOP)*.sdc tools/synth.tcl tools/tools.mk $(PARTITION_SLOW_LIB)))
+$(BUILD)/$(TOP)/sources.sha: $(PARTITION_SLOW_LIB)
 $(eval $(call source_list,$(TOP)_sky130,$(SKY130_DESIGN),rtl/ihp/=rtl/sky130/,constraints/$(TOP)*.sdc tools/synth.tcl tools/tools.mk))
 
 FORCE:
@@ -72,11 +76,9 @@ $(BUILD)/$(PARTITION)/synth/synth.v: $(BUILD)/$(PARTITION)/sources.sha
 	$(call synthesize,$(PARTITION),$(@D),$(BUILD)/$(PARTITION)/files.txt,constraints/$(PARTITION)_flow.sdc,$(IHP_SLOW_LIBS),$(IHP_LEFS),$(SYNTH_DONT_USE_IHP),,rst_n)
 	python3 flow/unit_area.py $@ $(IHP_SLOW_LIBS) > $(@D)/units.txt
 
-# The top takes the partition as a hardened block: its timing view once the
-# partition has one, else a black box.
-PARTITION_SLOW_LIB := $(BUILD)/$(PARTITION)/views/$(PARTITION)_slow.lib
+# The top takes the partition as a hardened block, timed by its slow view.
 $(BUILD)/$(TOP)/synth/synth.v: $(BUILD)/$(TOP)/sources.sha
-	$(call synthesize,$(TOP),$(@D),$(BUILD)/$(TOP)/files.txt,constraints/$(TOP)_flow.sdc,$(IHP_SLOW_LIBS) $(wildcard $(PARTITION_SLOW_LIB)),$(IHP_LEFS),$(SYNTH_DONT_USE_IHP),$(PARTITION),rst_n presetn)
+	$(call synthesize,$(TOP),$(@D),$(BUILD)/$(TOP)/files.txt,constraints/$(TOP)_flow.sdc,$(IHP_SLOW_LIBS) $(PARTITION_SLOW_LIB),$(IHP_LEFS),$(SYNTH_DONT_USE_IHP),$(PARTITION),rst_n presetn)
 	python3 flow/unit_area.py --box $(PARTITION) $@ $(IHP_SLOW_LIBS) > $(@D)/units.txt
 
 # Cells and area by unit come from a second run that keeps every module.

@@ -38,5 +38,8 @@ if empty:
     print(f"cells without layout: {empty[:10]}")
     sys.exit(1)
 
-main.write(out)
+# Without time stamps the same layout streams to the same bytes.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+main.write(out, save_options)
 print(f"wrote {out}: top cell {top[0].name}, {main.cells()} cells")

@@ -85,6 +85,8 @@ set place_padding       1
 set port_buffer         sg13g2_buf_4
 set setup_margin        0.3
 set reset_sources       {u_core_reset.stage_2$_DFF_PN0_ u_apb_reset.stage_2$_DFF_PN0_}
+set reset_trunk_source  {u_core_reset.stage_2$_DFF_PN0_}
+set reset_trunk_offset  8.0
 set hold_margin         0.2
 
 # ----------------------------------------------------------------------------

@@ -110,16 +110,14 @@ proc save_stage {name} {
 
 # Setup repair strung rebuffer chains of 60 cells along the core reset,
 # which spans the die, and then missed recovery at the strips. The reset
-# nets, through their buffers and the scan bypass mux, are held while setup
-# is repaired; design repair still buffers and sizes them.
+# nets, through their buffers, inverters and the scan bypass mux, are held
+# while setup is repaired; design repair still buffers and sizes them.
 proc reset_tree_nets {} {
     set found {}
     foreach source $::reset_sources {
         set register [[ord::get_db_block] findInst $source]
-        set nets {}
-        foreach iterm [[[$register findITerm Q] getNet] getITerms] {
-            if {[$iterm isInputSignal]} { lappend nets [[lindex [lmap pin [[$iterm getInst] getITerms] { expr {[$pin isOutputSignal] ? $pin : [continue]} }] 0] getNet] }
-        }
+        set first [[$register findITerm Q] getNet]
+        set nets [list $first]
         while {[llength $nets]} {
             set net [lindex $nets 0]
             set nets [lrange $nets 1 end]
@@ -129,8 +127,8 @@ proc reset_tree_nets {} {
                 set inst [$iterm getInst]
                 set master [[$inst getMaster] getName]
                 set pin [[$iterm getMTerm] getName]
-                if {![string match {sg13g2_buf_*} $master] && !([string match {sg13g2_mux2_*} $master] && $pin ne "S")} continue
-                lappend nets [[$inst findITerm X] getNet]
+                if {![regexp {^sg13g2_(buf|inv)_} $master] && !($net eq $first && [string match {sg13g2_mux2_*} $master] && $pin ne "S")} continue
+                foreach output [$inst getITerms] { if {[$output isOutputSignal]} { lappend nets [$output getNet] } }
             }
         }
     }
