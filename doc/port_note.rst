@@ -46,14 +46,14 @@ insertion, the clock tree and repair.
 =========================== ============= ============= =================
 figure                      IHP SG13G2    sky130        run
 =========================== ============= ============= =================
-cells                       151,267       168,413       make synth, sky130
+cells                       151,340       168,413       make synth, sky130
 registers                   27,732        27,728        make synth, sky130
 SRAM macros                 13            26
 unmapped cells              none          none
 slack at 7.843 ns (est.)    -1.50 ns      -4.07 ns      synthesis estimate
 =========================== ============= ============= =================
 
-The IHP figures are 4 x 31,344 partition cells and 25,891 top cells; the
+The IHP figures are 4 x 31,344 partition cells and 25,964 top cells; the
 partition is mapped at the balanced goal and the top for speed. Both builds
 synthesized the RTL as of commit 59f361a, the last change to rtl/. The sky130
 figures come from one flat synthesis of the same RTL.

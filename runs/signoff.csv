@@ -23,16 +23,16 @@ vsetin_rfi,bench_sample_interval_cycles,4
 vsetin_rfi,bench_stream_end_ns,386968
 vsetin_rfi,bench_stream_start_ns,1153
 vsetin_rfi,bench_weight_update_cycles,326
-vsetin_rfi,cell_area_um2,677952
+vsetin_rfi,cell_area_um2,668962
 vsetin_rfi,core_area_um2,6.99294e+06
 vsetin_rfi,die_area_um2,6.99294e+06
 vsetin_rfi,excepted_endpoints,1032
 vsetin_rfi,exceptions,13
-vsetin_rfi,hold_slack_ns,0.189543
+vsetin_rfi,hold_slack_ns,0.035712
 vsetin_rfi,max_delays_ns,13
 vsetin_rfi,period_ns,7.843
-vsetin_rfi,power_mw,224.508
-vsetin_rfi,setup_slack_ns,0.48461
-vsetin_rfi,synth_cells,25886
+vsetin_rfi,power_mw,220.828
+vsetin_rfi,setup_slack_ns,0.436037
+vsetin_rfi,synth_cells,25959
 vsetin_rfi,timed_endpoints,24469
-vsetin_rfi,wire_length_um,3.35281e+06
+vsetin_rfi,wire_length_um,3.09532e+06

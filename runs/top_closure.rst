@@ -44,7 +44,7 @@ reset, which spans the die, and recovery then missed at the west strip by
 5   as 4, reset trees held                                        6.993      +0.266     +0.084
 6   as 5, filterbank taps, partition taps 0.3 ns later            6.993      -0.034     +0.154
 7   as 6, routed setup margin 0.35 ns                             6.993      +0.199     +0.157
-8   as 7, reset trees held only around setup repair (committed)   6.993      +0.485     +0.190
+8   as 7, reset trees held only around setup repair               6.993      +0.485     +0.190
 === ============================================================= ========== ========== ==========
 
 The whole sign-off of run 7 failed the electrical check: the reset nets,
@@ -146,41 +146,88 @@ ns). The partition's own mean latency is 3.52 ns at the slow corner,
 4 Whole sign-off
 ================
 
-The partition was signed off whole on its final layout, and then the top
-on run 8, each with ``signoff run --record`` at 8 and 12 threads. Both
-gave SIGNOFF PASS, in 26 and 24 minutes.
+Run 8 was signed off whole (SIGNOFF PASS at both levels), but its top
+netlist could not be rebuilt from a clean clone (section 5). The
+committed layout is run 9: the partition was signed off whole first and
+then the top, each with ``signoff run --record``, and both gave SIGNOFF
+PASS, in 24 and 21 minutes.
 
 ::
 
     SIGNOFF PASS rfi_partition: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
-    PASS  slack        42 of 42 items passed, 141 s
-    PASS  drc          3 of 3 items passed, 1458 s
-    PASS  goals        4 of 4 items passed, 0 s
+    PASS  slack        42 of 42 items passed, 104 s
+    PASS  drc          3 of 3 items passed, 1280 s
     SIGNOFF PASS vsetin_rfi: 30 passed; not applicable: frozen, rebuilt, faults, record
 
-The figures of the top's run are below; runs/signoff.csv holds them all.
+The figures of the top's runs are below; runs/signoff.csv holds those of
+run 9.
 
-=============================== =================================
-figure                          top, run 8
-=============================== =================================
-die                             3234.24 x 2162.16 um, 6.993 mm2
-setup slack, slow               +0.485 ns
-hold slack, fast                +0.190 ns
-clock latency, skew (slow)      4.78 ns, 0.49 ns
-port skew                       0.25 ns
-power, workload                 224.5 mW (SRAMs 175.6 mW)
-static IR drop                  0.393%
-coverage, lines and branches    99.8%, 99.5%
-mutants caught                  93.3% (control 95%)
-router and deck violations      0 and 0
-=============================== =================================
+=============================== ==================== ====================
+figure                          run 8                run 9
+=============================== ==================== ====================
+die                             6.993 mm2            6.993 mm2
+synthesized top cells           25,886               25,959
+setup slack, slow               +0.485 ns            +0.436 ns
+hold slack, fast                +0.190 ns            +0.036 ns
+clock latency, skew (slow)      4.78 ns, 0.49 ns     4.78 ns, 0.69 ns
+port skew                       0.25 ns              0.37 ns
+power, workload                 224.5 mW             220.8 mW
+static IR drop                  0.393%               0.371%
+coverage, lines and branches    99.8%, 99.5%         99.8%, 99.5%
+mutants caught                  93.3%                93.3% (control 95%)
+global route overflow           798                  631
+router and deck violations      0 and 0              0 and 0
+=============================== ==================== ====================
 
-The project's own checks passed on the same layouts: scan shift through
-all nine chains of the top and both chains of the partition, no control
-output unknown after reset at either level, and flat timing at the slow
-and fast corners in both modes (section 3).
+The project's own checks passed on run 9: scan shift through all nine
+chains of the top and both chains of the partition, no control output
+unknown after reset at either level, and flat timing at the slow and fast
+corners in both modes (section 5). A fresh clone's CI run of the same
+commit passed all 12 steps in 13.5 minutes, and its layouts of both levels
+equalled the signed-off DEF files byte for byte.
 
-5 Not checked here
+5 Clean rebuild
+===============
+
+A fresh clone's CI run of run 8's commit failed its flow gate on the top:
+
+::
+
+    FAIL  vsetin_rfi:flow_slack_setup     negative setup slack: worst -0.164 ns
+
+The clone built a different top netlist. The top's synthesis read the
+partition's slow view when one existed but did not depend on it, so the
+build of run 8 kept a top netlist synthesized against the view of the
+speed-mapped partition early in this work, while the clone synthesized
+against the final view (25,964 cells against 25,891, estimated slack
+-0.88 ns against -0.41 ns). The view is now a source of the top, hashed
+with its RTL and constraints, and a clean build and an incremental one give
+the same netlist (the same checksum as the clone's).
+
+On that netlist the core reset missed recovery at the east strip by
+0.16 ns. Global placement and design repair had buffered it as a tree of
+976 buffers, with a chain of 60 cells along its longest branch. The
+placement stage now takes those buffers off and puts a buffer at the place
+of each node of the clock trunk, with every register on the nearest tap,
+and design repair builds the trees below the taps. Recovery then had
++1.09 ns in the flow, and the reset trees held during setup repair stop
+at the scan bypass mux instead of following later muxes into the data.
+
+=== ============================================================= ========== ========== ==========
+#   layout                                                        die (mm2)  setup (ns) hold (ns)
+=== ============================================================= ========== ========== ==========
+9   clean netlist, reset trunk (committed, signed off whole)      6.993      +0.436     +0.036
+=== ============================================================= ========== ========== ==========
+
+Flat timing on run 9: skew 0.753 ns at the slow corner (from 4.186 ns at
+the refcov SRAM to 4.938 ns at a partition copy register in the west
+strip) and 0.312 ns at the fast corner, insertion 4.938 ns, setup
++0.456 ns, hold +0.080 ns at the fast corner. The skew keeps only 0.047 ns
+of margin to its limit. The GDS is now written without time stamps, so
+that a rebuilt layout streams to the same bytes and a partition signed off
+once stays the same file for the top's checks.
+
+6 Not checked here
 ==================
 
 The slack-only runs do not judge DRC, LVS, power or the other checks; the
