@@ -42,9 +42,9 @@ reference.
 crossings inside the block are the APB handshake and the reset-state flags.
 The filterbank and the beamformer must be balanced to a core clock insertion
 of 5.1 ns at the slow corner (vsetin-rfi block specification, section 7.3).
-In the delivered layout the block's port registers are clocked at 4.58 to
-4.79 ns at the slow corner, ahead of the 4.8 to 5.0 ns that the
-specification plans, so a neighbour balanced to 5.1 ns sees up to 0.52 ns
+In the delivered layout the block's port registers are clocked at 4.51 to
+4.72 ns at the slow corner, ahead of the 4.8 to 5.0 ns that the
+specification plans, so a neighbour balanced to 5.1 ns sees up to 0.59 ns
 of skew at the ports. The port budgets above are met at sign-off with the
 block's own clock arrival.
 

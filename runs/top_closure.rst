@@ -140,7 +140,10 @@ registers lie 0.01 to 0.22 ns ahead of their window of 4.80 to 5.00 ns, and
 the SRAM output registers up to 0.11 ns ahead of theirs; the windows are
 targets that the check reports, and the skew and insertion limits hold at
 both corners and in both modes (fast corner: skew 0.287 ns, hold +0.080
-ns). The partition's own mean latency is 3.52 ns at the slow corner,
+ns). On run 9 (section 5) the reset trunk moved the trees a little: 7 of
+13 SRAM clock pins (4.186 to 4.421 ns) and 88 of 22,356 partition flops
+(up to 4.867 ns) lie outside their windows, and the top's port registers
+lie at 4.506 to 4.723 ns. The partition's own mean latency is 3.52 ns at the slow corner,
 0.02 ns over the 3.5 ns that section 7.3 budgets inside it.
 
 4 Whole sign-off
