@@ -170,6 +170,66 @@ $(foreach l,$(LEVELS),$(eval $(call views,$(l))))
 views: $(foreach l,$(LEVELS),$(l)-views)
 
 # ----------------------------------------------------------------------------
+# Hand-off set
+# ----------------------------------------------------------------------------
+# One folder a level holds the views above, the final netlist, the SPEF of
+# each corner and an SDC of each mode and corner that stands alone, with the
+# clock arrival of the final layout resolved into the port delays. The
+# manifest names the commit and whether the work tree was clean.
+HANDOFF             := $(BUILD)/handoff
+HANDOFF_MODES       := func shift
+HANDOFF_CORNERS     := slow typ fast
+HANDOFF_SDC_THREADS := 1
+
+# $(call handoff,LEVEL,BLOCK_VIEWS,BLOCK_LIBS)
+define handoff
+$(HANDOFF)/$(1)/$(1)_%.sdc: $(BUILD)/$(1)/layout/final.odb flow/handoff_sdc.tcl constraints/$(1).sdc $(3)
+	mkdir -p $$(@D) $(HANDOFF)/logs
+	LEVEL=$(1) MODE=$$(word 1,$$(subst _, ,$$*)) CORNER=$$(word 2,$$(subst _, ,$$*)) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_VIEWS='$(2)' HANDOFF_SDC=$$@ \
+	  sta -no_init -exit -threads $(HANDOFF_SDC_THREADS) flow/handoff_sdc.tcl > $(HANDOFF)/logs/$(1)_$$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF)/logs/$(1)_$$*.log; exit 1; }
+
+handoff-$(1): $(1)-views $(BUILD)/$(1)/layout/final.odb \
+              $(foreach m,$(HANDOFF_MODES),$(foreach c,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(m)_$(c).sdc))
+	cp $(BUILD)/$(1)/final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp $(BUILD)/$(1)/views/$(1).lef $(HANDOFF)/$(1)/$(1).lef
+	cp $(BUILD)/$(1)/layout/final.v $(HANDOFF)/$(1)/$(1).v
+	for corner in $(HANDOFF_CORNERS); do \
+	  cp $(BUILD)/$(1)/views/$(1)_$$$$corner.lib $(HANDOFF)/$(1)/$(1)_$$$$corner.lib && \
+	  cp $(BUILD)/$(1)/layout/final_$$$$corner.spef $(HANDOFF)/$(1)/$(1)_$$$$corner.spef || exit 1; \
+	done
+	cd $(HANDOFF)/$(1) && changes="$$$$(git -C $(CURDIR) status --porcelain --untracked-files=no)" && { \
+	  echo "# $(1) hand-off views of commit $$$$(git -C $(CURDIR) rev-parse HEAD)"; \
+	  if [ -z "$$$$changes" ]; then echo "# work tree clean"; \
+	  else echo "# work tree modified:"; echo "$$$$changes" | sed 's/^/#   /'; fi; \
+	  sha256sum $(1).gds $(1).lef $(1).v $(1)_*.lib $(1)_*.spef $(1)_*.sdc; } > manifest.txt
+endef
+$(eval $(call handoff,$(PARTITION),,))
+$(eval $(call handoff,$(TOP),$(PARTITION_BLOCK),$(foreach c,$(HANDOFF_CORNERS),$(PARTITION_VIEWS)/$(PARTITION)_$(c).lib)))
+
+.PHONY: handoff handoff-check $(foreach l,$(LEVELS),handoff-$(l))
+handoff: $(foreach l,$(LEVELS),handoff-$(l))
+
+# Each SDC is read back on the hand-off netlist and SPEF of its corner, the
+# top with the partition's timing views, and its worst slack is held to the
+# last whole sign-off run's. HANDOFF_PARASITICS=signoff times sign-off's own
+# extraction instead.
+HANDOFF_PARASITICS  := handoff
+HANDOFF_LIBS_$(TOP) := $(HANDOFF)/$(PARTITION)/$(PARTITION)
+HANDOFF_RUNS        := $(foreach m,$(HANDOFF_MODES),$(foreach c,$(HANDOFF_CORNERS),$(m)/$(c)/$(HANDOFF_PARASITICS)))
+handoff-check: handoff
+	@mkdir -p $(CHECKS)/handoff; status=0; \
+	$(foreach l,$(LEVELS),( cd $(HANDOFF)/$(l) && sha256sum --quiet -c manifest.txt ) || { echo "FAIL  $(l) manifest"; status=1; }; \
+	for run in $(HANDOFF_RUNS); do \
+	  IFS=/ read mode corner parasitics <<< "$$run"; log=$(CHECKS)/handoff/$(l)_$${mode}_$${corner}_$$parasitics.log; \
+	  LEVEL=$(l) MODE=$$mode CORNER=$$corner PARASITICS=$$parasitics PLATFORM_DIR=$(PLATFORM_DIR) \
+	    HANDOFF_DIR=$(HANDOFF)/$(l) SIGNOFF_DIR=$(BUILD)/signoff/$(l) BLOCK_LIBS='$(HANDOFF_LIBS_$(l))' \
+	    sta -no_init -exit scripts/handoff_check.tcl > $$log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL)' $$log || { echo "FAIL  $(l) $$mode $$corner $$parasitics: no result in $$log"; status=1; }; \
+	done; ) exit $$status
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 # The command's verdicts and the project's own checks all run; any failure
@@ -191,6 +251,7 @@ own-checks:
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory reset-x || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
+	$(MAKE) --no-print-directory handoff-check || status=1; \
 	exit $$status
 
 scan-shift:

@@ -10,29 +10,56 @@ vsetin-rfi integration notes
 ================
 
 The block is delivered as a hardened top level, ``vsetin_rfi``, that contains
-four copies of the hardened partition ``rfi_partition``. ``make views``
-builds the views listed below into ``build/``.
+four copies of the hardened partition ``rfi_partition``. ``make handoff``
+collects the views of each level from the layout and view targets into
+``build/handoff/LEVEL/``, with a manifest that gives the sha256 of each file,
+the commit and whether the work tree was clean. The views of each level and
+the check that reads each one are listed below.
 
-=================== ===================================== ==========================================
-view                top                                   partition
-=================== ===================================== ==========================================
-GDS                 build/vsetin_rfi/final.gds            build/rfi_partition/final.gds
-LEF                 build/vsetin_rfi/views/vsetin_rfi.lef build/rfi_partition/views/rfi_partition.lef
-Liberty             build/vsetin_rfi/views/               build/rfi_partition/views/
-                    vsetin_rfi_CORNER.lib                 rfi_partition_CORNER.lib
-netlist             build/vsetin_rfi/layout/final.v       build/rfi_partition/layout/final.v
-SPEF                build/vsetin_rfi/layout/              build/rfi_partition/layout/
-                    final_CORNER.spef                     final_CORNER.spef
-SDC                 constraints/vsetin_rfi.sdc            constraints/rfi_partition.sdc
-=================== ===================================== ==========================================
+============ ===================== ==============================================
+view         file                  checked by
+============ ===================== ==============================================
+GDS          LEVEL.gds             sign-off of the level (deck DRC and LVS)
+LEF abstract LEVEL.lef             partition: sign-off of the top; top: none
+Liberty      LEVEL_CORNER.lib      partition: sign-off timing of the top;
+                                   top: none
+netlist      LEVEL.v               own checks (scan shift, reset, flat timing)
+                                   and the SDC read-back
+SPEF         LEVEL_CORNER.spef     SDC read-back
+SDC          LEVEL_MODE_CORNER.sdc SDC read-back
+============ ===================== ==============================================
 
-Each Liberty view is written in a session of its own for its corner, from an
-SDC without driving cells, so the fast view carries fast clock-to-output
-delays. CORNER is slow, typ or fast. Each corner's SPEF is the extraction
-with its capacitance scaled for the corner (1.12 slow, 1.0 typical, 0.88
-fast, in the SPEF's capacitance unit), and final.spef beside them is the
-extraction as made. The top's GDS contains the partition's GDS by
-reference.
+CORNER is slow, typ or fast and MODE is func or shift. Each Liberty view is
+written in a session of its own for its corner, from an SDC without driving
+cells, so the fast view carries fast clock-to-output delays. Each corner's
+SPEF is the layout flow's extraction with its capacitance scaled for the
+corner (1.12 slow, 1.0 typical, 0.88 fast, in the SPEF's capacitance unit).
+The top's GDS contains the partition's GDS by reference.
+
+The top is laid out and signed off with the partition as a macro: its
+abstract for placement and routing, its Liberty view of each corner for
+timing and its GDS for DRC and LVS. The flat timing check (``make
+flat-timing``) times the top with the partition's netlist and SPEF instead.
+
+Each SDC stands alone, so it reads no other file and no environment
+variable. It holds the clocks, the case analysis of its mode, derates,
+drivers, loads and the exceptions with their reasons. Each port delay is
+the budget of section 3 plus the clock arrival of the final layout at that
+corner, taken at the register nearest the mean arrival, early for ``-min``
+and late for ``-max``. flow/handoff_sdc.tcl writes the files from the
+constraints that the sign-off reads.
+
+``make handoff-check`` reads each SDC back on the level's netlist and the
+hand-off SPEF of its corner, the top with the partition's Liberty views, and
+holds the worst slack of each kind of path (registers, outputs, recovery and
+removal) to the last whole sign-off run within 5 ps. On the layouts of that
+run it fails, because the sign-off extracts the layout afresh and its
+parasitics differ from the hand-off SPEF. ``make handoff-check`` found the
+worst hold slack of the partition 50 ps and the output setup slack of the
+top 338 ps away from the sign-off figures, both at the slow corner. With the
+clock arrival taken from the sign-off's extraction (``SPEF`` set for
+flow/handoff_sdc.tcl) and ``make handoff-check HANDOFF_PARASITICS=signoff``,
+every figure of both levels, modes and corners agrees within 0.5 ps.
 
 2 Clocks and resets
 ===================
