@@ -33,7 +33,7 @@ endef
 
 ci:
 	@mkdir -p $(CI_DIR) && rm -f $(CI_RESULTS)
-	@$(CI_MAKE) -k $(addprefix ci-,$(CI_STEPS)) || true
+	@$(CI_MAKE) -k -j 3 $(addprefix ci-,$(CI_STEPS)) || true
 	@passed=0; failed=0; \
 	  printf '%-28s %-8s %8s\n' step verdict seconds; \
 	  for step in $(CI_STEPS); do \
@@ -51,7 +51,7 @@ ci:
 # A FAIL or ERROR verdict exits non-zero, while OPEN and PARTIAL exit 0.
 # Coverage runs from RTL freeze on.
 CI_ONLY_$(TOP)       := lock,design,bench,mutants,coverage
-CI_ONLY_$(PARTITION) := lock,design,bench,coverage
+CI_ONLY_$(PARTITION) := lock,design,bench,mutants,coverage
 CI_OUT_$(TOP)        := $(BUILD)/signoff/ci_top
 CI_OUT_$(PARTITION)  := $(BUILD)/signoff/ci_partition
 

@@ -314,7 +314,9 @@ def case_singular():
                 "both, and a negative one fails every channel. Weak references "
                 "saturate the weights, which saturate the outputs once the "
                 "references are strong. A last channel leaves a weight that "
-                "is right only if ties in C x Q round to even.",
+                "is right only if ties in C x Q round to even, and one more "
+                "leaves weights that are right only if no bit of the low "
+                "partial product of C x Q is lost.",
                 "3.2 to 3.7",
                 diag=0)
     rng = case.rng
@@ -364,12 +366,36 @@ def case_singular():
         elements = {0: (-108, 19), 1: (-8, 6)}
         return [([elements.get(s, (0, 0))] * 16, rs) for s, rs in enumerate(refs)]
 
+    def low_bit_channel():
+        # References 0 and 1 are equal on samples 0 to 47 and differ only in
+        # samples 48 and 49, so Q00 and Q10 are large and cancel in W_e0. The
+        # elements set C_e0.re = 1,013,812, for which the exact product
+        # c_0.re x Q00 has its round bit set and bit 6 of the low partial
+        # product as its only sticky bit. One unit in the last place of that
+        # product is 8 units of the weight.
+        target = 1013812
+        fine = (target + 127) % 254 - 127
+        left = (target - fine) // 254
+        steps = []
+        for _ in range(47):
+            steps.append(max(-128, min(127, left)))
+            left -= steps[-1]
+        assert left == 0
+        samples = [([(v, v)] * 16, [(127, 127), (127, 127), (0, 0), (0, 0)]) for v in steps]
+        samples.append(([(fine, 0)] * 16, [(1, 0), (1, 0), (0, 0), (0, 0)]))
+        samples.append(([(0, 0)] * 16, [(2, 0), (0, 0), (0, 0), (0, 0)]))
+        samples.append(([(0, 0)] * 16, [(0, 0), (3, 0), (0, 0), (0, 0)]))
+        for i in range(14):
+            samples.append(([(0, 0)] * 16, [(0, 0), (0, 0), (i % 7 - 3, i % 5 - 2),
+                                             (i % 3 - 1, 4 - i % 9)]))
+        return samples
+
     second = dict(first)
     second[3] = lambda: strong.draw(rng)
     segment(range(6), first)
     segment(range(6), second, diag=fp32.from_float(2000.0))
     segment(range(4), second, diag=fp32.from_float(-1.0e12))
-    segment([0], {0: tie_channel}, diag=0)
+    segment([0, 1], {0: tie_channel, 1: low_bit_channel}, diag=0)
     case.expect = {"INTEGRATIONS": 0, "SOLVE_MISS": 0, "STATUS": 0}
     return case
 
