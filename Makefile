@@ -233,11 +233,16 @@ handoff-check: handoff
 # Sign-off
 # ----------------------------------------------------------------------------
 # The command's verdicts and the project's own checks all run; any failure
-# fails the target at the end.
-signoff: views
+# fails the target at the end. Each whole run records its figures in
+# runs/signoff.csv; SIGNOFF_FLAGS="--release --record" runs the release bars.
+# The sky130 reference is judged on the checks that a synthesized netlist
+# can take: design, bench and size (mapping and cell count).
+SIGNOFF_FLAGS ?= --record
+signoff: views sky130
 	status=0; \
-	signoff run signoff/$(PARTITION).toml || status=1; \
-	signoff run signoff/$(TOP).toml || status=1; \
+	signoff run signoff/$(PARTITION).toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(TOP)_sky130.toml --only design,bench,size --out $(BUILD)/signoff/$(TOP)_sky130 || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

@@ -54,6 +54,11 @@ if {$mode ne "views"} {
 set_load 0.020 [all_outputs]
 set_max_fanout 8 [current_design]
 
+# Transitions stay within the cells' characterized points: 1.26 ns on data
+# and 0.40 ns on the clock trees, both derived in the specification.
+set_max_transition 1.26 [current_design]
+set_max_transition -clock_path 0.40 [get_clocks clk]
+
 # Repair works on estimated wires, which come out up to 5% light against the
 # extracted ones, so the flow holds itself to 270 fF of the cells' 300.
 if {$mode eq "flow"} {

@@ -557,7 +557,10 @@ budget at the slow corner is 1.3 ns from the port to a partition pin and
 3.5 ns inside the partition, 4.8 ns against the limit of 5.1 ns. Skew over
 every flop and SRAM of the flat design must stay within 0.8 ns, and the SRAM
 clock pins must be early with respect to the registers that take their
-output. The windows below meet both with a spread of 0.75 ns.
+output. These three rules bind, and the flat timing check fails where one
+is broken. The windows below meet them with a spread of 0.75 ns. They are
+targets for the clock tree and are reported, not enforced, apart from the
+port registers, whose timing against the neighbours is checked directly.
 
 ============================================ ==================
 sinks                                        arrival (ns, slow)
@@ -565,21 +568,58 @@ sinks                                        arrival (ns, slow)
 SRAM clock pins                              4.25 to 4.40
 SRAM output registers (in the wrappers)      4.70 to 4.80
 other partition flops                        4.45 to 4.80
-top port registers (fb, bf, scan chains 0-7) 4.80 to 5.00
-other top flops                              4.45 to 5.00
+top port registers (fb and bf)               4.80 to 5.00
+other top flops, scan chain ends included    4.45 to 5.00
 ============================================ ==================
 
-The filterbank and the beamformer are balanced to 5.1 ns, so the top's port
-registers sit at the late end of the spread. The windows and the skew limit
-apply to clk. The pclk domain (the APB bridge and scan chain 8) has a short
-tree of its own and is not balanced to clk, since the two clocks are
-asynchronous.
+The filterbank and the beamformer are balanced to 5.1 ns, so the top's fb
+and bf port registers sit at the late end of the spread. The scan chains
+shift at 25 MHz with budgets of 9 and 8 ns, so their end flops need no
+window of their own and stay with the south band's trees. The windows and
+the skew limit apply to clk. The pclk domain (the APB bridge and scan
+chain 8) has a short tree of its own and is not balanced to clk, since the
+two clocks are asynchronous.
+
+At the fast corner the neighbours' registers are taken to be clocked at
+2.13 ns. This is 5.1 ns scaled by 0.417, the ratio of this block's latest
+clk arrival at the fast and the slow corner (2.058 and 4.938 ns in the
+layout of the first full sign-off), which holds for any tree built of the
+same cells. The flat timing check times fb_* and bf_* against a clock that
+arrives at 5.1 ns (slow) and 2.13 ns (fast), with the budgets of 3.5 and
+3.1 ns and minimum delays of 0 ns, setup and hold, in both modes.
 
 The SRAM inputs (A_ADDR, A_DIN, A_MEN, A_WEN) need up to 1.05 ns of hold at
 the slow corner. Their clock pins lead the driving flops by as little as
 0.05 ns in these windows, so each SRAM input path needs about 1.0 ns of
 minimum delay (1.4 ns with the 5% derate). Hold repair adds these delay cells
 in the layout, and section 8 counts them.
+
+7.4 Transition limits
+---------------------
+
+The kit's Liberty allows 2.507 ns of transition at the slow corner, which is
+the last point of its tables. Between 1.263 ns and that point the delay and
+the setup and hold tables have a single interpolation step, so figures read
+there are least accurate. The data limit is therefore 1.26 ns, which is
+also 16% of the 7.843 ns period.
+
+A clock edge must stay sharp, because slew adds to the skew and to the
+setup and hold times of every register. The clock-path limit is 0.40 ns at
+the slow corner, 5% of the period, which lies between the table points of
+0.329 and 0.641 ns. Sign-off also holds the clock pins to 0.15 ns at the
+typical corner.
+
+=============================== ========= =====================================
+net                             limit     set by
+=============================== ========= =====================================
+data (every pin)                1.26 ns   set_max_transition on the design
+clock path, clk and pclk        0.40 ns   set_max_transition -clock_path
+=============================== ========= =====================================
+
+Both levels set these limits in their constraints. The flat timing check
+reads the slew at every pin of each clock tree (trunk and tree buffers,
+delay cells, clock gates and the clock pins of flops and SRAMs) at both
+corners and in both modes, and fails where one is over the limit.
 
 8 Area and outline
 ==================

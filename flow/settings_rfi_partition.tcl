@@ -60,8 +60,10 @@ set clock_layers        Metal4-Metal5
 set layer_adjustments   {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_margin      10
 
-# The partition's hold passed at sign-off, so it keeps its routed design.
-set routed_hold_margin  0
+# With the extraction as sign-off's, the routed partition read 0.025 ns of
+# hold, so it is repaired once more on its extracted wires as the top is.
+set routed_setup_margin 0.1
+set routed_hold_margin  0.1
 set fill_cells          {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
 # ----------------------------------------------------------------------------

@@ -129,12 +129,15 @@ proc clock_trunk {} {
         lappend east_taps [list clock_trunk_east_$index $east_x $y {}]
     }
 
-    set south_taps {}
-    foreach k {0 1 2 3} {
-        lappend south_taps [list clock_trunk_south_$k [expr {(2 * $k + 1) * $width / 8.0}] $south_y {}]
+    # The band's branch is repeated every quarter of the die's width, since
+    # one buffer over the whole band left 0.5 ns of slew at its far taps.
+    set next [list clock_trunk_east [expr {$width - $::east_strip / 2.0}] $south_y $east_taps]
+    foreach k {3 2 1} {
+        set tap [list clock_trunk_south_$k [expr {(2 * $k + 1) * $width / 8.0}] $south_y {}]
+        set next [list clock_trunk_south_repeater_$k [expr {$k * $width / 4.0}] $south_y [list $tap $next]]
     }
-    set east [list clock_trunk_east [expr {$width - $::east_strip / 2.0}] $south_y $east_taps]
-    set south [list clock_trunk_south $west_x $south_y [concat $south_taps [list $east]]]
+    set tap [list clock_trunk_south_0 [expr {$width / 8.0}] $south_y {}]
+    set south [list clock_trunk_south $west_x $south_y [list $tap $next]]
     lappend west_taps [list clock_trunk_fb $fb_x $root_y $fb_taps]
     set west [list clock_trunk_west $west_x $root_y $west_taps]
     return [list clock_trunk_root 4.0 $root_y [list $west $south]]
@@ -158,13 +161,17 @@ proc compare_name {a b} { string compare [$a getName] [$b getName] }
 # the partition's clock pin and the copy registers beside it, and the tree
 # builder sets it by the partition's latest flop, which lies about 0.17 ns
 # after the partition's mean. The partition taps therefore aim 0.3 ns later
-# than the top's trees, so that both levels centre on the same arrival. The
-# SRAM leads its registers by 0.4 ns.
+# than the top's trees, so that both levels centre on the same arrival.
+# The filterbank and beamformer port registers aim at 4.88 ns, inside their
+# window of 4.8 to 5.0 ns, because both neighbours are balanced to 5.1 ns.
+# Their taps come out about 0.11 and 0.17 ns later than the target once
+# routed. The SRAM leads its registers by 0.3 ns, which keeps the spread
+# within the skew limit with the port registers that late.
 set clock_target        4.45
 set balance_to_latest   0
-set tap_offsets         {clock_trunk_partition_* 0.3}
+set tap_offsets         {clock_trunk_partition_* 0.3 clock_trunk_fb_* 0.28 clock_trunk_east_* 0.24}
 set partition_tap_inset 10.0
-set sram_lead           0.4
+set sram_lead           0.3
 set balance_tolerance   0.06
 set balance_rounds      4
 set balance_share       0.85

@@ -55,10 +55,38 @@ set dont_use_cells {
 # platform's values alike.
 set corner_scale {slow 1.12 typ 1.0 fast 0.88}
 
+# The platform's RC script gives the cuts 2 ohms for the estimates, which
+# also lands in the technology layers that extraction reads. Extraction
+# takes the technology LEF's values back (20 ohms on Via1 to Via4), as
+# sign-off's extraction does, and writes the whole resistor network: the
+# extraction handed to the timer alone held a fifth of sign-off's
+# resistance, so the flow and the partition's timing views read the wires
+# as faster than sign-off did.
+proc lef_cut_resistances {} {
+    set found {}
+    set layer ""
+    set cut 0
+    set file [open $::platform/lef/sg13g2_tech.lef r]
+    foreach line [split [read $file] "\n"] {
+        set line [string trim $line]
+        if {[regexp {^LAYER\s+(\S+)} $line -> layer]} { set cut 0 }
+        if {[regexp {^TYPE\s+CUT\M} $line]} { set cut 1 }
+        if {$cut && [regexp {^RESISTANCE\s+([0-9.eE+-]+)} $line -> ohms]} { dict set found $layer $ohms }
+    }
+    close $file
+    foreach layer {Via1 Via2 Via3 Via4 TopVia1 TopVia2} {
+        if {![dict exists $found $layer]} { error "no resistance of $layer in the technology LEF" }
+    }
+    return $found
+}
+
 # Extracted wires go to the timer one corner at a time, each with its
 # capacitance scaled as sign-off scales it.
 proc extract_corners {name} {
-    extract_parasitics -for_timing -ext_model_file $::platform/IHP_rcx_patterns.rules
+    dict for {layer ohms} [lef_cut_resistances] {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+    extract_parasitics -ext_model_file $::platform/IHP_rcx_patterns.rules
     write_spef $::stage_dir/$name.spef
     dict for {corner scale} $::corner_scale {
         set spef $::stage_dir/${name}_$corner.spef

@@ -109,19 +109,25 @@ foreach {check delay} {setup max hold min} {
 # ----------------------------------------------------------------------------
 # Every register and SRAM clock pin, with its arrival midway between the
 # early and the late derated arrival, as the port budgets count it.
-set top_inputs  [get_ports {fb_valid fb_data[*] apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] scan_in[*]}]
-set top_outputs [get_ports {bf_valid bf_data[*] apb_prdata[*] apb_pready apb_pslverr scan_out[*]}]
-set port_registers {}
-foreach cell [concat [get_fanout -from $top_inputs -endpoints_only -only_cells] \
-                     [get_fanin -to $top_outputs -startpoints_only -only_cells]] {
-    dict set port_registers [get_full_name $cell] 1
+proc registers_at {inputs outputs} {
+    set found {}
+    foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
+                         [get_fanin -to $outputs -startpoints_only -only_cells]] {
+        dict set found [get_full_name $cell] 1
+    }
+    return $found
 }
+set port_registers [registers_at [get_ports {fb_valid fb_data[*]}] [get_ports {bf_valid bf_data[*]}]]
+set other_port_registers [registers_at \
+    [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] scan_in[*]}] \
+    [get_ports {apb_prdata[*] apb_pready apb_pslverr scan_out[*]}]]
 
 set groups {
     sram       {SRAM clock pins                      4.25 4.40}
     sram_out   {SRAM output registers                4.70 4.80}
     partition  {other partition flops                4.45 4.80}
-    port       {top port registers                   4.80 5.00}
+    port       {fb and bf port registers             4.80 5.00}
+    scan       {scan chain ends                      4.45 5.00}
     top        {other top flops                      4.45 5.00}
 }
 set sinks {}
@@ -144,6 +150,8 @@ foreach pin [all_registers -clock_pins -edge_triggered] {
         set group partition
     } elseif {[dict exists $port_registers $name]} {
         set group port
+    } elseif {[dict exists $other_port_registers $name]} {
+        set group scan
     } else {
         set group top
     }
@@ -238,17 +246,74 @@ if {![llength $limit_lines]} {
         set worst_pin ""
         set over {}
         set count 0
+        set listing [open $report_dir/clock_slew.rpt w]
         foreach pin [get_pins -hierarchical -filter "is_hierarchical == 0" *] {
             if {![llength [get_property $pin clocks]]} continue
             incr count
             set slew [get_property $pin slew_max]
+            if {![string is double -strict $slew]} {
+                result 0 "clock-path slew: not read at [get_full_name $pin]"
+                continue
+            }
             if {$slew > $worst} { set worst $slew; set worst_pin [get_full_name $pin] }
-            if {$slew > $limit} { lappend over [get_full_name $pin] }
+            if {$slew > $limit} {
+                lappend over [get_full_name $pin]
+                puts $listing [format "%.3f %s" $slew [get_full_name $pin]]
+            }
         }
+        close $listing
         result [expr {$count > 0 && [llength $over] == 0}] \
             [format "clock-path slew: %d pins, worst %.3f ns at %s, %d over %.3f ns %s" \
                 $count $worst $worst_pin [llength $over] $limit [lrange $over 0 2]]
     }
 }
+
+# ----------------------------------------------------------------------------
+# Port budgets against the neighbours
+# ----------------------------------------------------------------------------
+# The filterbank and the beamformer are balanced to 5.1 ns at the slow
+# corner, which the specification scales to 2.13 ns at the fast one. The
+# port budgets are timed again from a clock that arrives there, rather than
+# at the block's own mean arrival.
+set neighbour_latency [dict get {slow 5.10 fast 2.13} $corner]
+set period [get_property [get_clocks clk] period]
+create_clock -name neighbour -period $period
+set_clock_latency -source $neighbour_latency [get_clocks neighbour]
+set_clock_uncertainty -setup 0.25 [get_clocks neighbour]
+set_clock_uncertainty -hold  0.05 [get_clocks neighbour]
+
+# The SDC's own port delays stay, since OpenSTA can't remove one with a
+# reference pin. The paths are told apart by the neighbour clock, which
+# launches at fb_* and captures at bf_* only.
+set fb_ports [get_ports {fb_valid fb_data[*]}]
+set bf_ports [get_ports {bf_valid bf_data[*]}]
+set_input_delay  -clock neighbour -add_delay -max 3.5 $fb_ports
+set_input_delay  -clock neighbour -add_delay -min 0.0 $fb_ports
+set_output_delay -clock neighbour -add_delay -max 3.1 $bf_ports
+set_output_delay -clock neighbour -add_delay -min 0.0 $bf_ports
+
+set listing [open $report_dir/neighbour.rpt w]
+foreach {side direction} {fb -from bf -to} {
+    foreach {check delay} {setup max hold min} {
+        set ends [find_timing_paths $direction [get_clocks neighbour] -path_delay $delay -group_path_count 1 -sort_by_slack]
+        if {![llength $ends]} {
+            result 0 "neighbour $side $check: no path found"
+            continue
+        }
+        set worst [lindex $ends 0]
+        set slack [get_property $worst slack]
+        set endpoint [get_full_name [get_property $worst endpoint]]
+        set startpoint [get_full_name [get_property $worst startpoint]]
+        with_output_to_variable text [list report_checks $direction [get_clocks neighbour] -path_delay $delay -digits 3]
+        puts $listing $text
+        if {![string is double -strict $slack]} {
+            result 0 "neighbour $side $check: slack not read"
+        } else {
+            result [expr {$slack >= 0}] [format "neighbour %s %s at %.2f ns: worst slack %.3f ns, %s to %s" \
+                $side $check $neighbour_latency $slack $startpoint $endpoint]
+        }
+    }
+}
+close $listing
 
 finish
