@@ -69,11 +69,16 @@ every figure of both levels, modes and corners agrees within 0.5 ps.
 crossings inside the block are the APB handshake and the reset-state flags.
 The filterbank and the beamformer must be balanced to a core clock insertion
 of 5.1 ns at the slow corner (vsetin-rfi block specification, section 7.3).
-In the delivered layout the block's port registers are clocked at 4.51 to
-4.72 ns at the slow corner, ahead of the 4.8 to 5.0 ns that the
-specification plans, so a neighbour balanced to 5.1 ns sees up to 0.59 ns
-of skew at the ports. The port budgets above are met at sign-off with the
-block's own clock arrival.
+In the signed-off layout (runs/top_closure, run 9) the block's port
+registers are clocked at 4.51 to 4.72 ns at the slow corner, ahead of the
+4.8 to 5.0 ns that the specification plans, and a bf output then misses
+hold by 0.086 ns against a neighbour clocked at 5.1 ns. The layout that
+the current scripts build (runs/integration_closure, run 12, not yet
+signed off) clocks them at 4.85 to 4.99 ns, and the project's flat check
+times fb_* and bf_* against a neighbour clock at 5.1 ns (slow) and
+2.13 ns (fast): in run 12 every slack was positive, the smallest being
+bf hold at +0.171 ns (fast). The port budgets below are met at sign-off
+with the block's own clock arrival.
 
 ``rst_n`` and ``presetn`` are asynchronous, active low and must be held for
 at least 160 ns. Each can be applied alone (vsetin-rfi interface
