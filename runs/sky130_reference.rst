@@ -64,3 +64,24 @@ readback, four reset runs    FAIL         pass
 The clock gate keeps the kit's model. Flop cells other than these nine, X
 propagation (the Verilator build is two-state) and scan mode were not run
 on the sky130 netlist.
+
+Sign-off of the reference
+=========================
+
+make signoff now rebuilds the reference synthesis and runs the sign-off
+command on signoff/vsetin_rfi_sky130.toml with the checks that a
+synthesized netlist can take. On the frozen RTL, with the bench of commit
+9ad7735, the run gave::
+
+    signoff run signoff/vsetin_rfi_sky130.toml --only design,bench,size
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 22 s
+    PASS  bench        16 of 16 items passed, 65 s
+    SIGNOFF PARTIAL vsetin_rfi_sky130 (not signed off): 3 passed
+
+The size check holds the netlist mapped, with 168,387 cells against a plan
+of 154,000 (at most 1.5 times). PARTIAL is the verdict of any run that
+leaves checks out. The reference has no layout, so the layout, timing and
+deck checks do not apply. The new constraint limits of section 7.4 were
+not in that run, and the reference has not been synthesized again with
+them.
