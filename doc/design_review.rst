@@ -81,9 +81,9 @@ S1   serious  A filterbank that stops after channel 20,    START_GAP is a regist
 S2   serious  After an APB reset, a late acknowledge of a  The core's busy level is synchronized to     bench run ``reset_apb``
               readback taken before the reset completes    pclk, and after presetn the bridge starts
               the next access, so a write is lost.         no access until it is low.
-S3   serious  The register count of the plan leaves about  Open. The measured area of the first         first synthesis (runs/)
-              6 um2 for each remaining cell if the die is  synthesis decides the outline, and the
-              to stay within 7 mm2.                        miss is listed if it remains.
+S3   serious  The register count of the plan leaves about  Closed. The outline is derived from the      first synthesis (runs/),
+              6 um2 for each remaining cell if the die is  measured area: 6.993 mm2, with partitions    runs/top_closure
+              to stay within 7 mm2.                        at 63% of their free area.
 S4   serious  Port registers at 4.8 to 5.0 ns, partition   The arrival windows are narrowed so that     flat insertion and skew script
               flops at 4.3 to 4.8 ns and SRAM clocks 0.3   the whole spread is within 0.75 ns (section
               to 0.5 ns earlier spread over 1.2 ns,        7 of the specification).

@@ -50,7 +50,7 @@ cells                       151,340       168,413       make synth, sky130
 registers                   27,732        27,728        make synth, sky130
 SRAM macros                 13            26
 unmapped cells              none          none
-slack at 7.843 ns (est.)    -1.50 ns      -4.07 ns      synthesis estimate
+slack at 7.843 ns (est.)    -1.50 ns      -0.48 ns      sky130_reference
 =========================== ============= ============= =================
 
 The IHP figures are 4 x 31,344 partition cells and 25,964 top cells; the

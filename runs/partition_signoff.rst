@@ -41,7 +41,7 @@ a target of 3.35 ns set on estimated wires, so the target is now 3.1 ns. A
 later run failed one output at 313.5 fF against 300 fF
 (``rebuffer1829/X``); the flow now holds itself to 270 fF. The register
 check failed on 304 registers of the weight former, whose stages synthesis
-restructures, while eqcheck proved the routed netlist equal to the RTL:
+restructures, while the equivalence checker proved the routed netlist equal to the RTL:
 ``Verdict: EQUIVALENT (exit 0) ... mode replace``. The weight former is now
 listed as retimed, and the check passes. Bench, coverage, mutants, gate
 simulation, power and IR drop failed on earlier runs while testbench runs
