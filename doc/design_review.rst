@@ -99,10 +99,10 @@ the case that led to them.
 ==== ======== ============================================ ============================================ ==================================
 id   severity failing case                                 fix                                          covered by
 ==== ======== ============================================ ============================================ ==================================
-L1   serious  The solver on four multipliers and four      Two multipliers and two adders. The chain of solver unit test, bench figure
-              adders came to 25,300 cells against its      dependent operations sets the schedule, so   ``weight_update_cycles``
-              budget of 19,000, and only 22% of the        it grows from 170 to 173 cycles while the
-              multiplier slots were used.                  solver falls to 14,600 cells.
+L1   serious  The solver on four multipliers and four      Two multipliers and two adders. The chain    solver unit test, bench figure
+              adders came to 25,300 cells against its      of dependent operations sets the schedule,   ``weight_update_cycles``
+              budget of 19,000, and only 22% of the        so it grows from 170 to 173 cycles while
+              multiplier slots were used.                  the solver falls to 14,600 cells.
 L2   minor    A pivot with an all-ones exponent (for       Such a pivot also fails the solve.           solver unit test
               example DIAG_LOAD set to infinity) passed
               the check and gave meaningless weights with
