@@ -250,13 +250,14 @@ signoff: views sky130
 # Own checks on the final layouts
 # ----------------------------------------------------------------------------
 CHECKS := $(BUILD)/checks
-.PHONY: own-checks scan-shift reset-x flat-timing
+.PHONY: own-checks scan-shift reset-x flat-timing integration-tables
 own-checks:
 	status=0; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory reset-x || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	$(MAKE) --no-print-directory handoff-check || status=1; \
+	$(MAKE) --no-print-directory integration-tables || status=1; \
 	exit $$status
 
 scan-shift:
@@ -274,6 +275,14 @@ flat-timing:
 	    sta -no_init -exit scripts/flat_timing.tcl > $(CHECKS)/flat_timing/$${mode}_$$corner.log 2>&1 || status=1; \
 	  grep -E '^(PASS|FAIL|NOTE)' $(CHECKS)/flat_timing/$${mode}_$$corner.log; \
 	done; done; exit $$status
+
+# The pin, strap and SRAM tables of the integration notes, read from the
+# final layouts and checked against the abstracts.
+integration-tables:
+	@mkdir -p $(CHECKS)
+	python3 scripts/integration_tables.py --def $(BUILD)/$(TOP)/layout/final.def --lef $(BUILD)/$(TOP)/views/$(TOP).lef \
+	  --block-lef $(BUILD)/$(PARTITION)/views/$(PARTITION).lef --netlist $(BUILD)/$(TOP)/layout/final.v \
+	  --block-netlist $(BUILD)/$(PARTITION)/layout/final.v > $(CHECKS)/integration_tables.rst
 
 early-%:
 	signoff run signoff/$*.toml --early $(firstword $(wildcard $(BUILD)/$*/layout/place.def) $(BUILD)/$*/synth/synth.v)

@@ -80,9 +80,66 @@ times fb_* and bf_* against a neighbour clock at 5.1 ns (slow) and
 bf hold at +0.171 ns (fast). The port budgets below are met at sign-off
 with the block's own clock arrival.
 
-``rst_n`` and ``presetn`` are asynchronous, active low and must be held for
-at least 160 ns. Each can be applied alone (vsetin-rfi interface
-specification, section 4).
+2.1 Reset synchronization
+-------------------------
+
+``rst_n`` and ``presetn`` are active low. Each asserts asynchronously and is
+released through a two-flop synchronizer (``rfi_reset_sync``) clocked by its
+own domain's clock. The core reset is retimed once more inside each
+partition, so that all four partitions leave reset in the same cycle. The
+release of each internal reset, counted in rising edges of its clock after
+the pin rises, is listed below.
+
+======= ===== ============================================ =======
+reset   clock path to the registers                        release
+======= ===== ============================================ =======
+rst_n   clk   u_core_reset (stage_1, stage_2) to the top   edge 2
+              core registers
+rst_n   clk   then reset_retimed_n in each partition       edge 3
+presetn pclk  u_apb_reset (stage_1, stage_2) to the APB    edge 2
+              bridge
+======= ===== ============================================ =======
+
+A pin that rises within the setup window of an edge can add one edge to
+these figures. A falling pin clears the synchronizer and, through it, the
+registers of its domain without waiting for a clock, because the
+synchronizer flops and the partition retiming register take the pin as
+their asynchronous reset. ``rst_n`` clears the core registers, and
+``presetn`` clears only the APB state machine, the request and the bridge's
+copy of the read data (vsetin-rfi interface specification, section 4). The
+bridge learns that the core has left reset through
+``u_apb_bridge.u_core_reset_sync``, a two-flop synchronizer on pclk.
+
+2.2 Reset length and order
+--------------------------
+
+Each reset must be held low for at least 160 ns (vsetin-rfi interface
+specification, section 4.3). No order is required between the two. Either
+can be applied alone, and both can be applied together or released in
+either order. An APB access whose setup phase falls within a few pclk cycles
+of a release can end with PSLVERR, and the interface specification lists
+the outcome for each case. After power-up both resets must be asserted
+before the block is used, because the registers take their start values
+only from a reset.
+
+2.3 Resets in scan mode
+-----------------------
+
+``scan_mode`` selects the reset source of each domain, as listed below.
+
+============= ============================================ =====================
+scan_mode     core registers                               APB registers
+============= ============================================ =====================
+0             rst_n through u_core_reset and the           presetn through
+              partitions' retiming register                u_apb_reset
+1             rst_n directly                               presetn directly
+============= ============================================ =====================
+
+With scan_mode high the tester drives the asynchronous resets of both
+domains from the pins, and it must hold ``rst_n`` and ``presetn`` high
+while it shifts. scan_mode must be low in functional operation, because a
+reset released with scan_mode high reaches the registers asynchronously to
+their clock.
 
 3 Port timing
 =============
@@ -101,19 +158,282 @@ scan_*         clk      9.0 ns          8.0 ns
 
 Inputs are taken as driven by sg13g2_buf_2 and outputs load 20 fF.
 
-4 Power
-=======
-
-The top's supply pins are TopMetal2 straps, VDD and VSS, which carry power
-only. They must be fed at both ends from the chip grid. The static IR drop of
-1.5% allowed inside the block assumes this feed, and the remaining 1.5% of
-the 3% budget belongs to the chip grid above it.
-
-5 Test
+4 Pins
 ======
 
-Scan uses ``scan_en``, ``scan_mode``, ``scan_in[8:0]`` and ``scan_out[8:0]``.
-Chains 0 to 7 are in the core domain (two through each partition) and chain
-8 holds the pclk domain. scan_mode must be high for the whole of a scan test,
-because it bypasses the reset synchronizers. scan_out is low whenever
-scan_mode is low.
+The top's die is 3234.24 x 2162.16 um (6.993 mm2), with its origin at the
+south-west corner. The four partitions are placed in orientation R0 at
+x = 199.68 um, with u_partition_0 to u_partition_3 at y = 298.62, 763.56,
+1228.50 and 1693.44 um. The signal pins stand on the west, east and south
+edges and none on the north edge. Pins on the west and east edges are Metal3
+shapes 0.72 um deep and 0.20 um wide, and pins on the south edge are Metal2
+shapes 0.20 um wide and 0.72 um deep. The supply pins, VDD and VSS, are
+TopMetal2 straps that end on the west and east edges (section 5).
+
+The port groups of the top are listed below, read from the final DEF of the
+layout that the current scripts build (Closure for integration, run 12) and
+checked against its LEF abstract. Spans are pin centres, in y on the west
+and east edges and in x on the south edge.
+
+.. generated by scripts/integration_tables.py from build/vsetin_rfi/layout/final.def, build/vsetin_rfi/views/vsetin_rfi.lef
+
+================ ==== ===== ====== ========= ======= ========== ==============
+ports            pins edge  layer  from (um) to (um) pitch (um) order
+================ ==== ===== ====== ========= ======= ========== ==============
+fb_data[63:0]    64   west  Metal3 430.50    483.42  0.84       bit 0 to north
+fb_data[127:64]  64   west  Metal3 892.50    945.42  0.84       bit 0 to north
+clk              1    west  Metal3 1196.58   1196.58 none       single
+rst_n            1    west  Metal3 1197.42   1197.42 none       single
+fb_valid         1    west  Metal3 1198.26   1198.26 none       single
+fb_data[319:256] 64   west  Metal3 1199.10   1252.02 0.84       bit 0 to north
+fb_data[191:128] 64   west  Metal3 1354.50   1407.42 0.84       bit 0 to north
+fb_data[255:192] 64   west  Metal3 1819.02   1871.94 0.84       bit 0 to north
+bf_data[95:0]    96   east  Metal3 421.26    501.06  0.84       bit 0 to north
+bf_data[191:96]  96   east  Metal3 888.30    968.10  0.84       bit 0 to north
+bf_valid         1    east  Metal3 1213.38   1213.38 none       single
+bf_data[287:192] 96   east  Metal3 1357.86   1437.66 0.84       bit 0 to north
+bf_data[383:288] 96   east  Metal3 1815.66   1895.46 0.84       bit 0 to north
+apb_* (81)       81   south Metal2 150.24    247.20  0.96       mixed
+pclk             1    south Metal2 248.16    248.16  none       single
+presetn          1    south Metal2 249.12    249.12  none       single
+scan_in[7:0]     8    south Metal2 1668.00   1684.32 0.96       bit 0 to east
+scan_mode        1    south Metal2 1685.28   1685.28 none       single
+scan_en          1    south Metal2 1686.24   1686.24 none       single
+scan_out[8:0]    9    south Metal2 1704.48   1716.00 0.96       bit 0 to east
+scan_in[8]       1    south Metal2 3077.28   3077.28 none       single
+================ ==== ===== ====== ========= ======= ========== ==============
+
+The elements of partition p (``fb_data[64p+63:64p]`` and
+``bf_data[96p+95:96p]``) stand beside that partition. The reference samples
+(``fb_data[319:256]``) stand in the middle of the stack with ``clk``,
+``rst_n`` and ``fb_valid``, and ``bf_valid`` stands opposite them. The south
+pins keep their regions but not an order, because they are placed clear of
+the TopMetal1 straps. The APB pins are therefore not in bit order, and the
+LEF abstract gives the place of each one. ``scan_in[8]`` stands apart from
+the other scan pins, near the east end of the scan region.
+
+The chip connects to no partition pin. As the top uses it, the partition's
+abstract is 2969.76 x 453.60 um, with its inputs on the west edge and its
+outputs on the east edge. Its pin groups are listed below, in y from the
+partition's south edge.
+
+.. generated by scripts/integration_tables.py from build/rfi_partition/views/rfi_partition.lef
+
+=========== ==== ==== ====== ========= ======= ==========
+ports       pins edge layer  from (um) to (um) pitch (um)
+=========== ==== ==== ====== ========= ======= ==========
+cfg_bypass  1    west Metal3 11.34     11.34   none
+rbk_* (36)  36   west Metal3 12.18     41.58   0.84
+scan_* (6)  6    west Metal3 42.42     46.62   0.84
+sts_* (2)   2    west Metal3 47.46     48.30   0.84
+wgt_done    1    west Metal3 49.14     49.14   none
+inv_* (72)  72   west Metal3 54.18     113.82  0.84
+clk         1    west Metal3 114.66    114.66  none
+rst_n       1    west Metal3 115.50    115.50  none
+smp_* (139) 139  west Metal3 122.22    238.14  0.84
+out_* (97)  97   east Metal3 100.38    181.02  0.84
+=========== ==== ==== ====== ========= ======= ==========
+
+The pin tables of this section, the strap tables of section 5 and the SRAM
+instance table of section 7 are generated by ``scripts/integration_tables.py``
+from the final DEF, LEF abstracts and netlists named in the comment above
+each table. The script fails if a pin of the DEF differs from the abstract,
+a pin is off the die edge, a supply net has no strap, the netlists do not
+hold 13 SRAMs or a test pin of an SRAM is not tied.
+
+5 Power
+=======
+
+The top's supply pins, VDD and VSS, are horizontal TopMetal2 straps that
+carry power only. The power grid settings of the top give them a width of
+4 um, a pitch of 40 um for each net and an offset of 10 um. The straps in
+the final DEF and the LEF abstract are listed below, with their centres
+in y.
+
+.. generated by scripts/integration_tables.py from build/vsetin_rfi/layout/final.def, build/vsetin_rfi/views/vsetin_rfi.lef
+
+=== ========= ============ ========== ====== ========== ========= ========== =================
+net layer     direction    width (um) straps first (um) last (um) pitch (um) runs from-to (um)
+=== ========= ============ ========== ====== ========== ========= ========== =================
+VDD TopMetal2 west to east 4.00       54     30.00      2150.00   40.00      0.00 to 3234.24
+VSS TopMetal2 west to east 2.00       1      2158.00    2158.00   none       163.70 to 3189.90
+VSS TopMetal2 west to east 4.00       54     10.00      2130.00   40.00      0.00 to 3234.24
+=== ========= ============ ========== ====== ========== ========= ========== =================
+
+The chip grid must feed both ends of each 4 um strap, on TopMetal2 at the
+west edge (x = 0) and at the east edge (x = 3234.24 um). The abstract
+obstructs every layer up to TopMetal2 over the whole die, so the straps can
+be reached only at their ends. A strap fed at one end only sees about four
+times the drop at its far end that sign-off assumed at its middle.
+
+The VSS strap at y = 2158 um is 2 um wide and runs from x = 163.7 to
+3189.9 um, so it reaches neither edge and is joined to the grid only through
+the TopMetal1 straps below it. The supply source list of the top's sign-off
+nevertheless includes its two ends. The supply pins also hold the Metal1
+rail ends at both edges, which are not meant for connection. The top's VSS
+TopMetal1 straps run 0.63 um past the south and north die edges
+(y = -0.63 to 2162.79 um), and the abstract's obstruction covers the same
+range, so the chip must keep that margin clear.
+
+The partition's supply pins are vertical TopMetal1 straps, which the top's
+TopMetal2 straps cross and join. They are listed below in the partition's
+coordinates. The 0.63 um overhang of its VSS straps falls in the channels
+between partitions.
+
+.. generated by scripts/integration_tables.py from build/rfi_partition/views/rfi_partition.lef
+
+=== ========= ============== ========== ====== ========== ========= ========== ================================
+net layer     direction      width (um) straps first (um) last (um) pitch (um) runs from-to (um)
+=== ========= ============== ========== ====== ========== ========= ========== ================================
+VDD TopMetal1 south to north 2.20       39     51.40      2924.20   75.60      0.00 to 453.60
+VSS TopMetal1 south to north 2.20       40     13.60      2962.00   75.60      -0.63 to 453.60, -0.63 to 454.23
+=== ========= ============== ========== ====== ========== ========= ========== ================================
+
+The static IR drop limit is 3% of a rail, shared as 1.5% for the top and
+1.5% for the partition, because the drops add (vsetin-rfi block
+specification, section 7.2). Sign-off holds each level to 1.5%. It measures
+the top from ideal supplies at the strap ends and the partition from ideal
+supplies at its TopMetal1 pins, so the 3% covers the block from the strap
+ends to its cells. The drop in the chip grid up to the strap ends is not
+part of it and must be budgeted at chip level. The last whole sign-off of
+the signed-off layouts read 0.371% for the top (Top setup and die area
+closed, section 4) and 0.096% for the partition (Partition sign-off run,
+section 1). The layout that the current scripts build has not been through
+the IR check.
+
+6 Test
+======
+
+6.1 Modes and rules
+-------------------
+
+Scan uses ``scan_en``, ``scan_mode``, ``scan_in[8:0]`` and
+``scan_out[8:0]``. The constraints time two modes, func (scan_mode = 0,
+scan_en = 0) and shift (scan_mode = 1, scan_en = 1), with both clocks at
+25 MHz in shift (vsetin-rfi block specification, section 6). Capture runs
+with scan_mode high and scan_en low and is not a mode of its own. The rules
+below apply to the chip's test controller.
+
+* scan_mode must be held high for the whole of a scan test, through shift
+  and capture, because it bypasses the reset synchronizers (section 2.3).
+  scan_out is low whenever scan_mode is low, through an AND gate beside
+  each scan_out pin.
+* scan_en drives the scan enable of every scan flop and the test enable of
+  the clock gates (other than the SRAM capture gates) directly, without
+  scan_mode. It must be held low in functional operation.
+* rst_n and presetn must be held high while the chains shift.
+
+6.2 Chains
+----------
+
+Chains 0 to 7 hold the core domain, two through each partition, and chain 8
+holds the pclk domain. Each chain holds the flops of one clock, because the
+stitch groups flops by the clock port behind their clock pin. A core chain
+runs from its scan_in pin through the top flops nearest that pin, through
+one partition chain, through a second group of top flops and an AND gate to
+its scan_out pin. The chains of the final netlists are listed below, with
+the lengths that ``scripts/scan_shift.py`` reported.
+
+===== ===== ============ ============= ============================= ========= ========= ======
+chain clock scan-in      scan-out      partition chain               top flops partition length
+                                                                               flops
+===== ===== ============ ============= ============================= ========= ========= ======
+0     clk   scan_in[0]   scan_out[0]   u_partition_0, scan_in[0]     564       2794      3358
+1     clk   scan_in[1]   scan_out[1]   u_partition_0, scan_in[1]     564       2795      3359
+2     clk   scan_in[2]   scan_out[2]   u_partition_1, scan_in[0]     564       2794      3358
+3     clk   scan_in[3]   scan_out[3]   u_partition_1, scan_in[1]     564       2795      3359
+4     clk   scan_in[4]   scan_out[4]   u_partition_2, scan_in[0]     564       2794      3358
+5     clk   scan_in[5]   scan_out[5]   u_partition_2, scan_in[1]     564       2795      3359
+6     clk   scan_in[6]   scan_out[6]   u_partition_3, scan_in[0]     564       2794      3358
+7     clk   scan_in[7]   scan_out[7]   u_partition_3, scan_in[1]     562       2795      3357
+8     pclk  scan_in[8]   scan_out[8]   none                          86        0         86
+===== ===== ============ ============= ============================= ========= ========= ======
+
+``scripts/scan_shift.py`` was run as ``make scan-shift`` runs it, on the
+final netlists of the layout that the current scripts build. It follows
+each chain from its scan_in port into the scan data input (SCD) of a scan
+flop and on from that flop's Q, through buffers, hold delay cells and the
+scan_out AND gate, and fails on an inversion, a fork, a loop or a wrong
+scan_out port. Where a chain enters a partition's scan_in pin, it adds the
+length of that partition chain, traced the same way in the partition's
+netlist, and resumes at the matching scan_out pin. All 4,596 scan flops of
+the top and all 5,589 of the partition are on a chain. The script then
+shifted a 96-bit pattern through every chain of both levels in a four-state
+simulation of the netlists, with no wrong bit.
+
+6.3 Flops outside the chains
+----------------------------
+
+The flops that stay plain, counted in the final netlists, are listed below.
+
+========== ======================================== ===== ==========================================
+level      flops                                    count reason
+========== ======================================== ===== ==========================================
+top        stage_1 and stage_2 of u_core_reset,     12    Synchronizer stages. The first stage
+           u_apb_reset, u_apb_bridge.u_ack_sync,          samples a signal of the other clock or a
+           u_apb_bridge.u_busy_sync,                      reset pin, so its capture is not
+           u_apb_bridge.u_core_reset_sync and             predictable.
+           u_regs.u_req_sync
+top        u_refcov.u_refcov_ram.rdata[63:0]        64    SRAM read registers. Their clock gate
+                                                          opens only after a read and its test
+                                                          enable is tied low, so they receive no
+                                                          shift clock.
+partition  u_xcov_ram_0.rdata[63:0],                176   SRAM read registers, as above. Bits
+           u_xcov_ram_1.rdata[63:0],                      63:48 of the weight SRAM's output are
+           u_weight_ram.rdata[47:0]                       unused and were removed in synthesis.
+========== ======================================== ===== ==========================================
+
+The SRAM arrays and their read registers are therefore not covered by the
+chains, and the macros' BIST ports are tied off (section 7), so the chip
+has no test access to the memories.
+
+7 Memories
+==========
+
+Each of the 13 memories is a RM_IHPSG13_1P_512x64_c2_bm_bist macro inside
+``rfi_sram_512x64``. The macro has a single port, so its test pins are the
+A_BIST port and A_DLY, and it has no B_DLY. The pins outside the functional
+port and their ties in ``rtl/ihp/rfi_sram_512x64.sv`` are listed below, with
+the functions that the kit's datasheet of the macro gives (Macro Interface
+Signal List).
+
+================================== ========================================== =========
+pins                               function                                   tied to
+================================== ========================================== =========
+A_BIST_EN                          selects the BIST port in place of the A    0
+                                   port
+A_BIST_CLK                         BIST clock                                 0
+A_BIST_MEN, A_BIST_WEN, A_BIST_REN BIST memory, write and read enables        0
+A_BIST_ADDR, A_BIST_DIN, A_BIST_BM BIST address, data and bit mask            0
+A_DLY                              internal timing adjustment, to be tied to  1
+                                   1 by the kit's recommendation
+A_BM[63:0]                         bit mask of the A port                     all 1
+================================== ========================================== =========
+
+Every SRAM instance in the final netlists of both levels is listed below,
+with the value that reaches each pin group through buffers from its tie
+cells. The twelve partition instances come from the one partition netlist
+that each u_partition_p instantiates.
+
+.. generated by scripts/integration_tables.py from build/vsetin_rfi/layout/final.v, build/rfi_partition/layout/final.v
+
+================================== ========= ========= ========================= ==================== ===== ==== ============ =========
+instance                           level     A_BIST_EN A_BIST_CLK, MEN, WEN, REN A_BIST_ADDR, DIN, BM A_DLY A_BM tie cells    reachable
+================================== ========= ========= ========================= ==================== ===== ==== ============ =========
+u_refcov.u_refcov_ram.u_macro      top       0         0                         0                    1     1    tiehi, tielo no
+u_partition_0/u_weight_ram.u_macro partition 0         0                         0                    1     1    tiehi, tielo no
+u_partition_0/u_xcov_ram_0.u_macro partition 0         0                         0                    1     1    tiehi, tielo no
+u_partition_0/u_xcov_ram_1.u_macro partition 0         0                         0                    1     1    tiehi, tielo no
+u_partition_1/u_weight_ram.u_macro partition 0         0                         0                    1     1    tiehi, tielo no
+u_partition_1/u_xcov_ram_0.u_macro partition 0         0                         0                    1     1    tiehi, tielo no
+u_partition_1/u_xcov_ram_1.u_macro partition 0         0                         0                    1     1    tiehi, tielo no
+u_partition_2/u_weight_ram.u_macro partition 0         0                         0                    1     1    tiehi, tielo no
+u_partition_2/u_xcov_ram_0.u_macro partition 0         0                         0                    1     1    tiehi, tielo no
+u_partition_2/u_xcov_ram_1.u_macro partition 0         0                         0                    1     1    tiehi, tielo no
+u_partition_3/u_weight_ram.u_macro partition 0         0                         0                    1     1    tiehi, tielo no
+u_partition_3/u_xcov_ram_0.u_macro partition 0         0                         0                    1     1    tiehi, tielo no
+u_partition_3/u_xcov_ram_1.u_macro partition 0         0                         0                    1     1    tiehi, tielo no
+================================== ========= ========= ========================= ==================== ===== ==== ============ =========
+
+No test pin of any SRAM can be reached from a port, because every one is
+tied. A memory test from the chip would need a change of the RTL.
