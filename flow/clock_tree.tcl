@@ -67,15 +67,20 @@ foreach iterm $sinks {
 puts "Trunk: [llength $taps] taps for [llength $sinks] sinks"
 
 # Each SRAM clock pin and each clock gate gets a buffer of its own beside
-# its tap, on the tap's input, outside the leaf trees, so that it can be set
+# it, on its tap's input, outside the leaf trees, so that it can be set
 # apart from the registers of the tap: the SRAMs ahead of their registers,
-# the gates earlier by their own delay and tree.
+# the gates earlier by their own delay and tree. Where the clock port itself
+# is the tap, as for pclk, the buffer stands at the port instead, because
+# the port's driver would otherwise carry the wire to a gate far inside.
 proc own_driver {pin name} {
     set tap_net [$pin getNet]
     foreach iterm [$tap_net getITerms] {
         if {[$iterm isOutputSignal]} { set tap_net [[[$iterm getInst] findITerm A] getNet] }
     }
     lassign [$pin getAvgXY] found x y
+    foreach bterm [$tap_net getBTerms] {
+        lassign [$bterm getFirstPinLocation] found x y
+    }
     set driver [odb::dbInst_create $::block $::trunk_master $name]
     $driver setLocation $x $y
     $driver setPlacementStatus PLACED
@@ -496,7 +501,7 @@ detailed_placement
 apply_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_design -slew_margin 10 -cap_margin 10
+repair_rules -slew_margin 10 -cap_margin 10
 repair_setup $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -13,7 +13,7 @@ foreach {layer share} $layer_adjustments {
 global_route -congestion_report_file $stage_dir/congestion.rpt -allow_congestion -verbose
 
 estimate_parasitics -global_routing
-repair_design -slew_margin 20 -cap_margin 20
+repair_rules -slew_margin 20 -cap_margin 20
 hold_reset_trees 1
 repair_timing -setup -setup_margin $setup_margin
 hold_reset_trees 0

@@ -14,9 +14,82 @@ global_placement -timing_driven -routability_driven -density $place_density \
 source flow/scan_stitch.tcl
 
 # ----------------------------------------------------------------------------
+# Constant nets
+# ----------------------------------------------------------------------------
+# Timing-driven placement buffers the tie cells' nets, which reach every
+# register without a reset, as trees of up to 340 buffers and inverters.
+# The timer holds constant nets at no slew, so no repair sees them, while
+# sign-off reads the trees' slews against the limit. The trees are taken
+# out, their loads go back to a tie cell of their value, and design repair
+# then gives the loads tie cells of their own.
+proc constant_loads {net value} {
+    set loads {}
+    set cells {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^sg13g2_(buf|inv)_} $master -> kind]} {
+            set output [lindex [lmap pin [$inst getITerms] { expr {[$pin isOutputSignal] ? $pin : [continue]} }] 0]
+            if {[$output getNet] eq "NULL"} continue
+            lassign [constant_loads [$output getNet] [expr {$kind eq "inv" ? !$value : $value}]] below below_cells
+            lappend cells $inst {*}$below_cells
+            lappend loads {*}$below
+        } else {
+            lappend loads [list $iterm $value]
+        }
+    }
+    return [list $loads $cells]
+}
+
+set block [ord::get_db_block]
+set tie_nets {}
+set removed 0
+set ties [lmap inst [$block getInsts] { expr {[string match sg13g2_tie* [[$inst getMaster] getName]] ? $inst : [continue]} }]
+foreach tie $ties {
+    regexp {^sg13g2_tie(hi|lo)$} [[$tie getMaster] getName] -> kind
+    set net [[lindex [lmap pin [$tie getITerms] { expr {[$pin isOutputSignal] ? $pin : [continue]} }] 0] getNet]
+    if {$net eq "NULL"} continue
+    set value [expr {$kind eq "hi"}]
+    if {![dict exists $tie_nets $value]} { dict set tie_nets $value [list $net $tie] }
+    lassign [constant_loads $net $value] loads cells
+    if {[llength $cells] == 0} continue
+    set nets [lmap cell $cells { [lindex [lmap pin [$cell getITerms] { expr {[$pin isOutputSignal] ? $pin : [continue]} }] 0] getNet }]
+    if {[llength [concat {*}[lmap tree_net $nets { $tree_net getBTerms }]]]} continue
+    foreach load $loads {
+        lassign $load iterm load_value
+        if {![dict exists $tie_nets $load_value]} {
+            set master [expr {$load_value ? "sg13g2_tiehi" : "sg13g2_tielo"}]
+            set new_tie [odb::dbInst_create $block [[ord::get_db] findMaster $master] constant_tie_$load_value]
+            $new_tie setLocation {*}[$tie getLocation]
+            $new_tie setPlacementStatus PLACED
+            set new_net [odb::dbNet_create $block constant_tie_${load_value}_net]
+            [$new_tie findITerm [expr {$load_value ? "L_HI" : "L_LO"}]] connect $new_net
+            dict set tie_nets $load_value [list $new_net $new_tie]
+        }
+        $iterm disconnect
+        $iterm connect [lindex [dict get $tie_nets $load_value] 0]
+    }
+    foreach cell $cells { odb::dbInst_destroy $cell }
+    foreach tree_net $nets { odb::dbNet_destroy $tree_net }
+    incr removed [llength $cells]
+}
+puts "Constant nets: $removed buffers and inverters taken out"
+
+# ----------------------------------------------------------------------------
 # Port buffers
 # ----------------------------------------------------------------------------
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
+# Each port keeps its buffer alone on its net. Setup repair once took the
+# buffer of rst_n out and hung a register on the port beside a new one.
+# Ports under case analysis get no buffer here and stay free for repair.
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} continue
+    set master [[[lindex [$net getITerms] 0] getInst] getMaster]
+    if {[string match {sg13g2_buf_*} [$master getName]]} { $net setDoNotTouch 1 }
+}
 
 # ----------------------------------------------------------------------------
 # Reset trunk
@@ -117,7 +190,7 @@ if {$reset_trunk_source ne ""} {
 # Repair and legalization
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
-repair_design -slew_margin 10 -cap_margin 10
+repair_rules -slew_margin 10 -cap_margin 10
 repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
 detailed_placement

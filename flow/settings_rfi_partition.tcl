@@ -64,6 +64,7 @@ set antenna_margin      10
 # hold, so it is repaired once more on its extracted wires as the top is.
 set routed_setup_margin 0.1
 set routed_hold_margin  0.1
+set routed_gate_ceiling 0
 set fill_cells          {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
 # ----------------------------------------------------------------------------

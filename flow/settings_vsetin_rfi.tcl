@@ -160,16 +160,16 @@ proc compare_name {a b} { string compare [$a getName] [$b getName] }
 # wires; routed, their mean comes about 0.15 ns later. A partition tap holds
 # the partition's clock pin and the copy registers beside it, and the tree
 # builder sets it by the partition's latest flop, which lies about 0.17 ns
-# after the partition's mean. The partition taps therefore aim 0.3 ns later
-# than the top's trees, so that both levels centre on the same arrival.
-# The filterbank and beamformer port registers aim at 4.88 ns, inside their
-# window of 4.8 to 5.0 ns, because both neighbours are balanced to 5.1 ns.
-# Their taps come out about 0.11 and 0.17 ns later than the target once
-# routed. The SRAM leads its registers by 0.3 ns, which keeps the spread
-# within the skew limit with the port registers that late.
+# after the partition's mean. The partition taps aim 0.37 ns later than the
+# top's trees, which puts the partitions' SRAM clock pins at the start of
+# their window of 4.25 to 4.40 ns. The filterbank and beamformer port
+# registers belong in 4.8 to 5.0 ns, because both neighbours are balanced to
+# 5.1 ns. The filterbank taps aim 0.28 ns after the target. The east
+# strip's taps come out about 0.3 ns later than they aim once routed, so
+# they aim only 0.09 ns after it. The SRAM leads its registers by 0.3 ns.
 set clock_target        4.45
 set balance_to_latest   0
-set tap_offsets         {clock_trunk_partition_* 0.3 clock_trunk_fb_* 0.28 clock_trunk_east_* 0.24}
+set tap_offsets         {clock_trunk_partition_* 0.37 clock_trunk_fb_* 0.28 clock_trunk_east_* 0.09}
 set partition_tap_inset 10.0
 set sram_lead           0.3
 set balance_tolerance   0.06
@@ -195,4 +195,9 @@ set antenna_margin      10
 # bank paths.
 set routed_setup_margin 0.35
 set routed_hold_margin  0.2
+
+# Gated trees whose routed mean lies above this lose cells of their own
+# delay chain before the routed repair.
+set routed_gate_ceiling 4.85
+
 set fill_cells          {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

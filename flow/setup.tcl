@@ -167,6 +167,27 @@ proc hold_reset_trees {held} {
     foreach net [reset_tree_nets] { $net setDoNotTouch $held }
 }
 
+# The flow's constraints hold scan_mode at 0, and the timer gives the nets
+# that carry a constant no slew, so design repair would leave the scan_mode
+# tree unbuffered, while sign-off reads its slews in both modes. Design
+# repair and the slew count run with that case analysis lifted.
+set case_ports {scan_mode}
+
+proc repair_rules {args} {
+    set ports [get_ports $::case_ports]
+    unset_case_analysis $ports
+    repair_design {*}$args
+    set_case_analysis 0 $ports
+}
+
+proc slew_violations {} {
+    set ports [get_ports $::case_ports]
+    unset_case_analysis $ports
+    set count [sta::max_slew_violation_count]
+    set_case_analysis 0 $ports
+    return $count
+}
+
 # Repair can string long chains of rebuffer cells along a late side path
 # and then stop on it. The chains on failing paths are taken out, and the
 # paths repaired again.
@@ -186,7 +207,7 @@ proc repair_setup {margin args} {
         puts "Repair: [llength $names] rebuffer cells taken off failing paths"
         remove_buffers {*}$names
         estimate_parasitics -placement
-        repair_design -slew_margin 10 -cap_margin 10
+        repair_rules -slew_margin 10 -cap_margin 10
         repair_timing -setup -setup_margin $margin {*}$args
     }
     hold_reset_trees 0
