@@ -234,7 +234,8 @@ handoff-check: handoff
 # ----------------------------------------------------------------------------
 # The command's verdicts and the project's own checks all run; any failure
 # fails the target at the end. Each whole run records its figures in
-# runs/signoff.csv; SIGNOFF_FLAGS="--release --record" runs the release bars.
+# runs/signoff.csv. The release is a run of its own after a recorded one,
+# SIGNOFF_FLAGS=--release, which holds the figures to the record.
 # The sky130 reference is judged on the checks that a synthesized netlist
 # can take: design, bench and size (mapping and cell count).
 SIGNOFF_FLAGS ?= --record

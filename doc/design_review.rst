@@ -58,8 +58,8 @@ R11  minor    Port registers at 4.7 ns pass sign-off but   Clock arrival windows
               lose 0.4 ns at integration against blocks    specification.
               balanced to 5.1 ns.
 R12  minor    scan_out leaves partition pins up to         Chains start and end on top flops beside the timing in both modes, scan shift
-              1,900 um from the south edge and cannot meet south edge, and scan_out is forced low     simulation
-              8 ns in the func mode.                       when scan_mode is 0.
+              1,900 um from the south edge and cannot meet south edge, and scan_out is forced low when  simulation
+              8 ns in the func mode.                       scan_mode is 0.
 R13  minor    At LANES = 3 the interval is 8 cycles, as at LANES = 3 is not used.                       none needed
               2, so the third lane adds cells for nothing.
 ==== ======== ============================================ ============================================ ==================================
@@ -119,7 +119,7 @@ concrete cases run on the RTL. Each fault is entered below with its fix.
 id   severity failing case                                 fix                                          covered by
 ==== ======== ============================================ ============================================ ==================================
 F1   serious  A restart within about 40 cycles of a burst  A new burst takes the bank other than the    case ``restart`` (stop inside a
-              end flipped the partition's sum bank back to one being stored, as in the refcov.         last-frame burst, restart after
+              end flipped the partition's sum bank back to one being stored, as in the refcov.          last-frame burst, restart after
               the one still being stored, corrupting C.                                                 exactly START_GAP cycles)
 F2   serious  The weight cache fetched a channel only when The cache fetches again when the weight      case ``restart`` (pauses of 150 to
               smp_channel changed, so after a restart or   former writes the channel it holds.          330 cycles after a last-frame

@@ -144,10 +144,47 @@ report_worst_slack -max -digits 3
 # Nets that the new routes left over the slew limit are repaired once more
 # on their extracted wires. A wider margin in the first round buffered the
 # long reset trunk to the east strip instead and took 0.5 ns of recovery.
+# Design repair leaves clock nets alone, so a tree pin that reads over the
+# clock limit gets a repeater half way along its wire: a gate's tree once
+# carried 1.4 mm to one branch at 0.42 ns, and a larger driver did not help.
+proc clock_slew_pins {} {
+    with_output_to_variable text {report_check_types -max_slew -violators}
+    set pins {}
+    foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+        set iterm [[ord::get_db_block] findITerm $pin]
+        if {$iterm eq "NULL" || ![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} continue
+        lappend pins $iterm
+    }
+    return $pins
+}
+
 set slew_violations [slew_violations]
-puts "Repair: $slew_violations slew violations after routing"
-if {$slew_violations > 0} {
+set clock_pins [clock_slew_pins]
+puts "Repair: $slew_violations slew violations after routing, [llength $clock_pins] clock pins over the clock limit"
+if {$slew_violations > 0 || [llength $clock_pins]} {
     global_route -start_incremental
+    set block [ord::get_db_block]
+    set repeater_master [[ord::get_db] findMaster $trunk_cell]
+    foreach iterm $clock_pins {
+        set net [$iterm getNet]
+        set driver ""
+        foreach other [$net getITerms] { if {[$other isOutputSignal]} { set driver $other } }
+        if {$driver eq ""} continue
+        lassign [$driver getAvgXY] found driver_x driver_y
+        lassign [$iterm getAvgXY] found load_x load_y
+        set name clock_repeater_[incr repeater_count]
+        set repeater [odb::dbInst_create $block $repeater_master $name]
+        $repeater setLocation [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}]
+        $repeater setPlacementStatus PLACED
+        [$repeater findITerm A] connect $net
+        set repeater_net [odb::dbNet_create $block ${name}_net]
+        $repeater_net setSigType CLOCK
+        [$repeater findITerm X] connect $repeater_net
+        $iterm disconnect
+        $iterm connect $repeater_net
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        puts "Repair: $name before [[$iterm getInst] getName]"
+    }
     repair_rules -slew_margin 10 -cap_margin 10
     detailed_placement
     global_route -end_incremental
@@ -156,6 +193,6 @@ if {$slew_violations > 0} {
         -top_routing_layer [lindex [split $signal_layers -] 1]
     check_antennas -report_file $stage_dir/repair_antenna.rpt
     extract_corners repair
-    puts "Repair: [slew_violations] slew violations after the second round"
+    puts "Repair: [slew_violations] slew violations and [llength [clock_slew_pins]] clock pins over the limit after the second round"
 }
 save_stage repair

@@ -168,8 +168,21 @@ foreach clock [lsort -unique [lmap chain $scan_chains { lindex $chain 2 }]] {
         set port_net [[$block findBTerm $output] getNet]
         cut_driver $port_net
         if {$gated} {
-            set gate [odb::dbInst_create $block $gate_master "scan_out_gate_[string map {[ _ ] {}} $output]"]
             set place [port_place $output]
+
+            # The flow holds scan_mode at 0, so it never times the gated path
+            # and repairs no hold on it. Its hold delay is built in instead.
+            foreach master $::scan_out_hold_cells {
+                set delay [odb::dbInst_create $block [$db findMaster $master] "scan_out_hold_[string map {[ _ ] {}} $output]_[incr hold_count]"]
+                $delay setLocation [expr {round([lindex $place 0] * $dbu)}] [expr {round(([lindex $place 1] + $::scan_gate_offset) * $dbu)}]
+                $delay setPlacementStatus PLACED
+                [$delay findITerm A] connect $net
+                set net [odb::dbNet_create $block "[$delay getName]_net"]
+                [$delay findITerm X] connect $net
+                set_dont_touch [get_cells [$delay getName]]
+            }
+
+            set gate [odb::dbInst_create $block $gate_master "scan_out_gate_[string map {[ _ ] {}} $output]"]
             $gate setLocation [expr {round([lindex $place 0] * $dbu)}] [expr {round(([lindex $place 1] + $::scan_gate_offset) * $dbu)}]
             $gate setPlacementStatus PLACED
             [$gate findITerm A] connect $net
