@@ -169,6 +169,17 @@ if {$reset_trunk_source ne ""} {
         }
         foreach child $children { reset_node $child $net }
     }
+    # The synchronizer's last stage, the bypass mux and the inverters after
+    # them stand beside the trunk's root. Placed by their loads alone, they
+    # once went to the middle of the south band, 2.4 ns of wire from the root.
+    lassign [clock_trunk] root_name root_x root_y
+    foreach net [reset_tree $reset_trunk_source] {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            [$iterm getInst] setLocation [expr {round($root_x * $dbu)}] [expr {round(($root_y + $reset_trunk_offset) * $dbu)}]
+        }
+    }
+
     set loads [lmap iterm [$reset_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
     reset_node [clock_trunk] $reset_net
     foreach iterm $loads {

@@ -6,9 +6,9 @@
 # flip-flops of that clock, the nearest to its anchor, runs from the input
 # port through them, enters and leaves a hardened block by the pins that
 # through names ({instance in out}, or empty), and ends on its output port,
-# through an AND with scan_mode where gated is 1. With a block, the share
-# is split at the block: the first half nearest the input port, the second
-# nearest the output.
+# through an AND with the level's scan_out_enable where gated is 1. With a
+# block, the share is split at the block: the first half nearest the input
+# port, the second nearest the output.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -168,25 +168,12 @@ foreach clock [lsort -unique [lmap chain $scan_chains { lindex $chain 2 }]] {
         set port_net [[$block findBTerm $output] getNet]
         cut_driver $port_net
         if {$gated} {
-            set place [port_place $output]
-
-            # The flow holds scan_mode at 0, so it never times the gated path
-            # and repairs no hold on it. Its hold delay is built in instead.
-            foreach master $::scan_out_hold_cells {
-                set delay [odb::dbInst_create $block [$db findMaster $master] "scan_out_hold_[string map {[ _ ] {}} $output]_[incr hold_count]"]
-                $delay setLocation [expr {round([lindex $place 0] * $dbu)}] [expr {round(([lindex $place 1] + $::scan_gate_offset) * $dbu)}]
-                $delay setPlacementStatus PLACED
-                [$delay findITerm A] connect $net
-                set net [odb::dbNet_create $block "[$delay getName]_net"]
-                [$delay findITerm X] connect $net
-                set_dont_touch [get_cells [$delay getName]]
-            }
-
             set gate [odb::dbInst_create $block $gate_master "scan_out_gate_[string map {[ _ ] {}} $output]"]
+            set place [port_place $output]
             $gate setLocation [expr {round([lindex $place 0] * $dbu)}] [expr {round(([lindex $place 1] + $::scan_gate_offset) * $dbu)}]
             $gate setPlacementStatus PLACED
             [$gate findITerm A] connect $net
-            [$gate findITerm B] connect [[$block findBTerm scan_mode] getNet]
+            [$gate findITerm B] connect [[$block findBTerm $::scan_out_enable] getNet]
             set gate_net [odb::dbNet_create $block "[$gate getName]_net"]
             [$gate findITerm X] connect $gate_net
 

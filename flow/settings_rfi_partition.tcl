@@ -72,14 +72,13 @@ set fill_cells          {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 # ----------------------------------------------------------------------------
 # Synchronizer and reset stages stay out of the chains, and so do the SRAM
 # read registers, whose clock gate has no test enable. scan_out is forced
-# low outside shift, as at the top, because a chain may end on a register
-# without a reset and the port would then be unknown after reset.
+# low while scan_en is low, because a chain may end on a register without a
+# reset and the port would then be unknown after reset. scan_mode, which
+# the top gates with, is held at 0 for the timing views, and the views
+# would then carry no arc to scan_out.
 set scan_exclude        {*u_reset_sync* *u_sync* *stage_1* *stage_2* *_ram_*.rdata* *_ram.rdata*}
 set scan_gate_offset    30.0
-
-# The port needs 0.5 ns of hold after the partition's clock, which the
-# gated chain end, untimed in the flow, gets from two delay cells.
-set scan_out_hold_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1}
+set scan_out_enable     scan_en
 set scan_chains         {
     {scan_in[0] scan_out[0] clk {} 1}
     {scan_in[1] scan_out[1] clk {} 1}

@@ -74,7 +74,7 @@ lappend scan_chains {scan_in[8] scan_out[8] pclk {} 1}
 # The scan_out gates stand this far inside the die from their pins, clear
 # of the edge rail's via stacks.
 set scan_gate_offset    30.0
-set scan_out_hold_cells {}
+set scan_out_enable     scan_mode
 
 # ----------------------------------------------------------------------------
 # Placement and repair
