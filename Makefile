@@ -175,17 +175,24 @@ views: $(foreach l,$(LEVELS),$(l)-views)
 # One folder a level holds the views above, the final netlist, the SPEF of
 # each corner and an SDC of each mode and corner that stands alone, with the
 # clock arrival of the final layout resolved into the port delays. The
-# manifest names the commit and whether the work tree was clean.
+# manifest names the commit and whether the work tree was clean. The SPEF
+# is sign-off's own extraction of the level, the one that the signed-off
+# slack was read on, so the hand-off needs the level's sign-off run; the
+# flow's extraction differed from it by up to 75 ps of slack.
 HANDOFF             := $(BUILD)/handoff
 HANDOFF_MODES       := func shift
 HANDOFF_CORNERS     := slow typ fast
 HANDOFF_SDC_THREADS := 1
+SIGNOFF_CORNER_slow := slow_1p08V_125C
+SIGNOFF_CORNER_typ  := typ_1p20V_25C
+SIGNOFF_CORNER_fast := fast_1p32V_m40C
 
 # $(call handoff,LEVEL,BLOCK_VIEWS,BLOCK_LIBS)
 define handoff
 $(HANDOFF)/$(1)/$(1)_%.sdc: $(BUILD)/$(1)/layout/final.odb flow/handoff_sdc.tcl constraints/$(1).sdc $(3)
 	mkdir -p $$(@D) $(HANDOFF)/logs
 	LEVEL=$(1) MODE=$$(word 1,$$(subst _, ,$$*)) CORNER=$$(word 2,$$(subst _, ,$$*)) \
+	  SPEF=$(BUILD)/signoff/$(1)/parasitics/$$(SIGNOFF_CORNER_$$(word 2,$$(subst _, ,$$*))).spef \
 	  PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_VIEWS='$(2)' HANDOFF_SDC=$$@ \
 	  sta -no_init -exit -threads $(HANDOFF_SDC_THREADS) flow/handoff_sdc.tcl > $(HANDOFF)/logs/$(1)_$$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF)/logs/$(1)_$$*.log; exit 1; }
@@ -195,10 +202,8 @@ handoff-$(1): $(1)-views $(BUILD)/$(1)/layout/final.odb \
 	cp $(BUILD)/$(1)/final.gds $(HANDOFF)/$(1)/$(1).gds
 	cp $(BUILD)/$(1)/views/$(1).lef $(HANDOFF)/$(1)/$(1).lef
 	cp $(BUILD)/$(1)/layout/final.v $(HANDOFF)/$(1)/$(1).v
-	for corner in $(HANDOFF_CORNERS); do \
-	  cp $(BUILD)/$(1)/views/$(1)_$$$$corner.lib $(HANDOFF)/$(1)/$(1)_$$$$corner.lib && \
-	  cp $(BUILD)/$(1)/layout/final_$$$$corner.spef $(HANDOFF)/$(1)/$(1)_$$$$corner.spef || exit 1; \
-	done
+	$(foreach c,$(HANDOFF_CORNERS),cp $(BUILD)/$(1)/views/$(1)_$(c).lib $(HANDOFF)/$(1)/$(1)_$(c).lib && \
+	  cp $(BUILD)/signoff/$(1)/parasitics/$(SIGNOFF_CORNER_$(c)).spef $(HANDOFF)/$(1)/$(1)_$(c).spef && ) true
 	cd $(HANDOFF)/$(1) && changes="$$$$(git -C $(CURDIR) status --porcelain --untracked-files=no)" && { \
 	  echo "# $(1) hand-off views of commit $$$$(git -C $(CURDIR) rev-parse HEAD)"; \
 	  if [ -z "$$$$changes" ]; then echo "# work tree clean"; \
