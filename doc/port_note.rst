@@ -53,8 +53,11 @@ unmapped cells              none          none
 slack at 7.843 ns (est.)    -1.50 ns      -0.48 ns      sky130_reference
 =========================== ============= ============= =================
 
-The IHP figures are 4 x 31,344 partition cells and 25,964 top cells; the
-partition is mapped at the balanced goal and the top for speed. Both builds
+The IHP figures of the table are 4 x 31,344 partition cells and 25,964
+top cells. After layout, release 1.0 (runs/release_signoff, run 29) holds
+41,013 placed cells in each partition and 44,715 in the top, 208,767 in
+the whole block, against 31,341 and 25,683 synthesized cells in that
+run's synthesis. The partition is mapped at the balanced goal and the top for speed. Both builds
 synthesized the RTL as of commit 59f361a, the last change to rtl/. The sky130
 figures come from one flat synthesis of the same RTL.
 

@@ -34,9 +34,11 @@ partition_signoff (balanced, PASS)    sign-off     +0.733   0       +0.065   n/a
 top_closure (run 8, PASS)             sign-off     +0.485   0       +0.190   798        0       6.993 mm2 die
 top_closure (run 9, PASS, clean)      sign-off     +0.436   0       +0.036   631        0       6.993 mm2 die
 integration_closure (run 12)          detail route +0.545   0       +0.201   174        0       6.993 mm2 die
+integration_closure (run 28)          detail route +0.550   0       +0.201   457        0       6.993 mm2 die
+release_signoff (run 29, partition)   sign-off     +0.718   0       +0.104   1          0       1.347 mm2 die
+release_signoff (run 29, top, PASS)   sign-off     +0.557   0       +0.177   457        0       6.993 mm2 die
 ===================================== ============ ======== ======= ======== ========== ======= ==============
 
 The layout pictures beside this file (vsetin_rfi_layout.png and
-rfi_partition_layout.png) show the layouts of top_closure run 9 and of the
-balanced partition, drawn by flow/picture.tcl with the cells coloured by
-unit.
+rfi_partition_layout.png) show the layouts of release_signoff run 29,
+drawn by flow/picture.tcl with the cells coloured by unit.

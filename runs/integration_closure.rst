@@ -16,7 +16,10 @@ set no transition limit, reached detailed routing with 631 tracks of
 global routing overflow, and was timed by the flow on parasitics that
 differed from sign-off's. The runs below were made on a scratch build of
 the same scripts. Runs 10 to 12 are the layouts of the committed scripts
-at each step; run 12 is the layout that commit 5b5a293 builds.
+at each step; run 12 is the layout that commit 5b5a293 builds. Runs 14 to
+28 follow in sections 6 to 8, and run 28 is the layout that commit 55ed0a0
+builds. Its whole sign-off from a clean checkout is run 29
+(runs/release_signoff).
 
 2 Port registers against the neighbours
 =======================================
@@ -132,12 +135,136 @@ the other partitions then met, and both were taken back. Run 12 reaches
 detailed routing with 174 tracks of overflow, and detailed routing ends
 with no violation. The overflow is not brought to zero.
 
-6 Not run
-=========
+6 Constant nets and the electrical miss
+=======================================
 
-No whole sign-off run was made on the layouts of commit 5b5a293 in this
-work, so the block is signed off only on the layouts of run 9 (commit
-9ad7735). Run 12 had sign-off's slack and electrical checks of the top
-and the project's flat check started on it; the release run, the handoff
-read-back against a whole run, and gate-level simulation of the new bench
-runs were not made.
+The six RESET_B pins of run 12 belong to registers without a reset.
+Synthesis ties the RESET_B pin of every such register to one tie cell (1,596
+pins at the top, 847 in the partition). Timing-driven global placement
+buffered these constant nets into trees of 337 to 380 buffers and
+inverters, and design repair kept 219 of them in the partition and 356 at
+the top. The flow's timer propagates no slew on a net that carries a
+constant, so no repair saw these trees, while sign-off's electrical check
+reads their slews. An inverter of one tree drove the six pins at 1.281 ns.
+
+The placement stage now takes these trees out after global placement (339
+cells in the partition, 362 at the top in run 20), connects their loads
+back to a tie cell of their value, and design repair then gives the loads
+tie cells of their own. The same blind spot held for ``scan_mode``, which
+the flow's constraints hold at 0. With the trees gone, sign-off read
+``u_partition_1/scan_mode`` at 1.45 ns against the partition pin's limit of
+1.254 ns (run 14). Design repair and the routed slew count now run with that
+case analysis lifted.
+
+Two more misses came with these changes and were fixed at their cause:
+
+* Setup repair took the port buffer of the partition's ``rst_n`` out and
+  hung the retiming register on the port beside a new buffer, which
+  sign-off's port buffer check failed (run 16). The port nets are now held
+  after the port buffers are placed.
+* The own drivers of the pclk clock gates stood beside the gates, so the
+  pclk port's driver carried the wire to a gate 485 um inside the die, at
+  0.73 ns of slew against the clock limit of 0.40 ns (run 14, flow
+  report). Where the clock port is the tap, the own driver now stands at
+  the port.
+
+7 Clock balance after the changes
+=================================
+
+Each of the changes above moved the top's placement, and the clock arrival
+of the port registers and of the refcov's gated trees moved with it by up
+to 0.3 ns. The flat check then failed (run 16)::
+
+    FAIL  func slow  insertion: latest 5.158 ns at u_output_stage.bf_data[135]$_DFF_PP0_/CLK (late arrival 5.415 ns), limit 5.1 ns
+    FAIL  func slow  skew of clk: 0.976 ns, 4.182 ns at u_partition_2/u_weight_ram.u_macro/A_CLK to 5.158 ns at u_output_stage.bf_data[135]$_DFF_PP0_/CLK, limit 0.8 ns
+
+The beamformer port registers lay at 5.012 to 5.158 ns and the partitions'
+SRAM clock pins at 4.182 to 4.288 ns, early of their window of 4.25 to
+4.40 ns. The east strip's taps now aim 0.09 ns after the top's target in
+place of 0.24 ns, and the partition taps 0.37 ns in place of 0.3 ns.
+
+The refcov bank gates' trees (368 registers each) then came out at a mean
+of 5.061 and 5.161 ns once routed, 0.2 to 0.3 ns later than in run 17,
+although they were balanced to the same target on estimated wires, and
+the latest sink reached 5.200 ns (run 18). The routed repair stage now
+trims these trees: where a gated tree's routed mean at the slow corner lies
+above 4.85 ns, cells of the gate's own delay chain are taken out, the one
+whose delay lies nearest the excess first, and the top is routed and
+extracted again before the repair. In run 20 six cells came out of six
+chains. The bank 1 gate's chain held one cell only, so that tree stayed
+0.124 ns above the ceiling and held the latest sink. In run 25, on the
+layout of section 8, one cell came out.
+
+The table gives the flat check's figures at the slow corner for the runs
+named (register and SRAM figures are mid arrivals of each group).
+
+========================== =========== =========== =========== =========== ===========
+figure (flat, func, slow)  run 12      run 16      run 18      run 20      run 28
+========================== =========== =========== =========== =========== ===========
+latest clk sink            4.992 ns    5.158 ns    5.200 ns    5.064 ns    5.005 ns
+clk skew                   0.752 ns    0.976 ns    0.934 ns    0.797 ns    0.688 ns
+fb port registers          4.853-4.906 4.869-4.996 4.767-4.807 4.766-4.806 4.847-4.902
+bf port registers          4.914-4.992 5.012-5.158 4.970-5.021 4.990-5.042 4.739-4.815
+partition SRAM clock pins  4.239-4.332 4.182-4.288 4.266-4.403 4.267-4.405 4.318-4.411
+bf hold against 5.1 ns     +0.179 ns   +0.364 ns   +0.490 ns   +0.509 ns   +0.386 ns
+========================== =========== =========== =========== =========== ===========
+
+The port registers and SRAM clock pins still move by up to 0.2 ns from one
+layout to the next, since the trees are balanced on estimated wires. The
+windows of section 7.3 of the specification are targets; the insertion,
+skew and neighbour checks that bind passed in run 28 with 0.095, 0.112
+and 0.386 ns to spare.
+
+8 Partition scan output, clock repeaters and the reset source
+=============================================================
+
+The first whole run of these scripts (commit b88f606, run 21) failed the
+project's reset check on the partition::
+
+    FAIL  scan_out: 64 cycles after reset, 58 unknown, first 0x at 211.8 ns
+
+Chains are stitched by place, and with the new placement chain 0 ended on
+a register without a reset. The partition's scan_out was first gated with
+scan_mode, as the top's is. The flow holds scan_mode at 0, so it no longer
+timed the chain end, and sign-off read its output hold in shift mode at
+-0.244 ns (fast, run 22). Two delay cells in front of the gate mended that
+(run 25), but the second whole run (commit 5f5a543, run 26) then failed
+sign-off's check of unconstrained endpoints at the top, on the eight top
+scan flops behind the partitions' scan_out: the timing views are written
+with scan_mode at 0, so they held no arc to scan_out. scan_en, which the
+views and the flow leave free, now gates the partition's scan_out, the
+path is timed and repaired in the flow as before, and the delay cells are
+gone (run 27). scan_out is low after reset, since scan_en is.
+
+The new partition views moved the top, and the flat check then read one
+clock pin over the limit (run 23)::
+
+    FAIL  func slow  clock-path slew: 46515 pins, worst 0.421 ns at clkbuf_1_0_0__00631_/A, 1 over 0.400 ns clkbuf_1_0_0__00631_/A
+
+The tree of the sequencer's solver stamp gate carried 1.4 mm of wire from
+its root buffer to one branch. Sizing the buf_8 up to a buf_16 left the
+pin over the limit (run 24), since the wire sets the slew. The routed
+repair now puts a repeater half way along any clock wire whose load reads
+over the limit, and in run 25 the worst clock-path slew was 0.302 ns.
+
+In run 27 sign-off's recovery check missed by 9 ps at seven RESET_B pins
+of the east strip::
+
+    fail recovery/func/slow_1p08V_125C: -0.009336 ns (at least 0), u_core_reset.stage_2$_DFF_PN0_/Q to u_output_stage.bf_data[383]$_DFF_PP0_/RESET_B; 7 of 3076 endpoints miss, by 0.06454 ns in all
+
+Global placement had put the reset synchronizer's last stage and the scan
+bypass mux in the middle of the south band, by their loads, 1.9 mm from the
+reset trunk's root, and 17 repeaters (2.4 ns) carried the reset back to the
+root. They are now placed at the root, and in run 28 the flow's worst
+recovery slack was +1.17 ns.
+
+9 Whole sign-off and what was not run
+=====================================
+
+The layouts of run 28 were signed off whole from a clean checkout in run
+29 (runs/release_signoff): SIGNOFF PASS at both levels, in the recording
+and in the release runs, and every own check passed. The global routing
+overflow of the top stands at 457 tracks (section 5), the windows of the
+specification's section 7.3 are not all held (section 7), and the scratch
+runs between 12 and 28 had partial sign-off runs only. The project's
+four-state simulation runs were not repeated on these netlists.

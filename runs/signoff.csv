@@ -5,34 +5,34 @@ rfi_partition,bench_sample_interval_cycles,4
 rfi_partition,bench_stream_end_ns,386968
 rfi_partition,bench_stream_start_ns,1153
 rfi_partition,bench_weight_update_cycles,326
-rfi_partition,cell_area_um2,694162
+rfi_partition,cell_area_um2,706573
 rfi_partition,core_area_um2,1.34708e+06
 rfi_partition,die_area_um2,1.34708e+06
 rfi_partition,excepted_endpoints,0
 rfi_partition,exceptions,2
-rfi_partition,hold_slack_ns,0.06478
+rfi_partition,hold_slack_ns,0.103703
 rfi_partition,period_ns,7.843
-rfi_partition,power_mw,43.8786
-rfi_partition,setup_slack_ns,0.732596
+rfi_partition,power_mw,41.8426
+rfi_partition,setup_slack_ns,0.717868
 rfi_partition,synth_cells,31341
-rfi_partition,timed_endpoints,33292
-rfi_partition,wire_length_um,2.08189e+06
+rfi_partition,timed_endpoints,33290
+rfi_partition,wire_length_um,2.09405e+06
 vsetin_rfi,bench_cycles,49186
 vsetin_rfi,bench_latency_cycles,13
 vsetin_rfi,bench_sample_interval_cycles,4
 vsetin_rfi,bench_stream_end_ns,386968
 vsetin_rfi,bench_stream_start_ns,1153
 vsetin_rfi,bench_weight_update_cycles,326
-vsetin_rfi,cell_area_um2,668962
+vsetin_rfi,cell_area_um2,690192
 vsetin_rfi,core_area_um2,6.99294e+06
 vsetin_rfi,die_area_um2,6.99294e+06
 vsetin_rfi,excepted_endpoints,1032
 vsetin_rfi,exceptions,13
-vsetin_rfi,hold_slack_ns,0.035712
+vsetin_rfi,hold_slack_ns,0.177484
 vsetin_rfi,max_delays_ns,13
 vsetin_rfi,period_ns,7.843
-vsetin_rfi,power_mw,220.828
-vsetin_rfi,setup_slack_ns,0.436037
-vsetin_rfi,synth_cells,25959
+vsetin_rfi,power_mw,211.665
+vsetin_rfi,setup_slack_ns,0.557045
+vsetin_rfi,synth_cells,25683
 vsetin_rfi,timed_endpoints,24469
-vsetin_rfi,wire_length_um,3.09532e+06
+vsetin_rfi,wire_length_um,2.96579e+06
