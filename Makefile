@@ -288,7 +288,7 @@ integration-tables:
 	@mkdir -p $(CHECKS)
 	python3 scripts/integration_tables.py --def $(BUILD)/$(TOP)/layout/final.def --lef $(BUILD)/$(TOP)/views/$(TOP).lef \
 	  --block-lef $(BUILD)/$(PARTITION)/views/$(PARTITION).lef --netlist $(BUILD)/$(TOP)/layout/final.v \
-	  --block-netlist $(BUILD)/$(PARTITION)/layout/final.v > $(CHECKS)/integration_tables.rst
+	  --block-netlist $(BUILD)/$(PARTITION)/layout/final.v --doc doc/integration.rst > $(CHECKS)/integration_tables.rst
 
 early-%:
 	signoff run signoff/$*.toml --early $(firstword $(wildcard $(BUILD)/$*/layout/place.def) $(BUILD)/$*/synth/synth.v)

@@ -43,23 +43,26 @@ kit (IHP slow_1p08V_125C, sky130 ss_100C_1v60). The IHP figures count the
 partition once for each of its four copies. They are taken before scan
 insertion, the clock tree and repair.
 
-=========================== ============= ============= =================
+=========================== ============= ============= ========================
 figure                      IHP SG13G2    sky130        run
-=========================== ============= ============= =================
-cells                       151,340       168,413       make synth, sky130
-registers                   27,732        27,728        make synth, sky130
+=========================== ============= ============= ========================
+cells                       151,047       168,387       run 29, sky130 reference
+registers                   27,732        27,728        run 29, sky130 reference
 SRAM macros                 13            26
 unmapped cells              none          none
-slack at 7.843 ns (est.)    -1.50 ns      -0.48 ns      sky130_reference
-=========================== ============= ============= =================
+slack at 7.843 ns (est.)    -1.50 ns      -0.48 ns      run 29, sky130 reference
+=========================== ============= ============= ========================
 
-The IHP figures of the table are 4 x 31,344 partition cells and 25,964
-top cells. After layout, release 1.0 (runs/release_signoff, run 29) holds
-41,013 placed cells in each partition and 44,715 in the top, 208,767 in
-the whole block, against 31,341 and 25,683 synthesized cells in that
-run's synthesis. The partition is mapped at the balanced goal and the top for speed. Both builds
-synthesized the RTL as of commit 59f361a, the last change to rtl/. The sky130
-figures come from one flat synthesis of the same RTL.
+The IHP figures come from the synthesis of release 1.0 (Release sign-off
+run, run 29), which gave 31,341 cells in each partition and 25,683 in the
+top, 151,047 in the whole block. After layout, the same run holds 41,013
+placed cells in each partition and 44,715 in the top, 208,767 in the whole
+block. The partition is mapped at the balanced goal and the top for speed.
+The sky130 figures come from one flat synthesis of the same RTL (sky130
+reference build, frozen RTL). Both builds synthesized the RTL as of commit
+59f361a, the last change to rtl/. Cells are counted as sign-off counts
+them, without the SRAM macros, which have a row of their own, and without
+the top's four partition instances.
 
 The slack figures are synthesis estimates with ideal clocks, before repair.
 The IHP levels are timed again in the layout (runs/). The sky130 build is held
