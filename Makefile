@@ -170,6 +170,46 @@ $(foreach l,$(LEVELS),$(eval $(call views,$(l))))
 views: $(foreach l,$(LEVELS),$(l)-views)
 
 # ----------------------------------------------------------------------------
+# Release 1.0.1: supply ECO
+# ----------------------------------------------------------------------------
+# Release 1.0.1 changes only supply metal of release 1.0's routed databases
+# (flow/eco_supply.tcl), and routes again the few signal nets that the new
+# shapes meet. Each level's eco/ folder holds its database, GDS and views,
+# and the top reads the partition's new abstract and timing views. The
+# stages above stay as release 1.0 left them, so that make rebuilds the
+# ECO's start.
+# $(call eco,LEVEL,BLOCK_VIEWS,BLOCK_FILES,BLOCK_LEFS,BLOCK_GDS)
+define eco
+$(1)_ECO_ENV := LEVEL=$(1) RESULTS_DIR=$(BUILD)/$(1)/eco PLATFORM_DIR=$(PLATFORM_DIR) \
+                FLOW_SDC=constraints/$(1)_flow.sdc BLOCK_VIEWS='$(2)' RELEASE_DEF=$(BUILD)/$(1)/layout/final.def
+
+$(BUILD)/$(1)/eco/final.odb: $(BUILD)/$(1)/layout/final.odb flow/eco_supply.tcl $$($(1)_COMMON) $(3)
+	mkdir -p $$(@D) && $$($(1)_ECO_ENV) $$(call layout,flow/eco_supply.tcl,$$(@D)/final.log)
+$(BUILD)/$(1)/eco/final.gds: $(BUILD)/$(1)/eco/final.odb flow/gds.py $(4) $(5)
+	$$(call gds_merge,$(BUILD)/$(1)/eco/final.def,$$@,$(BUILD)/$(1)/eco/gds.log,$(IHP_LEFS) $(4),$(GDS_INPUTS) $(5))
+$(BUILD)/$(1)/eco/views/$(1).lef: $(BUILD)/$(1)/eco/final.odb flow/views.tcl flow/clip_abstract.py constraints/$(1)_views.sdc
+	mkdir -p $$(@D)
+	$$($(1)_ECO_ENV) VIEWS_DIR=$$(@D) VIEW_CORNER=none $$(call layout,flow/views.tcl,$$(@D)/abstract.log)
+	python3 flow/clip_abstract.py $$@ $$@
+$(BUILD)/$(1)/eco/views/$(1)_%.lib: $(BUILD)/$(1)/eco/final.odb flow/views.tcl constraints/$(1)_views.sdc
+	mkdir -p $$(@D)
+	$$($(1)_ECO_ENV) VIEWS_DIR=$$(@D) VIEW_CORNER=$$* $$(call layout,flow/views.tcl,$$(@D)/$$*.log)
+$(BUILD)/$(1)/eco/final.png: $(BUILD)/$(1)/eco/final.odb flow/picture.tcl
+	$$(call picture,$(BUILD)/$(1)/eco/final.def,$$@,$(4))
+$(1)-eco: $(BUILD)/$(1)/eco/views/$(1).lef $(foreach c,slow typ fast,$(BUILD)/$(1)/eco/views/$(1)_$(c).lib) $(BUILD)/$(1)/eco/final.gds
+endef
+
+PARTITION_ECO_VIEWS := $(BUILD)/$(PARTITION)/eco/views
+PARTITION_ECO_BLOCK := $(PARTITION) $(PARTITION_ECO_VIEWS)/$(PARTITION).lef $(PARTITION_ECO_VIEWS)/$(PARTITION)
+PARTITION_ECO_LIBS  := $(foreach c,slow typ fast,$(PARTITION_ECO_VIEWS)/$(PARTITION)_$(c).lib)
+
+$(eval $(call eco,$(PARTITION),,,,))
+$(eval $(call eco,$(TOP),$(PARTITION_ECO_BLOCK),$(PARTITION_ECO_VIEWS)/$(PARTITION).lef $(PARTITION_ECO_LIBS),$(PARTITION_ECO_VIEWS)/$(PARTITION).lef,$(BUILD)/$(PARTITION)/eco/final.gds))
+
+.PHONY: eco $(foreach l,$(LEVELS),$(l)-eco)
+eco: $(foreach l,$(LEVELS),$(l)-eco)
+
+# ----------------------------------------------------------------------------
 # Hand-off set
 # ----------------------------------------------------------------------------
 # One folder a level holds the views above, the final netlist, the SPEF of
@@ -189,21 +229,21 @@ SIGNOFF_CORNER_fast := fast_1p32V_m40C
 
 # $(call handoff,LEVEL,BLOCK_VIEWS,BLOCK_LIBS)
 define handoff
-$(HANDOFF)/$(1)/$(1)_%.sdc: $(BUILD)/$(1)/layout/final.odb flow/handoff_sdc.tcl constraints/$(1).sdc $(3)
+$(HANDOFF)/$(1)/$(1)_%.sdc: $(BUILD)/$(1)/eco/final.odb flow/handoff_sdc.tcl constraints/$(1).sdc $(3)
 	mkdir -p $$(@D) $(HANDOFF)/logs
 	LEVEL=$(1) MODE=$$(word 1,$$(subst _, ,$$*)) CORNER=$$(word 2,$$(subst _, ,$$*)) \
-	  SPEF=$(BUILD)/signoff/$(1)/parasitics/$$(SIGNOFF_CORNER_$$(word 2,$$(subst _, ,$$*))).spef \
+	  NETLIST=$(BUILD)/$(1)/eco/final.v SPEF=$(BUILD)/signoff/$(1)-eco/parasitics/$$(SIGNOFF_CORNER_$$(word 2,$$(subst _, ,$$*))).spef \
 	  PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_VIEWS='$(2)' HANDOFF_SDC=$$@ \
 	  sta -no_init -exit -threads $(HANDOFF_SDC_THREADS) flow/handoff_sdc.tcl > $(HANDOFF)/logs/$(1)_$$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF)/logs/$(1)_$$*.log; exit 1; }
 
-handoff-$(1): $(1)-views $(BUILD)/$(1)/layout/final.odb \
+handoff-$(1): $(1)-eco $(BUILD)/$(1)/eco/final.odb \
               $(foreach m,$(HANDOFF_MODES),$(foreach c,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(m)_$(c).sdc))
-	cp $(BUILD)/$(1)/final.gds $(HANDOFF)/$(1)/$(1).gds
-	cp $(BUILD)/$(1)/views/$(1).lef $(HANDOFF)/$(1)/$(1).lef
-	cp $(BUILD)/$(1)/layout/final.v $(HANDOFF)/$(1)/$(1).v
-	$(foreach c,$(HANDOFF_CORNERS),cp $(BUILD)/$(1)/views/$(1)_$(c).lib $(HANDOFF)/$(1)/$(1)_$(c).lib && \
-	  cp $(BUILD)/signoff/$(1)/parasitics/$(SIGNOFF_CORNER_$(c)).spef $(HANDOFF)/$(1)/$(1)_$(c).spef && ) true
+	cp $(BUILD)/$(1)/eco/final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp $(BUILD)/$(1)/eco/views/$(1).lef $(HANDOFF)/$(1)/$(1).lef
+	cp $(BUILD)/$(1)/eco/final.v $(HANDOFF)/$(1)/$(1).v
+	$(foreach c,$(HANDOFF_CORNERS),cp $(BUILD)/$(1)/eco/views/$(1)_$(c).lib $(HANDOFF)/$(1)/$(1)_$(c).lib && \
+	  cp $(BUILD)/signoff/$(1)-eco/parasitics/$(SIGNOFF_CORNER_$(c)).spef $(HANDOFF)/$(1)/$(1)_$(c).spef && ) true
 	cd $(HANDOFF)/$(1) && changes="$$$$(git -C $(CURDIR) status --porcelain --untracked-files=no)" && { \
 	  echo "# $(1) hand-off views of commit $$$$(git -C $(CURDIR) rev-parse HEAD)"; \
 	  if [ -z "$$$$changes" ]; then echo "# work tree clean"; \
@@ -211,7 +251,7 @@ handoff-$(1): $(1)-views $(BUILD)/$(1)/layout/final.odb \
 	  sha256sum $(1).gds $(1).lef $(1).v $(1)_*.lib $(1)_*.spef $(1)_*.sdc; } > manifest.txt
 endef
 $(eval $(call handoff,$(PARTITION),,))
-$(eval $(call handoff,$(TOP),$(PARTITION_BLOCK),$(foreach c,$(HANDOFF_CORNERS),$(PARTITION_VIEWS)/$(PARTITION)_$(c).lib)))
+$(eval $(call handoff,$(TOP),$(PARTITION_ECO_BLOCK),$(PARTITION_ECO_LIBS)))
 
 .PHONY: handoff handoff-check $(foreach l,$(LEVELS),handoff-$(l))
 handoff: $(foreach l,$(LEVELS),handoff-$(l))
@@ -229,7 +269,8 @@ handoff-check: handoff
 	for run in $(HANDOFF_RUNS); do \
 	  IFS=/ read mode corner parasitics <<< "$$run"; log=$(CHECKS)/handoff/$(l)_$${mode}_$${corner}_$$parasitics.log; \
 	  LEVEL=$(l) MODE=$$mode CORNER=$$corner PARASITICS=$$parasitics PLATFORM_DIR=$(PLATFORM_DIR) \
-	    HANDOFF_DIR=$(HANDOFF)/$(l) SIGNOFF_DIR=$(BUILD)/signoff/$(l) BLOCK_LIBS='$(HANDOFF_LIBS_$(l))' \
+	    HANDOFF_DIR=$(HANDOFF)/$(l) SIGNOFF_DIR=$(BUILD)/signoff/$(l)-eco SIGNED_GDS=build/$(l)/eco/final.gds \
+	    BLOCK_LIBS='$(HANDOFF_LIBS_$(l))' \
 	    sta -no_init -exit scripts/handoff_check.tcl > $$log 2>&1 || status=1; \
 	  grep -E '^(PASS|FAIL)' $$log || { echo "FAIL  $(l) $$mode $$corner $$parasitics: no result in $$log"; status=1; }; \
 	done; ) exit $$status
@@ -238,22 +279,24 @@ handoff-check: handoff
 # Sign-off
 # ----------------------------------------------------------------------------
 # The command's verdicts and the project's own checks all run; any failure
-# fails the target at the end. Each whole run records its figures in
+# fails the target at the end. Release 1.0.1, the supply ECO, is signed off
+# under its own configurations (signoff/*_eco.toml), which hold the frozen
+# parts to release 1.0's routed layouts. Each whole run records its figures in
 # runs/signoff.csv. The release is a run of its own after a recorded one,
 # SIGNOFF_FLAGS=--release, which holds the figures to the record.
 # The sky130 reference is judged on the checks that a synthesized netlist
 # can take: design, bench and size (mapping and cell count).
 SIGNOFF_FLAGS ?= --record
-signoff: views sky130
+signoff: eco sky130
 	status=0; \
-	signoff run signoff/$(PARTITION).toml $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(PARTITION)_eco.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(TOP)_eco.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/$(TOP)_sky130.toml --only design,bench,size --out $(BUILD)/signoff/$(TOP)_sky130 || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
-# Own checks on the final layouts
+# Own checks on the layouts of release 1.0.1
 # ----------------------------------------------------------------------------
 CHECKS := $(BUILD)/checks
 .PHONY: own-checks scan-shift reset-x flat-timing integration-tables
@@ -267,17 +310,19 @@ own-checks:
 	exit $$status
 
 scan-shift:
-	python3 scripts/scan_shift.py --level $(PARTITION) --netlist $(BUILD)/$(PARTITION)/layout/final.v --work $(CHECKS)/scan_shift/$(PARTITION)
-	python3 scripts/scan_shift.py --level $(TOP) --netlist $(BUILD)/$(TOP)/layout/final.v --block-netlist $(BUILD)/$(PARTITION)/layout/final.v --work $(CHECKS)/scan_shift/$(TOP)
+	python3 scripts/scan_shift.py --level $(PARTITION) --netlist $(BUILD)/$(PARTITION)/eco/final.v --work $(CHECKS)/scan_shift/$(PARTITION)
+	python3 scripts/scan_shift.py --level $(TOP) --netlist $(BUILD)/$(TOP)/eco/final.v --block-netlist $(BUILD)/$(PARTITION)/eco/final.v --work $(CHECKS)/scan_shift/$(TOP)
 
 reset-x:
-	python3 scripts/reset_x.py --level $(PARTITION) --netlist $(BUILD)/$(PARTITION)/layout/final.v --work $(CHECKS)/reset_x/$(PARTITION)
-	python3 scripts/reset_x.py --level $(TOP) --netlist $(BUILD)/$(TOP)/layout/final.v --block-netlist $(BUILD)/$(PARTITION)/layout/final.v --work $(CHECKS)/reset_x/$(TOP)
+	python3 scripts/reset_x.py --level $(PARTITION) --netlist $(BUILD)/$(PARTITION)/eco/final.v --work $(CHECKS)/reset_x/$(PARTITION)
+	python3 scripts/reset_x.py --level $(TOP) --netlist $(BUILD)/$(TOP)/eco/final.v --block-netlist $(BUILD)/$(PARTITION)/eco/final.v --work $(CHECKS)/reset_x/$(TOP)
 
 flat-timing:
 	@mkdir -p $(CHECKS)/flat_timing; status=0; \
 	for mode in func shift; do for corner in slow fast; do \
 	  CORNER=$$corner SIGNOFF_MODE=$$mode PLATFORM_DIR=$(PLATFORM_DIR) REPORT_DIR=$(CHECKS)/flat_timing/$${mode}_$$corner \
+	  TOP_NETLIST=$(BUILD)/$(TOP)/eco/final.v TOP_SPEF=$(BUILD)/$(TOP)/eco/final_$$corner.spef \
+	  BLOCK_NETLIST=$(BUILD)/$(PARTITION)/eco/final.v BLOCK_SPEF=$(BUILD)/$(PARTITION)/eco/final_$$corner.spef \
 	    sta -no_init -exit scripts/flat_timing.tcl > $(CHECKS)/flat_timing/$${mode}_$$corner.log 2>&1 || status=1; \
 	  grep -E '^(PASS|FAIL|NOTE)' $(CHECKS)/flat_timing/$${mode}_$$corner.log; \
 	done; done; exit $$status
@@ -286,9 +331,9 @@ flat-timing:
 # final layouts and checked against the abstracts.
 integration-tables:
 	@mkdir -p $(CHECKS)
-	python3 scripts/integration_tables.py --def $(BUILD)/$(TOP)/layout/final.def --lef $(BUILD)/$(TOP)/views/$(TOP).lef \
-	  --block-lef $(BUILD)/$(PARTITION)/views/$(PARTITION).lef --netlist $(BUILD)/$(TOP)/layout/final.v \
-	  --block-netlist $(BUILD)/$(PARTITION)/layout/final.v --doc doc/integration.rst > $(CHECKS)/integration_tables.rst
+	python3 scripts/integration_tables.py --def $(BUILD)/$(TOP)/eco/final.def --lef $(BUILD)/$(TOP)/eco/views/$(TOP).lef \
+	  --block-lef $(PARTITION_ECO_VIEWS)/$(PARTITION).lef --netlist $(BUILD)/$(TOP)/eco/final.v \
+	  --block-netlist $(BUILD)/$(PARTITION)/eco/final.v --doc doc/integration.rst > $(CHECKS)/integration_tables.rst
 
 early-%:
 	signoff run signoff/$*.toml --early $(firstword $(wildcard $(BUILD)/$*/layout/place.def) $(BUILD)/$*/synth/synth.v)
@@ -300,7 +345,7 @@ EQUIV_CLOCKS_$(TOP)       := clk pclk
 EQUIV_HELD_$(PARTITION)   := scan_en scan_mode scan_in[0] scan_in[1]
 EQUIV_HELD_$(TOP)         := scan_en scan_mode $(foreach i,0 1 2 3 4 5 6 7 8,scan_in[$(i)])
 equivalence-%: $(BUILD)/%/synth/synth.v
-	$(call equivalence,$*,$(BUILD)/$*/equivalence,$(firstword $(wildcard $(BUILD)/$*/layout/final.v) $<),$(BUILD)/$*/synth,$(BUILD)/$*/files.txt,$(IHP_SLOW_LIBS),$(if $(filter $(TOP),$*),$(PARTITION)),$(EQUIV_CLOCKS_$*),scan_out,$(EQUIV_HELD_$*))
+	$(call equivalence,$*,$(BUILD)/$*/equivalence,$(firstword $(wildcard $(BUILD)/$*/eco/final.v $(BUILD)/$*/layout/final.v) $<),$(BUILD)/$*/synth,$(BUILD)/$*/files.txt,$(IHP_SLOW_LIBS),$(if $(filter $(TOP),$*),$(PARTITION)),$(EQUIV_CLOCKS_$*),scan_out,$(EQUIV_HELD_$*))
 
 # ----------------------------------------------------------------------------
 # Simulation and model

@@ -16,6 +16,7 @@ set platform    $::env(PLATFORM_DIR)
 set handoff_dir $::env(HANDOFF_DIR)
 set signoff_dir $::env(SIGNOFF_DIR)
 set block_libs  [expr {[info exists ::env(BLOCK_LIBS)] ? $::env(BLOCK_LIBS) : ""}]
+set signed_path [expr {[info exists ::env(SIGNED_GDS)] ? $::env(SIGNED_GDS) : "build/$level/final.gds"}]
 set sram_cell   RM_IHPSG13_1P_512x64_c2_bm_bist
 set tolerance   0.005
 
@@ -93,8 +94,8 @@ foreach file $handed {
 }
 
 set figures [file_text $report]
-if {![regexp "\"build/$level/final.gds\":\\s*\"(\[0-9a-f\]+)\"" $figures match signed_gds]} {
-    result 0 "report.json: no sha256 of build/$level/final.gds among the inputs"
+if {![regexp "\"$signed_path\":\\s*\"(\[0-9a-f\]+)\"" $figures match signed_gds]} {
+    result 0 "report.json: no sha256 of $signed_path among the inputs"
 } elseif {$signed_gds ne [sha256 $gds]} {
     result 0 "report.json: signed off another layout than $gds"
 }
