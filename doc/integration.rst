@@ -175,7 +175,7 @@ its LEF abstract. Spans are pin centres, in y on the west
 and east edges and in x on the south edge.
 
 .. table generated: top-pins
-   by scripts/integration_tables.py from build/vsetin_rfi/layout/final.def, build/vsetin_rfi/views/vsetin_rfi.lef
+   by scripts/integration_tables.py from build/vsetin_rfi/eco/final.def, build/vsetin_rfi/eco/views/vsetin_rfi.lef
 
 ================ ==== ===== ====== ========= ======= ========== ==============
 ports            pins edge  layer  from (um) to (um) pitch (um) order
@@ -218,7 +218,7 @@ outputs on the east edge. Its pin groups are listed below, in y from the
 partition's south edge.
 
 .. table generated: partition-pins
-   by scripts/integration_tables.py from build/rfi_partition/views/rfi_partition.lef
+   by scripts/integration_tables.py from build/rfi_partition/eco/views/rfi_partition.lef
 
 =========== ==== ==== ====== ========= ======= ==========
 ports       pins edge layer  from (um) to (um) pitch (um)
@@ -252,44 +252,49 @@ the final DEF and the LEF abstract are listed below, with their centres
 in y.
 
 .. table generated: top-straps
-   by scripts/integration_tables.py from build/vsetin_rfi/layout/final.def, build/vsetin_rfi/views/vsetin_rfi.lef
+   by scripts/integration_tables.py from build/vsetin_rfi/eco/final.def, build/vsetin_rfi/eco/views/vsetin_rfi.lef
 
 === ========= ============ ========== ====== ========== ========= ========== =================
 net layer     direction    width (um) straps first (um) last (um) pitch (um) runs from-to (um)
 === ========= ============ ========== ====== ========== ========= ========== =================
 VDD TopMetal2 west to east 4.00       54     30.00      2150.00   40.00      0.00 to 3234.24
-VSS TopMetal2 west to east 2.00       1      2158.00    2158.00   none       163.70 to 3189.90
+VSS TopMetal2 west to east 2.00       1      2158.00    2158.00   none       0.00 to 3234.24  
 VSS TopMetal2 west to east 4.00       54     10.00      2130.00   40.00      0.00 to 3234.24
 === ========= ============ ========== ====== ========== ========= ========== =================
 
-The chip grid must feed both ends of each 4 um strap, on TopMetal2 at the
-west edge (x = 0) and at the east edge (x = 3234.24 um). The abstract
-obstructs every layer up to TopMetal2 over the whole die, so the straps can
-be reached only at their ends. A strap fed at one end only sees about four
+The chip grid must feed both ends of each strap, on TopMetal2 at the west
+edge (x = 0) and at the east edge (x = 3234.24 um). The abstract obstructs
+every layer up to TopMetal2 over the whole die, so the straps can be
+reached only at their ends. A strap fed at one end only sees about four
 times the drop at its far end that sign-off assumed at its middle.
 
-The VSS strap at y = 2158 um is 2 um wide and runs from x = 163.7 to
-3189.9 um, so it reaches neither edge and is joined to the grid only through
-the TopMetal1 straps below it. The top's sign-off therefore feeds only the
-strap ends at the west and east edges. The supply pins also hold the Metal1
-rail ends at both edges, which are not meant for connection. The top's VSS
-TopMetal1 straps run 0.63 um past the south and north die edges
-(y = -0.63 to 2162.79 um), and the abstract's obstruction covers the same
-range, so the chip must keep that margin clear.
+The VSS strap at y = 2158 um is 2 um wide. It joins the short TopMetal1
+straps over the two rows north of the last partition, which the 4 um
+straps do not cross, and it runs from edge to edge and is fed like the
+others. The supply pins also hold the Metal1 rail ends at both edges,
+which are not meant for connection.
+
+Every supply shape on Metal2 and above lies inside the die, and so does
+the abstract's obstruction on those layers. The outermost rows reach past
+the die as standard cell rows do. Their Metal1 rails, of the cells and of
+the grid, reach 0.22 um past the south and north edges, and the cells'
+well, implant and active layers up to 0.27 um past the die's edges (table
+below). The abstract's Metal1 obstruction covers that range, and the chip
+must keep its own Metal1 and base layers that far from the block.
 
 The partition's supply pins are vertical TopMetal1 straps, which the top's
 TopMetal2 straps cross and join. They are listed below in the partition's
-coordinates. The 0.63 um overhang of its VSS straps falls in the channels
-between partitions.
+coordinates and end at its outline. The Metal1 rails of its outermost rows
+reach 0.22 um into the channels between partitions.
 
 .. table generated: partition-straps
-   by scripts/integration_tables.py from build/rfi_partition/views/rfi_partition.lef
+   by scripts/integration_tables.py from build/rfi_partition/eco/views/rfi_partition.lef
 
 === ========= ============== ========== ====== ========== ========= ========== ================================
 net layer     direction      width (um) straps first (um) last (um) pitch (um) runs from-to (um)
 === ========= ============== ========== ====== ========== ========= ========== ================================
 VDD TopMetal1 south to north 2.20       39     51.40      2924.20   75.60      0.00 to 453.60
-VSS TopMetal1 south to north 2.20       40     13.60      2962.00   75.60      -0.63 to 453.60, -0.63 to 454.23
+VSS TopMetal1 south to north 2.20       40     13.60      2962.00   75.60      0.00 to 453.60                  
 === ========= ============== ========== ====== ========== ========= ========== ================================
 
 The static IR drop limit is 3% of a rail, shared as 1.5% for the top and
@@ -417,7 +422,7 @@ cells. The twelve partition instances come from the one partition netlist
 that each u_partition_p instantiates.
 
 .. table generated: srams
-   by scripts/integration_tables.py from build/vsetin_rfi/layout/final.v, build/rfi_partition/layout/final.v
+   by scripts/integration_tables.py from build/vsetin_rfi/eco/final.v, build/rfi_partition/eco/final.v
 
 ================================== ========= ========= ========================= ==================== ===== ==== ============ =========
 instance                           level     A_BIST_EN A_BIST_CLK, MEN, WEN, REN A_BIST_ADDR, DIN, BM A_DLY A_BM tie cells    reachable
