@@ -307,6 +307,8 @@ own-checks:
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	$(MAKE) --no-print-directory handoff-check || status=1; \
 	$(MAKE) --no-print-directory integration-tables || status=1; \
+	$(MAKE) --no-print-directory metal-only || status=1; \
+	$(MAKE) --no-print-directory outline || status=1; \
 	exit $$status
 
 scan-shift:
@@ -334,6 +336,96 @@ integration-tables:
 	python3 scripts/integration_tables.py --def $(BUILD)/$(TOP)/eco/final.def --lef $(BUILD)/$(TOP)/eco/views/$(TOP).lef \
 	  --block-lef $(PARTITION_ECO_VIEWS)/$(PARTITION).lef --netlist $(BUILD)/$(TOP)/eco/final.v \
 	  --block-netlist $(BUILD)/$(PARTITION)/eco/final.v --doc doc/integration.rst > $(CHECKS)/integration_tables.rst
+
+# ----------------------------------------------------------------------------
+# Metal-only ECO against its release
+# ----------------------------------------------------------------------------
+# The release is each level's layout/ folder and its GDS, and the ECO its
+# eco/ folder. Signal wiring may differ only on the nets whose routing
+# differs between the two DEFs: those that the ECO routed again and any
+# neighbour that the router moved aside, which are listed. A level that runs
+# past the time limit fails.
+METAL_ONLY         := $(CHECKS)/metal_only
+METAL_ONLY_PYTHON  ?= $(or $(PYTHON_EXE),python3)
+METAL_ONLY_PROPS   ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+METAL_ONLY_LIMIT   := 900
+METAL_ONLY_RUN     := timeout $(METAL_ONLY_LIMIT) $(METAL_ONLY_PYTHON) scripts/metal_only.py \
+                      --layer-props $(METAL_ONLY_PROPS) --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+METAL_ONLY_SCRATCH ?= $(METAL_ONLY)/selftest
+.PHONY: metal-only metal-only-selftest outline edge-pictures
+metal-only: $(foreach l,$(LEVELS),$(BUILD)/$(l)/final.gds $(BUILD)/$(l)/eco/final.gds)
+	@mkdir -p $(METAL_ONLY); status=0; \
+	for level in $(PARTITION) $(TOP); do \
+	  blocks=; if [ $$level = $(TOP) ]; then blocks="--block-cell $(PARTITION)"; fi; \
+	  changed=$(METAL_ONLY)/$$level.changed_nets.txt; \
+	  python3 scripts/changed_nets.py $(BUILD)/$$level/layout/final.def $(BUILD)/$$level/eco/final.def \
+	    $(BUILD)/$$level/eco/rerouted.txt > $$changed || { status=1; continue; }; \
+	  $(METAL_ONLY_RUN) --level $$level $$blocks --rerouted $$changed \
+	    --before-def $(BUILD)/$$level/layout/final.def --after-def $(BUILD)/$$level/eco/final.def \
+	    --before-v $(BUILD)/$$level/layout/final.v --after-v $(BUILD)/$$level/eco/final.v \
+	    --before-gds $(BUILD)/$$level/final.gds --after-gds $(BUILD)/$$level/eco/final.gds \
+	    --report $(METAL_ONLY)/$$level.rst; result=$$?; \
+	  if [ $$result = 124 ]; then echo "FAIL  $$level metal-only: no verdict within $(METAL_ONLY_LIMIT) s"; fi; \
+	  if [ $$result != 0 ]; then status=1; fi; \
+	done; exit $$status
+
+# Nothing above Metal1 may reach past either level's outline; the table of
+# what does (cell rows' rails, wells and implants) goes to the checks folder.
+outline: $(foreach l,$(LEVELS),$(BUILD)/$(l)/eco/final.gds)
+	@mkdir -p $(CHECKS); status=0; \
+	for level in $(PARTITION) $(TOP); do \
+	  $(METAL_ONLY_PYTHON) scripts/outline_extents.py --level $$level --def $(BUILD)/$$level/eco/final.def \
+	    --gds $(BUILD)/$$level/eco/final.gds > $(CHECKS)/outline_$$level.rst || status=1; \
+	done; exit $$status
+
+# The metal stack at the south end of the top's VSS strap at x = 164.8 um,
+# before and after the ECO.
+EDGE_BOX := 158 -2 172 3
+edge-pictures: $(BUILD)/$(TOP)/final.gds $(BUILD)/$(TOP)/eco/final.gds
+	klayout -zz -r flow/edge_picture.py -rd gds=$(BUILD)/$(TOP)/final.gds -rd out=$(BUILD)/$(TOP)/layout/edge.png \
+	  -rd lyp=$(METAL_ONLY_PROPS) -rd box="$(EDGE_BOX)"
+	klayout -zz -r flow/edge_picture.py -rd gds=$(BUILD)/$(TOP)/eco/final.gds -rd out=$(BUILD)/$(TOP)/eco/edge.png \
+	  -rd lyp=$(METAL_ONLY_PROPS) -rd box="$(EDGE_BOX)"
+
+# The release against itself and against a legal edge ECO must pass, a cell
+# moved by one site and a Metal2 rectangle in the middle of the die must
+# fail. A rectangle added to a net's routing passes with that net listed as
+# rerouted and fails with an empty list or another net. Each case is judged
+# on its own verdict line, so a crash or a time-out never stands in for the
+# expected failure.
+metal-only-selftest:
+	@mkdir -p $(METAL_ONLY_SCRATCH); status=0; \
+	release="--level $(PARTITION) --before-def $(BUILD)/$(PARTITION)/layout/final.def \
+	  --before-v $(BUILD)/$(PARTITION)/layout/final.v --before-gds $(BUILD)/$(PARTITION)/final.gds"; \
+	$(METAL_ONLY_PYTHON) scripts/metal_only.py $$release --plant moved-cell --shift 0.48 \
+	  --out $(METAL_ONLY_SCRATCH)/moved-cell || exit 1; \
+	$(METAL_ONLY_PYTHON) scripts/metal_only.py $$release --plant metal2-shape \
+	  --out $(METAL_ONLY_SCRATCH)/metal2-shape || exit 1; \
+	$(METAL_ONLY_PYTHON) scripts/metal_only.py $$release --plant edge-eco --shift 0.63 \
+	  --out $(METAL_ONLY_SCRATCH)/edge-eco || exit 1; \
+	$(METAL_ONLY_PYTHON) scripts/metal_only.py $$release --plant rerouted-net \
+	  --out $(METAL_ONLY_SCRATCH)/rerouted-net || exit 1; \
+	for case in release moved-cell metal2-shape edge-eco rerouted-net rerouted-empty rerouted-wrong; do \
+	  after=$(METAL_ONLY_SCRATCH)/$$case; list=; \
+	  case $$case in \
+	    release)        expected="^PASS  $(PARTITION) metal-only: .* 0 of 13 stack layers differ" ;; \
+	    edge-eco)       expected="^PASS  $(PARTITION) metal-only: .* [1-9][0-9]* of 13 stack layers differ" ;; \
+	    moved-cell)     expected="^FAIL  $(PARTITION) components: ;^FAIL  $(PARTITION) base layers: " ;; \
+	    metal2-shape)   expected="^FAIL  $(PARTITION) edge band: Metal2 " ;; \
+	    rerouted-net)   expected="^PASS  $(PARTITION) metal-only: .* 1 rerouted net \([1-9][0-9]* polygons on them\)"; list=rerouted.txt ;; \
+	    rerouted-empty) expected="^FAIL  $(PARTITION) edge band: Metal2 ;^FAIL  $(PARTITION) rerouted: .* is empty"; list=empty.txt ;; \
+	    rerouted-wrong) expected="^FAIL  $(PARTITION) edge band: Metal2 "; list=wrong.txt ;; \
+	  esac; \
+	  options=; if [ -n "$$list" ]; then after=$(METAL_ONLY_SCRATCH)/rerouted-net; options="--rerouted $$after/$$list"; fi; \
+	  if [ $$case = release ]; then after=$(BUILD)/$(PARTITION)/layout; gds=$(BUILD)/$(PARTITION)/final.gds; \
+	  else gds=$$after/final.gds; fi; \
+	  $(METAL_ONLY_RUN) $$release $$options --after-def $$after/final.def --after-v $$after/final.v --after-gds $$gds \
+	    --report $(METAL_ONLY_SCRATCH)/$$case.rst > $(METAL_ONLY_SCRATCH)/$$case.log 2>&1; \
+	  cat $(METAL_ONLY_SCRATCH)/$$case.log; \
+	  found=yes; IFS=';'; for pattern in $$expected; do grep -Eq "$$pattern" $(METAL_ONLY_SCRATCH)/$$case.log || found=no; done; unset IFS; \
+	  if [ $$found = yes ]; then echo "PASS  selftest $$case"; \
+	  else echo "FAIL  selftest $$case: expected '$$expected'"; status=1; fi; \
+	done; exit $$status
 
 early-%:
 	signoff run signoff/$*.toml --early $(firstword $(wildcard $(BUILD)/$*/layout/place.def) $(BUILD)/$*/synth/synth.v)
