@@ -282,6 +282,20 @@ well, implant and active layers up to 0.27 um past the die's edges (table
 below). The abstract's Metal1 obstruction covers that range, and the chip
 must keep its own Metal1 and base layers that far from the block.
 
+The shapes past the outline of release 1.0.1 are listed below, as
+``make outline`` reads them from each level's GDS (run 30).
+
+====== ======================================== ========================================
+layer  partition, past the outline (um)         top, past the outline (um)
+====== ======================================== ========================================
+Activ  south 0.150, north 0.150                 south 0.150, north 0.150
+Cont   south 0.080, north 0.080                 south 0.080, north 0.080
+Metal1 south 0.220, north 0.220                 south 0.220, north 0.220
+pSD    south and north 0.180, west 0.070,       south and north 0.180, west 0.100,
+       east 0.160                               east 0.070
+NWell  west 0.240, east 0.240                   west 0.270, east 0.240
+====== ======================================== ========================================
+
 The partition's supply pins are vertical TopMetal1 straps, which the top's
 TopMetal2 straps cross and join. They are listed below in the partition's
 coordinates and end at its outline. The Metal1 rails of its outermost rows
