@@ -58,9 +58,14 @@ rows = []
 failures = []
 for index in layout.layer_indexes():
     info = layout.get_info(index)
-    shapes = top.begin_shapes_rec(index)
-    shapes.shape_flags = db.Shapes.SBoxes | db.Shapes.SPolygons | db.Shapes.SPaths
-    outside = db.Region(shapes) - db.Region(outline)
+    # Only shapes that overlap the space past an edge are read, so the
+    # top's four partitions are not flattened whole.
+    outside = db.Region()
+    for box in sides.values():
+        shapes = top.begin_shapes_rec_overlapping(index, box)
+        shapes.shape_flags = db.Shapes.SBoxes | db.Shapes.SPolygons | db.Shapes.SPaths
+        outside += db.Region(shapes)
+    outside = outside - db.Region(outline)
     if outside.is_empty():
         continue
     reach = []
