@@ -56,8 +56,10 @@ holds the worst slack of each kind of path (registers, outputs, recovery and
 removal) to the last whole sign-off run within 5 ps. With the layout flow's
 own extraction as the hand-off SPEF it failed in run 29 by up to 87 ps (the
 top's recovery at the slow corner), so the hand-off now carries sign-off's
-extraction, and the SDC's clock arrival is read on it too. After that change, all 114 figures of both levels, modes and corners
-agreed within 0.5 ps (run 29, ``make handoff-check`` at commit 648db07).
+extraction, and the SDC's clock arrival is read on it too. After that
+change, all 114 figures of both levels, modes and corners agreed within
+0.5 ps (run 29, ``make handoff-check`` at commit 648db07), and within
+0.4 ps for release 1.0.1 (run 30).
 
 2 Clocks and resets
 ===================
@@ -67,13 +69,13 @@ agreed within 0.5 ps (run 29, ``make handoff-check`` at commit 648db07).
 crossings inside the block are the APB handshake and the reset-state flags.
 The filterbank and the beamformer must be balanced to a core clock insertion
 of 5.1 ns at the slow corner (vsetin-rfi block specification, section 7.3).
-In the layout of release 1.0 (Release sign-off run, run 29) the
+In the layouts of release 1.0 (run 29) and release 1.0.1 (run 30) the
 filterbank port registers are clocked at 4.85 to 4.90 ns and the
 beamformer port registers at 4.74 to 4.82 ns at the slow corner, and the
 latest clk sink of the block at 5.005 ns. The project's flat check times
 fb_* and bf_* against a neighbour clock at 5.1 ns (slow) and 2.13 ns
-(fast), with the port budgets below and minimum delays of 0 ns. In run 29
-every slack was positive, the smallest being bf hold at +0.270 ns (fast)
+(fast), with the port budgets below and minimum delays of 0 ns. In both
+runs every slack was positive, the smallest being bf hold at +0.270 ns (fast)
 and +0.386 ns (slow). The clock arrival at the port registers moves by up
 to 0.2 ns from one layout to the next, so a chip that takes a later
 release must read these figures again. The port budgets below are met at
@@ -170,7 +172,7 @@ shapes 0.20 um wide and 0.72 um deep. The supply pins, VDD and VSS, are
 TopMetal2 straps that end on the west and east edges (section 5).
 
 The port groups of the top are listed below, read from the final DEF of the
-layout of release 1.0 (Release sign-off run, run 29) and checked against
+layout of release 1.0.1 (run 30) and checked against
 its LEF abstract. Spans are pin centres, in y on the west
 and east edges and in x on the south edge.
 
@@ -317,8 +319,9 @@ specification, section 7.2). Sign-off holds each level to 1.5%. It measures
 the top from ideal supplies at the strap ends and the partition from ideal
 supplies at its TopMetal1 pins, so the 3% covers the block from the strap
 ends to its cells. The drop in the chip grid up to the strap ends is not
-part of it and must be budgeted at chip level. Run 29 read 0.331% for the
-top and 0.103% for the partition (Release sign-off run, section 3).
+part of it and must be budgeted at chip level. Run 30 read 0.331% for the
+top and 0.103% for the partition, as run 29 did (Release 1.0.1 supply ECO
+sign-off, section 5).
 
 6 Test
 ======

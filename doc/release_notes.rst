@@ -1,13 +1,138 @@
 .. ============================================================================
-.. release_notes.rst : vsetin-rfi release 1.0
+.. release_notes.rst : vsetin-rfi releases 1.0 and 1.0.1
 .. ============================================================================
 
-==============================
-vsetin-rfi release 1.0 notes
-==============================
+=========================
+vsetin-rfi release notes
+=========================
 
-1 Release
-=========
+1 Release 1.0.1
+===============
+
+Release 1.0.1 is a metal-only ECO of release 1.0 that brings the supply
+metal inside both outlines. Release 1.0 had VSS TopMetal1 straps, their
+pins and the stacked vias under them 0.63 um past the south and north
+edges of both levels, and a VSS TopMetal2 strap at the top's north edge
+that reached neither side edge, so the block could not be abutted to a
+neighbour or placed against the chip's core edge, and the chip grid could
+not feed that strap. runs/eco_supply gives the cause and the ECO.
+
+1.1 Changes
+-----------
+
+* ``flow/eco_supply.tcl`` starts from each level's routed database of
+  release 1.0, rebuilt from the committed scripts. It redraws the via
+  stacks of the outermost rails on the rails' inner half, clips the
+  TopMetal1 straps and supply pins to the outline, and carries the top's
+  north VSS TopMetal2 strap to both side edges, where the chip grid feeds
+  it like the others.
+* Signal nets that met a new supply shape were routed again: 12 in the
+  partition and 7 in the top. At the top the router also moved one
+  neighbouring net aside. No cell was added, removed, resized or moved,
+  and the netlists are those of release 1.0.
+* The top uses the partition's new abstract, whose pins and obstructions
+  above Metal1 lie inside its outline.
+* Own sign-off configurations (``signoff/*_eco.toml``) with the same
+  locked limits hold netlist, placement, base layers, pin order, outline
+  and clock tree to release 1.0's routed layouts. ``make signoff`` and
+  ``make handoff`` build release 1.0.1.
+* New own checks: ``make metal-only`` compares each level with release 1.0,
+  and ``make outline`` fails where anything above Metal1 reaches past an
+  outline. The integration tables check now compares the tables of
+  doc/integration.rst with the layout.
+
+Release 1.0.1 is commit 02d9dea for its layouts, signed off whole in run 30
+(runs/eco_supply), with the records and own checks of the commits after
+it, which change no layout. Release 1.0 is rebuilt from commit ee22f64
+(layouts of commit 55ed0a0); its layouts are also this ECO's start, and
+``make route`` at release 1.0.1 rebuilds them byte for byte in
+``build/LEVEL/layout/``.
+
+1.2 Sign-off
+------------
+
+The verdicts of the sign-off command in run 30 are listed below. The
+ECO's configurations add a frozen table and four goals (no cell added,
+removed, resized or moved) to the checks of release 1.0.
+
+================== ==================== ==================== =========================
+level              recorded run         release run          checks
+================== ==================== ==================== =========================
+rfi_partition-eco  SIGNOFF PASS         SIGNOFF PASS         29 passed, release 30
+vsetin_rfi-eco     SIGNOFF PASS         SIGNOFF PASS         30 passed, release 31
+sky130 ref.        SIGNOFF PARTIAL      not a release level  design, bench, size
+================== ==================== ==================== =========================
+
+The project's own checks ran on the same build, with the results below.
+
+====================================== ======== ==============================================
+own check                              result   figure
+====================================== ======== ==============================================
+scan shift, 11 chains                  PASS     96 bits through each chain, none wrong
+reset, control outputs, four-state     PASS     all known within 64 cycles, both netlists
+flat timing, 2 modes x 2 corners       PASS     insertion 5.005 ns, skew 0.688 ns
+ports against neighbours at 5.1 ns     PASS     smallest slack +0.270 ns (bf hold, fast)
+clock-path slew                        PASS     0.317 ns against 0.40 ns
+hand-off read-back                     PASS     114 figures within 0.4 ps
+integration tables against the notes   PASS     five tables agree with doc/integration.rst
+metal-only against release 1.0         PASS     both levels; 12 and 8 nets with changed wiring
+outline                                PASS     nothing above Metal1 past either outline
+====================================== ======== ==============================================
+
+1.3 Before and after
+--------------------
+
+The figures of release 1.0 (run 29) and release 1.0.1 (run 30) are listed
+below. Slack is the worst of each mode and corner, the same at both
+releases to the picosecond, so it is given once for each pair.
+
+=============================== ===================== =====================
+figure                          rfi_partition         vsetin_rfi
+                                1.0 and 1.0.1         1.0 and 1.0.1
+=============================== ===================== =====================
+setup, func, slow / typ / fast  +0.718 +2.686 +3.630  +0.557 +2.520 +3.034
+hold, func, slow / typ / fast   +0.250 +0.161 +0.104  +0.578 +0.308 +0.177
+setup, shift, slow / typ / fast +30.682 +32.994       +1.289 +3.657 +4.903
+                                +34.300
+hold, shift, slow / typ / fast  +0.250 +0.161 +0.104  +0.578 +0.308 +0.177
+static IR drop                  0.103%, 0.103%        0.331%, 0.331%
+DRC deck, LVS, router           clean, clean          clean, clean
+die area                        1.347 mm2, unchanged  6.993 mm2, unchanged
+cells, synthesized and placed   31,341 and 41,013,    25,683 and 44,715,
+                                unchanged             unchanged
+supply metal past the outline   0.63 um, none         0.63 um, none
+=============================== ===================== =====================
+
+Slack is in ns. Supply metal counts every shape above Metal1: in release
+1.0 the TopMetal1 straps reached 0.63 um past the south and north edges,
+and in 1.0.1 nothing above Metal1 does. runs/eco_supply, section 5, has
+the tables of both levels as ``scripts/compare_runs.py`` writes them and
+the extents layer by layer.
+
+1.4 Not run or open
+-------------------
+
+* The Metal1 rails and the cells of the outermost rows reach 0.22 um past
+  the south and north edges, and the row-end cells' wells and implants up
+  to 0.27 um past the west and east edges (doc/integration.rst, section
+  5). A metal-only change cannot move them, and the abstract's Metal1
+  obstruction covers them.
+* The grid stage is unchanged, so a new full layout repeats the fault until
+  the changes given in runs/eco_supply, section 2, are made.
+* At the top the router moved one neighbouring net (net6129) by 2.4 um
+  without a supply shape in its way.
+* The drop in the top's north rows, which the carried strap now feeds, was
+  not read out on its own; the top's worst drop is elsewhere and is
+  unchanged.
+* The open items of release 1.0 (section 2.5) stand, except the supply
+  overhang and the four-state simulation, which ran on the netlists of
+  release 1.0.1.
+
+2 Release 1.0
+=============
+
+2.1 Release
+-----------
 
 Release 1.0 of vsetin-rfi holds the layouts of commit 55ed0a0 of this
 repository, with the hand-off rules of commit 648db07. It holds the frozen RTL (last changed at commit 59f361a), the constraints of
@@ -26,8 +151,8 @@ with ``signoff run --release`` at each level on the same build. The
 hand-off read-back was run again at commit 648db07, which changed only the
 hand-off rules.
 
-2 Sign-off
-==========
+2.2 Sign-off
+------------
 
 The verdicts of the sign-off command in run 29 are listed below.
 
@@ -53,8 +178,8 @@ hand-off read-back                     PASS     114 figures within 0.5 ps
 integration tables                     PASS     pins, straps and SRAM ties
 ====================================== ======== =========================================
 
-3 Figures against the targets
-=============================
+2.3 Figures against the targets
+-------------------------------
 
 The figures of the release against the specification's targets are
 listed below, all from run 29.
@@ -76,8 +201,8 @@ SRAMs                               13                 13
 DRC, LVS, router violations         none               none
 =================================== ================== ==============================
 
-4 Changes since the last signed-off layout
-==========================================
+2.4 Changes since the last signed-off layout
+--------------------------------------------
 
 The last layouts signed off before this release were those of commit
 9ad7735 (runs/top_closure, run 9). The changes since are recorded in
@@ -97,8 +222,8 @@ runs/integration_closure and are listed below.
 * The hand-off folder, stand-alone SDC files per mode and corner, and the
   integration notes' pin, strap and SRAM tables.
 
-5 Open items and weaknesses
-===========================
+2.5 Open items and weaknesses
+-----------------------------
 
 Nothing stands in signoff/pending. The items below were not run, are
 unmet targets of the project's own, or are weaknesses found while reading

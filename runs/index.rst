@@ -37,8 +37,13 @@ integration_closure (run 12)          detail route +0.545   0       +0.201   174
 integration_closure (run 28)          detail route +0.550   0       +0.201   457        0       6.993 mm2 die
 release_signoff (run 29, partition)   sign-off     +0.718   0       +0.104   1          0       1.347 mm2 die
 release_signoff (run 29, top, PASS)   sign-off     +0.557   0       +0.177   457        0       6.993 mm2 die
+eco_supply (run 30, partition)        sign-off     +0.718   0       +0.104   1          0       1.347 mm2 die
+eco_supply (run 30, top, PASS)        sign-off     +0.557   0       +0.177   457        0       6.993 mm2 die
 ===================================== ============ ======== ======= ======== ========== ======= ==============
 
 The layout pictures beside this file (vsetin_rfi_layout.png and
-rfi_partition_layout.png) show the layouts of release_signoff run 29,
-drawn by flow/picture.tcl with the cells coloured by unit.
+rfi_partition_layout.png) show the layouts of release 1.0.1, eco_supply
+run 30, drawn by flow/picture.tcl with the cells coloured by unit. At this
+scale they equal run 29's. eco_edge_before.png and eco_edge_after.png show
+the metal stack at the south end of one of the top's VSS straps in
+releases 1.0 and 1.0.1 (``make edge-pictures``, flow/edge_picture.py).

@@ -17,6 +17,24 @@ rfi_partition,setup_slack_ns,0.717868
 rfi_partition,synth_cells,31341
 rfi_partition,timed_endpoints,33290
 rfi_partition,wire_length_um,2.09405e+06
+rfi_partition-eco,bench_cycles,49186
+rfi_partition-eco,bench_latency_cycles,13
+rfi_partition-eco,bench_sample_interval_cycles,4
+rfi_partition-eco,bench_stream_end_ns,386968
+rfi_partition-eco,bench_stream_start_ns,1153
+rfi_partition-eco,bench_weight_update_cycles,326
+rfi_partition-eco,cell_area_um2,706573
+rfi_partition-eco,core_area_um2,1.34708e+06
+rfi_partition-eco,die_area_um2,1.34708e+06
+rfi_partition-eco,excepted_endpoints,0
+rfi_partition-eco,exceptions,2
+rfi_partition-eco,hold_slack_ns,0.103703
+rfi_partition-eco,period_ns,7.843
+rfi_partition-eco,power_mw,41.8438
+rfi_partition-eco,setup_slack_ns,0.717868
+rfi_partition-eco,synth_cells,31341
+rfi_partition-eco,timed_endpoints,33290
+rfi_partition-eco,wire_length_um,2.09408e+06
 vsetin_rfi,bench_cycles,49186
 vsetin_rfi,bench_latency_cycles,13
 vsetin_rfi,bench_sample_interval_cycles,4
@@ -36,3 +54,22 @@ vsetin_rfi,setup_slack_ns,0.557045
 vsetin_rfi,synth_cells,25683
 vsetin_rfi,timed_endpoints,24469
 vsetin_rfi,wire_length_um,2.96579e+06
+vsetin_rfi-eco,bench_cycles,49186
+vsetin_rfi-eco,bench_latency_cycles,13
+vsetin_rfi-eco,bench_sample_interval_cycles,4
+vsetin_rfi-eco,bench_stream_end_ns,386968
+vsetin_rfi-eco,bench_stream_start_ns,1153
+vsetin_rfi-eco,bench_weight_update_cycles,326
+vsetin_rfi-eco,cell_area_um2,690192
+vsetin_rfi-eco,core_area_um2,6.99294e+06
+vsetin_rfi-eco,die_area_um2,6.99294e+06
+vsetin_rfi-eco,excepted_endpoints,1032
+vsetin_rfi-eco,exceptions,13
+vsetin_rfi-eco,hold_slack_ns,0.177495
+vsetin_rfi-eco,max_delays_ns,13
+vsetin_rfi-eco,period_ns,7.843
+vsetin_rfi-eco,power_mw,211.673
+vsetin_rfi-eco,setup_slack_ns,0.557174
+vsetin_rfi-eco,synth_cells,25683
+vsetin_rfi-eco,timed_endpoints,24469
+vsetin_rfi-eco,wire_length_um,2.96533e+06
