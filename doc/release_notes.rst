@@ -63,7 +63,9 @@ vsetin_rfi-eco     SIGNOFF PASS         SIGNOFF PASS         30 passed, release 
 sky130 ref.        SIGNOFF PARTIAL      not a release level  design, bench, size
 ================== ==================== ==================== =========================
 
-The project's own checks ran on the same build, with the results below.
+The project's own checks ran on the same build at commit cb3908a, whose
+flow and configurations equal those of commit 02d9dea, with the results
+below.
 
 ====================================== ======== ==============================================
 own check                              result   figure

@@ -67,7 +67,7 @@ this ECO stage is dropped:
 * Draw the stacks on the outermost rails on the rails' inner half, as the
   ECO does below, or inset the core by one row at the south and north
   edges, so that no rail lies on the outline. Only the inset also brings
-  the cells' own rails, wells and implants inside (section 6).
+  the cells' own rails, wells and implants inside (section 7).
 * Carry the north VSS TopMetal2 strap to the west and east edges, or set
   the TopMetal2 offset so that a full strap of each net crosses the north
   rows.
@@ -126,7 +126,8 @@ The pictures show the south end of the top's VSS strap at x = 164.8 um
 in release 1.0 (runs/eco_edge_before.png) and release 1.0.1
 (runs/eco_edge_after.png), Metal1 to TopMetal2 only. In 1.0.1 the stack
 sits above the edge rail's centre line, and the Metal3 wire of
-apb_paddr[10] runs one track higher.
+apb_paddr[10], which ran at y = 0.42 um across the stack, now runs at
+1.26 um from x = 160.3 to 166.6 um.
 
 4 Run
 =====
@@ -248,9 +249,10 @@ NWell  west 0.240 to 0.270, east 0.240                  90.23              557.5
 6 Own checks
 ============
 
-The own checks ran on the build of run 30 at commit 4606af8, whose flow,
+The own checks ran on the build of run 30 at commit cb3908a, whose flow,
 constraints and configurations equal those of commit 02d9dea, and all
-passed (doc/release_notes.rst, section 1.2). The metal-only and outline
+passed in one ``make own-checks`` (doc/release_notes.rst, section 1.2).
+The hand-off manifests name that commit and a clean work tree. The metal-only and outline
 checks are new.
 
 * ``make metal-only`` compares each level with release 1.0. It requires
