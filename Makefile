@@ -119,7 +119,7 @@ $(BUILD)/$(1)/layout/grid.odb: $(BUILD)/$(1)/layout/floorplan.odb flow/$(1)_grid
 	$$($(1)_ENV) $$(call layout,flow/$(1)_grid.tcl,$$(@D)/grid.log,$$(LAYOUT_EFFORT_$(1)))
 $(BUILD)/$(1)/layout/scan.odb: $(BUILD)/$(1)/layout/grid.odb flow/scan_swap.tcl $$($(1)_COMMON)
 	$$($(1)_ENV) $$(call layout,flow/scan_swap.tcl,$$(@D)/scan.log,$$(LAYOUT_EFFORT_$(1)))
-$(BUILD)/$(1)/layout/place.odb: $(BUILD)/$(1)/layout/scan.odb flow/place.tcl $$($(1)_COMMON)
+$(BUILD)/$(1)/layout/place.odb: $(BUILD)/$(1)/layout/scan.odb flow/place.tcl flow/scan_stitch.tcl $$($(1)_COMMON)
 	$$($(1)_ENV) $$(call layout,flow/place.tcl,$$(@D)/place.log,$$(LAYOUT_EFFORT_$(1)))
 $(BUILD)/$(1)/layout/cts.odb: $(BUILD)/$(1)/layout/place.odb flow/clock_tree.tcl $$($(1)_COMMON)
 	$$($(1)_ENV) $$(call layout,flow/clock_tree.tcl,$$(@D)/cts.log,$$(LAYOUT_EFFORT_$(1)))

@@ -76,10 +76,27 @@ proc thread {net flops} {
     return $net
 }
 
-# Nearest-neighbour walk through the flops from a start place
+# The cell that drives a register's clock pin before the tree is built: a
+# clock gate, or none for the clock port itself
+proc clock_group {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "" }
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} { return [[$other getInst] getName] }
+    }
+    return ""
+}
+
+# Nearest-neighbour walk through the flops from a start place. The walk
+# takes every flop of one clock group before it moves to the next, because
+# neighbours on different gated trees differ in clock arrival by up to
+# 0.28 ns at the fast corner, and hold repair then put a delay cell on
+# nearly every such link.
+set group_penalty 1e6
 proc walk {flops start} {
     set left $flops
     set here $start
+    set group ""
     set order {}
     while {[llength $left]} {
         set best 0
@@ -87,12 +104,14 @@ proc walk {flops start} {
         set index 0
         foreach flop $left {
             set length [distance [lrange $flop 1 2] $here]
+            if {[lindex $flop 3] ne $group} { set length [expr {$length + $::group_penalty}] }
             if {$length < $best_length} { set best $index; set best_length $length }
             incr index
         }
         set flop [lindex $left $best]
         lappend order [lindex $flop 0]
         set here [lrange $flop 1 2]
+        set group [lindex $flop 3]
         set left [lreplace $left $best $best]
     }
     return $order
@@ -102,7 +121,8 @@ proc walk {flops start} {
 set by_clock {}
 foreach inst [$block getInsts] {
     if {[string match "sg13g2_sdfrb*" [[$inst getMaster] getName]]} {
-        dict lappend by_clock [clock_port [$inst findITerm CLK]] [list $inst {*}[centre [$inst getBBox]]]
+        set clock_pin [$inst findITerm CLK]
+        dict lappend by_clock [clock_port $clock_pin] [list $inst {*}[centre [$inst getBBox]] [clock_group $clock_pin]]
     }
 }
 

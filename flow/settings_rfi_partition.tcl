@@ -60,10 +60,11 @@ set clock_layers        Metal4-Metal5
 set layer_adjustments   {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_margin      10
 
-# With the extraction as sign-off's, the routed partition read 0.025 ns of
-# hold, so it is repaired once more on its extracted wires as the top is.
+# With the extraction as sign-off's, the routed partition of release 1.0.1
+# read 0.106 ns of hold in the flow and 0.104 ns at sign-off, so hold is
+# repaired to the 0.05 ns uncertainty and as much again.
 set routed_setup_margin 0.1
-set routed_hold_margin  0.1
+set routed_hold_margin  0.05
 set routed_gate_ceiling 0
 set fill_cells          {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
@@ -90,7 +91,7 @@ set scan_chains         {
 set port_buffer         sg13g2_buf_4
 set place_padding       1
 set setup_margin        0.1
-set hold_margin         0.1
+set hold_margin         0.05
 
 # ----------------------------------------------------------------------------
 # Clock trunk

@@ -79,8 +79,10 @@ set scan_out_enable     scan_mode
 # ----------------------------------------------------------------------------
 # Placement and repair
 # ----------------------------------------------------------------------------
-# The first sign-off of the routed top read 0.8 ns worse setup and 0.3 ns
-# worse hold than the flow's estimate, so the top keeps wider margins.
+# The first sign-off of the routed top read 0.8 ns worse setup than the
+# flow's estimate, so the top keeps a wider setup margin. Hold is repaired
+# to 0.05 ns: with the extraction as sign-off's, the routed top of release
+# 1.0.1 read 0.201 ns of hold in the flow and 0.177 ns at sign-off.
 set place_density       0.60
 set place_padding       1
 set port_buffer         sg13g2_buf_4
@@ -88,7 +90,7 @@ set setup_margin        0.3
 set reset_sources       {u_core_reset.stage_2$_DFF_PN0_ u_apb_reset.stage_2$_DFF_PN0_}
 set reset_trunk_source  {u_core_reset.stage_2$_DFF_PN0_}
 set reset_trunk_offset  8.0
-set hold_margin         0.2
+set hold_margin         0.05
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -195,7 +197,7 @@ set antenna_margin      10
 # after it, setup still read up to 0.25 ns worse at sign-off on the refcov
 # bank paths.
 set routed_setup_margin 0.35
-set routed_hold_margin  0.2
+set routed_hold_margin  0.05
 
 # Gated trees whose routed mean lies above this lose cells of their own
 # delay chain before the routed repair.
