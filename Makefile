@@ -170,46 +170,6 @@ $(foreach l,$(LEVELS),$(eval $(call views,$(l))))
 views: $(foreach l,$(LEVELS),$(l)-views)
 
 # ----------------------------------------------------------------------------
-# Release 1.0.1: supply ECO
-# ----------------------------------------------------------------------------
-# Release 1.0.1 changes only supply metal of release 1.0's routed databases
-# (flow/eco_supply.tcl), and routes again the few signal nets that the new
-# shapes meet. Each level's eco/ folder holds its database, GDS and views,
-# and the top reads the partition's new abstract and timing views. The
-# stages above stay as release 1.0 left them, so that make rebuilds the
-# ECO's start.
-# $(call eco,LEVEL,BLOCK_VIEWS,BLOCK_FILES,BLOCK_LEFS,BLOCK_GDS)
-define eco
-$(1)_ECO_ENV := LEVEL=$(1) RESULTS_DIR=$(BUILD)/$(1)/eco PLATFORM_DIR=$(PLATFORM_DIR) \
-                FLOW_SDC=constraints/$(1)_flow.sdc BLOCK_VIEWS='$(2)' RELEASE_DEF=$(BUILD)/$(1)/layout/final.def
-
-$(BUILD)/$(1)/eco/final.odb: $(BUILD)/$(1)/layout/final.odb flow/eco_supply.tcl $$($(1)_COMMON) $(3)
-	mkdir -p $$(@D) && $$($(1)_ECO_ENV) $$(call layout,flow/eco_supply.tcl,$$(@D)/final.log)
-$(BUILD)/$(1)/eco/final.gds: $(BUILD)/$(1)/eco/final.odb flow/gds.py $(4) $(5)
-	$$(call gds_merge,$(BUILD)/$(1)/eco/final.def,$$@,$(BUILD)/$(1)/eco/gds.log,$(IHP_LEFS) $(4),$(GDS_INPUTS) $(5))
-$(BUILD)/$(1)/eco/views/$(1).lef: $(BUILD)/$(1)/eco/final.odb flow/views.tcl flow/clip_abstract.py constraints/$(1)_views.sdc
-	mkdir -p $$(@D)
-	$$($(1)_ECO_ENV) VIEWS_DIR=$$(@D) VIEW_CORNER=none $$(call layout,flow/views.tcl,$$(@D)/abstract.log)
-	python3 flow/clip_abstract.py $$@ $$@
-$(BUILD)/$(1)/eco/views/$(1)_%.lib: $(BUILD)/$(1)/eco/final.odb flow/views.tcl constraints/$(1)_views.sdc
-	mkdir -p $$(@D)
-	$$($(1)_ECO_ENV) VIEWS_DIR=$$(@D) VIEW_CORNER=$$* $$(call layout,flow/views.tcl,$$(@D)/$$*.log)
-$(BUILD)/$(1)/eco/final.png: $(BUILD)/$(1)/eco/final.odb flow/picture.tcl
-	$$(call picture,$(BUILD)/$(1)/eco/final.def,$$@,$(4))
-$(1)-eco: $(BUILD)/$(1)/eco/views/$(1).lef $(foreach c,slow typ fast,$(BUILD)/$(1)/eco/views/$(1)_$(c).lib) $(BUILD)/$(1)/eco/final.gds
-endef
-
-PARTITION_ECO_VIEWS := $(BUILD)/$(PARTITION)/eco/views
-PARTITION_ECO_BLOCK := $(PARTITION) $(PARTITION_ECO_VIEWS)/$(PARTITION).lef $(PARTITION_ECO_VIEWS)/$(PARTITION)
-PARTITION_ECO_LIBS  := $(foreach c,slow typ fast,$(PARTITION_ECO_VIEWS)/$(PARTITION)_$(c).lib)
-
-$(eval $(call eco,$(PARTITION),,,,))
-$(eval $(call eco,$(TOP),$(PARTITION_ECO_BLOCK),$(PARTITION_ECO_VIEWS)/$(PARTITION).lef $(PARTITION_ECO_LIBS),$(PARTITION_ECO_VIEWS)/$(PARTITION).lef,$(BUILD)/$(PARTITION)/eco/final.gds))
-
-.PHONY: eco $(foreach l,$(LEVELS),$(l)-eco)
-eco: $(foreach l,$(LEVELS),$(l)-eco)
-
-# ----------------------------------------------------------------------------
 # Hand-off set
 # ----------------------------------------------------------------------------
 # One folder a level holds the views above, the final netlist, the SPEF of
@@ -229,21 +189,21 @@ SIGNOFF_CORNER_fast := fast_1p32V_m40C
 
 # $(call handoff,LEVEL,BLOCK_VIEWS,BLOCK_LIBS)
 define handoff
-$(HANDOFF)/$(1)/$(1)_%.sdc: $(BUILD)/$(1)/eco/final.odb flow/handoff_sdc.tcl constraints/$(1).sdc $(3)
+$(HANDOFF)/$(1)/$(1)_%.sdc: $(BUILD)/$(1)/layout/final.odb flow/handoff_sdc.tcl constraints/$(1).sdc $(3)
 	mkdir -p $$(@D) $(HANDOFF)/logs
 	LEVEL=$(1) MODE=$$(word 1,$$(subst _, ,$$*)) CORNER=$$(word 2,$$(subst _, ,$$*)) \
-	  NETLIST=$(BUILD)/$(1)/eco/final.v SPEF=$(BUILD)/signoff/$(1)-eco/parasitics/$$(SIGNOFF_CORNER_$$(word 2,$$(subst _, ,$$*))).spef \
+	  NETLIST=$(BUILD)/$(1)/layout/final.v SPEF=$(BUILD)/signoff/$(1)/parasitics/$$(SIGNOFF_CORNER_$$(word 2,$$(subst _, ,$$*))).spef \
 	  PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_VIEWS='$(2)' HANDOFF_SDC=$$@ \
 	  sta -no_init -exit -threads $(HANDOFF_SDC_THREADS) flow/handoff_sdc.tcl > $(HANDOFF)/logs/$(1)_$$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF)/logs/$(1)_$$*.log; exit 1; }
 
-handoff-$(1): $(1)-eco $(BUILD)/$(1)/eco/final.odb \
+handoff-$(1): $(1)-views $(BUILD)/$(1)/layout/final.odb \
               $(foreach m,$(HANDOFF_MODES),$(foreach c,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(m)_$(c).sdc))
-	cp $(BUILD)/$(1)/eco/final.gds $(HANDOFF)/$(1)/$(1).gds
-	cp $(BUILD)/$(1)/eco/views/$(1).lef $(HANDOFF)/$(1)/$(1).lef
-	cp $(BUILD)/$(1)/eco/final.v $(HANDOFF)/$(1)/$(1).v
-	$(foreach c,$(HANDOFF_CORNERS),cp $(BUILD)/$(1)/eco/views/$(1)_$(c).lib $(HANDOFF)/$(1)/$(1)_$(c).lib && \
-	  cp $(BUILD)/signoff/$(1)-eco/parasitics/$(SIGNOFF_CORNER_$(c)).spef $(HANDOFF)/$(1)/$(1)_$(c).spef && ) true
+	cp $(BUILD)/$(1)/final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp $(BUILD)/$(1)/views/$(1).lef $(HANDOFF)/$(1)/$(1).lef
+	cp $(BUILD)/$(1)/layout/final.v $(HANDOFF)/$(1)/$(1).v
+	$(foreach c,$(HANDOFF_CORNERS),cp $(BUILD)/$(1)/views/$(1)_$(c).lib $(HANDOFF)/$(1)/$(1)_$(c).lib && \
+	  cp $(BUILD)/signoff/$(1)/parasitics/$(SIGNOFF_CORNER_$(c)).spef $(HANDOFF)/$(1)/$(1)_$(c).spef && ) true
 	cd $(HANDOFF)/$(1) && changes="$$$$(git -C $(CURDIR) status --porcelain --untracked-files=no)" && { \
 	  echo "# $(1) hand-off views of commit $$$$(git -C $(CURDIR) rev-parse HEAD)"; \
 	  if [ -z "$$$$changes" ]; then echo "# work tree clean"; \
@@ -251,7 +211,8 @@ handoff-$(1): $(1)-eco $(BUILD)/$(1)/eco/final.odb \
 	  sha256sum $(1).gds $(1).lef $(1).v $(1)_*.lib $(1)_*.spef $(1)_*.sdc; } > manifest.txt
 endef
 $(eval $(call handoff,$(PARTITION),,))
-$(eval $(call handoff,$(TOP),$(PARTITION_ECO_BLOCK),$(PARTITION_ECO_LIBS)))
+PARTITION_LIBS := $(foreach c,slow typ fast,$(PARTITION_VIEWS)/$(PARTITION)_$(c).lib)
+$(eval $(call handoff,$(TOP),$(PARTITION_BLOCK),$(PARTITION_LIBS)))
 
 .PHONY: handoff handoff-check $(foreach l,$(LEVELS),handoff-$(l))
 handoff: $(foreach l,$(LEVELS),handoff-$(l))
@@ -269,7 +230,7 @@ handoff-check: handoff
 	for run in $(HANDOFF_RUNS); do \
 	  IFS=/ read mode corner parasitics <<< "$$run"; log=$(CHECKS)/handoff/$(l)_$${mode}_$${corner}_$$parasitics.log; \
 	  LEVEL=$(l) MODE=$$mode CORNER=$$corner PARASITICS=$$parasitics PLATFORM_DIR=$(PLATFORM_DIR) \
-	    HANDOFF_DIR=$(HANDOFF)/$(l) SIGNOFF_DIR=$(BUILD)/signoff/$(l)-eco SIGNED_GDS=build/$(l)/eco/final.gds \
+	    HANDOFF_DIR=$(HANDOFF)/$(l) SIGNOFF_DIR=$(BUILD)/signoff/$(l) SIGNED_GDS=build/$(l)/final.gds \
 	    BLOCK_LIBS='$(HANDOFF_LIBS_$(l))' \
 	    sta -no_init -exit scripts/handoff_check.tcl > $$log 2>&1 || status=1; \
 	  grep -E '^(PASS|FAIL)' $$log || { echo "FAIL  $(l) $$mode $$corner $$parasitics: no result in $$log"; status=1; }; \
@@ -279,24 +240,22 @@ handoff-check: handoff
 # Sign-off
 # ----------------------------------------------------------------------------
 # The command's verdicts and the project's own checks all run; any failure
-# fails the target at the end. Release 1.0.1, the supply ECO, is signed off
-# under its own configurations (signoff/*_eco.toml), which hold the frozen
-# parts to release 1.0's routed layouts. Each whole run records its figures in
+# fails the target at the end. Each whole run records its figures in
 # runs/signoff.csv. The release is a run of its own after a recorded one,
 # SIGNOFF_FLAGS=--release, which holds the figures to the record.
 # The sky130 reference is judged on the checks that a synthesized netlist
 # can take: design, bench and size (mapping and cell count).
 SIGNOFF_FLAGS ?= --record
-signoff: eco sky130
+signoff: views sky130
 	status=0; \
-	signoff run signoff/$(PARTITION)_eco.toml $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/$(TOP)_eco.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(PARTITION).toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/$(TOP)_sky130.toml --only design,bench,size --out $(BUILD)/signoff/$(TOP)_sky130 || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
-# Own checks on the layouts of release 1.0.1
+# Own checks on the final layouts
 # ----------------------------------------------------------------------------
 CHECKS := $(BUILD)/checks
 .PHONY: own-checks scan-shift reset-x flat-timing integration-tables
@@ -307,24 +266,23 @@ own-checks:
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	$(MAKE) --no-print-directory handoff-check || status=1; \
 	$(MAKE) --no-print-directory integration-tables || status=1; \
-	$(MAKE) --no-print-directory metal-only || status=1; \
 	$(MAKE) --no-print-directory outline || status=1; \
 	exit $$status
 
 scan-shift:
-	python3 scripts/scan_shift.py --level $(PARTITION) --netlist $(BUILD)/$(PARTITION)/eco/final.v --work $(CHECKS)/scan_shift/$(PARTITION)
-	python3 scripts/scan_shift.py --level $(TOP) --netlist $(BUILD)/$(TOP)/eco/final.v --block-netlist $(BUILD)/$(PARTITION)/eco/final.v --work $(CHECKS)/scan_shift/$(TOP)
+	python3 scripts/scan_shift.py --level $(PARTITION) --netlist $(BUILD)/$(PARTITION)/layout/final.v --work $(CHECKS)/scan_shift/$(PARTITION)
+	python3 scripts/scan_shift.py --level $(TOP) --netlist $(BUILD)/$(TOP)/layout/final.v --block-netlist $(BUILD)/$(PARTITION)/layout/final.v --work $(CHECKS)/scan_shift/$(TOP)
 
 reset-x:
-	python3 scripts/reset_x.py --level $(PARTITION) --netlist $(BUILD)/$(PARTITION)/eco/final.v --work $(CHECKS)/reset_x/$(PARTITION)
-	python3 scripts/reset_x.py --level $(TOP) --netlist $(BUILD)/$(TOP)/eco/final.v --block-netlist $(BUILD)/$(PARTITION)/eco/final.v --work $(CHECKS)/reset_x/$(TOP)
+	python3 scripts/reset_x.py --level $(PARTITION) --netlist $(BUILD)/$(PARTITION)/layout/final.v --work $(CHECKS)/reset_x/$(PARTITION)
+	python3 scripts/reset_x.py --level $(TOP) --netlist $(BUILD)/$(TOP)/layout/final.v --block-netlist $(BUILD)/$(PARTITION)/layout/final.v --work $(CHECKS)/reset_x/$(TOP)
 
 flat-timing:
 	@mkdir -p $(CHECKS)/flat_timing; status=0; \
 	for mode in func shift; do for corner in slow fast; do \
 	  CORNER=$$corner SIGNOFF_MODE=$$mode PLATFORM_DIR=$(PLATFORM_DIR) REPORT_DIR=$(CHECKS)/flat_timing/$${mode}_$$corner \
-	  TOP_NETLIST=$(BUILD)/$(TOP)/eco/final.v TOP_SPEF=$(BUILD)/$(TOP)/eco/final_$$corner.spef \
-	  BLOCK_NETLIST=$(BUILD)/$(PARTITION)/eco/final.v BLOCK_SPEF=$(BUILD)/$(PARTITION)/eco/final_$$corner.spef \
+	  TOP_NETLIST=$(BUILD)/$(TOP)/layout/final.v TOP_SPEF=$(BUILD)/$(TOP)/layout/final_$$corner.spef \
+	  BLOCK_NETLIST=$(BUILD)/$(PARTITION)/layout/final.v BLOCK_SPEF=$(BUILD)/$(PARTITION)/layout/final_$$corner.spef \
 	    sta -no_init -exit scripts/flat_timing.tcl > $(CHECKS)/flat_timing/$${mode}_$$corner.log 2>&1 || status=1; \
 	  grep -E '^(PASS|FAIL|NOTE)' $(CHECKS)/flat_timing/$${mode}_$$corner.log; \
 	done; done; exit $$status
@@ -333,98 +291,22 @@ flat-timing:
 # final layouts and checked against the abstracts.
 integration-tables:
 	@mkdir -p $(CHECKS)
-	python3 scripts/integration_tables.py --def $(BUILD)/$(TOP)/eco/final.def --lef $(BUILD)/$(TOP)/eco/views/$(TOP).lef \
-	  --block-lef $(PARTITION_ECO_VIEWS)/$(PARTITION).lef --netlist $(BUILD)/$(TOP)/eco/final.v \
-	  --block-netlist $(BUILD)/$(PARTITION)/eco/final.v --doc doc/integration.rst > $(CHECKS)/integration_tables.rst
+	python3 scripts/integration_tables.py --def $(BUILD)/$(TOP)/layout/final.def --lef $(BUILD)/$(TOP)/views/$(TOP).lef \
+	  --block-lef $(PARTITION_VIEWS)/$(PARTITION).lef --netlist $(BUILD)/$(TOP)/layout/final.v \
+	  --block-netlist $(BUILD)/$(PARTITION)/layout/final.v --doc doc/integration.rst > $(CHECKS)/integration_tables.rst
 
 # ----------------------------------------------------------------------------
-# Metal-only ECO against its release
+# Outline
 # ----------------------------------------------------------------------------
-# The release is each level's layout/ folder and its GDS, and the ECO its
-# eco/ folder. Signal wiring may differ only on the nets whose routing
-# differs between the two DEFs: those that the ECO routed again and any
-# neighbour that the router moved aside, which are listed. A level that runs
-# past the time limit fails.
-METAL_ONLY         := $(CHECKS)/metal_only
-METAL_ONLY_PYTHON  ?= $(or $(PYTHON_EXE),python3)
-METAL_ONLY_PROPS   ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
-METAL_ONLY_LIMIT   := 900
-METAL_ONLY_RUN     := timeout $(METAL_ONLY_LIMIT) $(METAL_ONLY_PYTHON) scripts/metal_only.py \
-                      --layer-props $(METAL_ONLY_PROPS) --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef
-METAL_ONLY_SCRATCH ?= $(METAL_ONLY)/selftest
-.PHONY: metal-only metal-only-selftest outline edge-pictures
-metal-only: $(foreach l,$(LEVELS),$(BUILD)/$(l)/final.gds $(BUILD)/$(l)/eco/final.gds)
-	@mkdir -p $(METAL_ONLY); status=0; \
-	for level in $(PARTITION) $(TOP); do \
-	  blocks=; if [ $$level = $(TOP) ]; then blocks="--block-cell $(PARTITION)"; fi; \
-	  changed=$(METAL_ONLY)/$$level.changed_nets.txt; \
-	  python3 scripts/changed_nets.py $(BUILD)/$$level/layout/final.def $(BUILD)/$$level/eco/final.def \
-	    $(BUILD)/$$level/eco/rerouted.txt > $$changed || { status=1; continue; }; \
-	  $(METAL_ONLY_RUN) --level $$level $$blocks --rerouted $$changed \
-	    --before-def $(BUILD)/$$level/layout/final.def --after-def $(BUILD)/$$level/eco/final.def \
-	    --before-v $(BUILD)/$$level/layout/final.v --after-v $(BUILD)/$$level/eco/final.v \
-	    --before-gds $(BUILD)/$$level/final.gds --after-gds $(BUILD)/$$level/eco/final.gds \
-	    --report $(METAL_ONLY)/$$level.rst; result=$$?; \
-	  if [ $$result = 124 ]; then echo "FAIL  $$level metal-only: no verdict within $(METAL_ONLY_LIMIT) s"; fi; \
-	  if [ $$result != 0 ]; then status=1; fi; \
-	done; exit $$status
-
-# Nothing above Metal1 may reach past either level's outline; the table of
-# what does (cell rows' rails, wells and implants) goes to the checks folder.
-outline: $(foreach l,$(LEVELS),$(BUILD)/$(l)/eco/final.gds)
+# Nothing may reach past either level's outline; the table of what does
+# goes to the checks folder.
+OUTLINE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+.PHONY: outline
+outline: $(foreach l,$(LEVELS),$(BUILD)/$(l)/final.gds)
 	@mkdir -p $(CHECKS); status=0; \
 	for level in $(PARTITION) $(TOP); do \
-	  $(METAL_ONLY_PYTHON) scripts/outline_extents.py --level $$level --def $(BUILD)/$$level/eco/final.def \
-	    --gds $(BUILD)/$$level/eco/final.gds > $(CHECKS)/outline_$$level.rst || status=1; \
-	done; exit $$status
-
-# The metal stack at the south end of the top's VSS strap at x = 164.8 um,
-# before and after the ECO.
-EDGE_BOX := 158 -2 172 3
-edge-pictures: $(BUILD)/$(TOP)/final.gds $(BUILD)/$(TOP)/eco/final.gds
-	klayout -zz -r flow/edge_picture.py -rd gds=$(BUILD)/$(TOP)/final.gds -rd out=$(BUILD)/$(TOP)/layout/edge.png \
-	  -rd lyp=$(METAL_ONLY_PROPS) -rd box="$(EDGE_BOX)"
-	klayout -zz -r flow/edge_picture.py -rd gds=$(BUILD)/$(TOP)/eco/final.gds -rd out=$(BUILD)/$(TOP)/eco/edge.png \
-	  -rd lyp=$(METAL_ONLY_PROPS) -rd box="$(EDGE_BOX)"
-
-# The release against itself and against a legal edge ECO must pass, a cell
-# moved by one site and a Metal2 rectangle in the middle of the die must
-# fail. A rectangle added to a net's routing passes with that net listed as
-# rerouted and fails with an empty list or another net. Each case is judged
-# on its own verdict line, so a crash or a time-out never stands in for the
-# expected failure.
-metal-only-selftest:
-	@mkdir -p $(METAL_ONLY_SCRATCH); status=0; \
-	release="--level $(PARTITION) --before-def $(BUILD)/$(PARTITION)/layout/final.def \
-	  --before-v $(BUILD)/$(PARTITION)/layout/final.v --before-gds $(BUILD)/$(PARTITION)/final.gds"; \
-	$(METAL_ONLY_PYTHON) scripts/metal_only.py $$release --plant moved-cell --shift 0.48 \
-	  --out $(METAL_ONLY_SCRATCH)/moved-cell || exit 1; \
-	$(METAL_ONLY_PYTHON) scripts/metal_only.py $$release --plant metal2-shape \
-	  --out $(METAL_ONLY_SCRATCH)/metal2-shape || exit 1; \
-	$(METAL_ONLY_PYTHON) scripts/metal_only.py $$release --plant edge-eco --shift 0.63 \
-	  --out $(METAL_ONLY_SCRATCH)/edge-eco || exit 1; \
-	$(METAL_ONLY_PYTHON) scripts/metal_only.py $$release --plant rerouted-net \
-	  --out $(METAL_ONLY_SCRATCH)/rerouted-net || exit 1; \
-	for case in release moved-cell metal2-shape edge-eco rerouted-net rerouted-empty rerouted-wrong; do \
-	  after=$(METAL_ONLY_SCRATCH)/$$case; list=; \
-	  case $$case in \
-	    release)        expected="^PASS  $(PARTITION) metal-only: .* 0 of 13 stack layers differ" ;; \
-	    edge-eco)       expected="^PASS  $(PARTITION) metal-only: .* [1-9][0-9]* of 13 stack layers differ" ;; \
-	    moved-cell)     expected="^FAIL  $(PARTITION) components: ;^FAIL  $(PARTITION) base layers: " ;; \
-	    metal2-shape)   expected="^FAIL  $(PARTITION) edge band: Metal2 " ;; \
-	    rerouted-net)   expected="^PASS  $(PARTITION) metal-only: .* 1 rerouted net \([1-9][0-9]* polygons on them\)"; list=rerouted.txt ;; \
-	    rerouted-empty) expected="^FAIL  $(PARTITION) edge band: Metal2 ;^FAIL  $(PARTITION) rerouted: .* is empty"; list=empty.txt ;; \
-	    rerouted-wrong) expected="^FAIL  $(PARTITION) edge band: Metal2 "; list=wrong.txt ;; \
-	  esac; \
-	  options=; if [ -n "$$list" ]; then after=$(METAL_ONLY_SCRATCH)/rerouted-net; options="--rerouted $$after/$$list"; fi; \
-	  if [ $$case = release ]; then after=$(BUILD)/$(PARTITION)/layout; gds=$(BUILD)/$(PARTITION)/final.gds; \
-	  else gds=$$after/final.gds; fi; \
-	  $(METAL_ONLY_RUN) $$release $$options --after-def $$after/final.def --after-v $$after/final.v --after-gds $$gds \
-	    --report $(METAL_ONLY_SCRATCH)/$$case.rst > $(METAL_ONLY_SCRATCH)/$$case.log 2>&1; \
-	  cat $(METAL_ONLY_SCRATCH)/$$case.log; \
-	  found=yes; IFS=';'; for pattern in $$expected; do grep -Eq "$$pattern" $(METAL_ONLY_SCRATCH)/$$case.log || found=no; done; unset IFS; \
-	  if [ $$found = yes ]; then echo "PASS  selftest $$case"; \
-	  else echo "FAIL  selftest $$case: expected '$$expected'"; status=1; fi; \
+	  $(OUTLINE_PYTHON) scripts/outline_extents.py --level $$level --def $(BUILD)/$$level/layout/final.def \
+	    --gds $(BUILD)/$$level/final.gds > $(CHECKS)/outline_$$level.rst || status=1; \
 	done; exit $$status
 
 early-%:
@@ -437,7 +319,7 @@ EQUIV_CLOCKS_$(TOP)       := clk pclk
 EQUIV_HELD_$(PARTITION)   := scan_en scan_mode scan_in[0] scan_in[1]
 EQUIV_HELD_$(TOP)         := scan_en scan_mode $(foreach i,0 1 2 3 4 5 6 7 8,scan_in[$(i)])
 equivalence-%: $(BUILD)/%/synth/synth.v
-	$(call equivalence,$*,$(BUILD)/$*/equivalence,$(firstword $(wildcard $(BUILD)/$*/eco/final.v $(BUILD)/$*/layout/final.v) $<),$(BUILD)/$*/synth,$(BUILD)/$*/files.txt,$(IHP_SLOW_LIBS),$(if $(filter $(TOP),$*),$(PARTITION)),$(EQUIV_CLOCKS_$*),scan_out,$(EQUIV_HELD_$*))
+	$(call equivalence,$*,$(BUILD)/$*/equivalence,$(firstword $(wildcard $(BUILD)/$*/layout/final.v) $<),$(BUILD)/$*/synth,$(BUILD)/$*/files.txt,$(IHP_SLOW_LIBS),$(if $(filter $(TOP),$*),$(PARTITION)),$(EQUIV_CLOCKS_$*),scan_out,$(EQUIV_HELD_$*))
 
 # ----------------------------------------------------------------------------
 # Simulation and model

@@ -61,12 +61,9 @@ CI_OUT_$(PARTITION)  := $(BUILD)/signoff/ci_partition
 # The partition's abstract and timing views are made with its layout, so
 # that the top is synthesized against the slow view rather than a black box.
 # The typical view is read by the top's early sign-off run.
-# Each level's flow ends with the supply ECO of release 1.0.1, and the top's
-# ECO reads the partition's new abstract and timing views.
 CI_FLOW_$(PARTITION) := $(BUILD)/$(PARTITION)/layout/final.odb $(PARTITION_VIEWS)/$(PARTITION).lef \
-                        $(foreach corner,slow typ fast,$(PARTITION_VIEWS)/$(PARTITION)_$(corner).lib) \
-                        $(BUILD)/$(PARTITION)/eco/final.odb $(PARTITION_ECO_VIEWS)/$(PARTITION).lef $(PARTITION_ECO_LIBS)
-CI_FLOW_$(TOP)       := $(BUILD)/$(TOP)/layout/final.odb $(BUILD)/$(TOP)/eco/final.odb
+                        $(foreach corner,slow typ fast,$(PARTITION_VIEWS)/$(PARTITION)_$(corner).lib)
+CI_FLOW_$(TOP)       := $(BUILD)/$(TOP)/layout/final.odb
 CI_AFTER_$(TOP)      := ci-flow-$(PARTITION)
 
 CI_BLOCK_$(TOP)      := --block-lef $(PARTITION_VIEWS)/$(PARTITION).lef \

@@ -141,6 +141,30 @@ extract_corners repair
 report_worst_slack -min -digits 3
 report_worst_slack -max -digits 3
 
+# Hold repair after routing sizes cells on paths with setup slack to
+# spare, and once extracted a few of them can fall short: a solver adder
+# input at the top read -0.10 ns. A level under its setup floor gets one
+# more round of setup repair that keeps the hold cells, then hold repair,
+# on its extracted wires.
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+puts [format "Repair: setup %.3f ns after routing" $setup_slack]
+if {$setup_slack < $routed_setup_floor} {
+    global_route -start_incremental
+    hold_reset_trees 1
+    repair_timing -setup -setup_margin $routed_setup_floor -skip_buffer_removal
+    hold_reset_trees 0
+    repair_timing -hold -hold_margin $routed_hold_margin
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $stage_dir/repair_drc.rpt \
+        -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+        -top_routing_layer [lindex [split $signal_layers -] 1]
+    check_antennas -report_file $stage_dir/repair_antenna.rpt
+    extract_corners repair
+    puts [format "Repair: setup %.3f ns, hold %.3f ns after the setup round" \
+        [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+
 # Nets that the new routes left over the slew limit are repaired once more
 # on their extracted wires. A wider margin in the first round buffered the
 # long reset trunk to the east strip instead and took 0.5 ns of recovery.

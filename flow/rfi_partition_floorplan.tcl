@@ -47,8 +47,23 @@ set width  [expr {ceil($region / $height / $site_width) * $site_width}]
 puts [format "Floorplan: cells %.0f um2, SRAMs %.0f um2, outline %.2f x %.2f um (%.3f mm2)" \
     $cell_area $macro_area $width $height [expr {$width * $height / 1e6}]]
 
+# The outline is frozen once it is handed to integration; a later netlist
+# keeps it, and the line above shows what its own area would give.
+if {[llength $frozen_outline]} {
+    lassign $frozen_outline width height
+    puts [format "Floorplan: frozen outline %.2f x %.2f um kept" $width $height]
+}
+
+# The core stands one row inside the die at the south and north edges, so
+# that no supply rail or via stack lies on the outline, and one site inside
+# at the west and east edges, which holds the row-end cells' wells and
+# implants (they reach up to 0.27 um past a cell's side). Positions in this
+# script and the strap offsets still count from the die's corner.
+set core_inset_x $site_width
+set core_inset_y $row_height
 initialize_floorplan -die_area [list 0 0 $width $height] \
-    -core_area [list 0 0 $width $height] -site CoreSite
+    -core_area [list $core_inset_x $core_inset_y [expr {$width - $core_inset_x}] [expr {$height - $core_inset_y}]] \
+    -site CoreSite
 
 # Tracks on the cells' own grid: 0.48 um across and 0.42 um along the rows.
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
@@ -72,10 +87,13 @@ foreach role $order {
 }
 if {[llength $strip] != [llength $srams]} { error "SRAM roles not found among [llength $srams] macros" }
 
+# The strip reaches into the core's north inset, which place_macro refuses,
+# so the SRAMs are placed straight in the database at the same positions.
 set sram_y      [snap [expr {$height - $sram_height}] $row_height]
 set x           $sram_west_offset
 foreach inst $strip {
-    place_macro -macro_name [$inst getName] -location [list [snap $x $site_width] $sram_y] -orientation R0 -exact
+    $inst setOrient R0
+    $inst setLocation [expr {round([snap $x $site_width] * $dbu)}] [expr {round($sram_y * $dbu)}]
     $inst setPlacementStatus FIRM
     set x [expr {$x + $sram_width + $sram_gap}]
 }

@@ -21,10 +21,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 # Metal1 rails joined straight to TopMetal1 straps, which are the
 # partition's supply pins; the top joins them from TopMetal2.
+
+# The grid counts strap offsets from the core's corner, which is inset from
+# the die; the settings give them from the die.
+set core   [[ord::get_db_block] getCoreArea]
+set core_x [expr {[$core xMin] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $top_strap_width \
-    -pitch $top_strap_pitch -offset $top_strap_offset -extend_to_boundary
+    -pitch $top_strap_pitch -offset [expr {$top_strap_offset - $core_x}] -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # ----------------------------------------------------------------------------

@@ -10,6 +10,8 @@
 # 30 um east strip) and 4h + 280 um tall (south band 240 um, channels and the
 # north margin 40 um), so w = 6h + 270.
 set target_utilization  0.63
+# Outline of release 1.0, width and height in um
+set frozen_outline      {2969.76 453.60}
 set row_height          3.78
 set site_width          0.48
 
@@ -65,6 +67,7 @@ set antenna_margin      10
 # repaired to the 0.05 ns uncertainty and as much again.
 set routed_setup_margin 0.1
 set routed_hold_margin  0.05
+set routed_setup_floor  0.05
 set routed_gate_ceiling 0
 set fill_cells          {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 

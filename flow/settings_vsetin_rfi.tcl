@@ -198,6 +198,7 @@ set antenna_margin      10
 # bank paths.
 set routed_setup_margin 0.35
 set routed_hold_margin  0.05
+set routed_setup_floor  0.05
 
 # Gated trees whose routed mean lies above this lose cells of their own
 # delay chain before the routed repair.

@@ -29,7 +29,15 @@ set height [expr {ceil(($south_band + 4 * $pitch - $channel + $north_margin) / $
 puts [format "Floorplan: partition %.2f x %.2f um, die %.2f x %.2f um (%.3f mm2, %.2f:1)" \
     $partition_width $partition_height $width $height [expr {$width * $height / 1e6}] [expr {$width / $height}]]
 
-initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site CoreSite
+# Core inset as in the partition: one row at the south and north edges keeps
+# the rails and their via stacks inside the die, and one site at the west
+# and east edges keeps the row-end wells and implants (up to 0.27 um past a
+# cell) inside. Positions below still count from the die's corner.
+set core_inset_x $site_width
+set core_inset_y $row_height
+initialize_floorplan -die_area [list 0 0 $width $height] \
+    -core_area [list $core_inset_x $core_inset_y [expr {$width - $core_inset_x}] [expr {$height - $core_inset_y}]] \
+    -site CoreSite
 
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
     make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
@@ -131,9 +139,9 @@ set scan [concat {scan_en scan_mode} [bits scan_in 0 8] [bits scan_out 0 8]]
 set_io_pin_constraint -pin_names $apb  -region [format "bottom:%.2f-%.2f" 150.0 [expr {$width / 2.0}]]
 set_io_pin_constraint -pin_names $scan -region [format "bottom:%.2f-%.2f" [expr {$width / 2.0 + 50.0}] [expr {$width - 150.0}]]
 
-# The TopMetal1 straps drop via stacks to the rails, also to the rail on the
-# die's south edge, so the south pins keep clear of each strap; that leaves
-# the south interfaces their regions but no fixed order.
+# The TopMetal1 straps drop via stacks to the rails, also to the first rail
+# one row inside the south edge, so the south pins keep clear of each strap;
+# that leaves the south interfaces their regions but no fixed order.
 set excluded {}
 for {set x $tm1_strap_offset} {$x < $width} {set x [expr {$x + $tm1_strap_pitch}]} {
     lappend excluded -exclude [format "bottom:%.2f-%.2f" [expr {$x - 4.0}] [expr {$x + $tm1_strap_width + 4.0}]]

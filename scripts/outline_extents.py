@@ -5,19 +5,19 @@
 # $PYTHON_EXE scripts/outline_extents.py --level NAME --def FINAL.def --gds FINAL.gds
 # prints, for each GDS layer with shapes (texts aside) outside the DEF's
 # die area, how far they reach past each edge and their area there, as a
-# reStructuredText table. It fails where a layer of the routing stack above Metal1 (Via1 to
-# TopMetal2) reaches past the outline, or where an input is unreadable.
+# reStructuredText table. It fails where any layer reaches past the outline, or where an
+# input is unreadable.
 import argparse
 import re
 import sys
 
 import klayout.db as db
 
-ABOVE_METAL1 = {19: "Via1", 10: "Metal2", 29: "Via2", 30: "Metal3", 49: "Via3", 50: "Metal4",
+STACK = {19: "Via1", 10: "Metal2", 29: "Via2", 30: "Metal3", 49: "Via3", 50: "Metal4",
                 66: "Via4", 67: "Metal5", 125: "TopVia1", 126: "TopMetal1", 133: "TopVia2",
                 134: "TopMetal2"}
 NAMES = {1: "Activ", 5: "GatPoly", 6: "Cont", 7: "nSD", 8: "Metal1", 14: "pSD", 31: "NWell",
-         189: "prBoundary", **ABOVE_METAL1}
+         189: "prBoundary", **STACK}
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--level", required=True)
@@ -79,8 +79,7 @@ for index in layout.layer_indexes():
         reach.append(f"{side} {depth * dbu:.3f}")
     name = NAMES.get(info.layer, "")
     rows.append((f"{info.layer}/{info.datatype}", name, ", ".join(reach), f"{outside.area() * dbu * dbu:.2f}"))
-    if info.layer in ABOVE_METAL1:
-        failures.append(f"{name} {info.layer}/{info.datatype} reaches {', '.join(reach)} um past the outline")
+    failures.append(f"{name} {info.layer}/{info.datatype} reaches {', '.join(reach)} um past the outline")
 
 header = ("layer", "name", "past the outline (um)", "area outside (um2)")
 widths = [max(len(row[i]) for row in rows + [header]) for i in range(4)]
@@ -96,4 +95,4 @@ for failure in failures:
     print(f"FAIL  {args.level} outline: {failure}", file=sys.stderr)
 if failures:
     sys.exit(1)
-print(f"PASS  {args.level} outline: nothing above Metal1 reaches past the outline", file=sys.stderr)
+print(f"PASS  {args.level} outline: no shape reaches past the outline", file=sys.stderr)
