@@ -41,7 +41,8 @@ The beat formats, the counting rules and the arithmetic are given in the
 block specification (vsetin-rfi block specification, sections 2 and 3).
 A beat sampled on ``fb_*`` at clock edge n is driven on ``bf_*`` from edge
 n + 12 and sampled by the beamformer at edge n + 13, so LATENCY is 13 cycles
-for every beat.
+for every beat. ``fb_data`` is sampled only with ``fb_valid`` high, and
+``bf_data`` holds the last beat while ``bf_valid`` is low (zero after rst_n).
 
 2 Registers
 ===========
