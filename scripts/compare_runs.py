@@ -5,8 +5,9 @@
 # compare_runs.py LEVEL BEFORE/report.json AFTER/report.json [LABEL LABEL]
 # prints, with the runs named by the labels or by their reports, as a
 # reStructuredText table, the slack of every mode and corner, the static
-# drop, the DRC and LVS verdicts, die area and cells of both runs. A figure
-# or check that either report lacks fails.
+# drop, the DRC and LVS verdicts, die area and cells of both runs, then
+# every other figure of either report. A figure or check of the first group
+# that either report lacks fails; in the second it reads absent.
 import json
 import sys
 
@@ -51,6 +52,24 @@ rows.append(("router violations", f"{figure(before, 'router_violations'):.0f}", 
 rows.append(("die area (um2)", f"{figure(before, 'die_area_um2'):,.0f}", f"{figure(after, 'die_area_um2'):,.0f}"))
 rows.append(("synthesized cells", f"{figure(before, 'synth_cells'):,.0f}", f"{figure(after, 'synth_cells'):,.0f}"))
 rows.append(("placed cells", f"{figure(before, 'placed_cells'):,.0f}", f"{figure(after, 'placed_cells'):,.0f}"))
+shown = {name for name in before["figures"] if "slack" in name and name.endswith("_ns")}
+shown |= {"ir_drop_pct", "drc_violations", "router_violations", "die_area_um2", "synth_cells", "placed_cells"}
+
+
+def value(report, name):
+    if name not in report["figures"]:
+        return "absent"
+    number = report["figures"][name]
+    if isinstance(number, dict):
+        number = number.get("value")
+    if not isinstance(number, (int, float)):
+        return str(number)
+    return f"{number:,.3f}" if abs(number) < 1000 else f"{number:,.0f}"
+
+
+# Every other figure of either run, as the reports give it
+for name in sorted((set(before["figures"]) | set(after["figures"])) - shown):
+    rows.append((name, value(before, name), value(after, name)))
 rows.append(("verdict", before["verdict"], after["verdict"]))
 
 header = (f"{level} figure", *(labels if len(labels) == 2 else (before["name"], after["name"])))
