@@ -166,7 +166,21 @@ foreach {kind delay} [concat {worst_setup max worst_hold min} $kinds] {
     switch -glob -- $kind {
         worst_* { set slack [sta::time_sta_ui [sta::worst_slack_cmd $delay]] }
         output_* { set slack [worst [paths $delay -to [all_outputs] -group_path_count 1]] }
-        recovery - removal { set slack [worst [paths $delay -path_group asynchronous -group_path_count 1]] }
+        recovery - removal {
+            # A reset port under set_max_delay is timed in the path delay
+            # group, and sign-off counts its reset pins as recovery too.
+            # Slacks are taken at once, since each search drops the paths
+            # of the one before.
+            set slacks {}
+            set asynchronous [worst [paths $delay -path_group asynchronous -group_path_count 1]]
+            if {$asynchronous ne ""} { lappend slacks $asynchronous }
+            foreach path [paths $delay -path_group [list "path delay"] -group_path_count 1000 -endpoint_path_count 1] {
+                if {[string match */RESET_B [get_full_name [get_property $path endpoint]]]} {
+                    lappend slacks [get_property $path slack]
+                }
+            }
+            set slack [expr {[llength $slacks] ? [tcl::mathfunc::min {*}$slacks] : ""}]
+        }
         default {
             set asynchronous {}
             foreach path [paths $delay -path_group asynchronous -group_path_count 100000 -endpoint_path_count 1] {
