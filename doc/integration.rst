@@ -69,16 +69,21 @@ change, all 114 figures of both levels, modes and corners agreed within
 crossings inside the block are the APB handshake and the reset-state flags.
 The filterbank and the beamformer must be balanced to a core clock insertion
 of 5.1 ns at the slow corner (vsetin-rfi block specification, section 7.3).
-In the layouts of release 1.0 (run 29) and release 1.0.1 (run 30) the
-filterbank port registers are clocked at 4.85 to 4.90 ns and the
-beamformer port registers at 4.74 to 4.82 ns at the slow corner, and the
-latest clk sink of the block at 5.005 ns. The project's flat check times
+In the layout of release 1.1 (run 32) the
+filterbank data registers are clocked at 4.51 to 4.61 ns and fb_valid's
+register at 4.77 ns, the beamformer data registers at 4.72 to 4.76 ns and
+bf_valid's register at 4.84 ns at the slow corner, and the latest clk sink
+of the block at 4.976 ns. The data registers now stand behind their own
+clock gates, whose trees come earlier than the plan's window of 4.8 to
+5.0 ns (releases 1.0 and 1.0.1: 4.85 to 4.90 ns for the filterbank, 4.74 to
+4.82 ns for the beamformer). The project's flat check times
 fb_* and bf_* against a neighbour clock at 5.1 ns (slow) and 2.13 ns
-(fast), with the port budgets below and minimum delays of 0 ns. In both
-runs every slack was positive, the smallest being bf hold at +0.270 ns (fast)
-and +0.386 ns (slow). The clock arrival at the port registers moves by up
-to 0.2 ns from one layout to the next, so a chip that takes a later
-release must read these figures again. The port budgets below are met at
+(fast), with the port budgets below and minimum delays of 0 ns. Every
+slack was positive, the smallest being bf hold at +0.192 ns (fast) and
++0.206 ns (slow). The clock arrival at the port registers moves by up
+to 0.2 ns from one layout to the next, and by more when the clock gating
+changes, so a chip that takes a later release must read these figures
+again. The port budgets below are met at
 sign-off with the block's own clock arrival.
 
 2.1 Reset synchronization
@@ -172,36 +177,36 @@ shapes 0.20 um wide and 0.72 um deep. The supply pins, VDD and VSS, are
 TopMetal2 straps that end on the west and east edges (section 5).
 
 The port groups of the top are listed below, read from the final DEF of the
-layout of release 1.0.1 (run 30) and checked against
+layout of release 1.1 (run 32) and checked against
 its LEF abstract. Spans are pin centres, in y on the west
 and east edges and in x on the south edge.
 
 .. table generated: top-pins
-   by scripts/integration_tables.py from build/vsetin_rfi/eco/final.def, build/vsetin_rfi/eco/views/vsetin_rfi.lef
+   by scripts/integration_tables.py from build/vsetin_rfi/layout/final.def, build/vsetin_rfi/views/vsetin_rfi.lef
 
 ================ ==== ===== ====== ========= ======= ========== ==============
 ports            pins edge  layer  from (um) to (um) pitch (um) order
 ================ ==== ===== ====== ========= ======= ========== ==============
-fb_data[63:0]    64   west  Metal3 428.82    481.74  0.84       bit 0 to north
-fb_data[127:64]  64   west  Metal3 1073.10   1126.02 0.84       bit 0 to north
+fb_data[63:0]    64   west  Metal3 427.14    480.06  0.84       bit 0 to north
+fb_data[127:64]  64   west  Metal3 879.06    931.98  0.84       bit 0 to north
 clk              1    west  Metal3 1211.70   1211.70 none       single
 rst_n            1    west  Metal3 1212.54   1212.54 none       single
 fb_valid         1    west  Metal3 1213.38   1213.38 none       single
 fb_data[319:256] 64   west  Metal3 1214.22   1267.14 0.84       bit 0 to north
-fb_data[191:128] 64   west  Metal3 1353.66   1406.58 0.84       bit 0 to north
-fb_data[255:192] 64   west  Metal3 1817.34   1870.26 0.84       bit 0 to north
-bf_data[95:0]    96   east  Metal3 423.78    503.58  0.84       bit 0 to north
-bf_data[191:96]  96   east  Metal3 890.82    970.62  0.84       bit 0 to north
-bf_valid         1    east  Metal3 1232.70   1232.70 none       single
-bf_data[287:192] 96   east  Metal3 1353.66   1433.46 0.84       bit 0 to north
+fb_data[191:128] 64   west  Metal3 1352.82   1405.74 0.84       bit 0 to north
+fb_data[255:192] 64   west  Metal3 1819.86   1872.78 0.84       bit 0 to north
+bf_data[95:0]    96   east  Metal3 432.18    511.98  0.84       bit 0 to north
+bf_data[191:96]  96   east  Metal3 888.30    968.10  0.84       bit 0 to north
+bf_valid         1    east  Metal3 1213.38   1213.38 none       single
+bf_data[287:192] 96   east  Metal3 1351.98   1431.78 0.84       bit 0 to north
 bf_data[383:288] 96   east  Metal3 1814.82   1894.62 0.84       bit 0 to north
-apb_* (81)       81   south Metal2 150.24    249.12  0.96       mixed
-pclk             1    south Metal2 227.04    227.04  none       single
-presetn          1    south Metal2 228.00    228.00  none       single
+apb_* (81)       81   south Metal2 150.24    256.80  0.96       mixed
+pclk             1    south Metal2 228.00    228.00  none       single
+presetn          1    south Metal2 228.96    228.96  none       single
 scan_in[7:0]     8    south Metal2 1668.00   1684.32 0.96       bit 0 to east
 scan_mode        1    south Metal2 1685.28   1685.28 none       single
-scan_en          1    south Metal2 1686.24   1686.24 none       single
-scan_out[8:0]    9    south Metal2 1698.72   1709.28 0.96       mixed
+scan_out[8:0]    9    south Metal2 1744.80   1770.72 0.96       mixed
+scan_en          1    south Metal2 1875.36   1875.36 none       single
 scan_in[8]       1    south Metal2 3077.28   3077.28 none       single
 ================ ==== ===== ====== ========= ======= ========== ==============
 
@@ -214,13 +219,36 @@ the TopMetal1 straps. The APB pins are therefore not in bit order, and the
 LEF abstract gives the place of each one. ``scan_in[8]`` stands apart from
 the other scan pins, near the east end of the scan region.
 
+The pin placer keeps each group's edge, region and order but not its
+place along the edge, so the new layout of release 1.1 moved the groups
+below against release 1.0.1. These are integration changes: the chip's
+wires to these pins must follow the table above. The other groups, the
+partition's pins and the die stay where they were.
+
+================= ===================== =====================
+ports             release 1.0.1 (um)    release 1.1 (um)
+================= ===================== =====================
+fb_data[63:0]     428.82 to 481.74      427.14 to 480.06
+fb_data[127:64]   1073.10 to 1126.02    879.06 to 931.98
+fb_data[191:128]  1353.66 to 1406.58    1352.82 to 1405.74
+fb_data[255:192]  1817.34 to 1870.26    1819.86 to 1872.78
+bf_data[95:0]     423.78 to 503.58      432.18 to 511.98
+bf_data[191:96]   890.82 to 970.62      888.30 to 968.10
+bf_valid          1232.70               1213.38
+bf_data[287:192]  1353.66 to 1433.46    1351.98 to 1431.78
+apb_* (81)        150.24 to 249.12      150.24 to 256.80
+pclk, presetn     227.04, 228.00        228.00, 228.96
+scan_en           1686.24               1875.36
+scan_out[8:0]     1698.72 to 1709.28    1744.80 to 1770.72
+================= ===================== =====================
+
 The chip connects to no partition pin. As the top uses it, the partition's
 abstract is 2969.76 x 453.60 um, with its inputs on the west edge and its
 outputs on the east edge. Its pin groups are listed below, in y from the
 partition's south edge.
 
 .. table generated: partition-pins
-   by scripts/integration_tables.py from build/rfi_partition/eco/views/rfi_partition.lef
+   by scripts/integration_tables.py from build/rfi_partition/views/rfi_partition.lef
 
 =========== ==== ==== ====== ========= ======= ==========
 ports       pins edge layer  from (um) to (um) pitch (um)
@@ -254,13 +282,12 @@ the final DEF and the LEF abstract are listed below, with their centres
 in y.
 
 .. table generated: top-straps
-   by scripts/integration_tables.py from build/vsetin_rfi/eco/final.def, build/vsetin_rfi/eco/views/vsetin_rfi.lef
+   by scripts/integration_tables.py from build/vsetin_rfi/layout/final.def, build/vsetin_rfi/views/vsetin_rfi.lef
 
 === ========= ============ ========== ====== ========== ========= ========== =================
 net layer     direction    width (um) straps first (um) last (um) pitch (um) runs from-to (um)
 === ========= ============ ========== ====== ========== ========= ========== =================
 VDD TopMetal2 west to east 4.00       54     30.00      2150.00   40.00      0.00 to 3234.24
-VSS TopMetal2 west to east 2.00       1      2158.00    2158.00   none       0.00 to 3234.24  
 VSS TopMetal2 west to east 4.00       54     10.00      2130.00   40.00      0.00 to 3234.24
 === ========= ============ ========== ====== ========== ========= ========== =================
 
@@ -270,48 +297,26 @@ every layer up to TopMetal2 over the whole die, so the straps can be
 reached only at their ends. A strap fed at one end only sees about four
 times the drop at its far end that sign-off assumed at its middle.
 
-The VSS strap at y = 2158 um is 2 um wide. It joins the short TopMetal1
-straps over the two rows north of the last partition, which the 4 um
-straps do not cross, and it runs from edge to edge and is fed like the
-others. The supply pins also hold the Metal1 rail ends at both edges,
-which are not meant for connection.
-
-Every supply shape on Metal2 and above lies inside the die, and so does
-the abstract's obstruction on those layers. The outermost rows reach past
-the die as standard cell rows do. Their Metal1 rails, of the cells and of
-the grid, reach 0.22 um past the south and north edges, and the cells'
-well, implant and active layers up to 0.27 um past the die's edges (table
-below). The abstract's Metal1 obstruction covers that range, and the chip
-must keep its own Metal1 and base layers that far from the block.
-
-The shapes past the outline of release 1.0.1 are listed below, as
-``make outline`` reads them from each level's GDS (run 30).
-
-====== ======================================== ========================================
-layer  partition, past the outline (um)         top, past the outline (um)
-====== ======================================== ========================================
-Activ  south 0.150, north 0.150                 south 0.150, north 0.150
-Cont   south 0.080, north 0.080                 south 0.080, north 0.080
-Metal1 south 0.220, north 0.220                 south 0.220, north 0.220
-pSD    south and north 0.180, west 0.070,       south and north 0.180, west 0.100,
-       east 0.160                               east 0.070
-NWell  west 0.240, east 0.240                   west 0.270, east 0.240
-====== ======================================== ========================================
+The supply pins hold nothing else. No shape of either level, on any
+layer, reaches past its die: both cores stand one row inside the south and
+north edges and one site inside the west and east edges, so the outermost
+rails and the row-end cells' wells and implants stay inside.
+``make outline`` reads an empty table from both GDS files of run 32. The
+chip may abut the block on every layer.
 
 The partition's supply pins are vertical TopMetal1 straps, which the top's
 TopMetal2 straps cross and join. They are listed below in the partition's
-coordinates and end at its outline. The Metal1 rails of its outermost rows
-reach 0.22 um into the channels between partitions.
+coordinates and end at its outline.
 
 .. table generated: partition-straps
-   by scripts/integration_tables.py from build/rfi_partition/eco/views/rfi_partition.lef
+   by scripts/integration_tables.py from build/rfi_partition/views/rfi_partition.lef
 
-=== ========= ============== ========== ====== ========== ========= ========== ================================
+=== ========= ============== ========== ====== ========== ========= ========== =================
 net layer     direction      width (um) straps first (um) last (um) pitch (um) runs from-to (um)
-=== ========= ============== ========== ====== ========== ========= ========== ================================
+=== ========= ============== ========== ====== ========== ========= ========== =================
 VDD TopMetal1 south to north 2.20       39     51.40      2924.20   75.60      0.00 to 453.60
-VSS TopMetal1 south to north 2.20       40     13.60      2962.00   75.60      0.00 to 453.60                  
-=== ========= ============== ========== ====== ========== ========= ========== ================================
+VSS TopMetal1 south to north 2.20       40     13.60      2962.00   75.60      0.00 to 453.60
+=== ========= ============== ========== ====== ========== ========= ========== =================
 
 The static IR drop limit is 3% of a rail, shared as 1.5% for the top and
 1.5% for the partition, because the drops add (vsetin-rfi block
@@ -319,9 +324,8 @@ specification, section 7.2). Sign-off holds each level to 1.5%. It measures
 the top from ideal supplies at the strap ends and the partition from ideal
 supplies at its TopMetal1 pins, so the 3% covers the block from the strap
 ends to its cells. The drop in the chip grid up to the strap ends is not
-part of it and must be budgeted at chip level. Run 30 read 0.331% for the
-top and 0.103% for the partition, as run 29 did (Release 1.0.1 supply ECO
-sign-off, section 5).
+part of it and must be budgeted at chip level. Run 32 read 0.340% for the
+top and 0.085% for the partition (run 30: 0.331% and 0.103%).
 
 6 Test
 ======
@@ -439,7 +443,7 @@ cells. The twelve partition instances come from the one partition netlist
 that each u_partition_p instantiates.
 
 .. table generated: srams
-   by scripts/integration_tables.py from build/vsetin_rfi/eco/final.v, build/rfi_partition/eco/final.v
+   by scripts/integration_tables.py from build/vsetin_rfi/layout/final.v, build/rfi_partition/layout/final.v
 
 ================================== ========= ========= ========================= ==================== ===== ==== ============ =========
 instance                           level     A_BIST_EN A_BIST_CLK, MEN, WEN, REN A_BIST_ADDR, DIN, BM A_DLY A_BM tie cells    reachable

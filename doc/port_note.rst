@@ -46,21 +46,22 @@ insertion, the clock tree and repair.
 =========================== ============= ============= ========================
 figure                      IHP SG13G2    sky130        run
 =========================== ============= ============= ========================
-cells                       151,047       168,387       run 29, sky130 reference
-registers                   27,732        27,728        run 29, sky130 reference
+cells                       151,142       170,692       run 32
+registers                   27,732        27,728        run 32
 SRAM macros                 13            26
 unmapped cells              none          none
-slack at 7.843 ns (est.)    -1.50 ns      -0.48 ns      run 29, sky130 reference
+slack at 7.843 ns (est.)    -1.35 ns      -0.15 ns      run 32
 =========================== ============= ============= ========================
 
-The IHP figures come from the synthesis of release 1.0 (Release sign-off
-run, run 29), which gave 31,341 cells in each partition and 25,683 in the
-top, 151,047 in the whole block. After layout, the same run holds 41,013
-placed cells in each partition and 44,715 in the top, 208,767 in the whole
-block. The partition is mapped at the balanced goal and the top for speed.
-The sky130 figures come from one flat synthesis of the same RTL (sky130
-reference build, frozen RTL). Both builds synthesized the RTL as of commit
-59f361a, the last change to rtl/. Cells are counted as sign-off counts
+The figures come from the synthesis of release 1.1 (run 32, commit
+c461b65), which gave 31,384 cells in each partition and 25,606 in the top,
+151,142 in the whole block. After layout, the same run holds 39,482
+placed cells in each partition and 38,477 in the top, 196,405 in the whole
+block (release 1.0.1: 151,047 and 208,767). The partition is mapped at the
+balanced goal and the top for speed. The sky130 figures come from one flat
+synthesis of the same RTL in the same run. The IHP slack is the
+partition's worst estimated slack; the sky130 figure is the estimated
+period of 7.99 ns against 7.843 ns. Cells are counted as sign-off counts
 them, without the SRAM macros, which have a row of their own, and without
 the top's four partition instances.
 

@@ -1,12 +1,125 @@
 .. ============================================================================
-.. release_notes.rst : vsetin-rfi releases 1.0 and 1.0.1
+.. release_notes.rst : vsetin-rfi releases 1.0, 1.0.1 and 1.1
 .. ============================================================================
 
 =========================
 vsetin-rfi release notes
 =========================
 
-1 Release 1.0.1
+1 Release 1.1
+=============
+
+Release 1.1 is a new full layout of both levels from commit c461b65, signed
+off in run 32 (runs/area_power). It recovers power and part of the area
+that layout added in release 1.0.1, on the same die, and its grid stage
+draws nothing past either outline, so the supply ECO stage of 1.0.1 is no
+longer part of the flow. Release 1.0.1 rebuilds from commit a2e7c0a and
+release 1.0 from commit ee22f64.
+
+1.1 Changes
+-----------
+
+* RTL: clock gates on the top's filterbank port register and partition
+  copies, its inverse copies and the beamformer port register, on the
+  partition's inverse input register, the weight former's cross_final and
+  valid_map registers and FP datapath, and on each subtraction lane's
+  accumulator. The power report of release 1.0.1 gave the reason
+  (runs/area_power, section 1.3). ``bf_data`` now holds the last beat
+  while ``bf_valid`` is low (doc/interface.rst, section 1). The solver's
+  FP units were gated in a first layout and then put back on the free
+  clock, because their tree broke the clock-path slew limit.
+* Layout: hold repaired to 0.05 ns at both levels, scan chains stitched
+  one clock group at a time, tie cells merged by design repair, and one
+  more setup round after routing when a level reads under 0.05 ns.
+* Grid stage: both cores stand one row inside the south and north edges
+  and one site inside the west and east edges, and the top's grid stage
+  stops if a TopMetal2 strap misses a side edge. ``make outline`` now fails
+  on any layer past an outline.
+* The partition outline is frozen at release 1.0's 2969.76 x 453.60 um.
+* Integration changes: several top pin groups moved along their edges
+  (doc/integration.rst, section 4), and the 2 um VSS TopMetal2 strap at
+  y = 2158 um of release 1.0.1 is gone; 54 straps of each net remain, all
+  from edge to edge.
+
+1.2 Sign-off
+------------
+
+Run 32 built commit c461b65 from a clean checkout and an empty build
+folder with ``make THREADS=8 signoff``. Both levels gave SIGNOFF PASS in
+the recording run (29 checks for the partition, 30 for the top) and again
+in ``signoff run --release``. The sky130 reference passed its design,
+bench and size checks with 170,692 cells and no unmapped cell. The own
+checks passed on the same build: scan shift of all eleven chains, the
+four-state reset simulation of both netlists, flat timing in both modes
+and corners, the outline check and the integration tables (these two at
+the documents of release 1.1). The hand-off read-back first failed on the
+top's recovery at the typical and fast corners, because it did not time
+the reset ports' paths under set_max_delay, which sign-off counts; with
+that fixed it passed on the same hand-off set (runs/area_power,
+section 4).
+
+1.3 Before and after
+--------------------
+
+The figures of release 1.0.1 (run 30) and release 1.1 (run 32) are listed
+below. Slack is the worst of each mode and corner, in ns.
+
+=============================== ====================== ======================
+figure                          rfi_partition          vsetin_rfi
+                                1.0.1, 1.1             1.0.1, 1.1
+=============================== ====================== ======================
+setup, func, slow               +0.718, +0.457         +0.557, +0.305
+hold, func, fast                +0.104, +0.097         +0.177, +0.074
+hold, func, slow                +0.250, +0.207         +0.578, +0.246
+setup, shift, slow              +30.682, +31.184       +1.289, +1.923
+static IR drop                  0.103%, 0.085%         0.331%, 0.340%
+power at the workload           41.84, 38.61 mW        211.67, 187.55 mW
+cells, synthesized              31,341, 31,384         25,683, 25,606
+cells, placed                   41,013, 39,482         44,715, 38,477
+cell area                       0.707, 0.699 mm2       0.690, 0.642 mm2
+DRC deck, LVS, router           clean, clean           clean, clean
+die                             1.347 mm2, unchanged   6.993 mm2, unchanged
+shapes past the outline         rails, wells, none     rails, wells, none
+=============================== ====================== ======================
+
+The top's power counts the four partitions. The setup slack fell by about
+0.25 ns at both levels, which a layout of release 1.0.1's netlists with
+the core inset alone showed as well, and the top's hold slack by 0.10 ns,
+since hold is now repaired to 0.05 ns instead of 0.2 ns. runs/area_power,
+section 4, has every figure of both runs as ``scripts/compare_runs.py``
+writes them.
+
+1.4 Not run or open
+-------------------
+
+* Placed cells 196,405 against the target of 180,000, and 45,263 cells
+  added by layout against 28,860 (signoff/pending, runs/area_power,
+  section 2). Hold cells, tie cells and the chain order took 12,362 cells
+  off; five further attempts gained little or cost timing.
+* Flat clock skew is 0.784 ns at the slow corner against the limit of
+  0.8 ns (run 30: 0.688 ns), and the filterbank and beamformer port
+  registers are clocked at 4.51 to 4.84 ns, under the plan's window of
+  4.8 to 5.0 ns. The neighbour check passes, the tightest being
+  beamformer hold at +0.192 ns (fast).
+* The top's global routing overflow is 883 tracks (run 30: 457); detailed
+  routing ends clean.
+* Several top pin groups moved along their edges (doc/integration.rst,
+  section 4).
+* The xcov SRAMs stay enabled for 12 % of the cycles where 6.2 % would do,
+  because the weight former reads each word four times.
+* Mutant survivors 6, 20 and 24 of the partition's draw and 92 of the
+  top's control draw stand. The partition's are the mutations 6, 19 and
+  23 of release 1.0, renumbered by the RTL change, with the reasons of
+  runs/coverage_mutants; the testbench is held by the sign-off's lock and
+  takes no new test.
+* Equivalence of netlist and RTL rests on random simulation for 491 of
+  18,243 compare points of the partition and 185 of 15,635 of the top;
+  the netlists are proved equal to synthesis in full.
+* The open items of release 1.0 (section 3.5) stand, except the supply
+  overhang, the four-state simulation, the top's global routing overflow,
+  the mutants and the equivalence figures, which are given above.
+
+2 Release 1.0.1
 ===============
 
 Release 1.0.1 is a metal-only ECO of release 1.0 that brings the supply
@@ -17,7 +130,7 @@ that reached neither side edge, so the block could not be abutted to a
 neighbour or placed against the chip's core edge, and the chip grid could
 not feed that strap. runs/eco_supply gives the cause and the ECO.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 * ``flow/eco_supply.tcl`` starts from each level's routed database of
@@ -48,7 +161,7 @@ it, which change no layout. Release 1.0 is rebuilt from commit ee22f64
 ``make route`` at release 1.0.1 rebuilds them byte for byte in
 ``build/LEVEL/layout/``.
 
-1.2 Sign-off
+2.2 Sign-off
 ------------
 
 The verdicts of the sign-off command in run 30 are listed below. The
@@ -81,7 +194,7 @@ metal-only against release 1.0         PASS     both levels; 12 and 8 nets with 
 outline                                PASS     nothing above Metal1 past either outline
 ====================================== ======== ==============================================
 
-1.3 Before and after
+2.3 Before and after
 --------------------
 
 The figures of release 1.0 (run 29) and release 1.0.1 (run 30) are listed
@@ -111,7 +224,7 @@ and in 1.0.1 nothing above Metal1 does. runs/eco_supply, section 5, has
 the tables of both levels as ``scripts/compare_runs.py`` writes them and
 the extents layer by layer.
 
-1.4 Not run or open
+2.4 Not run or open
 -------------------
 
 * The Metal1 rails and the cells of the outermost rows reach 0.22 um past
@@ -126,14 +239,14 @@ the extents layer by layer.
 * The drop in the top's north rows, which the carried strap now feeds, was
   not read out on its own; the top's worst drop is elsewhere and is
   unchanged.
-* The open items of release 1.0 (section 2.5) stand, except the supply
+* The open items of release 1.0 (section 3.5) stand, except the supply
   overhang and the four-state simulation, which ran on the netlists of
   release 1.0.1.
 
-2 Release 1.0
+3 Release 1.0
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.0 of vsetin-rfi holds the layouts of commit 55ed0a0 of this
@@ -153,7 +266,7 @@ with ``signoff run --release`` at each level on the same build. The
 hand-off read-back was run again at commit 648db07, which changed only the
 hand-off rules.
 
-2.2 Sign-off
+3.2 Sign-off
 ------------
 
 The verdicts of the sign-off command in run 29 are listed below.
@@ -180,7 +293,7 @@ hand-off read-back                     PASS     114 figures within 0.5 ps
 integration tables                     PASS     pins, straps and SRAM ties
 ====================================== ======== =========================================
 
-2.3 Figures against the targets
+3.3 Figures against the targets
 -------------------------------
 
 The figures of the release against the specification's targets are
@@ -203,7 +316,7 @@ SRAMs                               13                 13
 DRC, LVS, router violations         none               none
 =================================== ================== ==============================
 
-2.4 Changes since the last signed-off layout
+3.4 Changes since the last signed-off layout
 --------------------------------------------
 
 The last layouts signed off before this release were those of commit
@@ -224,7 +337,7 @@ runs/integration_closure and are listed below.
 * The hand-off folder, stand-alone SDC files per mode and corner, and the
   integration notes' pin, strap and SRAM tables.
 
-2.5 Open items and weaknesses
+3.5 Open items and weaknesses
 -----------------------------
 
 Nothing stands in signoff/pending. The items below were not run, are

@@ -251,7 +251,7 @@ NWell  west 0.240 to 0.270, east 0.240                  90.23              557.5
 
 The own checks ran on the build of run 30 at commit cb3908a, whose flow,
 constraints and configurations equal those of commit 02d9dea, and all
-passed in one ``make own-checks`` (doc/release_notes.rst, section 1.2).
+passed in one ``make own-checks`` (doc/release_notes.rst, section 2.2).
 The hand-off manifests name that commit and a clean work tree. The metal-only and outline
 checks are new.
 
@@ -273,7 +273,7 @@ checks are new.
   in section 1) and passes on release 1.0.1.
 
 The results of the other own checks on the build of run 30 are listed in
-doc/release_notes.rst, section 1.
+doc/release_notes.rst, section 2.
 
 7 Not run or open
 =================

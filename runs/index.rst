@@ -39,11 +39,18 @@ release_signoff (run 29, partition)   sign-off     +0.718   0       +0.104   1  
 release_signoff (run 29, top, PASS)   sign-off     +0.557   0       +0.177   457        0       6.993 mm2 die
 eco_supply (run 30, partition)        sign-off     +0.718   0       +0.104   1          0       1.347 mm2 die
 eco_supply (run 30, top, PASS)        sign-off     +0.557   0       +0.177   457        0       6.993 mm2 die
+area_power (x1, partition)            detail route +0.593   0       +0.091   1          0       39,318 cells
+area_power (x1, top)                  detail route +0.514   0       +0.066   456        0       36,166 cells
+area_power (v1, partition)            detail route +0.657   0       +0.089   1          0       39,066 cells
+area_power (v1, top)                  detail route +0.307   0       +0.074   866        0       37,299 cells
+area_power (v2, top)                  detail route -0.102   -0.118  +0.062   2595       0       37,198 cells
+area_power (run 32, partition)        sign-off     +0.457   0       +0.097   1          0       1.347 mm2 die
+area_power (run 32, top, PASS)        sign-off     +0.305   0       +0.074   883        0       6.993 mm2 die
 ===================================== ============ ======== ======= ======== ========== ======= ==============
 
 The layout pictures beside this file (vsetin_rfi_layout.png and
-rfi_partition_layout.png) show the layouts of release 1.0.1, eco_supply
-run 30, drawn by flow/picture.tcl with the cells coloured by unit. At this
-scale they equal run 29's. eco_edge_before.png and eco_edge_after.png show
-the metal stack at the south end of one of the top's VSS straps in
-releases 1.0 and 1.0.1 (``make edge-pictures``, flow/edge_picture.py).
+rfi_partition_layout.png) show the layouts of release 1.1, area_power run
+32, drawn by flow/picture.tcl with the cells coloured by unit.
+eco_edge_before.png and eco_edge_after.png show the metal stack at the
+south end of one of the top's VSS straps in releases 1.0 and 1.0.1, drawn
+by a script of commit a2e7c0a.
