@@ -59,7 +59,10 @@ top's recovery at the slow corner), so the hand-off now carries sign-off's
 extraction, and the SDC's clock arrival is read on it too. After that
 change, all 114 figures of both levels, modes and corners agreed within
 0.5 ps (run 29, ``make handoff-check`` at commit 648db07), and within
-0.4 ps for release 1.0.1 (run 30).
+0.4 ps for release 1.0.1 (run 30). For release 1.1 the read-back also
+times the reset ports' recovery, which the constraints bound with
+set_max_delay; all 90 figures of run 32 agreed within 0.5 ps (``make
+own-checks`` at commit a7add6e).
 
 2 Clocks and resets
 ===================

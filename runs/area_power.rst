@@ -364,7 +364,10 @@ worst recovery there is rst_n to u_core_reset.stage_1 (3.533 and
 the read-back did not read. With those paths counted
 (scripts/handoff_check.tcl) it agreed within 0.1 ps at all three corners,
 and it failed by 1000 ps on a copy of the hand-off set whose bound on rst_n
-was cut from 6.0 to 5.0 ns.
+was cut from 6.0 to 5.0 ns. ``make own-checks`` at commit a7add6e, whose
+flow and constraints equal c461b65's, then passed whole on run 32's build
+(203 passing lines, no failure): scan shift, reset, flat timing, all 90
+hand-off figures within 0.5 ps, the integration tables and the outline.
 
 Flat timing of the two netlists gave, at the slow corner, setup +0.270 ns,
 insertion 4.976 ns against 5.1 ns, clk skew 0.784 ns against 0.8 ns and a
