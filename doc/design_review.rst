@@ -142,3 +142,31 @@ F8   serious  Counting the SRAMs at 63% utilization left   Utilization counts ce
               0.27 mm2 of every partition empty and gave   the SRAM strip leaves free.                  goal
               a 7.43 mm2 die.
 ==== ======== ============================================ ============================================ ==================================
+
+The changes of release 1.1 (clock gates on the port, copy, inverse and
+datapath registers, the core inset, the hold margins and the chain order)
+were reviewed in the same way, with the project bench and a differential
+testbench of the old and new RTL (about 80,000 beats with overruns,
+restarts, an ENABLE toggle and a reset mid-stream) giving the same
+outputs, registers and weights. The findings are listed below.
+
+==== ======== ============================================ ============================================ ==================================
+id   severity failing case                                 fix                                          covered by
+==== ======== ============================================ ============================================ ==================================
+G1   minor    An RTL testbench that drives fb_* with       None in the RTL, since hardware is not       doc/integration.rst, section 2
+              nonblocking assignments in a process on      affected: the integration notes require
+              the rising edge of clk races the port        fb_* to be driven from a flop or away from
+              register's gated clock, and bf_data is       the rising edge in RTL simulation.
+              wrong from the first beat.
+G2   minor    The port data registers are clocked at 4.51  None in this release; listed as open with    flat timing script (neighbour
+              to 4.76 ns, under the plan's window of 4.8   the figures. The neighbour check passes      check), release notes 1.4
+              to 5.0 ns, and beamformer hold (+0.192 ns    (fb hold +0.459, bf hold +0.192 ns at the
+              fast) is smaller than the 0.2 ns by which    fast corner).
+              port arrivals moved between layouts.
+G3   minor    The release notes gave 4.51 to 4.84 ns for   Corrected: data registers at 4.51 to 4.76    this document set
+              the port registers, which counts bf_valid's  ns, and 1.0.1's beamformer registers noted
+              register inside the window, and the          as under the window too.
+              integration notes read as if 1.0.1's
+              beamformer registers were in it.
+==== ======== ============================================ ============================================ ==================================
+

@@ -78,8 +78,11 @@ register at 4.77 ns, the beamformer data registers at 4.72 to 4.76 ns and
 bf_valid's register at 4.84 ns at the slow corner, and the latest clk sink
 of the block at 4.976 ns. The data registers now stand behind their own
 clock gates, whose trees come earlier than the plan's window of 4.8 to
-5.0 ns (releases 1.0 and 1.0.1: 4.85 to 4.90 ns for the filterbank, 4.74 to
-4.82 ns for the beamformer). The project's flat check times
+5.0 ns (releases 1.0 and 1.0.1: 4.85 to 4.90 ns for the filterbank, and
+4.74 to 4.82 ns for the beamformer, partly under the window as well).
+Because of those gates, a simulation of the RTL must drive fb_* from a
+flop on clk or away from its rising edge: values assigned in the same
+time step as the rising edge race the gated clock of the port register. The project's flat check times
 fb_* and bf_* against a neighbour clock at 5.1 ns (slow) and 2.13 ns
 (fast), with the port budgets below and minimum delays of 0 ns. Every
 slack was positive, the smallest being bf hold at +0.192 ns (fast) and

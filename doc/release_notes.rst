@@ -97,10 +97,15 @@ writes them.
   section 2). Hold cells, tie cells and the chain order took 12,362 cells
   off; five further attempts gained little or cost timing.
 * Flat clock skew is 0.784 ns at the slow corner against the limit of
-  0.8 ns (run 30: 0.688 ns), and the filterbank and beamformer port
-  registers are clocked at 4.51 to 4.84 ns, under the plan's window of
-  4.8 to 5.0 ns. The neighbour check passes, the tightest being
-  beamformer hold at +0.192 ns (fast).
+  0.8 ns (run 30: 0.688 ns), and the filterbank and beamformer data
+  registers are clocked at 4.51 to 4.76 ns, under the plan's window of
+  4.8 to 5.0 ns (the valid registers at 4.77 and 4.84 ns). The neighbour
+  check passes, the tightest being beamformer hold at +0.192 ns (fast),
+  which is less than the 0.2 ns by which port arrivals have moved between
+  layouts, so a later layout must be checked again.
+* An RTL simulation must drive fb_* from a flop or away from the rising
+  edge of clk, because the port data registers now take a gated clock
+  (doc/integration.rst, section 2).
 * The top's global routing overflow is 883 tracks (run 30: 457); detailed
   routing ends clean.
 * Several top pin groups moved along their edges (doc/integration.rst,
