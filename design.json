@@ -1,6 +1,7 @@
 {
   "top": "vsetin_rfi",
   "files": [
+    "rtl/rfi_lanes_pkg.sv",
     "rtl/rfi_pkg.sv",
     "rtl/rfi_solver_map_pkg.sv",
     "rtl/ihp/rfi_sram_512x64.sv",

@@ -1,6 +1,7 @@
 {
   "top": "rfi_partition",
   "files": [
+    "rtl/rfi_lanes_pkg.sv",
     "rtl/rfi_pkg.sv",
     "rtl/rfi_solver_map_pkg.sv",
     "rtl/ihp/rfi_sram_512x64.sv",
@@ -33,6 +34,7 @@
   "bench": {
     "top": "vsetin_rfi_tb",
     "files": [
+      "rtl/rfi_lanes_pkg.sv",
       "rtl/rfi_pkg.sv",
       "rtl/rfi_solver_map_pkg.sv",
       "rtl/ihp/rfi_sram_512x64.sv",

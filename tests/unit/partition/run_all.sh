@@ -16,13 +16,14 @@ kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 rtl=$root/rtl
 for lanes in 4 2; do
   mkdir -p "$work/lint_$lanes"
-  sed "s/LANES           = 4/LANES           = $lanes/" "$rtl/rfi_pkg.sv" > "$work/lint_$lanes/rfi_pkg.sv"
+  lanes_pkg=$rtl/rfi_lanes_pkg.sv
+  [ "$lanes" = 2 ] && lanes_pkg=$rtl/lanes2/rfi_lanes_pkg.sv
   if verilator --lint-only -Wall -Wno-SPECIFYIGN -DFUNCTIONAL --timescale 1ns/1ps \
        --top-module rfi_partition "$here/lint.vlt" \
        "$kit"/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
        "$kit"/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
        "$kit"/sg13g2_stdcell/verilog/sg13g2_udp.v "$kit"/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-       "$work/lint_$lanes/rfi_pkg.sv" "$rtl"/ihp/rfi_clock_gate.sv "$rtl"/ihp/rfi_sram_512x64.sv \
+       "$lanes_pkg" "$rtl/rfi_pkg.sv" "$rtl"/ihp/rfi_clock_gate.sv "$rtl"/ihp/rfi_sram_512x64.sv \
        "$rtl"/rfi_fp_mul.sv "$rtl"/rfi_fp_add.sv "$rtl"/rfi_fp_from_int.sv \
        "$rtl"/rfi_xcov_lane.sv "$rtl"/rfi_xcov_store.sv "$rtl"/rfi_weight_former.sv \
        "$rtl"/rfi_weight_cache.sv "$rtl"/rfi_subtract_lane.sv "$rtl"/rfi_partition.sv \

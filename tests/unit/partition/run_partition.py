@@ -9,7 +9,6 @@ status pulse and readback with the reference model."""
 import argparse
 import os
 import random
-import re
 import subprocess
 import sys
 
@@ -342,15 +341,11 @@ def check(scenario, path, broken):
 
 def build_and_run(args, path):
     rtl = os.path.join(ROOT, "rtl")
-    package = os.path.join(rtl, "rfi_pkg.sv")
-    if args.lanes != 4:
-        with open(package) as source:
-            text = re.sub(r"LANES\s*=\s*4;", f"LANES           = {args.lanes};", source.read())
-        os.makedirs(os.path.join(path, "pkg"), exist_ok=True)
-        package = os.path.join(path, "pkg", "rfi_pkg.sv")
-        with open(package, "w") as out:
-            out.write(text)
-    files = ([os.path.join(IHP_REF, m) for m in IHP_MODELS] + [package]
+    lanes_packages = {4: "rfi_lanes_pkg.sv", 2: os.path.join("lanes2", "rfi_lanes_pkg.sv")}
+    if args.lanes not in lanes_packages:
+        return f"no lanes package for LANES = {args.lanes}"
+    packages = [os.path.join(rtl, lanes_packages[args.lanes]), os.path.join(rtl, "rfi_pkg.sv")]
+    files = ([os.path.join(IHP_REF, m) for m in IHP_MODELS] + packages
              + [os.path.join(rtl, f) for f in KIT + RTL]
              + [os.path.join(ROOT, "tests", "unit", "partition", "tb_partition.sv")])
     missing = [f for f in files if not os.path.exists(f)]

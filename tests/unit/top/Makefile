@@ -37,9 +37,9 @@ TESTS_RUN := tb_sram.ihp tb_sram.sky130 tb_clock_gate.ihp tb_clock_gate.sky130 \
 
 FILES_tb_sram       := $(RTL)/KIT/rfi_clock_gate.sv $(RTL)/KIT/rfi_sram_512x64.sv
 FILES_tb_clock_gate := $(RTL)/KIT/rfi_clock_gate.sv
-FILES_tb_refcov     := $(RTL)/rfi_pkg.sv $(RTL)/KIT/rfi_clock_gate.sv $(RTL)/KIT/rfi_sram_512x64.sv \
+FILES_tb_refcov     := $(RTL)/rfi_lanes_pkg.sv $(RTL)/rfi_pkg.sv $(RTL)/KIT/rfi_clock_gate.sv $(RTL)/KIT/rfi_sram_512x64.sv \
                        $(RTL)/rfi_refcov.sv
-FILES_tb_sequencer  := $(RTL)/rfi_pkg.sv $(RTL)/KIT/rfi_clock_gate.sv $(RTL)/rfi_sequencer.sv
+FILES_tb_sequencer  := $(RTL)/rfi_lanes_pkg.sv $(RTL)/rfi_pkg.sv $(RTL)/KIT/rfi_clock_gate.sv $(RTL)/rfi_sequencer.sv
 FILES_tb_apb        := $(RTL)/KIT/rfi_clock_gate.sv $(RTL)/rfi_sync.sv $(RTL)/rfi_reset_sync.sv \
                        $(RTL)/rfi_apb_bridge.sv $(RTL)/rfi_apb_regs.sv
 
@@ -83,7 +83,7 @@ $(BUILD)/%.vl.pass: $(BUILD)/%.f FORCE
 # ----------------------------------------------------------------------------
 # Lint of the whole top on each kit, and of the top's own units in Yosys
 # ----------------------------------------------------------------------------
-TOP_FILES  := $(RTL)/rfi_pkg.sv $(RTL)/rfi_solver_map_pkg.sv \
+TOP_FILES  := $(RTL)/rfi_lanes_pkg.sv $(RTL)/rfi_pkg.sv $(RTL)/rfi_solver_map_pkg.sv \
               $(filter-out %_pkg.sv,$(wildcard $(RTL)/*.sv))
 IHP_LIBS   := $(IHP_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
               $(IHP_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
@@ -100,7 +100,7 @@ lint:
 	  echo "lint $$kit: PASS"; \
 	done
 	for unit in $(TOP_UNITS); do \
-	  TMPDIR=/tmp yosys -q -p "read_liberty -lib $(IHP_LIBS); read_slang -DSYNTHESIS $(RTL)/rfi_pkg.sv \
+	  TMPDIR=/tmp yosys -q -p "read_liberty -lib $(IHP_LIBS); read_slang -DSYNTHESIS $(RTL)/rfi_lanes_pkg.sv $(RTL)/rfi_pkg.sv \
 	    $(RTL)/rfi_sync.sv $(RTL)/ihp/rfi_clock_gate.sv $(RTL)/ihp/rfi_sram_512x64.sv $(RTL)/$$unit.sv \
 	    --top $$unit; synth -top $$unit" \
 	    > $(BUILD)/yosys.$$unit.log 2>&1 || { tail -20 $(BUILD)/yosys.$$unit.log; echo "yosys $$unit: FAIL"; exit 1; }; \
