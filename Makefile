@@ -8,9 +8,29 @@ SHELL         := /bin/bash
 .SHELLFLAGS   := -o pipefail -c
 .DELETE_ON_ERROR:
 
-PARTITION     := rfi_partition
-TOP           := vsetin_rfi
 BUILD         := build
+
+# ----------------------------------------------------------------------------
+# Levels
+# ----------------------------------------------------------------------------
+# LANES=2 builds the two-lane derivative as levels of its own, from the same
+# RTL with the two-lane package and the same module names.
+LANES         ?= 4
+PARTITION_MODULE := rfi_partition
+TOP_MODULE    := vsetin_rfi
+ifeq ($(LANES),4)
+LEVEL_SUFFIX  :=
+TOP_DESIGN    := design.json
+else ifeq ($(LANES),2)
+LEVEL_SUFFIX  := _l2
+TOP_DESIGN    := designs/vsetin_rfi_l2.json
+else
+$(error LANES is 4 or 2)
+endif
+PARTITION     := $(PARTITION_MODULE)$(LEVEL_SUFFIX)
+TOP           := $(TOP_MODULE)$(LEVEL_SUFFIX)
+MODULE_$(PARTITION) := $(PARTITION_MODULE)
+MODULE_$(TOP) := $(TOP_MODULE)
 PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SKY130        ?= $(PDK_ROOT)/sky130A/libs.ref
 SRAM          := RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -53,15 +73,15 @@ $(BUILD)/$(1)/sources.sha: $(BUILD)/$(1)/files.txt FORCE
 	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
 endef
 
-SKY130_DESIGN := $(firstword $(wildcard designs/vsetin_rfi_sky130.json) design.json)
+SKY130_DESIGN := designs/$(TOP)_sky130.json
 
-$(eval $(call source_list,$(PARTITION),designs/$(PARTITION).json,,constraints/$(PARTITION)*.sdc tools/synth.tcl tools/tools.mk))
+$(eval $(call source_list,$(PARTITION),designs/$(PARTITION).json,,constraints/$(PARTITION_MODULE)*.sdc tools/synth.tcl tools/tools.mk))
 # The top is synthesized against the partition's slow timing view, so that
 # view's content is one of its sources.
 PARTITION_SLOW_LIB := $(BUILD)/$(PARTITION)/views/$(PARTITION)_slow.lib
-$(eval $(call source_list,$(TOP),design.json,,constraints/$(TOP)*.sdc tools/synth.tcl tools/tools.mk $(PARTITION_SLOW_LIB)))
+$(eval $(call source_list,$(TOP),$(TOP_DESIGN),,constraints/$(TOP_MODULE)*.sdc tools/synth.tcl tools/tools.mk $(PARTITION_SLOW_LIB)))
 $(BUILD)/$(TOP)/sources.sha: $(PARTITION_SLOW_LIB)
-$(eval $(call source_list,$(TOP)_sky130,$(SKY130_DESIGN),rtl/ihp/=rtl/sky130/,constraints/$(TOP)*.sdc tools/synth.tcl tools/tools.mk))
+$(eval $(call source_list,$(TOP)_sky130,$(SKY130_DESIGN),rtl/ihp/=rtl/sky130/,constraints/$(TOP_MODULE)*.sdc tools/synth.tcl tools/tools.mk))
 
 FORCE:
 
@@ -73,31 +93,31 @@ synth-partition: $(BUILD)/$(PARTITION)/synth/synth.v
 synth-top: $(BUILD)/$(TOP)/synth/synth.v
 
 $(BUILD)/$(PARTITION)/synth/synth.v: $(BUILD)/$(PARTITION)/sources.sha
-	$(call synthesize,$(PARTITION),$(@D),$(BUILD)/$(PARTITION)/files.txt,constraints/$(PARTITION)_flow.sdc,$(IHP_SLOW_LIBS),$(IHP_LEFS),$(SYNTH_DONT_USE_IHP),,rst_n)
+	$(call synthesize,$(PARTITION_MODULE),$(@D),$(BUILD)/$(PARTITION)/files.txt,constraints/$(PARTITION_MODULE)_flow.sdc,$(IHP_SLOW_LIBS),$(IHP_LEFS),$(SYNTH_DONT_USE_IHP),,rst_n)
 	python3 flow/unit_area.py $@ $(IHP_SLOW_LIBS) > $(@D)/units.txt
 
 # The top takes the partition as a hardened block, timed by its slow view.
 $(BUILD)/$(TOP)/synth/synth.v: $(BUILD)/$(TOP)/sources.sha
-	$(call synthesize,$(TOP),$(@D),$(BUILD)/$(TOP)/files.txt,constraints/$(TOP)_flow.sdc,$(IHP_SLOW_LIBS) $(PARTITION_SLOW_LIB),$(IHP_LEFS),$(SYNTH_DONT_USE_IHP),$(PARTITION),rst_n presetn)
-	python3 flow/unit_area.py --box $(PARTITION) $@ $(IHP_SLOW_LIBS) > $(@D)/units.txt
+	$(call synthesize,$(TOP_MODULE),$(@D),$(BUILD)/$(TOP)/files.txt,constraints/$(TOP_MODULE)_flow.sdc,$(IHP_SLOW_LIBS) $(PARTITION_SLOW_LIB),$(IHP_LEFS),$(SYNTH_DONT_USE_IHP),$(PARTITION_MODULE),rst_n presetn)
+	python3 flow/unit_area.py --box $(PARTITION_MODULE) $@ $(IHP_SLOW_LIBS) > $(@D)/units.txt
 
 # Cells and area by unit come from a second run that keeps every module.
 .PHONY: units
 units: $(BUILD)/$(PARTITION)/units/units.txt $(BUILD)/$(TOP)/units/units.txt
 $(BUILD)/%/units/units.txt: export SYNTH_KEEP_HIERARCHY = 1
 $(BUILD)/$(PARTITION)/units/units.txt: $(BUILD)/$(PARTITION)/sources.sha
-	$(call synthesize,$(PARTITION),$(@D),$(BUILD)/$(PARTITION)/files.txt,constraints/$(PARTITION)_flow.sdc,$(IHP_SLOW_LIBS),$(IHP_LEFS),$(SYNTH_DONT_USE_IHP),,rst_n)
+	$(call synthesize,$(PARTITION_MODULE),$(@D),$(BUILD)/$(PARTITION)/files.txt,constraints/$(PARTITION_MODULE)_flow.sdc,$(IHP_SLOW_LIBS),$(IHP_LEFS),$(SYNTH_DONT_USE_IHP),,rst_n)
 	python3 flow/unit_area.py $(@D)/synth.v $(IHP_SLOW_LIBS) > $@
 $(BUILD)/$(TOP)/units/units.txt: $(BUILD)/$(TOP)/sources.sha
-	$(call synthesize,$(TOP),$(@D),$(BUILD)/$(TOP)/files.txt,constraints/$(TOP)_flow.sdc,$(IHP_SLOW_LIBS),$(IHP_LEFS),$(SYNTH_DONT_USE_IHP),$(PARTITION),rst_n presetn)
-	python3 flow/unit_area.py --box $(PARTITION) $(@D)/synth.v $(IHP_SLOW_LIBS) > $@
+	$(call synthesize,$(TOP_MODULE),$(@D),$(BUILD)/$(TOP)/files.txt,constraints/$(TOP_MODULE)_flow.sdc,$(IHP_SLOW_LIBS),$(IHP_LEFS),$(SYNTH_DONT_USE_IHP),$(PARTITION_MODULE),rst_n presetn)
+	python3 flow/unit_area.py --box $(PARTITION_MODULE) $(@D)/synth.v $(IHP_SLOW_LIBS) > $@
 
 # ----------------------------------------------------------------------------
 # Reference synthesis on sky130
 # ----------------------------------------------------------------------------
 sky130: $(BUILD)/$(TOP)_sky130/synth/synth.v
 $(BUILD)/$(TOP)_sky130/synth/synth.v: $(BUILD)/$(TOP)_sky130/sources.sha
-	$(call synthesize,$(TOP),$(@D),$(BUILD)/$(TOP)_sky130/files.txt,constraints/$(TOP)_sky130.sdc,$(SKY130_LIBS),$(SKY130_LEFS),$(SYNTH_DONT_USE_SKY130),,rst_n presetn)
+	$(call synthesize,$(TOP_MODULE),$(@D),$(BUILD)/$(TOP)_sky130/files.txt,constraints/$(TOP_MODULE)_sky130.sdc,$(SKY130_LIBS),$(SKY130_LEFS),$(SYNTH_DONT_USE_SKY130),,rst_n presetn)
 	python3 flow/unit_area.py $@ $(SKY130_LIBS) > $(@D)/units.txt
 
 # ----------------------------------------------------------------------------
@@ -109,30 +129,32 @@ $(BUILD)/$(TOP)_sky130/synth/synth.v: $(BUILD)/$(TOP)_sky130/sources.sha
 # hardened blocks reads their abstracts and timing views.
 define stages
 $(1)_LAYOUT := $(BUILD)/$(1)/layout
-$(1)_ENV    := LEVEL=$(1) RESULTS_DIR=$(BUILD)/$(1)/layout PLATFORM_DIR=$(PLATFORM_DIR) \
-               NETLIST=$(2) FLOW_SDC=constraints/$(1)_flow.sdc BLOCK_VIEWS='$(3)'
-$(1)_COMMON := flow/setup.tcl flow/settings_$(1).tcl constraints/$(1).sdc constraints/$(1)_flow.sdc
+$(1)_ENV    := LEVEL=$(1) DESIGN=$(MODULE_$(1)) RESULTS_DIR=$(BUILD)/$(1)/layout PLATFORM_DIR=$(PLATFORM_DIR) \
+               NETLIST=$(2) FLOW_SDC=constraints/$(MODULE_$(1))_flow.sdc BLOCK_VIEWS='$(3)'
+$(1)_COMMON := flow/setup.tcl $(wildcard flow/settings_$(MODULE_$(1)).tcl flow/settings_$(1).tcl) \
+               constraints/$(MODULE_$(1)).sdc constraints/$(MODULE_$(1))_flow.sdc
+$(1)_EFFORT := $(LAYOUT_EFFORT_$(MODULE_$(1)))
 
-$(BUILD)/$(1)/layout/floorplan.odb: $(2) flow/$(1)_floorplan.tcl flow/register_placement.tcl $$($(1)_COMMON) $(4)
-	mkdir -p $$(@D) && $$($(1)_ENV) $$(call layout,flow/$(1)_floorplan.tcl,$$(@D)/floorplan.log,$$(LAYOUT_EFFORT_$(1)))
-$(BUILD)/$(1)/layout/grid.odb: $(BUILD)/$(1)/layout/floorplan.odb flow/$(1)_grid.tcl $$($(1)_COMMON)
-	$$($(1)_ENV) $$(call layout,flow/$(1)_grid.tcl,$$(@D)/grid.log,$$(LAYOUT_EFFORT_$(1)))
+$(BUILD)/$(1)/layout/floorplan.odb: $(2) flow/$(MODULE_$(1))_floorplan.tcl flow/register_placement.tcl $$($(1)_COMMON) $(4)
+	mkdir -p $$(@D) && $$($(1)_ENV) $$(call layout,flow/$(MODULE_$(1))_floorplan.tcl,$$(@D)/floorplan.log,$$($(1)_EFFORT))
+$(BUILD)/$(1)/layout/grid.odb: $(BUILD)/$(1)/layout/floorplan.odb flow/$(MODULE_$(1))_grid.tcl $$($(1)_COMMON)
+	$$($(1)_ENV) $$(call layout,flow/$(MODULE_$(1))_grid.tcl,$$(@D)/grid.log,$$($(1)_EFFORT))
 $(BUILD)/$(1)/layout/scan.odb: $(BUILD)/$(1)/layout/grid.odb flow/scan_swap.tcl $$($(1)_COMMON)
-	$$($(1)_ENV) $$(call layout,flow/scan_swap.tcl,$$(@D)/scan.log,$$(LAYOUT_EFFORT_$(1)))
+	$$($(1)_ENV) $$(call layout,flow/scan_swap.tcl,$$(@D)/scan.log,$$($(1)_EFFORT))
 $(BUILD)/$(1)/layout/place.odb: $(BUILD)/$(1)/layout/scan.odb flow/place.tcl flow/scan_stitch.tcl $$($(1)_COMMON)
-	$$($(1)_ENV) $$(call layout,flow/place.tcl,$$(@D)/place.log,$$(LAYOUT_EFFORT_$(1)))
+	$$($(1)_ENV) $$(call layout,flow/place.tcl,$$(@D)/place.log,$$($(1)_EFFORT))
 $(BUILD)/$(1)/layout/cts.odb: $(BUILD)/$(1)/layout/place.odb flow/clock_tree.tcl $$($(1)_COMMON)
-	$$($(1)_ENV) $$(call layout,flow/clock_tree.tcl,$$(@D)/cts.log,$$(LAYOUT_EFFORT_$(1)))
+	$$($(1)_ENV) $$(call layout,flow/clock_tree.tcl,$$(@D)/cts.log,$$($(1)_EFFORT))
 $(BUILD)/$(1)/layout/groute.odb: $(BUILD)/$(1)/layout/cts.odb flow/global_route.tcl $$($(1)_COMMON)
-	$$($(1)_ENV) $$(call layout,flow/global_route.tcl,$$(@D)/groute.log,$$(LAYOUT_EFFORT_$(1)))
+	$$($(1)_ENV) $$(call layout,flow/global_route.tcl,$$(@D)/groute.log,$$($(1)_EFFORT))
 $(BUILD)/$(1)/layout/route.odb: $(BUILD)/$(1)/layout/groute.odb flow/detail_route.tcl $$($(1)_COMMON)
-	$$($(1)_ENV) $$(call layout,flow/detail_route.tcl,$$(@D)/route.log,$$(LAYOUT_EFFORT_$(1)))
+	$$($(1)_ENV) $$(call layout,flow/detail_route.tcl,$$(@D)/route.log,$$($(1)_EFFORT))
 $(BUILD)/$(1)/layout/antenna.odb: $(BUILD)/$(1)/layout/route.odb flow/antenna.tcl $$($(1)_COMMON)
-	$$($(1)_ENV) $$(call layout,flow/antenna.tcl,$$(@D)/antenna.log,$$(LAYOUT_EFFORT_$(1)))
+	$$($(1)_ENV) $$(call layout,flow/antenna.tcl,$$(@D)/antenna.log,$$($(1)_EFFORT))
 $(BUILD)/$(1)/layout/repair.odb: $(BUILD)/$(1)/layout/antenna.odb flow/repair_route.tcl $$($(1)_COMMON)
-	$$($(1)_ENV) $$(call layout,flow/repair_route.tcl,$$(@D)/repair.log,$$(LAYOUT_EFFORT_$(1)))
+	$$($(1)_ENV) $$(call layout,flow/repair_route.tcl,$$(@D)/repair.log,$$($(1)_EFFORT))
 $(BUILD)/$(1)/layout/final.odb: $(BUILD)/$(1)/layout/repair.odb flow/fill.tcl $$($(1)_COMMON)
-	$$($(1)_ENV) $$(call layout,flow/fill.tcl,$$(@D)/final.log,$$(LAYOUT_EFFORT_$(1)))
+	$$($(1)_ENV) $$(call layout,flow/fill.tcl,$$(@D)/final.log,$$($(1)_EFFORT))
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/layout/final.odb flow/gds.py
 	$$(call gds_merge,$(BUILD)/$(1)/layout/final.def,$$@,$(BUILD)/$(1)/layout/gds.log,$(IHP_LEFS) $(5),$(GDS_INPUTS) $(6))
 $(BUILD)/$(1)/layout/%.png: $(BUILD)/$(1)/layout/%.odb flow/picture.tcl
@@ -140,7 +162,7 @@ $(BUILD)/$(1)/layout/%.png: $(BUILD)/$(1)/layout/%.odb flow/picture.tcl
 endef
 
 PARTITION_VIEWS := $(BUILD)/$(PARTITION)/views
-PARTITION_BLOCK := $(PARTITION) $(PARTITION_VIEWS)/$(PARTITION).lef $(PARTITION_VIEWS)/$(PARTITION)
+PARTITION_BLOCK := $(PARTITION_MODULE) $(PARTITION_VIEWS)/$(PARTITION).lef $(PARTITION_VIEWS)/$(PARTITION)
 
 $(eval $(call stages,$(PARTITION),$(BUILD)/$(PARTITION)/synth/synth.v,,,,))
 $(eval $(call stages,$(TOP),$(BUILD)/$(TOP)/synth/synth.v,$(PARTITION_BLOCK),$(PARTITION_VIEWS)/$(PARTITION).lef $(PARTITION_VIEWS)/$(PARTITION)_slow.lib $(PARTITION_VIEWS)/$(PARTITION)_fast.lib,$(PARTITION_VIEWS)/$(PARTITION).lef,$(BUILD)/$(PARTITION)/final.gds))
@@ -158,10 +180,10 @@ gds:       $(foreach l,$(LEVELS),$(BUILD)/$(l)/final.gds)
 # GDS, abstract, timing views one corner a session, netlist, parasitics and
 # constraints of each level.
 define views
-$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/layout/final.odb flow/views.tcl constraints/$(1)_views.sdc
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/layout/final.odb flow/views.tcl constraints/$(MODULE_$(1))_views.sdc
 	mkdir -p $$(@D)
-	$$($(1)_ENV) VIEWS_DIR=$$(@D) VIEW_CORNER=none $$(call layout,flow/views.tcl,$$(@D)/abstract.log,$$(LAYOUT_EFFORT_$(1)))
-$(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/layout/final.odb flow/views.tcl constraints/$(1)_views.sdc
+	$$($(1)_ENV) VIEWS_DIR=$$(@D) VIEW_CORNER=none $$(call layout,flow/views.tcl,$$(@D)/abstract.log,$$($(1)_EFFORT))
+$(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/layout/final.odb flow/views.tcl constraints/$(MODULE_$(1))_views.sdc
 	mkdir -p $$(@D)
 	$$($(1)_ENV) VIEWS_DIR=$$(@D) VIEW_CORNER=$$* $$(call layout,flow/views.tcl,$$(@D)/$$*.log)
 $(1)-views: $(BUILD)/$(1)/views/$(1).lef $(foreach c,slow typ fast,$(BUILD)/$(1)/views/$(1)_$(c).lib) $(BUILD)/$(1)/final.gds
@@ -179,7 +201,7 @@ views: $(foreach l,$(LEVELS),$(l)-views)
 # is sign-off's own extraction of the level, the one that the signed-off
 # slack was read on, so the hand-off needs the level's sign-off run; the
 # flow's extraction differed from it by up to 75 ps of slack.
-HANDOFF             := $(BUILD)/handoff
+HANDOFF             := $(BUILD)/handoff$(LEVEL_SUFFIX)
 HANDOFF_MODES       := func shift
 HANDOFF_CORNERS     := slow typ fast
 HANDOFF_SDC_THREADS := 1
@@ -189,9 +211,9 @@ SIGNOFF_CORNER_fast := fast_1p32V_m40C
 
 # $(call handoff,LEVEL,BLOCK_VIEWS,BLOCK_LIBS)
 define handoff
-$(HANDOFF)/$(1)/$(1)_%.sdc: $(BUILD)/$(1)/layout/final.odb flow/handoff_sdc.tcl constraints/$(1).sdc $(3)
+$(HANDOFF)/$(1)/$(1)_%.sdc: $(BUILD)/$(1)/layout/final.odb flow/handoff_sdc.tcl constraints/$(MODULE_$(1)).sdc $(3)
 	mkdir -p $$(@D) $(HANDOFF)/logs
-	LEVEL=$(1) MODE=$$(word 1,$$(subst _, ,$$*)) CORNER=$$(word 2,$$(subst _, ,$$*)) \
+	LEVEL=$(1) DESIGN=$(MODULE_$(1)) MODE=$$(word 1,$$(subst _, ,$$*)) CORNER=$$(word 2,$$(subst _, ,$$*)) \
 	  NETLIST=$(BUILD)/$(1)/layout/final.v SPEF=$(BUILD)/signoff/$(1)/parasitics/$$(SIGNOFF_CORNER_$$(word 2,$$(subst _, ,$$*))).spef \
 	  PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_VIEWS='$(2)' HANDOFF_SDC=$$@ \
 	  sta -no_init -exit -threads $(HANDOFF_SDC_THREADS) flow/handoff_sdc.tcl > $(HANDOFF)/logs/$(1)_$$*.log 2>&1 \
@@ -229,7 +251,7 @@ handoff-check: handoff
 	$(foreach l,$(LEVELS),( cd $(HANDOFF)/$(l) && sha256sum --quiet -c manifest.txt ) || { echo "FAIL  $(l) manifest"; status=1; }; \
 	for run in $(HANDOFF_RUNS); do \
 	  IFS=/ read mode corner parasitics <<< "$$run"; log=$(CHECKS)/handoff/$(l)_$${mode}_$${corner}_$$parasitics.log; \
-	  LEVEL=$(l) MODE=$$mode CORNER=$$corner PARASITICS=$$parasitics PLATFORM_DIR=$(PLATFORM_DIR) \
+	  LEVEL=$(l) DESIGN=$(MODULE_$(l)) MODE=$$mode CORNER=$$corner PARASITICS=$$parasitics PLATFORM_DIR=$(PLATFORM_DIR) \
 	    HANDOFF_DIR=$(HANDOFF)/$(l) SIGNOFF_DIR=$(BUILD)/signoff/$(l) SIGNED_GDS=build/$(l)/final.gds \
 	    BLOCK_LIBS='$(HANDOFF_LIBS_$(l))' \
 	    sta -no_init -exit scripts/handoff_check.tcl > $$log 2>&1 || status=1; \
@@ -257,25 +279,23 @@ signoff: views sky130
 # ----------------------------------------------------------------------------
 # Own checks on the final layouts
 # ----------------------------------------------------------------------------
-CHECKS := $(BUILD)/checks
+# The two-lane derivative has no hand-off set or integration notes of its
+# own yet, so its hand-off read-back and integration tables are not run.
+CHECKS     := $(BUILD)/checks$(LEVEL_SUFFIX)
+OWN_CHECKS := scan-shift reset-x flat-timing $(if $(LEVEL_SUFFIX),,handoff-check integration-tables) outline
 .PHONY: own-checks scan-shift reset-x flat-timing integration-tables
 own-checks:
 	status=0; \
-	$(MAKE) --no-print-directory scan-shift || status=1; \
-	$(MAKE) --no-print-directory reset-x || status=1; \
-	$(MAKE) --no-print-directory flat-timing || status=1; \
-	$(MAKE) --no-print-directory handoff-check || status=1; \
-	$(MAKE) --no-print-directory integration-tables || status=1; \
-	$(MAKE) --no-print-directory outline || status=1; \
+	$(foreach check,$(OWN_CHECKS),$(MAKE) --no-print-directory $(check) || status=1; ) \
 	exit $$status
 
 scan-shift:
-	python3 scripts/scan_shift.py --level $(PARTITION) --netlist $(BUILD)/$(PARTITION)/layout/final.v --work $(CHECKS)/scan_shift/$(PARTITION)
-	python3 scripts/scan_shift.py --level $(TOP) --netlist $(BUILD)/$(TOP)/layout/final.v --block-netlist $(BUILD)/$(PARTITION)/layout/final.v --work $(CHECKS)/scan_shift/$(TOP)
+	python3 scripts/scan_shift.py --level $(PARTITION_MODULE) --netlist $(BUILD)/$(PARTITION)/layout/final.v --work $(CHECKS)/scan_shift/$(PARTITION)
+	python3 scripts/scan_shift.py --level $(TOP_MODULE) --netlist $(BUILD)/$(TOP)/layout/final.v --block-netlist $(BUILD)/$(PARTITION)/layout/final.v --work $(CHECKS)/scan_shift/$(TOP)
 
 reset-x:
-	python3 scripts/reset_x.py --level $(PARTITION) --netlist $(BUILD)/$(PARTITION)/layout/final.v --work $(CHECKS)/reset_x/$(PARTITION)
-	python3 scripts/reset_x.py --level $(TOP) --netlist $(BUILD)/$(TOP)/layout/final.v --block-netlist $(BUILD)/$(PARTITION)/layout/final.v --work $(CHECKS)/reset_x/$(TOP)
+	python3 scripts/reset_x.py --level $(PARTITION_MODULE) --netlist $(BUILD)/$(PARTITION)/layout/final.v --work $(CHECKS)/reset_x/$(PARTITION)
+	python3 scripts/reset_x.py --level $(TOP_MODULE) --netlist $(BUILD)/$(TOP)/layout/final.v --block-netlist $(BUILD)/$(PARTITION)/layout/final.v --work $(CHECKS)/reset_x/$(TOP)
 
 flat-timing:
 	@mkdir -p $(CHECKS)/flat_timing; status=0; \
@@ -319,7 +339,7 @@ EQUIV_CLOCKS_$(TOP)       := clk pclk
 EQUIV_HELD_$(PARTITION)   := scan_en scan_mode scan_in[0] scan_in[1]
 EQUIV_HELD_$(TOP)         := scan_en scan_mode $(foreach i,0 1 2 3 4 5 6 7 8,scan_in[$(i)])
 equivalence-%: $(BUILD)/%/synth/synth.v
-	$(call equivalence,$*,$(BUILD)/$*/equivalence,$(firstword $(wildcard $(BUILD)/$*/layout/final.v) $<),$(BUILD)/$*/synth,$(BUILD)/$*/files.txt,$(IHP_SLOW_LIBS),$(if $(filter $(TOP),$*),$(PARTITION)),$(EQUIV_CLOCKS_$*),scan_out,$(EQUIV_HELD_$*))
+	$(call equivalence,$(MODULE_$*),$(BUILD)/$*/equivalence,$(firstword $(wildcard $(BUILD)/$*/layout/final.v) $<),$(BUILD)/$*/synth,$(BUILD)/$*/files.txt,$(IHP_SLOW_LIBS),$(if $(filter $(TOP),$*),$(PARTITION_MODULE)),$(EQUIV_CLOCKS_$*),scan_out,$(EQUIV_HELD_$*))
 
 # ----------------------------------------------------------------------------
 # Simulation and model
@@ -345,7 +365,7 @@ unit:
 	$(MAKE) -C tests/unit/top
 
 clean:
-	rm -rf $(BUILD)/$(PARTITION) $(BUILD)/$(TOP) $(BUILD)/$(TOP)_sky130
+	rm -rf $(BUILD)/$(PARTITION) $(BUILD)/$(TOP) $(BUILD)/$(TOP)_sky130 $(CHECKS)
 
 # ----------------------------------------------------------------------------
 # Continuous integration

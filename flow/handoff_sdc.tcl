@@ -7,6 +7,7 @@
 # final SPEF; BLOCK_VIEWS lists hardened blocks as in the layout flow.
 
 set level    $::env(LEVEL)
+set design   [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : $level}]
 set mode     $::env(MODE)
 set corner   $::env(CORNER)
 set platform $::env(PLATFORM_DIR)
@@ -19,7 +20,7 @@ proc setting {name default} {
 set netlist     [setting NETLIST     build/$level/layout/final.v]
 set spef        [setting SPEF        build/$level/layout/final_$corner.spef]
 set block_views [setting BLOCK_VIEWS ""]
-set source_sdc  constraints/$level.sdc
+set source_sdc  constraints/$design.sdc
 
 # ----------------------------------------------------------------------------
 # Libraries and netlist
@@ -42,7 +43,7 @@ foreach file [concat $libraries $netlist $spef $source_sdc] {
 
 foreach library $libraries { read_liberty $library }
 read_verilog $netlist
-link_design $level
+link_design $design
 
 # ----------------------------------------------------------------------------
 # Committed SDC, read as a record of its commands

@@ -4,7 +4,7 @@
 source flow/setup.tcl
 
 read_verilog $::env(NETLIST)
-link_design $level
+link_design $design
 apply_constraints
 
 set block [ord::get_db_block]
@@ -40,7 +40,8 @@ set strip_area  [expr {($sram_west_offset + [llength $srams] * ($sram_width + $s
                        * ($sram_height + $sram_pin_halo + $row_height)}]
 set region      [expr {$strip_area + $cell_area / $target_utilization}]
 
-set height [expr {(-270.0 + sqrt(270.0 * 270.0 + 24.0 * $region)) / 12.0}]
+set offset [expr {1.5 * $die_extra_height - $die_extra_width}]
+set height [expr {(-$offset + sqrt($offset * $offset + 24.0 * $region)) / 12.0}]
 set height [expr {ceil($height / $row_height) * $row_height}]
 set width  [expr {ceil($region / $height / $site_width) * $site_width}]
 

@@ -5,11 +5,13 @@
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# The outline is (cell area + SRAM area) / 0.63. Its height h and width w
-# follow from the die at 3:2: the die is w + 150 um wide (120 um west strip,
-# 30 um east strip) and 4h + 280 um tall (south band 240 um, channels and the
-# north margin 40 um), so w = 6h + 270.
+# The outline is the SRAM strip plus the cell area at 63%. Its height h and
+# width w follow from the die at 3:2: the die is w + 264 um wide (west strip
+# 200 um, east strip 64 um) and 4h + 340 um tall (south band 300 um, three
+# channels and the north margin 40 um), so w = 6h + 246.
 set target_utilization  0.63
+set die_extra_width     264.0
+set die_extra_height    340.0
 # Outline of release 1.0, width and height in um
 set frozen_outline      {2969.76 453.60}
 set row_height          3.78

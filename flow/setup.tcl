@@ -3,6 +3,7 @@
 # ============================================================================
 
 set level    $::env(LEVEL)
+set design   [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : $level}]
 set stage_dir $::env(RESULTS_DIR)
 set platform $::env(PLATFORM_DIR)
 file mkdir $stage_dir

@@ -17,12 +17,12 @@ if {$view_corner eq "none"} {
     write_abstract_lef -bloat_occupied_layers $views_dir/$level.lef
     write_verilog $views_dir/$level.v
     file copy -force $stage_dir/final.spef $views_dir/$level.spef
-    file copy -force constraints/$level.sdc $views_dir/$level.sdc
+    file copy -force constraints/$design.sdc $views_dir/$level.sdc
     exit
 }
 
-read_sdc constraints/${level}_views.sdc
+read_sdc constraints/${design}_views.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 read_spef $stage_dir/final_$view_corner.spef
-write_timing_model -library_name ${level}_$view_corner -cell_name $level $views_dir/${level}_$view_corner.lib
+write_timing_model -library_name ${level}_$view_corner -cell_name $design $views_dir/${level}_$view_corner.lib

@@ -4,7 +4,7 @@
 source flow/setup.tcl
 
 read_verilog $::env(NETLIST)
-link_design $level
+link_design $design
 apply_constraints
 
 set block [ord::get_db_block]

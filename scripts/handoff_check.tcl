@@ -9,6 +9,7 @@
 # BLOCK_LIBS (their Liberty prefixes).
 
 set level       $::env(LEVEL)
+set design      [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : $level}]
 set mode        $::env(MODE)
 set corner      $::env(CORNER)
 set parasitics  $::env(PARASITICS)
@@ -125,7 +126,7 @@ if {$failures} finish
 # ----------------------------------------------------------------------------
 foreach library $libraries { read_liberty $library }
 read_verilog $netlist
-link_design $level
+link_design $design
 
 # The SDC must read without an error or a warning, such as a name that
 # matches nothing.

@@ -1,0 +1,14 @@
+# ============================================================================
+# settings_rfi_partition_l2.tcl : two-lane partition layout settings
+# ============================================================================
+source flow/settings_rfi_partition.tcl
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# The outline follows from the two-lane netlist's measured area.
+set frozen_outline      {}
+
+# The logic band is 19 um lower than at four lanes, and the 259 west pins
+# on every second Metal3 track no longer fit between margins of 8 um.
+set pin_band_margin     4.0
