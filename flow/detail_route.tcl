@@ -2,6 +2,18 @@
 # detail_route.tcl : detailed routing
 # ============================================================================
 source flow/setup.tcl
+
+# A level with an overflow limit goes to detailed routing only when its
+# global route after repair kept within it.
+if {[info exists groute_overflow_limit]} {
+    set file [open $stage_dir/congestion_after_repair.rpt r]
+    set overflow_edges [regexp -all {violation type:} [read $file]]
+    close $file
+    if {$overflow_edges > $groute_overflow_limit} {
+        error "global routing left $overflow_edges gcell edges over capacity, more than $groute_overflow_limit"
+    }
+}
+
 load_stage groute
 
 foreach {layer share} $layer_adjustments {

@@ -7,7 +7,13 @@ load_stage scan
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
-global_placement -timing_driven -routability_driven -density $place_density \
+# A level with place_demand_target has cells swollen until the routes'
+# demand stays under that share of capacity, to leave room for repair.
+set routability_options {}
+if {[info exists place_demand_target]} {
+    lappend routability_options -routability_target_rc_metric $place_demand_target
+}
+global_placement -timing_driven -routability_driven {*}$routability_options -density $place_density \
     -pad_left $place_padding -pad_right $place_padding
 
 # Chains are stitched by location once the cells have their places.
