@@ -13,8 +13,13 @@ set routability_options {}
 if {[info exists place_demand_target]} {
     lappend routability_options -routability_target_rc_metric $place_demand_target
 }
+if {[llength $band_units]} { source flow/band_region.tcl }
 global_placement -timing_driven -routability_driven {*}$routability_options -density $place_density \
     -pad_left $place_padding -pad_right $place_padding
+if {[llength $band_units]} {
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+}
 
 # Chains are stitched by location once the cells have their places.
 source flow/scan_stitch.tcl

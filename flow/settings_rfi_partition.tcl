@@ -42,6 +42,7 @@ set sram_strap_offset   4.0
 # Placement
 # ----------------------------------------------------------------------------
 set place_density       0.68
+set band_units          {}
 set reset_sources       {}
 set reset_trunk_source  {}
 

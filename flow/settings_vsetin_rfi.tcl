@@ -84,6 +84,7 @@ set scan_out_enable     scan_mode
 # to 0.05 ns: with the extraction as sign-off's, the routed top of release
 # 1.0.1 read 0.201 ns of hold in the flow and 0.177 ns at sign-off.
 set place_density       0.60
+set band_units          {}
 set place_padding       1
 set port_buffer         sg13g2_buf_4
 set setup_margin        0.3

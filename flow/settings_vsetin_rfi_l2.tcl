@@ -21,10 +21,19 @@ set place_demand_target 0.9
 set layer_adjustments   {Metal2 0.3 Metal3 0.25 Metal4 0.05 Metal5 0.05 TopMetal1 0.05}
 set groute_after_repair full
 
+# The solver, the refcov, the registers, the APB bridge and the sequencer
+# are held to the south band for global placement. Left free, the placer
+# drew the refcov or the solver into the west strip in one layout and not
+# in the next, after changes elsewhere as small as the partition's timing
+# view, and the strip then overflowed by up to 1,741 edges.
+set band_units          {u_solver u_refcov u_regs u_apb_bridge u_sequencer}
+
 # Detailed routing starts only once global routing ends within the limit.
-# Global routing of the top ends with one track over on one gcell edge,
-# beside a partition's west pins, wherever the last change moved it; a
-# taller band, a wider west strip, half the TopMetal1 straps and a keep-out
-# beside the stack each left one or more (runs/derivative_l2). The limit
-# is one edge until that edge is removed, and stands in signoff/pending.
+# With the band held, global routing of the top ended with one to four
+# tracks over, beside a partition's west pins where a TopMetal1 strap's via
+# stacks take tracks, or among the beamformer registers; a taller band, a
+# wider west strip, half the TopMetal1 straps and a keep-out beside the
+# stack each moved the last edge or added more (runs/derivative_l2). The
+# limit is one edge until that edge is removed, and stands in
+# signoff/pending.
 set groute_overflow_limit 1
