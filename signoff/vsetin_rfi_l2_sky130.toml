@@ -3,7 +3,9 @@
 # laid out.
 kind   = "block"
 kit    = "sky130hd"
-cells  = 154000
+# Planned cells: the plan's 129,600 two-lane IHP cells scaled by the
+# four-lane sky130-to-IHP ratio of run 32 (170,692 / 151,142).
+cells  = 146000
 design = "designs/vsetin_rfi_l2_sky130.json"
 
 [files]
