@@ -351,6 +351,8 @@ rtl-gen:
 cases:
 	python3 model/gen_cases.py --out tests/cases
 	python3 model/gen_cases.py --out tests/cases --check
+	python3 model/gen_cases.py --lanes 2 --out tests/cases/lanes2
+	python3 model/gen_cases.py --lanes 2 --out tests/cases/lanes2 --check
 
 bench:
 	scripts/run_bench.sh

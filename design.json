@@ -64,7 +64,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 20,
     "plusargs": [
       "+test=workload",
       "+test=int2",

@@ -68,7 +68,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 80,
+    "seconds": 25,
     "plusargs": [
       "+test=workload +cases=tests/cases/lanes2",
       "+test=int2 +cases=tests/cases/lanes2",

@@ -18,7 +18,6 @@ from rfi_model import ADDR, Beat, Params, Write  # noqa: E402
 
 SAMPLES = rfi_model.SAMPLES
 CHANNELS = rfi_model.CHANNELS
-REGULAR = rfi_model.SAMPLE_INTERVAL - 1
 SETUP_GAP = 64
 START = 24
 
@@ -32,6 +31,24 @@ LONG_GAP = 500
 MODE1_DELAY = 20
 MODE1_LATEST = 100
 STRETCH = 300
+
+
+# ----------------------------------------------------------------------------
+# Lanes per partition
+# ----------------------------------------------------------------------------
+# The cases are timed for the interval of the lane count, and regular beats
+# come exactly one interval apart.
+
+def set_lanes(lanes):
+    global LANES, INTERVAL, REGULAR, GAP_MIN
+    rfi_model.set_lanes(lanes)
+    LANES = lanes
+    INTERVAL = rfi_model.SAMPLE_INTERVAL
+    REGULAR = INTERVAL - 1
+    GAP_MIN = rfi_model.START_GAP_MIN
+
+
+set_lanes(4)
 
 
 # ----------------------------------------------------------------------------
@@ -115,11 +132,13 @@ class Case:
     def write(self, register, value, mode):
         self.writes.append((len(self.lines), mode, ADDR[register], value & 0xFFFFFFFF))
 
-    def beat(self, sample, gap=REGULAR):
+    def beat(self, sample, gap=None):
+        gap = REGULAR if gap is None else gap
         assert 0 <= gap <= 0xFFFF
         self.lines.append((gap, rfi_model.pack_input(*sample)))
 
-    def send(self, samples, gaps=REGULAR, first_gap=None):
+    def send(self, samples, gaps=None, first_gap=None):
+        gaps = REGULAR if gaps is None else gaps
         if isinstance(gaps, int):
             gaps = [gaps] * len(samples)
         gaps = list(gaps)
@@ -128,10 +147,10 @@ class Case:
         for sample, gap in zip(samples, gaps):
             self.beat(sample, gap)
 
-    def preroll(self, gap=REGULAR):
+    def preroll(self, gap=None):
         # A zero beat gives a zero output whether or not it is counted, so
         # the outcome does not hang on when the preceding write completed
-        self.beat(([(0, 0)] * 16, [(0, 0)] * 4), gap)
+        self.beat(([(0, 0)] * 16, [(0, 0)] * 4), REGULAR if gap is None else gap)
 
     def enable(self, ctrl=1):
         # The write goes into the start gap of the next beat, so the count
@@ -226,7 +245,7 @@ def check_expect(case, result):
 
 def case_workload():
     case = Case("workload", 101, "Sustained workload",
-                "Three frames at one beat every 4 cycles, one integration a frame. "
+                f"Three frames at one beat every {INTERVAL} cycles, one integration a frame. "
                 "A strong interferer in the elements and the references is "
                 "cancelled from the second frame on.",
                 "1, 2.2, 2.3, 3.1 to 3.6")
@@ -287,12 +306,14 @@ def case_overrun():
 
     for channel in range(CHANNELS):
         samples = scenes[channel].draw(case.rng)
+        # Sample 2 of channel 0 comes exactly one interval after sample 0,
+        # and sample 63 one cycle inside the interval
         if channel == 0:
-            gaps = paced((0, START), (1, 0), (2, 2), (63, 2))
+            gaps = paced((0, START), (1, 0), (2, INTERVAL - 2), (63, INTERVAL - 2))
         elif channel == 2:
-            gaps = paced((0, 1), (1, 5))
+            gaps = paced((0, 1), (1, INTERVAL + 1))
         elif channel == 63:
-            gaps = paced((62, 6), (63, 0))
+            gaps = paced((62, INTERVAL + 2), (63, 0))
         elif 5 <= channel <= 59 and channel % 2 == 1:
             gaps = lasting(116)
         elif 5 <= channel <= 59:
@@ -301,7 +322,7 @@ def case_overrun():
             gaps = paced()
         case.send(samples, gaps)
     for channel in range(4):
-        gaps = paced((0, 0), (1, 8)) if channel == 0 else paced()
+        gaps = paced((0, 0), (1, 2 * INTERVAL)) if channel == 0 else paced()
         case.send(scenes[channel].draw(case.rng), gaps)
     case.expect = {"INTEGRATIONS": 1, "SOLVE_MISS": 28, "SOLVE_FAIL": 0, "STATUS": 1}
     return case
@@ -408,7 +429,7 @@ def case_restart():
                 "right after a stop one or three beats into a burst keep the last "
                 "channel's sums, restarts 150 to 280 cycles after a channel end "
                 "still give that channel its update, and START_GAP = 4 is taken "
-                "as 16.",
+                f"as {GAP_MIN}.",
                 "2.2, 4.2",
                 start_gap=24, ctrl=0)
     rng = case.rng
@@ -440,20 +461,22 @@ def case_restart():
     case.send(scenes[1].draw(rng))
 
     # Restarts while channel 1's update is on its way, with channel 0 slow
-    # enough for channel 1 to come after the update
+    # enough for channel 1 to come after the update. Channel 0 is never
+    # faster than the interval, so its beats are all integrated.
     for pause, spacing in ((150, 8), (200, 7), (280, 6)):
-        case.send(scenes[0].draw(rng), spacing, first_gap=pause)
+        case.send(scenes[0].draw(rng), max(spacing, REGULAR), first_gap=pause)
         case.send(scenes[1].draw(rng))
 
-    # START_GAP = 4 is taken as 16, so gaps of 10 and 15 do not restart
+    # START_GAP = 4 is taken as the least gap, so gaps of 10 and one cycle
+    # less than the least gap do not restart, and the least gap does
     case.write("START_GAP", 4, 0)
     gaps = [10] * SAMPLES
     gaps[0] = 24
-    gaps[40] = 15
+    gaps[40] = GAP_MIN - 1
     case.send(scenes[0].draw(rng), gaps)
     case.send(scenes[1].draw(rng))
     case.send(random_samples(rng, 3))
-    case.send(scenes[0].draw(rng), first_gap=16)
+    case.send(scenes[0].draw(rng), first_gap=GAP_MIN)
     case.expect = {"INTEGRATIONS": 0, "SOLVE_MISS": 0, "SOLVE_FAIL": 0, "STATUS": 0}
     return case
 
@@ -547,7 +570,7 @@ def write_case(case, result, out):
     meta = {
         "case": case.name,
         "title": case.title,
-        "generator": "model/gen_cases.py",
+        "generator": generator_command(),
         "beats": len(case.lines),
         "cycles": beats[-1].time + 1,
         "frames": result.frames,
@@ -592,12 +615,12 @@ def rst_table(headers, rows, widths):
 
 README_DESIGN = """\
 .. ============================================================================
-.. README.rst : generated testbench cases
+.. README.rst : generated testbench cases{banner}
 .. ============================================================================
 
-==========================
-vsetin-rfi testbench cases
-==========================
+{rule}
+{title}
+{rule}
 
 1 Cases
 =======
@@ -605,14 +628,49 @@ vsetin-rfi testbench cases
 Each case is a stream of input beats with its register writes, and the
 output beats, final registers and weights that the reference model in
 ``model/`` expects. Every file in this directory is generated by
-``model/gen_cases.py`` and must not be edited by hand. The command
-``python3 model/gen_cases.py --out tests/cases`` regenerates all of them
-identically, because every random source has a fixed seed.
-
+``model/gen_cases.py`` and must not be edited by hand. {command}
+{lanes}
 The cases are listed below with the sections of the vsetin-rfi block
 specification that they exercise.
 
 """
+
+README_LANES = """
+These cases are timed for the derivative with {lanes} lanes per partition,
+whose minimum beat interval is {interval} cycles and whose least start gap is
+{gap} cycles. Regular beats come exactly {interval} cycles apart, and every
+boundary that the four-lane cases place against the interval or the least
+gap is placed against these values. Bursts that the solver must miss keep
+their length in cycles, because the solver's window does not depend on the
+lane count.
+"""
+
+
+def case_folder():
+    return "tests/cases" if LANES == 4 else f"tests/cases/lanes{LANES}"
+
+
+def generator_command():
+    return "model/gen_cases.py" if LANES == 4 else f"model/gen_cases.py --lanes {LANES}"
+
+
+def readme_design():
+    if LANES == 4:
+        title, banner, lanes = "vsetin-rfi testbench cases", "", ""
+    else:
+        title = f"vsetin-rfi testbench cases, {LANES} lanes"
+        banner = f", {LANES} lanes"
+        lanes = README_LANES.format(lanes=LANES, interval=INTERVAL, gap=GAP_MIN)
+    # The four-lane text keeps its line breaks
+    command = f"``python3 {generator_command()} --out {case_folder()}``"
+    if LANES == 4:
+        command = (f"The command\n{command} regenerates all of them\n"
+                   "identically, because every random source has a fixed seed.")
+    else:
+        command = (f"The command\n{command}\nregenerates all of them identically, because "
+                   "every random source has a\nfixed seed.")
+    return README_DESIGN.format(banner=banner, rule="=" * len(title), title=title,
+                                command=command, lanes=lanes)
 
 README_FILES = """
 2 Files
@@ -645,7 +703,7 @@ listed below.
 """
 
 README_CHECKS = """
-A channel that ends one full burst at the minimum interval (256 cycles)
+A channel that ends one full burst at the minimum interval ({burst} cycles)
 after the last channel the solver took is always taken, because the solver
 must accept one channel per burst. The generator asserts every margin above.
 It also runs the model with each timing at the edge of its margin, with
@@ -661,7 +719,7 @@ counted, so the outcome does not depend on how long the write takes.
 
 
 def write_readme(out, entries):
-    parts = [README_DESIGN]
+    parts = [readme_design()]
     parts.append(rst_table(
         ["case", "beats", "cycles", "shows", "sections"],
         [[case.name, f"{meta['beats']:,}", f"{meta['cycles']:,}", case.shows, case.rules]
@@ -714,7 +772,7 @@ def write_readme(out, entries):
          ["mode 1 write takes effect after its beat", f"{MODE1_DELAY} cycles",
           f"same outcome for 0 and {MODE1_LATEST} cycles"]],
         [40, 10, 36]))
-    parts.append(README_CHECKS.format(stretch=STRETCH))
+    parts.append(README_CHECKS.format(stretch=STRETCH, burst=rfi_model.BURST_CYCLES))
     with open(os.path.join(out, "README.rst"), "w") as handle:
         handle.write("".join(parts))
 
@@ -736,13 +794,14 @@ LINE_DIGITS = {".stim.hex": 88, ".ctrl.hex": 20, ".resp.hex": 100,
                ".final.hex": 12, ".weights.hex": 6}
 
 
-def check_directory(directory, jobs):
+def check_directory(directory, jobs, lanes):
     import filecmp
     import subprocess
     import tempfile
     with tempfile.TemporaryDirectory() as scratch:
         subprocess.run([sys.executable, os.path.abspath(__file__), "--out", scratch,
-                        "--jobs", str(jobs)], check=True, stdout=subprocess.DEVNULL)
+                        "--jobs", str(jobs), "--lanes", str(lanes)],
+                       check=True, stdout=subprocess.DEVNULL)
         names = sorted(os.listdir(scratch))
         failures = []
         for name in names:
@@ -759,7 +818,10 @@ def check_directory(directory, jobs):
                         failures.append(f"line width {name}")
                     if suffix == ".weights.hex" and len(lines) != 4096:
                         failures.append(f"line count {name}")
-        extra = set(os.listdir(directory)) - set(names)
+        # Folders hold the case sets of other lane counts
+        present = {name for name in os.listdir(directory)
+                   if not os.path.isdir(os.path.join(directory, name))}
+        extra = present - set(names)
         failures += [f"not generated {name}" for name in sorted(extra)]
     for failure in failures:
         print(failure)
@@ -772,18 +834,23 @@ def main():
     parser.add_argument("--out", required=True, help="output directory")
     parser.add_argument("--case", action="append", help="generate only this case")
     parser.add_argument("--jobs", type=int, default=4, help="parallel cases")
+    parser.add_argument("--lanes", type=int, default=4, choices=(2, 3, 4),
+                        help="lanes per partition of the block the cases are timed for")
     parser.add_argument("--check", action="store_true",
                         help="compare with the files in --out instead of writing")
     args = parser.parse_args()
 
     if args.check:
-        sys.exit(check_directory(args.out, args.jobs))
+        sys.exit(check_directory(args.out, args.jobs, args.lanes))
+
+    set_lanes(args.lanes)
 
     factories = [f for f in CASES if not args.case or f.__name__[5:] in args.case]
     os.makedirs(args.out, exist_ok=True)
     if args.jobs > 1 and len(factories) > 1:
         import multiprocessing
-        with multiprocessing.Pool(min(args.jobs, len(factories))) as pool:
+        with multiprocessing.Pool(min(args.jobs, len(factories)), initializer=set_lanes,
+                                  initargs=(args.lanes,)) as pool:
             built = pool.map(build, factories)
     else:
         built = [build(factory) for factory in factories]

@@ -11,17 +11,33 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import fp32    # noqa: E402
 import solver  # noqa: E402
 
-LANES = 4
-SAMPLE_INTERVAL = 4 * ((4 + LANES - 1) // LANES)
 CHANNELS = 64
 SAMPLES = 64
 ELEMENTS = 16
 REFS = 4
 PARTITIONS = 4
 ELEMENTS_PER_PARTITION = ELEMENTS // PARTITIONS
-BURST_CYCLES = SAMPLES * SAMPLE_INTERVAL
 COUNTER_MAX = 0xFFFF
-START_GAP_MIN = 16
+START_GAP_RESET = 16
+
+
+# ----------------------------------------------------------------------------
+# Lanes per partition
+# ----------------------------------------------------------------------------
+
+def set_lanes(lanes):
+    # The minimum beat interval and the least start gap follow from the
+    # lane count, as in rfi_pkg
+    global LANES, SAMPLE_INTERVAL, BURST_CYCLES, START_GAP_MIN
+    if not 2 <= lanes <= 4:
+        raise ValueError(f"{lanes} lanes per partition, 2 to 4 are built")
+    LANES = lanes
+    SAMPLE_INTERVAL = 4 * ((4 + lanes - 1) // lanes)
+    BURST_CYCLES = SAMPLES * SAMPLE_INTERVAL
+    START_GAP_MIN = 12 + SAMPLE_INTERVAL
+
+
+set_lanes(4)
 
 WEIGHT_FRACTION_BITS = 10
 WEIGHT_MIN, WEIGHT_MAX = -2048, 2047
@@ -275,7 +291,7 @@ class RfiModel:
         self.ctrl = 0
         self.int_frames_reg = 1
         self.diag_reg = 0
-        self.start_gap_reg = 16
+        self.start_gap_reg = START_GAP_RESET
         self.enable_time = None
         self.counters = {name: 0 for name in COUNTERS}
         self.overrun = 0

@@ -103,6 +103,22 @@ def test_frame_and_solve():
     assert result.frames == 1
 
 
+def test_two_lanes():
+    # Eight-cycle interval and a least start gap of 20 idle cycles
+    model.set_lanes(2)
+    try:
+        assert (model.SAMPLE_INTERVAL, model.START_GAP_MIN, model.BURST_CYCLES) == (8, 20, 512)
+        result = model.run(stream([25, 6, 7, 0, 15]), ENABLE)
+        integrated = [output != 0 for output in result.outputs]
+        assert integrated == [True, False, True, False, True]
+        enable = [Write(50, ADDR["CTRL"], 1), Write(50, ADDR["START_GAP"], 4)]
+        result = model.run(stream([20, 4, 19, 20, 7], start=40), enable)
+        assert len(result.starts) == 2
+        assert result.starts[1] == result.bursts[-1][0]
+    finally:
+        model.set_lanes(4)
+
+
 def test_counter_saturation():
     block = model.RfiModel()
     block.counters["OUT_SAT"] = 0xFFFE

@@ -3,7 +3,8 @@
 # run_bench.sh : build and run the top-level testbench in Verilator
 # ============================================================================
 # Usage: scripts/run_bench.sh [RUN_NAME ...]   (all runs when none is given)
-# KIT=sky130 builds against the sky130 memory and clock gate wrappers, and
+# KIT=sky130 builds against the sky130 memory and clock gate wrappers,
+# LANES=2 builds the two-lane derivative and runs it on its own cases, and
 # NETLIST=FILE runs a synthesized netlist of that kit in place of the RTL.
 set -uo pipefail
 
@@ -11,9 +12,19 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
 kit=${KIT:-ihp}
+lanes=${LANES:-4}
 threads=${THREADS:-4}
 period_ns=${PERIOD_NS:-7.843}
-work=$root/build/bench/$kit
+
+# The build link is resolved once, so a run keeps its folder if it moves
+build=$(readlink -f "$root/build")
+case $lanes in
+  4) work=$build/bench/$kit
+     cases=() ;;
+  2) work=$build/bench/${kit}_lanes2
+     cases=(+cases=tests/cases/lanes2) ;;
+  *) echo "unknown lane count $lanes"; exit 2 ;;
+esac
 mkdir -p "$work/logs"
 
 # Runs, as sign-off passes them
@@ -32,7 +43,13 @@ runs=(
   "+test=reset_both +seed=5"
 )
 
-# Sources: the design description when it exists, else the RTL directory
+# Sources: the design description of the kit and lane count
+case $kit:$lanes in
+  ihp:4)    description=design.json ;;
+  sky130:4) description=designs/vsetin_rfi_sky130.json ;;
+  ihp:2)    description=designs/vsetin_rfi_l2.json ;;
+  sky130:2) description=designs/vsetin_rfi_l2_sky130.json ;;
+esac
 pdk=${PDK_ROOT:-/opt/pdk}
 case $kit in
   ihp)
@@ -49,14 +66,17 @@ case $kit in
   *) echo "unknown kit $kit"; exit 2 ;;
 esac
 
-if [[ -f design.json ]]; then
-  mapfile -t design < <(python3 flow/design_files.py design.json "rtl/ihp/=rtl/$kit/")
-else
-  mapfile -t design < <(ls rtl/*_pkg.sv; ls rtl/*.sv | grep -v '_pkg\.sv$'; ls rtl/$kit/*.sv)
-fi
-# A synthesized netlist of the kit in place of the RTL
+mapfile -t design < <(python3 flow/design_files.py "$description")
+(( ${#design[@]} )) || { echo "no sources in $description"; exit 1; }
+bench=(tb/rfi_tb_pkg.sv tb/rfi_tb_beat_monitor.sv tb/vsetin_rfi_tb.sv)
+
+# A synthesized netlist of the kit in place of the RTL, behind the lane
+# package. The weight cache probe of the start gap run reads RTL registers,
+# so it is built for the RTL only.
+probe=1
 if [[ -n ${NETLIST:-} ]]; then
-  design=(rtl/rfi_pkg.sv "$NETLIST")
+  design=("${design[0]}" rtl/rfi_pkg.sv "$NETLIST")
+  probe=0
   work=$work-netlist
   # Flop models with nonblocking updates, in place of the kit's primitives
   if [[ $kit == sky130 ]]; then
@@ -66,20 +86,33 @@ if [[ -n ${NETLIST:-} ]]; then
   fi
   mkdir -p "$work/logs"
 fi
-bench=(tb/rfi_tb_pkg.sv tb/rfi_tb_beat_monitor.sv tb/vsetin_rfi_tb.sv)
+if (( probe )); then
+  bench+=(tb/rfi_tb_cache_probe.sv)
+  defines+=(-DRFI_TB_CACHE_PROBE)
+fi
 
 # Build, when a source, a model or this script is newer than the binary
 binary=$work/obj/Vvsetin_rfi_tb
-if [[ ! -x $binary ]] || [[ -n $(find "${design[@]}" "${bench[@]}" "${models[@]}" "$0" -newer "$binary" 2>/dev/null) ]]; then
-echo "building the testbench for $kit in $work"
+if [[ ! -x $binary ]] || [[ -n $(find "${design[@]}" "${bench[@]}" "${models[@]}" "$description" "$0" -newer "$binary" 2>/dev/null) ]]; then
+echo "building the testbench for $kit at $lanes lanes in $work"
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
   --timescale 1ns/1ps -j "$threads" --top-module vsetin_rfi_tb -Mdir "$work/obj" \
   "${defines[@]}" "${models[@]}" "${design[@]}" "${bench[@]}" \
   > "$work/build.log" 2>&1 || { tail -30 "$work/build.log"; exit 1; }
 fi
 
-# Run
+# Runs named on the command line that sign-off does not pass, such as
+# start_gap (the last part of the registers run), are run as given
 selected=("$@")
+listed=$(printf '%s\n' "${runs[@]}" | sed 's/^+test=//; s/ +/,/g')
+for chosen in "${selected[@]}"; do
+  chosen=${chosen#test=}
+  if ! grep -qx -e "$chosen" -e "${chosen%%,*}" <(echo "$listed"; echo "$listed" | cut -d, -f1); then
+    runs+=("+test=${chosen//,/ +}")
+  fi
+done
+
+# Run
 failed=0
 total=0
 printf '%-28s %8s  %s\n' run seconds verdict
@@ -92,7 +125,7 @@ for run in "${runs[@]}"; do
   log=$work/logs/$name.log
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  "$binary" $run "+period_ns=$period_ns" > "$log" 2>&1
+  "$binary" $run "${cases[@]}" "+period_ns=$period_ns" > "$log" 2>&1
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   total=$(echo "$total + $seconds" | bc)
   last=$(grep -v '^- ' "$log" | tail -1)
@@ -100,8 +133,13 @@ for run in "${runs[@]}"; do
     verdict=pass
   else
     verdict="FAIL ($log)"
-    failed=$((failed + 1))
   fi
+  # With the probe built, the start gap part must give its figure
+  if [[ $verdict == pass && $probe == 1 && $test =~ ^test=(registers|start_gap)$ ]] \
+     && ! grep -q '^FIGURE prefetch_done_cycles ' "$log"; then
+    verdict="FAIL (no prefetch figure, $log)"
+  fi
+  [[ $verdict == pass ]] || failed=$((failed + 1))
   printf '%-28s %8.2f  %s\n' "$name" "$seconds" "$verdict"
   grep '^FIGURE' "$log" | sed 's/^/    /'
 done
