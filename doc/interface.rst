@@ -40,9 +40,24 @@ scan_out       out    9     chain outputs, low while scan_mode is 0
 The beat formats, the counting rules and the arithmetic are given in the
 block specification (vsetin-rfi block specification, sections 2 and 3).
 A beat sampled on ``fb_*`` at clock edge n is driven on ``bf_*`` from edge
-n + 12 and sampled by the beamformer at edge n + 13, so LATENCY is 13 cycles
-for every beat. ``fb_data`` is sampled only with ``fb_valid`` high, and
+n + LATENCY - 1 and sampled by the beamformer at edge n + LATENCY, for
+every beat. ``fb_data`` is sampled only with ``fb_valid`` high, and
 ``bf_data`` holds the last beat while ``bf_valid`` is low (zero after rst_n).
+
+LATENCY and the other figures that depend on the number of lanes in each
+partition are listed below. Release 1.1 has four lanes, and the two-lane
+derivative has the same ports and registers (block specification,
+section 9).
+
+================================= ========== ========== ==========================
+figure                            four lanes two lanes  block specification
+================================= ========== ========== ==========================
+minimum beat interval for         4 cycles   8 cycles   section 2.3
+integration (SAMPLE_INTERVAL)
+LATENCY                           13 cycles  17 cycles  section 4.3
+``bf_*`` driven from edge         n + 12     n + 16     section 4.3
+least start gap (START_GAP_MIN)   16 cycles  20 cycles  section 2.2
+================================= ========== ========== ==========================
 
 2 Registers
 ===========
@@ -63,7 +78,8 @@ address   name          access reset      function
 0x008     INT_FRAMES    RW     1          [9:0] frames per integration, 0 taken as 1
 0x00C     DIAG_LOAD     RW     0          FP32 added to R's diagonal before the solve
 0x010     START_GAP     RW     16         [15:0] idle cycles that start a count,
-                                          values below 16 taken as 16
+                                          values below START_GAP_MIN taken as
+                                          START_GAP_MIN
 0x014     STATUS        mixed  0          [0] OVERRUN (write 1 to clear),
                                           [1] ARMED, [2] COUNTING, [3] SOLVER_BUSY (RO)
 0x018     SOLVE_FAIL    RC     0          channels whose solve failed
@@ -78,6 +94,11 @@ address   name          access reset      function
 0x034     WEIGHT_DATA   RO     0          [23:0] the addressed weight {im, re}; each
                                           read fetches it from the partition
 ========= ============= ====== ========== ==============================================
+
+A count starts at the first beat after at least START_GAP idle cycles
+(block specification, section 2.2). A START_GAP below START_GAP_MIN
+(section 1) reads back as written and acts as START_GAP_MIN. The reset
+value of 16 therefore acts as 16 at four lanes and as 20 at two.
 
 ARMED is set while ENABLE is set and the sequencer waits for a start gap,
 and is clear while COUNTING is set.

@@ -26,6 +26,11 @@ registers and the port registers. The partition, ``rfi_partition``, is
 hardened once and placed four times (``u_partition_0`` to ``u_partition_3``).
 Partition p handles elements 4p to 4p+3.
 
+The block is sized by LANES, the number of cross-covariance and subtraction
+lanes in each partition. Release 1.1 has four. A derivative with two lanes
+is built from the same RTL as levels of its own (section 9). Where a figure
+depends on the lane count, both values are given.
+
 The ports, registers and every outcome visible at them are specified in the
 interface document (vsetin-rfi interface specification). This document gives
 the function, the arithmetic, the units and the physical plan.
@@ -58,10 +63,8 @@ with ``fb_valid`` low, and that beat is channel 0, sample 0 of frame 0 of a
 new integration. The same gap restarts the count in the same way while the
 block is counting, so a filterbank that stops and starts again is always
 counted from its first beat. START_GAP must therefore be set longer than any
-pause that can occur inside a stream. Values below 16 are taken as 16, the
-time the weight cache needs to fetch channel 0 after a stop in channel 63.
-Clearing ENABLE stops counting at once and abandons the integration in
-progress.
+pause that can occur inside a stream. Clearing ENABLE stops counting at once
+and abandons the integration in progress.
 
 While the sequencer is not counting, the weight cache holds channel 0's
 weights ready, so the first burst after ENABLE uses them. A restart gap while
@@ -70,6 +73,16 @@ such a restart is cancelled with zero weights (its output is 8 x_e), unless
 the count stopped in channel 63, whose successor is channel 0. Every later
 burst uses the newest update of its channel whose wgt_done pulse came at
 least 12 cycles before the burst's bank swap (section 4.2).
+
+START_GAP has a least value, ``START_GAP_MIN = 12 + SAMPLE_INTERVAL`` idle
+cycles, which is 16 at four lanes and 20 at two. A smaller START_GAP is kept
+as written and taken as START_GAP_MIN. The least value covers the weight
+cache's fetch of channel 0 after a stop in channel 63. When the stop comes
+right behind a first beat of channel 63 that was not integrated, that fetch
+ends 12 + SAMPLE_INTERVAL cycles after the beat, and a restart must not swap
+the fetched bank in any sooner. The same value keeps a new integration's
+first frame from overwriting channel 0's C while the weight former still
+reads it (design review F3).
 
 Idle cycles count towards START_GAP whether or not ENABLE is set. Only a
 change of ENABLE from 0 to 1 arms the sequencer, so a write that leaves
@@ -84,12 +97,24 @@ DIAG_LOAD are sampled at the first beat of each integration.
 -----------------------------------------
 
 A lane performs one complex multiply-accumulate per cycle, so the minimum
-beat interval is ``SAMPLE_INTERVAL = 4 * ceil(4 / LANES)`` cycles (4 cycles at
-the default of four lanes). A counted beat is integrated when at least
-SAMPLE_INTERVAL cycles have passed since the last integrated beat, so the
-first beat after a start gap of SAMPLE_INTERVAL - 1 cycles or more always
-is. An overrun in the cycle of a write that clears OVERRUN leaves it set. A counted beat that comes sooner is
-not integrated, still advances the sample count, and sets STATUS.OVERRUN.
+beat interval is ``SAMPLE_INTERVAL = 4 * ceil(4 / LANES)`` cycles. The
+figures that follow from it are listed below.
+
+================================= ================= =================
+figure                            four lanes        two lanes
+================================= ================= =================
+SAMPLE_INTERVAL                   4 cycles          8 cycles
+sample rate of each element       31.88 Msample/s   15.94 Msample/s
+burst (64 beats)                  256 cycles        512 cycles
+frame (4,096 beats)               16,384 cycles     32,768 cycles
+================================= ================= =================
+
+A counted beat is integrated when at least SAMPLE_INTERVAL cycles have
+passed since the last integrated beat, so the first beat after a start gap
+of SAMPLE_INTERVAL - 1 cycles or more always is. A counted beat that comes
+sooner is not integrated, still advances the sample count, and sets
+STATUS.OVERRUN. An overrun in the cycle of a write that clears OVERRUN
+leaves it set.
 
 A beat that is not integrated (not counting, or inside the interval) gives an
 output beat of zero data. An integrated beat gives the cancelled samples of
@@ -385,34 +410,45 @@ the words written until a few cycles before it.
 4.3 Latency
 -----------
 
-The data latency is fixed at 13 register stages, listed below, against the
-limit of 20 cycles. At the partition, a beat sampled by the input register at
-edge m leaves the output register at edge m + 9. At LANES = 2 a lane takes
-eight products for each beat, so the partition's latency is m + 13 and
-LATENCY is 17.
+The data latency is ``LATENCY = 9 + SAMPLE_INTERVAL`` register stages, 13 at
+four lanes and 17 at two, against the limit of 20 cycles. A lane takes one
+product for each element and reference that it serves, four at four lanes
+and eight at two, so the weight operand, the complex multiply and the
+accumulations take SAMPLE_INTERVAL + 2 stages. At the partition, a beat
+sampled by the input register at edge m leaves the output register at edge
+m + 9 at four lanes and m + 13 at two. The stages are listed below, with S
+standing for SAMPLE_INTERVAL.
 
-======== ======================================================================
-cycle    step
-======== ======================================================================
-1        top input register (west strip)
-2        sequencer tags, kept per-partition copy of the references
-3        partition input register
-4 to 9   weight operand, complex multiply, four accumulations
-10, 11   subtraction, rounding, saturation
-12       partition output register
-13       top output register (east strip)
-======== ======================================================================
+============= ========== ========= ============================================
+stage         four lanes two lanes step
+============= ========== ========= ============================================
+1             1          1         top input register (west strip)
+2             2          2         sequencer tags, kept per-partition copy of
+                                   the references
+3             3          3         partition input register
+4 to S + 5    4 to 9     4 to 13   weight operand, complex multiply, S
+                                   accumulations
+S + 6, S + 7  10, 11     14, 15    subtraction, rounding, saturation
+S + 8         12         16        partition output register
+S + 9         13         17        top output register (east strip)
+============= ========== ========= ============================================
+
+The output stage carries each beat's valid and integrated flags beside the
+partitions in delay lines sized from LATENCY, so that the port register
+takes the partitions' output in stage LATENCY. An assertion in simulation
+checks that every partition's ``out_valid`` arrives with the integrated
+line's last stage.
 
 4.4 Weight update
 -----------------
 
 New weights must be in every partition within 384 cycles of a channel's last
-integrated sample, and the solver must accept one channel per 256-cycle
-burst. The sequencer measures each channel's update latency from the input
-register of the channel's last integrated sample to the wgt_done pulses and
-keeps the largest in UPDATE_MAX. The latency runs from the edge at which
-the input register takes the channel's last integrated sample to the edge at
-which the partitions' wgt_done is set. The planned budget is listed below.
+integrated sample, and the solver must accept one channel per burst at the
+minimum interval (256 cycles at four lanes, 512 at two). The sequencer
+measures each channel's update latency from the edge at which the input
+register takes the channel's last integrated sample to the edge at which the
+partitions' wgt_done is set, and keeps the largest in UPDATE_MAX. The
+planned budget is listed below.
 
 ============================================================== ==========
 step                                                           cycles
@@ -425,6 +461,15 @@ weight former (64 complex products on two multipliers)         140
 conversion and the last weight SRAM writes                     10
 total                                                          366
 ============================================================== ==========
+
+The budget does not depend on the lane count. The solver's schedule is the
+same at both, so the solver is busy for 173 of the 256 cycles of a channel
+at four lanes and 173 of 512 at two. The path through R lies in the top and
+is unchanged, and at two lanes the partition's cross-covariance store ends
+about 45 cycles after a burst, long before the broadcast arrives. The
+update therefore ends about 326 cycles after the channel's last integrated
+sample at both lane counts, as the workload run of release 1.1 measured at
+four lanes.
 
 5 Memories
 ==========
@@ -462,10 +507,12 @@ add to them, so no SRAM is read before it is written. In the last frame the
 refcov reads and adds but does not write back, because it hands the sums to
 the solver and the next integration writes first.
 
-Weights are single-buffered. Channel c is rewritten while the stream is on
-channels c+1 and c+2 and next read about 15,500 cycles later. Each partition
-keeps a 64-bit weight-valid map, cleared by reset, and uses zero weights for
-a channel until its first update.
+Weights are single-buffered. At four lanes channel c is rewritten while the
+stream is on channels c+1 and c+2 and next read about 15,500 cycles later.
+At two lanes it is rewritten while the stream is on channel c+1 and next
+read about 31,400 cycles later. Each partition keeps a 64-bit weight-valid
+map, cleared by reset, and uses zero weights for a channel until its first
+update.
 
 6 Clocks, resets, modes and scan
 ================================
@@ -538,6 +585,10 @@ of the strip. The SRAMs block Metal1 to Metal4, so the partition's long
 west-to-east routes use Metal5. Channels between partitions are 10 um wide,
 within the limit of 40 um.
 
+The two-lane partition keeps the same SRAM strip and arrangement in a
+lower outline, and the two-lane top the same regions around its stack
+(section 8).
+
 7.2 Layers and power
 --------------------
 
@@ -559,8 +610,12 @@ every flop and SRAM of the flat design must stay within 0.8 ns, and the SRAM
 clock pins must be early with respect to the registers that take their
 output. These three rules bind, and the flat timing check fails where one
 is broken. The windows below meet them with a spread of 0.75 ns. They are
-targets for the clock tree and are reported, not enforced, apart from the
-port registers, whose timing against the neighbours is checked directly.
+targets for the clock tree and are reported, not enforced. For the port
+registers the criterion is their timing against the neighbours, which the
+flat timing check tests directly against a clock at 5.1 ns, and their
+window is the aim. Release 1.1 clocks its port data registers at 4.51 to
+4.76 ns, under the window, and passes that check. The windows and the check
+are the same at both lane counts.
 
 ============================================ ==================
 sinks                                        arrival (ns, slow)
@@ -628,46 +683,196 @@ corners and in both modes, and fails where one is over the limit.
 -----------------
 
 The outline is derived from the measured area of the synthesis of each
-level (runs/01_first_synthesis and later runs). The partition holds about
-31,300 cells and 0.527 mm2 of cell area, and three SRAMs of 0.150 mm2. It
-is mapped at the balanced goal, which meets the clock by the synthesis
-estimate with 3.5% less cell area than mapping for speed. The top holds
-about 26,000 cells and 0.42 mm2 of cell area, and one SRAM, mapped for
-speed because of the solver's FP chain. The partition is larger than the
-plan's 27,000 cells, mostly in the two FP multipliers of the weight former
-and in the lanes' multipliers, and the top is smaller than the plan's 30,000
-because the solver uses two multipliers and two adders (design review L1).
+level (runs/01_first_synthesis and later runs). When its outline was
+derived, the four-lane partition held about 31,300 cells and 0.527 mm2 of
+cell area, and three SRAMs of 0.150 mm2 each. It is mapped at the balanced
+goal, which meets the clock by the synthesis estimate with 3.5% less cell
+area than mapping for speed. The four-lane top holds about 26,000 cells and
+0.42 mm2 of cell area, and one SRAM, mapped for speed because of the
+solver's FP chain. The partition is larger than the plan's 27,000 cells,
+mostly in the two FP multipliers of the weight former and in the lanes'
+multipliers, and the top is smaller than the plan's 30,000 because the
+solver uses two multipliers and two adders (design review L1).
 
-8.2 Partition
+The two-lane partition holds 25,013 cells and 0.456 mm2 of cell area
+(455,913 um2 as the floorplan reads it), with the same SRAMs and mapping.
+Its lanes lose half their multipliers but none of their per-element state
+(the burst-sum rings and the subtraction accumulators), so it keeps 80% of
+the four-lane partition's cells. The plan estimated 26,000 cells and
+0.44 mm2 (design review D5). The statement of work's estimate of about
+92,000 cells in all scaled a four-lane estimate in which the lanes were a
+larger share. The two-lane top holds about as many cells as the four-lane
+top.
+
+The synthesized cells of each level are listed below, at four lanes from
+release 1.1 and at two lanes from the synthesis of the derivative's first
+full pass, as sign-off counts them. The plan for the two-lane levels was 26,000 cells a partition and about
+129,600 in all.
+
+================================== ============ ============
+level                              four lanes   two lanes
+================================== ============ ============
+partition                          31,384       25,013
+top                                25,606       25,538
+all levels (four partitions, top)  151,142      125,590
+================================== ============ ============
+
+8.2 Die terms
+-------------
+
+The die is the partition stack with the south band below it, the west strip
+beside it and the east strip after it (section 7.1). The top's own logic is
+small against the area that routing needs around the stack. The west strip
+carries the references and the inverse to the four partitions and the
+readback data back, about 350 vertical wires, and the south band carries
+the refcov and the solver with the wires between them and the west strip.
+The plan's strips (120 and 30 um) and south band (240 um) overflowed at
+global routing, and narrower strips than 200 and 64 um overflowed again
+(runs/top_closure). In the four-lane layout the top's own cells fill about
+a third of the strips and band, so their size is set by routing and not by
+cells.
+
+The terms of the die are listed below. Sections 8.3 and 8.4 derive both
+outlines from them and from the cell areas of section 8.1. Rows are
+3.78 um tall and sites 0.48 um wide at both lane counts.
+
+================================== ============ ============
+term                               four lanes   two lanes
+================================== ============ ============
+south band                         300 um       300 um
+west strip                         200 um       200 um
+east strip                         64 um        64 um
+channel between partitions         10 um        10 um
+north margin                       10 um        10 um
+partition utilization              63%          63%
+================================== ============ ============
+
+The two-lane top keeps the four-lane top's terms. The congestion map of the
+first two-lane top showed the refcov spilled from the band into the east
+strip and the solver's register file crowded, and neither a taller band
+(330 um) nor a wider west strip (240 um) removed the overflow, which
+followed the units wherever the placer drew them. The top's placement
+settings and the band region fixed it instead (runs/derivative_l2, sections
+4 and 5).
+
+8.3 Partition
 -------------
 
 A partition's SRAM strip takes no cells, so utilization is counted against
 the area that the strip leaves free (design review F8). The strip is the
-three SRAMs, their 20 um gaps and the 60 um west offset, 2452 um long, and
-the SRAM height with its pin halo and one row, about 207 um tall, 0.51 mm2
-in all. The partition's area is this strip plus the cell area at 63%:
+three SRAMs (784.48 x 191.34 um), their 20 um gaps, the 60 um west offset
+and a 10 um halo, 2463.44 um long, and the SRAM height with its 12 um pin
+halo and one row, 207.12 um tall, 0.510 mm2 in all. The partition's area A
+is this strip plus the cell area at 63%.
 
-    0.51 + 0.527 / 0.63 = 1.347 mm2
+The partition's height h and width w keep the die at 3:2. The die is w + E
+wide, where E is the west and east strips, and 4h + N tall, where N is the
+south band, three channels and the north margin. A 3:2 die needs
+w + E = 1.5 (4h + N), that is w = 6h + c with c = 1.5 N - E. With w h = A
+this gives
 
-With the die at 3:2 this gives 2969.76 x 453.60 um. After scan, clock tree
-and repair the cells take 85% of the partition with the SRAMs counted.
+    h = (sqrt(c^2 + 24 A) - c) / 12
 
-8.3 Top
+rounded up to whole rows, and w = A / h rounded up to whole sites.
+
+The figures are listed below. The four-lane outline was derived with the
+plan's terms (E = 150 um, N = 280 um), which the partition's floorplan kept
+after the top's strips and band were widened, and it was frozen at release
+1.0. It therefore does not follow from the terms of section 8.2. The
+two-lane outline is derived from them (E = 264 um, N = 340 um).
+
+================================== ==================== ====================
+quantity                           four lanes           two lanes
+================================== ==================== ====================
+cell area                          0.527 mm2            0.456 mm2
+area A                             0.510 + 0.527 / 0.63 0.510 + 0.456 / 0.63
+                                   = 1.347 mm2          = 1.234 mm2
+c = 1.5 N - E                      270 um               246 um
+height h                           453.60 um (120 rows) 434.70 um (115 rows)
+width w                            2969.76 um           2838.72 um
+================================== ==================== ====================
+
+In the four-lane layout the cells take 85% of the partition with the SRAMs
+counted, after scan, clock tree and repair. The two-lane outline is not
+frozen, and it follows the two-lane netlist until the derivative's RTL
+freeze (section 9.2).
+
+8.4 Top
 -------
 
-The top's own logic is small against the area that routing needs around the
-partition stack. The west strip carries the references and the inverse to
-the four partitions and the readback data back, about 350 vertical wires,
-and the south band carries the refcov and the solver with the wires between
-them and the west strip. The plan's strips (120 and 30 um) and south band
-(240 um) overflowed at global routing, and narrower strips than 200 and
-64 um overflowed again (runs/top_closure). With a south band of 300 um and
-channels of 10 um the die is
+The die is w + 200 + 64 um wide, rounded up to whole sites. The partition
+pitch p is the partition and its channel, h + 10 um, rounded up to whole
+rows. The die is 300 + 4p um tall, rounded up to whole rows, because the
+north margin above the last partition takes the place of a fourth channel.
+The figures are listed below.
 
-    (2969.76 + 200 + 64) x (300 + 4 x 464.94) um
-    = 3234.24 x 2162.16 um = 6.993 mm2
+================================== ==================== ====================
+quantity                           four lanes           two lanes
+================================== ==================== ====================
+partition pitch p                  464.94 um            446.04 um
+die width                          3234.24 um           3102.72 um
+die height                         2162.16 um           2086.56 um
+die area                           6.993 mm2            6.474 mm2
+aspect                             1.50:1               1.49:1
+================================== ==================== ====================
 
-within the limit of 7 mm2. The partition pitch of 464.94 um is the
-partition and its channel rounded up to whole rows, and the height is
-rounded up to whole rows as well. The top's own cells fill about a third of the strips and band, so
-the remaining area is set by routing and not by cells.
+Both dies are within the limit of 7 mm2. They fall slightly short of 3:2
+because h is rounded up to whole rows, which shortens w, and the pitch and
+the height are rounded up as well.
+
+9 Two-lane derivative
+=====================
+
+9.1 Levels
+----------
+
+The two-lane derivative is the block built with LANES = 2. It has the same
+ports, clocks (clk, pclk), modes (func, shift), port prefixes, partition
+instances (``u_partition_0`` to ``u_partition_3``), partition pin names and
+targets as the four-lane block, and its levels keep the module names
+``rfi_partition`` and ``vsetin_rfi``. LANES is set by the package
+``rfi_lanes_pkg`` alone, in ``rtl/rfi_lanes_pkg.sv`` (4) or
+``rtl/lanes2/rfi_lanes_pkg.sv`` (2). Each design description lists one of
+the two ahead of ``rtl/rfi_pkg.sv``, which derives SAMPLE_INTERVAL, LATENCY
+and START_GAP_MIN from it. LANES = 3 is not used (design review R13).
+
+The levels and the sky130 references of both lane counts are listed below.
+
+==================== ===== ============= ================================= ================================= ====================================
+level                lanes top module    design description                configuration                     limits
+==================== ===== ============= ================================= ================================= ====================================
+rfi_partition        4     rfi_partition designs/rfi_partition.json        signoff/rfi_partition.toml        signoff/rfi_partition.limits.toml
+vsetin_rfi           4     vsetin_rfi    design.json                       signoff/vsetin_rfi.toml           signoff/vsetin_rfi.limits.toml
+vsetin_rfi_sky130    4     vsetin_rfi    designs/vsetin_rfi_sky130.json    signoff/vsetin_rfi_sky130.toml    none, synthesis only
+rfi_partition_l2     2     rfi_partition designs/rfi_partition_l2.json     signoff/rfi_partition_l2.toml     signoff/rfi_partition_l2.limits.toml
+vsetin_rfi_l2        2     vsetin_rfi    designs/vsetin_rfi_l2.json        signoff/vsetin_rfi_l2.toml        signoff/vsetin_rfi_l2.limits.toml
+vsetin_rfi_l2_sky130 2     vsetin_rfi    designs/vsetin_rfi_l2_sky130.json signoff/vsetin_rfi_l2_sky130.toml none, synthesis only
+==================== ===== ============= ================================= ================================= ====================================
+
+``make LANES=2`` builds the two-lane levels into build/rfi_partition_l2 and
+build/vsetin_rfi_l2, and ``make`` without LANES builds the four-lane levels
+as before. The two-lane hand-off views carry the four-lane module names, so
+they go to a hand-off folder of their own (build/handoff_l2). Sign-off finds
+a level's run by its GDS digest, so the shared module names do not collide
+there.
+
+9.2 Limits and sign-off
+-----------------------
+
+The two-lane levels are held to the four-lane targets, except that the
+workload run's beat interval may be up to 8 cycles. That figure is the
+smallest spacing of the stimulus, so it would also pass a workload with
+overruns. The two-lane workload sends one beat every 8 cycles and
+integrates every beat (STATUS.OVERRUN stays 0), and the exact comparison of
+its outputs enforces this.
+
+The two-lane partition has no outline goal yet. Its outline follows its
+netlist (section 8.3), and it joins the specification's limits as a die
+area goal at the derivative's RTL freeze.
+
+The derivative changed RTL files that the four-lane block shares
+(``rfi_pkg``, the output stage and the sequencer). The four-lane netlists
+synthesize equal to those of release 1.1, but sign-off compares each level's
+RTL with the run that it names, so both four-lane levels are signed off
+again from the derivative's release commit. Until then release 1.1 remains
+the four-lane hand-off (design review D4).
