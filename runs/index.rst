@@ -46,6 +46,11 @@ area_power (v1, top)                  detail route +0.307   0       +0.074   866
 area_power (v2, top)                  detail route -0.102   -0.118  +0.062   2595       0       37,198 cells
 area_power (run 32, partition)        sign-off     +0.457   0       +0.097   1          0       1.347 mm2 die
 area_power (run 32, top, PASS)        sign-off     +0.305   0       +0.074   883        0       6.993 mm2 die
+derivative_l2 (d1, partition)         detail route +0.485   0       +0.064   6          0       1.234 mm2 die
+derivative_l2 (d1, top)               detail route +0.725   0       +0.057   348        0       6.474 mm2 die
+derivative_l2 (x39, top)              groute       +0.480   0       +0.067   1          n/a     6.474 mm2 die
+derivative_l2 (d2, partition)         sign-off     +0.556   0       +0.122   0          0       1.234 mm2 die
+derivative_l2 (d2, top)               sign-off     +0.599   0       +0.063   1          0       6.474 mm2 die
 ===================================== ============ ======== ======= ======== ========== ======= ==============
 
 The layout pictures beside this file (vsetin_rfi_layout.png and

@@ -35,6 +35,24 @@ rfi_partition-eco,setup_slack_ns,0.717868
 rfi_partition-eco,synth_cells,31341
 rfi_partition-eco,timed_endpoints,33290
 rfi_partition-eco,wire_length_um,2.09408e+06
+rfi_partition_l2,bench_cycles,98338
+rfi_partition_l2,bench_latency_cycles,17
+rfi_partition_l2,bench_sample_interval_cycles,8
+rfi_partition_l2,bench_stream_end_ns,772516
+rfi_partition_l2,bench_stream_start_ns,1153
+rfi_partition_l2,bench_weight_update_cycles,326
+rfi_partition_l2,cell_area_um2,616627
+rfi_partition_l2,core_area_um2,1.21212e+06
+rfi_partition_l2,die_area_um2,1.23399e+06
+rfi_partition_l2,excepted_endpoints,0
+rfi_partition_l2,exceptions,2
+rfi_partition_l2,hold_slack_ns,0.121543
+rfi_partition_l2,period_ns,7.843
+rfi_partition_l2,power_mw,28.2621
+rfi_partition_l2,setup_slack_ns,0.556423
+rfi_partition_l2,synth_cells,25013
+rfi_partition_l2,timed_endpoints,31510
+rfi_partition_l2,wire_length_um,1.74418e+06
 vsetin_rfi,bench_cycles,49186
 vsetin_rfi,bench_latency_cycles,13
 vsetin_rfi,bench_sample_interval_cycles,4
@@ -73,3 +91,22 @@ vsetin_rfi-eco,setup_slack_ns,0.557174
 vsetin_rfi-eco,synth_cells,25683
 vsetin_rfi-eco,timed_endpoints,24469
 vsetin_rfi-eco,wire_length_um,2.96533e+06
+vsetin_rfi_l2,bench_cycles,98338
+vsetin_rfi_l2,bench_latency_cycles,17
+vsetin_rfi_l2,bench_sample_interval_cycles,8
+vsetin_rfi_l2,bench_stream_end_ns,772516
+vsetin_rfi_l2,bench_stream_start_ns,1153
+vsetin_rfi_l2,bench_weight_update_cycles,326
+vsetin_rfi_l2,cell_area_um2,602359
+vsetin_rfi_l2,core_area_um2,6.44856e+06
+vsetin_rfi_l2,die_area_um2,6.47401e+06
+vsetin_rfi_l2,excepted_endpoints,1032
+vsetin_rfi_l2,exceptions,13
+vsetin_rfi_l2,hold_slack_ns,0.063363
+vsetin_rfi_l2,max_delays_ns,13
+vsetin_rfi_l2,period_ns,7.843
+vsetin_rfi_l2,power_mw,138.445
+vsetin_rfi_l2,setup_slack_ns,0.598568
+vsetin_rfi_l2,synth_cells,25538
+vsetin_rfi_l2,timed_endpoints,24548
+vsetin_rfi_l2,wire_length_um,2.49678e+06
