@@ -16,7 +16,7 @@ CI_MAKE       := $(MAKE) --no-print-directory -f Makefile -f ci.mk
 # ----------------------------------------------------------------------------
 # Every step records its verdict and time. A step whose prerequisite failed
 # records nothing and is counted as failed.
-CI_STEPS := signoff-$(TOP) signoff-$(PARTITION) \
+CI_STEPS := signoff-$(TOP) signoff-$(PARTITION) bench-l2 \
             $(foreach check,flow flow-check equivalence early floorplan,$(check)-$(PARTITION) $(check)-$(TOP))
 
 # $(call ci_step,NAME,COMMANDS)
@@ -92,5 +92,15 @@ ci-floorplan-$(1): ci-flow-$(1)
 	  > $$(CI_DIR)/floorplan-$(1).log 2>&1; status=$$$$?; grep -E '^(PASS|FAIL)|check_floorplan' $$(CI_DIR)/floorplan-$(1).log; exit $$$$status)
 endef
 $(foreach level,$(PARTITION) $(TOP),$(eval $(call ci_level,$(level))))
+
+# ----------------------------------------------------------------------------
+# Two-lane derivative
+# ----------------------------------------------------------------------------
+# Its bench runs beside the four-lane one; its mutants, coverage and flow
+# run at sign-off only, which keeps CI within its time.
+.PHONY: ci-bench-l2
+CI_ONLY_L2 := lock,design,bench
+ci-bench-l2:
+	$(call ci_step,bench-l2,signoff run signoff/vsetin_rfi_l2.toml -j $(THREADS) --only $(CI_ONLY_L2) --out $(BUILD)/signoff/ci_top_l2)
 
 endif
