@@ -256,9 +256,10 @@ D1   met: the two-lane bench passes with FIGURE latency_cycles 17 and
      run 32's and are proved equal to the new RTL (1,118 and 1,781
      compare points)
 D2   met: the four-lane cases regenerate byte for byte; the two-lane
-     bench passes 16 of 16 at sign-off, and mutants pass (survivors
-     listed in the run record); coverage is open, because the extended
-     testbench does not compile in the coverage build
+     bench passes 16 of 16 at sign-off, coverage and mutants pass
+     (survivors listed in the run record); the first sign-off found that
+     the extended testbench did not compile in the coverage build, which
+     was fixed in the testbench
 D3   met: the least-start-gap test ends the registers run at both lane
      counts; the restart at the least gap swaps two cycles after channel
      0's bank is whole (one with a former write), one cycle under it is
@@ -271,5 +272,6 @@ D6   the neighbour check fails on bf hold at the slow corner (-0.171 ns);
      the port registers stand at 4.22 to 4.56 ns against the aim
 D7   met: the workload checks STATUS.OVERRUN = 0 and the outputs exactly
 D8   open: no two-lane hand-off set is built before the derivative's release
-D9   met: CI runs the two-lane bench as one step; see the CI record
+D9   met: CI runs the two-lane bench as one step, which took 66 s; CI
+     passed 13 of 13 steps in about 8 minutes (runs/derivative_l2)
 ==== ==================================================================

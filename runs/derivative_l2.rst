@@ -11,9 +11,11 @@ place of the four-lane lanes package, built by ``make LANES=2`` as the levels
 rfi_partition_l2 and vsetin_rfi_l2 (block specification, section 9). This
 record covers its first synthesis, floorplan, the runs that set the top's
 placement and routing settings, and the first full pass through sign-off
-(build folder d2, commits d9394af and 5e8a67d for the layout, 50537bf for
-the testbench that sign-off ran). The pass is not signed off. What failed is
-listed in section 7 and in signoff/pending.
+(build folder d2, commits d9394af and 5e8a67d for the layout). The first
+sign-off ran with the testbench of commit 50537bf, the second with that of
+bf54d08, on the same layouts. The partition gave SIGNOFF PASS in the second
+run; the top is not signed off. What failed is listed in section 7 and in
+signoff/pending.
 
 1 RTL change and the four-lane netlists
 =======================================
@@ -218,7 +220,12 @@ All levels hold 167,367 placed cells (4 x 32,900 + 35,767) against the
 plan's 168,000. The two-lane top's power is 138.44 mW against 187.55 mW for
 the four-lane block in run 32.
 
-Sign-off's verdicts, both whole runs:
+Sign-off's verdicts, all whole runs on the same layouts. The first pair
+ran with the testbench of commit 50537bf, which did not compile in the
+coverage build; the second with that of commit bf54d08, which does (lines
+99.84%, branches 99.35% at the top). The top's levels check of the second
+run failed only on its pending row, which no longer had a failure under
+it, and the row was removed:
 
 ::
 
@@ -226,6 +233,12 @@ Sign-off's verdicts, both whole runs:
       not applicable: frozen, rebuilt, levels, goals, faults, record
     SIGNOFF FAIL vsetin_rfi_l2 (not signed off): 27 passed; failed: coverage,
       antenna, levels; not applicable: frozen, rebuilt, faults, record
+    SIGNOFF PASS rfi_partition_l2: 28 passed; not applicable: frozen, rebuilt,
+      levels, goals, faults, record
+    SIGNOFF FAIL vsetin_rfi_l2 (not signed off): 28 passed; failed: levels;
+      open: antenna; not applicable: frozen, rebuilt, faults, record
+    FAIL  levels       fail pending/*: nothing fails under the pending row
+      vsetin_rfi_l2:levels: remove the row
     FAIL  antenna      net1928 on Metal4 at u_partition_3/rbk_addr[3] (ratio 239.30,
       at most 200.00), net7164 on Metal4 at u_partition_3/cfg_bypass (ratio 296.91)
     ERROR coverage     make exited with 2: ... Error: symbol
@@ -238,7 +251,8 @@ Mutants passed with survivors 7, 18, 22 and 104 in the partition and 23 at
 the top. The equivalence checker proved both routed netlists equal to the
 RTL (``make LANES=2 equivalence-LEVEL``, 1,106 and 1,781 compare points,
 exit 0). RTL-to-netlist equivalence rests partly on random simulation: 272
-of 17,349 compare points in the partition and 185 of 15,662 at the top.
+and 320 of 17,349 compare points in the two partition runs, and 185 of
+15,662 at the top.
 
 The project's own checks on the same build (``make LANES=2 own-checks``):
 
@@ -271,15 +285,35 @@ port registers by under 0.05 ns and pushed the core reset synchronizer to
 7 Failed or not run
 ===================
 
-- Coverage does not compile at either level: the simulator's C++ for the
-  extended testbench holds one lambda symbol many times, which the
-  assembler refuses. The same holds for the four-lane configurations.
+- Coverage did not compile at either level in the first sign-off: the
+  simulator inlined the beat pattern functions at 56 call sites of the
+  main initial block, and the assembler refused the duplicate lambda
+  symbols of the 93,923 in one function. The same held for the four-lane
+  configurations. Commit bf54d08 keeps those functions out of line; the
+  second sign-off passed coverage at both levels.
 - Antenna: two nets into partition 3's inputs exceed the ratio at the top.
-  The partition's abstract carries no antenna gate area, so the flow's
-  antenna repair did not see them.
+  The partition's abstract carries their gate and metal areas, but the
+  flow's antenna check credits the driver's diffusion on these nets and
+  allows a cumulative ratio of 14,136 there (the technology LEF's rule with
+  diffusion), where sign-off allows 200. The partition inputs need diodes
+  of their own, placed before global routing. The flow read 175.3 and 134.6 on them, sign-off 296.9
+  and 239.3, so repair never saw them. The four-lane top passed only
+  because none of its nets came over 200.
 - Flat timing: bf hold at the slow corner, -0.171 ns.
 - Global routing of the top ends with one edge over capacity, within the
   flow's limit of one.
-- Levels: the top's check fails because the partition's run failed.
+- Levels: the top's check failed in the first sign-off because the
+  partition's run failed, and passed on the partition in the second.
 - Not run: the hand-off read-back and integration tables (no two-lane
   hand-off set or integration notes yet), and the four-lane sign-off.
+
+8 Continuous integration
+========================
+
+CI on a fresh clone of commit 2e90e96, with an empty HOME, passed 13 of 13
+steps in about 7.5 minutes (08:58:45 to 09:06:02). The two-lane bench step
+(``signoff run signoff/vsetin_rfi_l2.toml --only lock,design,bench``) took
+66 s beside the four-lane sign-off steps of 425 and 304 s (design review
+D9). An earlier trial, before the testbench fix, failed the two four-lane
+coverage steps on the same compile error.
+
