@@ -65,6 +65,23 @@ period of 7.99 ns against 7.843 ns. Cells are counted as sign-off counts
 them, without the SRAM macros, which have a row of their own, and without
 the top's four partition instances.
 
+The two-lane derivative (block specification, section 9) was synthesized
+on both kits from the same RTL with the two-lane lanes package, in the
+first full pass of the derivative (runs/derivative_l2, build d2). Its
+figures are listed below, counted as above.
+
+=========================== ============= ============= ========================
+figure, two lanes           IHP SG13G2    sky130        run
+=========================== ============= ============= ========================
+cells                       125,590       145,380       derivative, build d2
+SRAM macros                 13            26
+unmapped cells              none          none
+=========================== ============= ============= ========================
+
+The IHP figure counts 25,013 cells in each partition and 25,538 in the top.
+Sign-off passed the sky130 reference's design, bench and size checks at two
+lanes.
+
 The slack figures are synthesis estimates with ideal clocks, before repair.
 The IHP levels are timed again in the layout (runs/). The sky130 build is held
 only to a clean synthesis, and the kit's SRAM view is typical only, so its
