@@ -225,7 +225,8 @@ ran with the testbench of commit 50537bf, which did not compile in the
 coverage build; the second with that of commit bf54d08, which does (lines
 99.84%, branches 99.35% at the top). The top's levels check of the second
 run failed only on its pending row, which no longer had a failure under
-it, and the row was removed:
+it, and the row was removed. A third run of the top, on the pending list
+without that row, ended open on antenna alone:
 
 ::
 
@@ -239,6 +240,8 @@ it, and the row was removed:
       open: antenna; not applicable: frozen, rebuilt, faults, record
     FAIL  levels       fail pending/*: nothing fails under the pending row
       vsetin_rfi_l2:levels: remove the row
+    SIGNOFF OPEN vsetin_rfi_l2 (not signed off): 29 passed; open: antenna;
+      not applicable: frozen, rebuilt, faults, record
     FAIL  antenna      net1928 on Metal4 at u_partition_3/rbk_addr[3] (ratio 239.30,
       at most 200.00), net7164 on Metal4 at u_partition_3/cfg_bypass (ratio 296.91)
     ERROR coverage     make exited with 2: ... Error: symbol
