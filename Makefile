@@ -102,9 +102,13 @@ $(BUILD)/$(TOP)/synth/synth.v: $(BUILD)/$(TOP)/sources.sha
 	python3 flow/unit_area.py --box $(PARTITION_MODULE) $@ $(IHP_SLOW_LIBS) > $(@D)/units.txt
 
 # Cells and area by unit come from a second run that keeps every module.
+# The top's constraints name the cells by module path there. The setting is
+# private, so that a synthesis or layout that these targets first need runs
+# flat.
+UNITS := $(BUILD)/$(PARTITION)/units/units.txt $(BUILD)/$(TOP)/units/units.txt
 .PHONY: units
-units: $(BUILD)/$(PARTITION)/units/units.txt $(BUILD)/$(TOP)/units/units.txt
-$(BUILD)/%/units/units.txt: export SYNTH_KEEP_HIERARCHY = 1
+units: $(UNITS)
+$(UNITS): private export SYNTH_KEEP_HIERARCHY = 1
 $(BUILD)/$(PARTITION)/units/units.txt: $(BUILD)/$(PARTITION)/sources.sha
 	$(call synthesize,$(PARTITION_MODULE),$(@D),$(BUILD)/$(PARTITION)/files.txt,constraints/$(PARTITION_MODULE)_flow.sdc,$(IHP_SLOW_LIBS),$(IHP_LEFS),$(SYNTH_DONT_USE_IHP),,rst_n)
 	python3 flow/unit_area.py $(@D)/synth.v $(IHP_SLOW_LIBS) > $@
@@ -279,10 +283,8 @@ signoff: views sky130
 # ----------------------------------------------------------------------------
 # Own checks on the final layouts
 # ----------------------------------------------------------------------------
-# The two-lane derivative has no hand-off set or integration notes of its
-# own yet, so its hand-off read-back and integration tables are not run.
 CHECKS     := $(BUILD)/checks$(LEVEL_SUFFIX)
-OWN_CHECKS := scan-shift reset-x flat-timing $(if $(LEVEL_SUFFIX),,handoff-check integration-tables) outline
+OWN_CHECKS := scan-shift reset-x flat-timing handoff-check integration-tables outline
 .PHONY: own-checks scan-shift reset-x flat-timing integration-tables
 own-checks:
 	status=0; \
@@ -308,12 +310,16 @@ flat-timing:
 	done; done; exit $$status
 
 # The pin, strap and SRAM tables of the integration notes, read from the
-# final layouts and checked against the abstracts.
+# final layouts and checked against the abstracts. Each top level has its own
+# part of the notes. INTEGRATION_TABLES=update writes the tables of this
+# build into that part before the comparison.
+INTEGRATION_TABLES ?= check
 integration-tables:
 	@mkdir -p $(CHECKS)
-	python3 scripts/integration_tables.py --def $(BUILD)/$(TOP)/layout/final.def --lef $(BUILD)/$(TOP)/views/$(TOP).lef \
+	python3 scripts/integration_tables.py --level $(TOP) --def $(BUILD)/$(TOP)/layout/final.def --lef $(BUILD)/$(TOP)/views/$(TOP).lef \
 	  --block-lef $(PARTITION_VIEWS)/$(PARTITION).lef --netlist $(BUILD)/$(TOP)/layout/final.v \
-	  --block-netlist $(BUILD)/$(PARTITION)/layout/final.v --doc doc/integration.rst > $(CHECKS)/integration_tables.rst
+	  --block-netlist $(BUILD)/$(PARTITION)/layout/final.v --doc doc/integration.rst \
+	  $(if $(filter update,$(INTEGRATION_TABLES)),--update) > $(CHECKS)/integration_tables.rst
 
 # ----------------------------------------------------------------------------
 # Outline

@@ -154,25 +154,38 @@ if {$mode eq "func"} {
 # ----------------------------------------------------------------------------
 # APB handshake between pclk and clk
 # ----------------------------------------------------------------------------
+# Synthesis that keeps every module, for the count by unit, names these
+# cells by module path (u_regs/ack for u_regs.ack).
+if {[info exists ::env(SYNTH_KEEP_HIERARCHY)] && $::env(SYNTH_KEEP_HIERARCHY) ni {"" 0}} {
+    set separator /
+    set core_cells   [get_cells -filter "is_hierarchical == false" {u_regs/* u_regs/*/*}]
+    set bridge_cells [get_cells -filter "is_hierarchical == false" {u_apb_bridge/* u_apb_bridge/*/*}]
+} else {
+    set separator .
+    set core_cells   [get_cells {u_regs.*}]
+    set bridge_cells [get_cells {u_apb_bridge.*}]
+}
+
 # The request and its address, data and direction are held from the request
 # until the acknowledge is seen. The core samples the request through a
 # two-stage synchronizer and reads the fields only after that, so each path
 # from these registers gets one core period less margin, with no hold check.
-set request_cells [get_cells {u_apb_bridge.req*}]
-set request_sync  [get_pins {u_regs.u_req_sync.stage_1*/D}]
-set core_readers  [get_pins -of_objects [get_cells {u_regs.*}] -filter "direction == input"]
+set request_cells [get_cells u_apb_bridge${separator}req*]
+set request_sync  [get_pins u_regs${separator}u_req_sync${separator}stage_1*/D]
+set core_readers  [get_pins -of_objects $core_cells -filter "direction == input"]
 set_max_delay -ignore_clock_latency 7.0 -from $request_cells -to [concat $request_sync $core_readers]
 set_false_path -hold -from $request_cells -to [get_clocks clk]
 
 # The acknowledge, busy and error levels and the read data are held until
 # the request falls. The bridge samples the levels through its synchronizers
 # and takes the error and the data only once the acknowledge is seen.
-set response_cells [get_cells {u_regs.ack* u_regs.busy* u_regs.err* u_regs.rdata*}]
-set bridge_inputs  [get_pins -of_objects [get_cells {u_apb_bridge.*}] -filter "direction == input"]
+set response_cells [get_cells "u_regs${separator}ack* u_regs${separator}busy* u_regs${separator}err* u_regs${separator}rdata*"]
+set bridge_inputs  [get_pins -of_objects $bridge_cells -filter "direction == input"]
 set_max_delay -ignore_clock_latency 7.0 -from $response_cells -to $bridge_inputs
 set_false_path -hold -from $response_cells -to $bridge_inputs
 
 # The core's reset state reaches the bridge through its own synchronizer.
-set core_state_sync [get_cells {u_apb_bridge.u_core_reset_sync.stage_1*}]
-set_max_delay -ignore_clock_latency 7.0 -from [get_cells {u_core_reset.stage_2*}] -to $core_state_sync
-set_false_path -hold -from [get_cells {u_core_reset.stage_2*}] -to $core_state_sync
+set core_state      [get_cells u_core_reset${separator}stage_2*]
+set core_state_sync [get_cells u_apb_bridge${separator}u_core_reset_sync${separator}stage_1*]
+set_max_delay -ignore_clock_latency 7.0 -from $core_state -to $core_state_sync
+set_false_path -hold -from $core_state -to $core_state_sync

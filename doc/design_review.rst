@@ -271,7 +271,9 @@ D5   met: 25,013 cells a partition and 125,590 in all at the first
 D6   the neighbour check fails on bf hold at the slow corner (-0.171 ns);
      the port registers stand at 4.22 to 4.56 ns against the aim
 D7   met: the workload checks STATUS.OVERRUN = 0 and the outputs exactly
-D8   open: no two-lane hand-off set is built before the derivative's release
+D8   met: ``make LANES=2 handoff`` writes the two-lane set with its own
+     manifest to build/handoff_l2; on build d2 the read-back agreed
+     with sign-off in all 90 figures within 0.4 ps
 D9   met: CI runs the two-lane bench as one step, which took 66 s; CI
      passed 13 of 13 steps in about 8 minutes (runs/derivative_l2)
 ==== ==================================================================

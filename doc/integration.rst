@@ -471,3 +471,212 @@ u_partition_3/u_xcov_ram_1.u_macro partition 0         0                        
 
 No test pin of any SRAM can be reached from a port, because every one is
 tied. A memory test from the chip would need a change of the RTL.
+
+8 Two-lane derivative
+=====================
+
+The two-lane derivative is built from the same RTL with two lanes in each
+partition (vsetin-rfi block specification, section 9). Its levels are
+``rfi_partition_l2`` and ``vsetin_rfi_l2``, built with ``make LANES=2``.
+The top again contains four partitions and has the ports of the four-lane
+block, and both levels keep the module names ``rfi_partition`` and
+``vsetin_rfi``. The resets, the test rules and the SRAM ties of sections 2,
+6 and 7 hold for the derivative as well. Figures of those sections that
+depend on the layout, such as clock arrivals and chain lengths, are the
+four-lane block's.
+
+The figures of this section were read from the two-lane build d2, whose
+layouts were made from the RTL of commit b7ea850. They must be read again
+from the build of the derivative's release.
+
+8.1 Hand-off views
+------------------
+
+``make LANES=2 handoff`` collects the views of section 1 for both two-lane
+levels into ``build/handoff_l2/LEVEL/``, with a manifest of its own. The
+cells carry the four-lane module names, so the views of the two lane counts
+must never be read into one library. ``make LANES=2 handoff-check`` reads
+each SDC back as section 1 describes. On build d2 all 90 figures of both
+levels, modes and corners agreed with its sign-off runs within 0.4 ps.
+
+8.2 Port timing
+---------------
+
+Both lane counts read the same constraints, so the port budgets, drivers
+and loads of section 3 hold for the derivative. Each port delay of a
+two-lane hand-off SDC is the budget plus the clock arrival at the register
+nearest the mean arrival of the clock's registers, late for ``-max`` and
+early for ``-min``. These arrivals are listed below.
+
+===== ====== ========= ========= ========== =========
+clock corner registers mean (ns) early (ns) late (ns)
+===== ====== ========= ========= ========== =========
+clk   slow   4587      4.6327    4.4012     4.8645
+clk   typ    4587      2.9574    2.8096     3.1054
+clk   fast   4587      2.0359    1.9341     2.1377
+pclk  slow   94        0.7319    0.6980     0.7715
+pclk  typ    94        0.4688    0.4494     0.4968
+pclk  fast   94        0.3142    0.3032     0.3351
+===== ====== ========= ========= ========== =========
+
+For example, the func-mode SDC of the slow corner gives fb_* an input delay
+of 3.5 + 4.8645 = 8.3645 ns for ``-max`` and 4.4012 ns for ``-min``.
+
+The clock arrival at the port registers, midway between early and late, is
+listed below. The insertion limit is 5.1 ns at the slow corner (vsetin-rfi
+block specification, section 7.3).
+
+============================ ============== ==============
+registers                    slow (ns)      fast (ns)
+============================ ============== ==============
+fb_data registers (320)      4.437 to 4.511 1.877 to 1.924
+fb_valid register            4.790          2.029
+bf_data registers (384)      4.695 to 4.775 2.086 to 2.160
+bf_valid register            4.796          2.151
+latest clk sink of the block 4.993          2.160
+============================ ============== ==============
+
+The flat check times fb_* and bf_* against a neighbour clock at 5.1 ns
+(slow) and 2.13 ns (fast), as section 2 describes. Its results on build d2
+are listed below.
+
+========= ============= =============
+check     slow (ns)     fast (ns)
+========= ============= =============
+fb setup  +1.643        +3.157
+fb hold   +1.293        +0.471
+bf setup  +3.653        +4.027
+bf hold   -0.171        +0.014
+========= ============= =============
+
+bf hold fails at the slow corner by 0.171 ns, on the path from
+u_output_stage.g_port[0].data_q[12] to bf_data[12], so the layout of
+build d2 does not meet the beamformer's hold at 5.1 ns.
+
+8.3 Pins
+--------
+
+The two-lane top's die is 3102.72 x 2086.56 um (6.474 mm2), with its
+origin at the south-west corner. The four partitions are placed in
+orientation R0 at x = 199.68 um, with u_partition_0 to u_partition_3 at
+y = 298.62, 744.66, 1190.70 and 1636.74 um. The pin layers and shapes are
+those of section 4. The port groups of the top are listed below, read from
+the final DEF of build d2 and checked against its LEF abstract.
+
+.. table generated: top-pins
+   by scripts/integration_tables.py from build/vsetin_rfi_l2/layout/final.def, build/vsetin_rfi_l2/views/vsetin_rfi_l2.lef
+
+================ ==== ===== ====== ========= ======= ========== ==============
+ports            pins edge  layer  from (um) to (um) pitch (um) order
+================ ==== ===== ====== ========= ======= ========== ==============
+fb_data[63:0]    64   west  Metal3 433.86    486.78  0.84       bit 0 to north
+fb_data[127:64]  64   west  Metal3 1057.98   1110.90 0.84       bit 0 to north
+clk              1    west  Metal3 1165.50   1165.50 none       single
+rst_n            1    west  Metal3 1166.34   1166.34 none       single
+fb_valid         1    west  Metal3 1167.18   1167.18 none       single
+fb_data[319:256] 64   west  Metal3 1168.02   1220.94 0.84       bit 0 to north
+fb_data[191:128] 64   west  Metal3 1309.14   1362.06 0.84       bit 0 to north
+fb_data[255:192] 64   west  Metal3 1755.18   1808.10 0.84       bit 0 to north
+bf_data[95:0]    96   east  Metal3 470.82    550.62  0.84       bit 0 to north
+bf_data[191:96]  96   east  Metal3 915.18    994.98  0.84       bit 0 to north
+bf_valid         1    east  Metal3 1175.58   1175.58 none       single
+bf_data[287:192] 96   east  Metal3 1355.34   1435.14 0.84       bit 0 to north
+bf_data[383:288] 96   east  Metal3 1791.30   1871.10 0.84       bit 0 to north
+apb_* (81)       81   south Metal2 150.24    247.20  0.96       mixed
+pclk             1    south Metal2 248.16    248.16  none       single
+presetn          1    south Metal2 249.12    249.12  none       single
+scan_in[8:0]     9    south Metal2 1607.52   1616.16 0.96       bit 0 to east
+scan_mode        1    south Metal2 1615.20   1615.20 none       single
+scan_out[0]      1    south Metal2 1671.84   1671.84 none       single
+scan_out[8:1]    8    south Metal2 1692.96   1708.32 0.96       mixed
+scan_en          1    south Metal2 1875.36   1875.36 none       single
+================ ==== ===== ====== ========= ======= ========== ==============
+
+Unlike the four-lane top, ``scan_in[8]`` stands with the other scan
+inputs, and ``scan_out[0]`` stands apart from ``scan_out[8:1]``. The
+partition's abstract is 2838.72 x 434.70 um, with the pin groups below, in
+y from the partition's south edge.
+
+.. table generated: partition-pins
+   by scripts/integration_tables.py from build/rfi_partition_l2/views/rfi_partition_l2.lef
+
+=========== ==== ==== ====== ========= ======= ==========
+ports       pins edge layer  from (um) to (um) pitch (um)
+=========== ==== ==== ====== ========= ======= ==========
+cfg_bypass  1    west Metal3 5.46      5.46    none
+rbk_* (36)  36   west Metal3 6.30      35.70   0.84
+scan_* (6)  6    west Metal3 36.54     40.74   0.84
+sts_* (2)   2    west Metal3 41.58     42.42   0.84
+wgt_done    1    west Metal3 43.26     43.26   none
+inv_* (72)  72   west Metal3 44.94     104.58  0.84
+clk         1    west Metal3 105.42    105.42  none
+rst_n       1    west Metal3 106.26    106.26  none
+smp_* (139) 139  west Metal3 115.50    231.42  0.84
+out_* (97)  97   east Metal3 144.90    225.54  0.84
+=========== ==== ==== ====== ========= ======= ==========
+
+8.4 Power
+---------
+
+The top's supply pins are horizontal TopMetal2 straps of the widths and
+pitch of section 5. The straps in the final DEF and the LEF abstract of
+build d2 are listed below.
+
+.. table generated: top-straps
+   by scripts/integration_tables.py from build/vsetin_rfi_l2/layout/final.def, build/vsetin_rfi_l2/views/vsetin_rfi_l2.lef
+
+=== ========= ============ ========== ====== ========== ========= ========== =================
+net layer     direction    width (um) straps first (um) last (um) pitch (um) runs from-to (um)
+=== ========= ============ ========== ====== ========== ========= ========== =================
+VDD TopMetal2 west to east 4.00       52     30.00      2070.00   40.00      0.00 to 3102.72
+VSS TopMetal2 west to east 4.00       52     10.00      2050.00   40.00      0.00 to 3102.72
+=== ========= ============ ========== ====== ========== ========= ========== =================
+
+The chip grid must feed both ends of each strap, at x = 0 and at
+x = 3102.72 um. The abstract obstructs every layer up to TopMetal2 over the
+whole die, as in the four-lane top. The partition's TopMetal1 straps are
+listed below in its own coordinates.
+
+.. table generated: partition-straps
+   by scripts/integration_tables.py from build/rfi_partition_l2/views/rfi_partition_l2.lef
+
+=== ========= ============== ========== ====== ========== ========= ========== =================
+net layer     direction      width (um) straps first (um) last (um) pitch (um) runs from-to (um)
+=== ========= ============== ========== ====== ========== ========= ========== =================
+VDD TopMetal1 south to north 2.20       37     51.40      2773.00   75.60      0.00 to 434.70
+VSS TopMetal1 south to north 2.20       38     13.60      2810.80   75.60      0.00 to 434.70
+=== ========= ============== ========== ====== ========== ========= ========== =================
+
+The sign-off runs of build d2 read a static IR drop of 0.250% for the top
+and 0.075% for the partition, against 1.5% for each level (section 5).
+
+8.5 Memories
+------------
+
+The derivative holds the 13 SRAM instances of section 7, tied in the same
+way, as listed below.
+
+.. table generated: srams
+   by scripts/integration_tables.py from build/vsetin_rfi_l2/layout/final.v, build/rfi_partition_l2/layout/final.v
+
+================================== ========= ========= ========================= ==================== ===== ==== ============ =========
+instance                           level     A_BIST_EN A_BIST_CLK, MEN, WEN, REN A_BIST_ADDR, DIN, BM A_DLY A_BM tie cells    reachable
+================================== ========= ========= ========================= ==================== ===== ==== ============ =========
+u_refcov.u_refcov_ram.u_macro      top       0         0                         0                    1     1    tiehi, tielo no
+u_partition_0/u_weight_ram.u_macro partition 0         0                         0                    1     1    tiehi, tielo no
+u_partition_0/u_xcov_ram_0.u_macro partition 0         0                         0                    1     1    tiehi, tielo no
+u_partition_0/u_xcov_ram_1.u_macro partition 0         0                         0                    1     1    tiehi, tielo no
+u_partition_1/u_weight_ram.u_macro partition 0         0                         0                    1     1    tiehi, tielo no
+u_partition_1/u_xcov_ram_0.u_macro partition 0         0                         0                    1     1    tiehi, tielo no
+u_partition_1/u_xcov_ram_1.u_macro partition 0         0                         0                    1     1    tiehi, tielo no
+u_partition_2/u_weight_ram.u_macro partition 0         0                         0                    1     1    tiehi, tielo no
+u_partition_2/u_xcov_ram_0.u_macro partition 0         0                         0                    1     1    tiehi, tielo no
+u_partition_2/u_xcov_ram_1.u_macro partition 0         0                         0                    1     1    tiehi, tielo no
+u_partition_3/u_weight_ram.u_macro partition 0         0                         0                    1     1    tiehi, tielo no
+u_partition_3/u_xcov_ram_0.u_macro partition 0         0                         0                    1     1    tiehi, tielo no
+u_partition_3/u_xcov_ram_1.u_macro partition 0         0                         0                    1     1    tiehi, tielo no
+================================== ========= ========= ========================= ==================== ===== ==== ============ =========
+
+The tables of sections 8.3 to 8.5 are generated by
+``scripts/integration_tables.py`` (``make LANES=2 integration-tables``),
+which checks them against this section.

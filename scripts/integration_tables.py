@@ -24,6 +24,10 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 # Section of the integration notes that holds each table
 SECTIONS = {"top-pins": "Pins", "partition-pins": "Pins", "top-straps": "Power", "partition-straps": "Power",
             "srams": "Memories"}
+# Top levels and the part of the notes that holds their tables: the four-lane
+# tables stand in the numbered sections themselves, those of a derivative in
+# the subsections of its own section.
+PARTS = {"vsetin_rfi": None, "vsetin_rfi_l2": "Two-lane derivative"}
 
 failures = []
 
@@ -158,10 +162,9 @@ def table(header, rows):
     return "\n".join([rule, line(header), rule, *map(line, rows), rule])
 
 
-def emit(name, inputs, header, rows):
-    print(f".. table generated: {name}\n   by scripts/integration_tables.py from {', '.join(inputs)}\n")
-    print(table(header, rows))
-    print()
+def block(name, inputs, header, rows):
+    return (f".. table generated: {name}\n   by scripts/integration_tables.py from {', '.join(inputs)}\n\n"
+            + table(header, rows))
 
 
 def top_group(name):
@@ -261,6 +264,7 @@ SRAM_HEADER = ("instance", "level", "A_BIST_EN", "A_BIST_CLK, MEN, WEN, REN", "A
 # ----------------------------------------------------------------------------
 MARKER = re.compile(r"\.\. table generated: (\S+)\s*$")
 SECTION = re.compile(r"(\d+) (\S.*)$")
+SUBSECTION = re.compile(r"(\d+)\.(\d+) (\S.*)$")
 RULE = re.compile(r"=+( +=+)*\s*$")
 
 
@@ -268,17 +272,30 @@ def split_row(line, columns):
     return [line[start:end].strip() for start, end in zip(columns, columns[1:] + [None])]
 
 
-def read_document(path):
-    """Each marked table as {name: (section, marker line, [(line number, cells)])}."""
+def heading(lines, number, pattern, underline):
+    line = lines[number]
+    below = lines[number + 1] if number + 1 < len(lines) else ""
+    return pattern.match(line) and re.fullmatch(underline + "+", below) and len(below) >= len(line)
+
+
+def read_document(path, part):
+    """Each marked table of one part as {name: (heading, title, marker line, [(line number, cells)], (first, last))}.
+
+    The heading is the section's (part None) or that of the subsection of the part's own section that holds
+    the table, and first and last are the indexes of the marker and of the table's closing rule."""
     lines = open(path).read().splitlines()
-    tables, section = {}, None
+    tables, section, subsection = {}, None, None
     for number, line in enumerate(lines):
-        below = lines[number + 1] if number + 1 < len(lines) else ""
-        if SECTION.match(line) and re.fullmatch(r"=+", below) and len(below) >= len(line):
-            section = line
+        if heading(lines, number, SECTION, "="):
+            section, subsection = line, None
+        elif heading(lines, number, SUBSECTION, "-"):
+            subsection = line
 
         found = MARKER.match(line)
         if found is None:
+            continue
+        section_title = SECTION.match(section).group(2) if section else None
+        if (section_title if section_title in PARTS.values() else None) != part:
             continue
         name = found.group(1)
         if name not in SECTIONS:
@@ -307,21 +324,26 @@ def read_document(path):
         columns = [m.start() for m in re.finditer(r"=+", lines[rules[0]])]
         rows = [(index + 1, split_row(lines[index], columns)) for index in range(rules[0] + 1, rules[2])
                 if index != rules[1] and lines[index].strip()]
-        tables[name] = (section, number + 1, rows)
+        heading_line = section if part is None else subsection
+        title = None
+        if heading_line:
+            title = (SECTION if part is None else SUBSECTION).match(heading_line).groups()[-1]
+        tables[name] = (heading_line, title, number + 1, rows, (number, rules[2]))
     return tables
 
 
-def check_document(path, generated):
-    found = read_document(path)
+def check_document(path, part, generated):
+    found = read_document(path, part)
+    where_part = f"section {part} of {path}" if part else path
     for name, header, rows in generated:
         if name not in found:
-            fail(f"table {name}: no marker '.. table generated: {name}' in {path}")
+            fail(f"table {name}: no marker '.. table generated: {name}' in {where_part}")
             continue
 
-        section, marker, held = found[name]
-        passed = section is not None and SECTION.match(section).group(2) == SECTIONS[name]
+        heading_line, title, marker, held, _ = found[name]
+        passed = title == SECTIONS[name]
         if not passed:
-            fail(f"table {name}: stands under section '{section or 'none'}' of {path} (line {marker}), "
+            fail(f"table {name}: stands under '{heading_line or 'no heading'}' of {path} (line {marker}), "
                  f"belongs under {SECTIONS[name]}")
 
         wanted = [[str(cell) for cell in row] for row in [header, *rows]]
@@ -339,6 +361,23 @@ def check_document(path, generated):
             print(f"PASS  table {name}: {len(rows)} rows agree with {path} (line {marker})", file=sys.stderr)
 
 
+def update_document(path, part, blocks):
+    """Writes each generated table of the part over the one under its marker."""
+    lines = open(path).read().splitlines()
+    known = len(failures)
+    found = read_document(path, part)
+    missing = [name for name in blocks if name not in found]
+    if missing or len(failures) > known:
+        fail(f"{path}: not written, since its markers are not whole (missing {', '.join(missing) or 'none'})")
+        return
+    for name in sorted(blocks, key=lambda name: -found[name][4][0]):
+        first, last = found[name][4]
+        lines[first:last + 1] = blocks[name].splitlines()
+    with open(path, "w") as document:
+        document.write("\n".join(lines) + "\n")
+    print(f"NOTE  {len(blocks)} tables written into {path}", file=sys.stderr)
+
+
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
@@ -351,7 +390,15 @@ def main():
     parser.add_argument("--block-netlist", required=True, help="partition final netlist")
     parser.add_argument("--doc", default=os.path.join(ROOT, "doc", "integration.rst"),
                         help="integration notes that hold the tables (default doc/integration.rst)")
+    parser.add_argument("--level", default="vsetin_rfi", help="top level, which chooses the part of the notes")
+    parser.add_argument("--update", action="store_true",
+                        help="write the tables into the notes in place of the marked ones, then check them")
     args = parser.parse_args()
+
+    if args.level not in PARTS:
+        fail(f"level {args.level} has no part of the notes; known are {', '.join(PARTS)}")
+        return 1
+    part = PARTS[args.level]
 
     paths = [args.def_path, args.lef, args.block_lef, args.netlist, args.block_netlist, args.doc]
     for path in paths:
@@ -383,10 +430,17 @@ def main():
                   ("partition-straps", [args.block_lef], STRAP_HEADER, strap_rows(block_supplies)),
                   ("srams", [args.netlist, args.block_netlist], SRAM_HEADER,
                    sram_rows(args.netlist, args.block_netlist))]
-    for name, inputs, header, rows in generated:
-        emit(name, inputs, header, rows)
+    blocks = {name: block(name, inputs, header, rows) for name, inputs, header, rows in generated}
+    for name in blocks:
+        print(blocks[name] + "\n")
 
-    check_document(args.doc, [(name, header, rows) for name, _, header, rows in generated])
+    # The notes take only tables that passed the layout's own checks.
+    if args.update:
+        if failures:
+            fail(f"{args.doc} not written, since the layout checks above failed")
+            return 1
+        update_document(args.doc, part, blocks)
+    check_document(args.doc, part, [(name, header, rows) for name, _, header, rows in generated])
     return 1 if failures else 0
 
 
