@@ -136,7 +136,8 @@ $(1)_LAYOUT := $(BUILD)/$(1)/layout
 $(1)_ENV    := LEVEL=$(1) DESIGN=$(MODULE_$(1)) RESULTS_DIR=$(BUILD)/$(1)/layout PLATFORM_DIR=$(PLATFORM_DIR) \
                NETLIST=$(2) FLOW_SDC=constraints/$(MODULE_$(1))_flow.sdc BLOCK_VIEWS='$(3)'
 $(1)_COMMON := flow/setup.tcl $(wildcard flow/settings_$(MODULE_$(1)).tcl flow/settings_$(1).tcl) \
-               constraints/$(MODULE_$(1)).sdc constraints/$(MODULE_$(1))_flow.sdc
+               constraints/$(MODULE_$(1)).sdc constraints/$(MODULE_$(1))_flow.sdc \
+               $(wildcard constraints/$(MODULE_$(1))_neighbours.sdc)
 $(1)_EFFORT := $(LAYOUT_EFFORT_$(MODULE_$(1)))
 
 $(BUILD)/$(1)/layout/floorplan.odb: $(2) flow/$(MODULE_$(1))_floorplan.tcl flow/register_placement.tcl $$($(1)_COMMON) $(4)
@@ -184,7 +185,7 @@ gds:       $(foreach l,$(LEVELS),$(BUILD)/$(l)/final.gds)
 # GDS, abstract, timing views one corner a session, netlist, parasitics and
 # constraints of each level.
 define views
-$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/layout/final.odb flow/views.tcl constraints/$(MODULE_$(1))_views.sdc
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/layout/final.odb flow/views.tcl flow/abstract_antenna.py constraints/$(MODULE_$(1))_views.sdc
 	mkdir -p $$(@D)
 	$$($(1)_ENV) VIEWS_DIR=$$(@D) VIEW_CORNER=none $$(call layout,flow/views.tcl,$$(@D)/abstract.log,$$($(1)_EFFORT))
 $(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/layout/final.odb flow/views.tcl constraints/$(MODULE_$(1))_views.sdc

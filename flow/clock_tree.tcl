@@ -501,6 +501,28 @@ detailed_placement
 apply_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+apply_neighbours
+
+# Hold repair chains two delay cells on each beamformer output, where one
+# meets both corners, and the east strip then overflows. Each port that
+# misses hold against the neighbour gets one delay cell after its register
+# first, which leaves the repair little to add there.
+if {[info exists port_delay_cell]} {
+    set count 0
+    foreach port [get_ports $port_delay_ports] {
+        set path [find_timing_paths -to $port -path_delay min]
+        if {$path eq "" || [get_property $path slack] >= $hold_margin} continue
+        set register [get_property [get_property $path startpoint] instance]
+        set output [get_pins -of_objects $register -filter "direction == output"]
+        insert_buffer -net [get_full_name [get_nets -of_objects $output]] -buffer_cell $port_delay_cell \
+            -buffer_name port_delay -net_name port_delay
+        incr count
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    puts "Port delays: $count cells"
+}
+
 repair_rules -slew_margin 10 -cap_margin 10
 repair_setup $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin

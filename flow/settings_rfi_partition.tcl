@@ -62,8 +62,15 @@ set tree_cluster_diameter 60
 # ----------------------------------------------------------------------------
 set signal_layers       Metal2-Metal5
 set clock_layers        Metal4-Metal5
-set layer_adjustments   {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_margin      10
+set input_diode_cell    sg13g2_antennanp
+
+# Detailed routing starts only once global routing ends without overflow.
+# Metal5 holds no cell pins, so its reserve for detailed routing is 5%. At
+# 15% global routing left one to six gcell edges over capacity at both lane
+# counts.
+set groute_overflow_limit 0
+set layer_adjustments   {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.05}
 
 # With the extraction as sign-off's, the routed partition of release 1.0.1
 # read 0.106 ns of hold in the flow and 0.104 ns at sign-off, so hold is

@@ -53,6 +53,11 @@ set sram_strap_width    2.0
 set sram_strap_pitch    24.0
 set sram_strap_offset   4.0
 
+# Each Metal1 rail meets a TopMetal1 strap through a stack of 2.2 um pads on
+# Metal2 to Metal5. Beside the partitions' west pins these took the tracks
+# that global routing lacked, so the stacks keep to two cuts in a row.
+set rail_via_columns    2
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
@@ -83,8 +88,23 @@ set scan_out_enable     scan_mode
 # flow's estimate, so the top keeps a wider setup margin. Hold is repaired
 # to 0.05 ns: with the extraction as sign-off's, the routed top of release
 # 1.0.1 read 0.201 ns of hold in the flow and 0.177 ns at sign-off.
-set place_density       0.60
-set band_units          {}
+#
+# Placement aims under 85% of the routing capacity, to leave room for
+# repair. At 90% the edges that global routing left over lay where repair
+# had added cells to full rows (hold cells of the beamformer ports and of
+# the partitions' inputs, rebuffered nets atop the band).
+#
+# At a density of 0.60 the refcov spilled from the band into the east strip
+# beside the beamformer registers and crossed their routes; at 0.70 it
+# keeps to the band. The solver, the refcov, the registers, the APB
+# bridge and the sequencer are held to the south band for global placement.
+# Left free, the placer drew the refcov or the solver into the west strip in
+# one layout and not in the next, after changes elsewhere as small as the
+# partition's timing view, and the strip then overflowed by up to 1,741
+# edges (runs/derivative_l2).
+set place_density       0.70
+set place_demand_target 0.85
+set band_units          {u_solver u_refcov u_regs u_apb_bridge u_sequencer}
 set place_padding       1
 set port_buffer         sg13g2_buf_4
 set setup_margin        0.3
@@ -92,6 +112,9 @@ set reset_sources       {u_core_reset.stage_2$_DFF_PN0_ u_apb_reset.stage_2$_DFF
 set reset_trunk_source  {u_core_reset.stage_2$_DFF_PN0_}
 set reset_trunk_offset  8.0
 set hold_margin         0.05
+set neighbour_constraints constraints/vsetin_rfi_neighbours.sdc
+set port_delay_cell     sg13g2_dlygate4sd3_1
+set port_delay_ports    {bf_valid bf_data[*]}
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -189,7 +212,24 @@ set fine_delay          0.12
 # ----------------------------------------------------------------------------
 set signal_layers       Metal2-TopMetal1
 set clock_layers        Metal4-Metal5
-set layer_adjustments   {Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+
+# Metal4, Metal5 and TopMetal1 hold no cell pins, so their reserve for
+# detailed routing is 5%. Metal2 and Metal3 keep 75% and 80% of theirs: at
+# 70% and 75% global routing left one track over on one or two edges, at
+# the west pins, in the east strip or atop the band, while detailed routing
+# of such a top ended clean within four rounds. Every net is routed again
+# after repair, since the incremental route left the overflow around
+# repair's new cells.
+set layer_adjustments   {Metal2 0.25 Metal3 0.2 Metal4 0.05 Metal5 0.05 TopMetal1 0.05}
+set groute_after_repair full
+
+# Detailed routing starts only once global routing ends within the limit.
+# The four-lane top keeps one track over on one edge, beside partition 0's
+# clock pin, where the partition tap's subtree stands among the copy
+# registers and their hold cells. Clock nets on Metal2 to Metal5 cleared it
+# but moved the partition taps 0.16 ns earlier and broke the flat skew
+# (0.918 ns), and padding the clock cells moved the edge atop the band.
+set groute_overflow_limit 1
 set antenna_margin      10
 
 # The routed design is repaired once more on extracted wires scaled as

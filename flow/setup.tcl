@@ -94,6 +94,16 @@ proc extract_corners {name} {
         exec python3 flow/scale_spef.py $::stage_dir/$name.spef $spef $scale
         if {$corner in $::corners} { read_spef -corner $corner $spef }
     }
+    apply_neighbours
+}
+
+# Port budgets against the neighbours count from clock arrivals on real
+# wires, so they are read again whenever the wires are estimated or
+# extracted.
+proc apply_neighbours {} {
+    if {[info exists ::neighbour_constraints] && $::clock_tree_built} {
+        source $::neighbour_constraints
+    }
 }
 
 proc corner_rc {} {

@@ -15,6 +15,7 @@ set clock_tree_built 1
 
 if {$view_corner eq "none"} {
     write_abstract_lef -bloat_occupied_layers $views_dir/$level.lef
+    puts [exec python3 flow/abstract_antenna.py $views_dir/$level.lef]
     write_verilog $views_dir/$level.v
     file copy -force $stage_dir/final.spef $views_dir/$level.spef
     file copy -force constraints/$design.sdc $views_dir/$level.sdc

@@ -37,7 +37,7 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_strap_width \
     -pitch $tm1_strap_pitch -offset [expr {$tm1_strap_offset - $core_x}]
 add_pdn_stripe -grid core -layer TopMetal2 -width $tm2_strap_width \
     -pitch $tm2_strap_pitch -offset [expr {$tm2_strap_offset - $core_y}] -extend_to_boundary
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $rail_via_columns
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # ----------------------------------------------------------------------------
