@@ -5,14 +5,29 @@
 # Usage: tools/run_bench_fourstate.sh [RUN_NAME ...]   (all runs when none is given)
 # Every run is simulated in four states from X. The reset runs are repeated
 # with the design started from random two-state values (--two-state=random).
+# KIT=sky130 builds against the sky130 wrappers and memory model, LANES=2
+# builds the two-lane derivative and runs it on tests/cases/lanes2, and
+# FOURSTATE_WORK=DIR puts the folder of each kit and lane count under DIR
+# instead of build/bench/fourstate. THREADS=N caps the simulator's threads
+# and build threads at N.
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
 kit=${KIT:-ihp}
+lanes=${LANES:-4}
 period_ns=${PERIOD_NS:-7.843}
-work=$root/build/bench/fourstate/$kit
+threads=()
+[[ -n ${THREADS:-} ]] && threads=(--threads "$THREADS" --build-threads "$THREADS")
+base=${FOURSTATE_WORK:-$root/build/bench/fourstate}
+case $lanes in
+  4) work=$base/$kit
+     cases=() ;;
+  2) work=$base/${kit}_lanes2
+     cases=(+cases=tests/cases/lanes2) ;;
+  *) echo "unknown lane count $lanes"; exit 2 ;;
+esac
 mkdir -p "$work/logs"
 
 runs=(
@@ -30,7 +45,15 @@ runs=(
   "+test=reset_both +seed=5"
 )
 
-# Sources
+# Sources: the design description of the kit and lane count, as
+# scripts/run_bench.sh takes it
+case $kit:$lanes in
+  ihp:4)    description=design.json ;;
+  sky130:4) description=designs/vsetin_rfi_sky130.json ;;
+  ihp:2)    description=designs/vsetin_rfi_l2.json ;;
+  sky130:2) description=designs/vsetin_rfi_l2_sky130.json ;;
+  *) echo "unknown kit $kit"; exit 2 ;;
+esac
 pdk=${PDK_ROOT:-/opt/pdk}
 case $kit in
   ihp)
@@ -50,7 +73,7 @@ case $kit in
 esac
 {
   printf '%s\n' "${models[@]}"
-  python3 flow/design_files.py design.json "rtl/ihp/=rtl/$kit/"
+  python3 flow/design_files.py "$description"
   printf '%s\n' tb/rfi_tb_pkg.sv tb/rfi_tb_beat_monitor.sv tb/vsetin_rfi_tb.sv
 } > "$work/files.f"
 
@@ -63,11 +86,16 @@ simulate() {
   local begin
   begin=$(date +%s.%N)
   poppy sim --timescale 1ns/1ps -f "$work/files.f" --top vsetin_rfi_tb --seed 1 \
-    --cache "$work/cache" "$@" "+period_ns=$period_ns" > "$log" 2>&1
+    --cache "$work/cache" "${threads[@]}" "$@" "${cases[@]}" "+period_ns=$period_ns" > "$log" 2>&1
   local code=$?
   local seconds
   seconds=$(echo "$(date +%s.%N) - $begin" | bc)
-  if [[ $code -eq 0 && $(tail -1 "$log") == "BENCH PASS" ]] && ! grep -q 'BENCH FAIL' "$log"; then
+  # The bench's last line, before the simulator's own closing notes: with
+  # the sky130 models poppy ends the log with "poppy: warning: 1 more like
+  # [row 933]" after BENCH PASS
+  local last
+  last=$(grep -v '^poppy: ' "$log" | tail -1)
+  if [[ $code -eq 0 && $last == "BENCH PASS" ]] && ! grep -q 'BENCH FAIL' "$log"; then
     printf '%-40s %-7s %8.2f  pass\n' "$name" "$start" "$seconds"
   else
     printf '%-40s %-7s %8.2f  FAIL (%s)\n' "$name" "$start" "$seconds" "$log"
