@@ -6,6 +6,7 @@
 # KIT=sky130 builds against the sky130 memory and clock gate wrappers,
 # LANES=2 builds the two-lane derivative and runs it on its own cases, and
 # NETLIST=FILE runs a synthesized netlist of that kit in place of the RTL.
+# BENCH_WORK=DIR puts the build folders under DIR instead of build/bench.
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -17,11 +18,11 @@ threads=${THREADS:-4}
 period_ns=${PERIOD_NS:-7.843}
 
 # The build link is resolved once, so a run keeps its folder if it moves
-build=$(readlink -f "$root/build")
+bench_work=${BENCH_WORK:-$(readlink -f "$root/build")/bench}
 case $lanes in
-  4) work=$build/bench/$kit
+  4) work=$bench_work/$kit
      cases=() ;;
-  2) work=$build/bench/${kit}_lanes2
+  2) work=$bench_work/${kit}_lanes2
      cases=(+cases=tests/cases/lanes2) ;;
   *) echo "unknown lane count $lanes"; exit 2 ;;
 esac
