@@ -530,12 +530,12 @@ command                                                                      res
 ============================================================================ =========================
 
 ``BENCH_WORK`` is new in ``scripts/run_bench.sh`` and keeps its build
-folders out of the shared build link. The registers runs gave
+folders out of the build link of the checkout. The registers runs gave
 prefetch_done_cycles 17 and 21 and prefetch_done_writing_cycles 18 and 22,
 as before. Both lock failures are the same and not the testbench's: the
-project's ``signoff/vsetin_rfi_l2.limits.toml`` has a die goal of at most
-7,000,000 um2 where the locked copy has 6,550,000 (the value that commit
-a0a9da6 announces). In sign-off's build the twelve runs took 9.2 s at four
+working tree's ``signoff/vsetin_rfi_l2.limits.toml`` still had a die goal of
+at most 7,000,000 um2 where the locked limits have 6,550,000. Commit 9153fc9
+copied the locked file in, and the lock check passes since. In sign-off's build the twelve runs took 9.2 s at four
 lanes and 11.6 s at two (the simulator's own wall times), the readback run
 3.6 s and 4.3 s of them.
 
