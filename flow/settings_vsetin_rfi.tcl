@@ -89,10 +89,9 @@ set scan_out_enable     scan_mode
 # to 0.05 ns: with the extraction as sign-off's, the routed top of release
 # 1.0.1 read 0.201 ns of hold in the flow and 0.177 ns at sign-off.
 #
-# Placement aims under 85% of the routing capacity, to leave room for
-# repair. At 90% the edges that global routing left over lay where repair
-# had added cells to full rows (hold cells of the beamformer ports and of
-# the partitions' inputs, rebuffered nets atop the band).
+# Placement aims under 90% of the routing capacity, to leave room for
+# repair. At 85% the four-lane partitions' taps moved and their SRAMs were
+# clocked 0.1 ns earlier, which broke the flat skew (0.851 ns).
 #
 # At a density of 0.60 the refcov spilled from the band into the east strip
 # beside the beamformer registers and crossed their routes; at 0.70 it
@@ -103,7 +102,7 @@ set scan_out_enable     scan_mode
 # partition's timing view, and the strip then overflowed by up to 1,741
 # edges (runs/derivative_l2).
 set place_density       0.70
-set place_demand_target 0.85
+set place_demand_target 0.9
 set band_units          {u_solver u_refcov u_regs u_apb_bridge u_sequencer}
 set place_padding       1
 set port_buffer         sg13g2_buf_4
@@ -224,11 +223,11 @@ set layer_adjustments   {Metal2 0.25 Metal3 0.2 Metal4 0.05 Metal5 0.05 TopMetal
 set groute_after_repair full
 
 # Detailed routing starts only once global routing ends within the limit.
-# The four-lane top keeps one track over on one edge, beside partition 0's
-# clock pin, where the partition tap's subtree stands among the copy
-# registers and their hold cells. Clock nets on Metal2 to Metal5 cleared it
-# but moved the partition taps 0.16 ns earlier and broke the flat skew
-# (0.918 ns), and padding the clock cells moved the edge atop the band.
+# The four-lane top keeps one track over on one edge atop the band, among
+# the solver's rebuffered nets. Placement under 85% of the capacity moved
+# the edge beside partition 0's clock pin, clock nets on Metal2 to Metal5
+# then cleared it but moved the partition taps and broke the flat skew
+# (0.918 ns), and padding the clock cells moved it back atop the band.
 set groute_overflow_limit 1
 set antenna_margin      10
 
