@@ -119,7 +119,8 @@ has wait states. The bridge then waits for the acknowledge to fall before it
 accepts the next access.
 
 A read of WEIGHT_DATA waits for the partition's weight SRAM port, whose
-priority is weight former writes, then prefetch reads, then readback. It
+priority is weight former writes, then prefetch reads, then the cache's
+reread of a word just written to the prefetched channel, then readback. It
 returns the weight as the SRAM holds it at the read. A readback of a channel
 whose weights are being rewritten returns the old or the new weight; the
 order is free.

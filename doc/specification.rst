@@ -394,8 +394,10 @@ well as any broadcast that arrives while it is busy. With inv_ok low it runs
 the same schedule and writes zeros. The xcov SRAM ports are shared by time: the
 store issues on odd cycles and the weight former on even cycles, so the
 former never waits. The weight SRAM port is shared in this priority: weight
-former writes, prefetch reads, readback reads. One readback may be
-outstanding at a time, and it waits at most 40 cycles.
+former writes, prefetch reads, rereads, readback reads. A reread takes a
+word that the former has just written to the channel in the shadow bank
+back into the shadow, one cycle after the write when the port is free. One
+readback may be outstanding at a time, and it waits at most 40 cycles.
 
 The weight cache's active bank takes the shadow at the first integrated beat
 of a burst, or SAMPLE_INTERVAL cycles after smp_first, whichever comes first,
