@@ -264,16 +264,20 @@ D3   met: the least-start-gap test ends the registers run at both lane
      counts; the restart at the least gap swaps two cycles after channel
      0's bank is whole (one with a former write), one cycle under it is
      not a restart, and a least gap of 9 + SAMPLE_INTERVAL fails the bench
-D4   open: the four-lane levels are signed off again at the derivative's
-     release
+D4   met: both four-lane levels were laid out again and gave SIGNOFF
+     PASS in run 33 with the two-lane levels, from commit 13dcd83
+     (runs/release_1_2)
 D5   met: 25,013 cells a partition and 125,590 in all at the first
      two-lane synthesis
-D6   the neighbour check fails on bf hold at the slow corner (-0.171 ns);
-     the port registers stand at 4.22 to 4.56 ns against the aim
+D6   met in run 33: the flow repairs bf hold against the neighbours, and
+     the neighbour check reads +0.697 and +0.415 ns (two lanes) and
+     +0.876 and +0.506 ns (four lanes) at the slow and fast corners; the
+     bf registers stand at 4.78 to 4.94 ns, the fb registers at 4.49 to
+     4.65 ns, under the aim
 D7   met: the workload checks STATUS.OVERRUN = 0 and the outputs exactly
 D8   met: ``make LANES=2 handoff`` writes the two-lane set with its own
-     manifest to build/handoff_l2; on build d2 the read-back agreed
-     with sign-off in all 90 figures within 0.4 ps
+     manifest to build/handoff_l2; in run 33 the read-back passed 114 of
+     114 items and agreed with sign-off in all 90 figures within 0.5 ps
 D9   met: CI runs the two-lane bench as one step, which took 66 s; CI
      passed 13 of 13 steps in about 8 minutes (runs/derivative_l2)
 ==== ==================================================================

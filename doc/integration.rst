@@ -42,6 +42,18 @@ abstract for placement and routing, its Liberty view of each corner for
 timing and its GDS for DRC and LVS. The flat timing check (``make
 flat-timing``) times the top with the partition's netlist and SPEF instead.
 
+From release 1.2 the partition places an antenna diode (sg13g2_antennanp)
+beside each of its 229 inputs. On 228 of them the diode stays on the pin's
+net, and the partition's abstract gives its diffusion area on the pin
+(ANTENNADIFFAREA 2.0154 um2). On scan_mode a buffer stands between the pin
+and its diode, so that pin carries no diffusion area. The abstracts
+of both levels now give each input's gate area (ANTENNAGATEAREA) on the
+layer of its pin, Metal3 on the partition and Metal2 or Metal3 on the top
+(flow/abstract_antenna.py), so that a router counts the gate from the pin
+up as sign-off does. The abstracts of release 1.1 gave it on the layer
+where the level's own wiring joins the gate, Metal2 to TopMetal1, and no
+diffusion area on any input.
+
 Each SDC stands alone, so it reads no other file and no environment
 variable. It holds the clocks, the case analysis of its mode, derates,
 drivers, loads and the exceptions with their reasons. Each port delay is
@@ -56,13 +68,11 @@ holds the worst slack of each kind of path (registers, outputs, recovery and
 removal) to the last whole sign-off run within 5 ps. With the layout flow's
 own extraction as the hand-off SPEF it failed in run 29 by up to 87 ps (the
 top's recovery at the slow corner), so the hand-off now carries sign-off's
-extraction, and the SDC's clock arrival is read on it too. After that
-change, all 114 figures of both levels, modes and corners agreed within
-0.5 ps (run 29, ``make handoff-check`` at commit 648db07), and within
-0.4 ps for release 1.0.1 (run 30). For release 1.1 the read-back also
-times the reset ports' recovery, which the constraints bound with
-set_max_delay; all 90 figures of run 32 agreed within 0.5 ps (``make
-own-checks`` at commit a7add6e).
+extraction, and the SDC's clock arrival is read on it too. Since release
+1.1 the read-back also times the reset ports' recovery, which the
+constraints bound with set_max_delay. For release 1.2 all 90 figures of
+both levels, modes and corners agreed within 0.5 ps (run 33, ``make
+own-checks`` at commit 13dcd83), as they did for release 1.1 (run 32).
 
 2 Clocks and resets
 ===================
@@ -72,25 +82,25 @@ own-checks`` at commit a7add6e).
 crossings inside the block are the APB handshake and the reset-state flags.
 The filterbank and the beamformer must be balanced to a core clock insertion
 of 5.1 ns at the slow corner (vsetin-rfi block specification, section 7.3).
-In the layout of release 1.1 (run 32) the
-filterbank data registers are clocked at 4.51 to 4.61 ns and fb_valid's
-register at 4.77 ns, the beamformer data registers at 4.72 to 4.76 ns and
-bf_valid's register at 4.84 ns at the slow corner, and the latest clk sink
-of the block at 4.976 ns. The data registers now stand behind their own
-clock gates, whose trees come earlier than the plan's window of 4.8 to
-5.0 ns (releases 1.0 and 1.0.1: 4.85 to 4.90 ns for the filterbank, and
-4.74 to 4.82 ns for the beamformer, partly under the window as well).
+In the layout of release 1.2 (run 33) the
+filterbank data registers are clocked at 4.54 to 4.63 ns and fb_valid's
+register at 4.88 ns, the beamformer data registers at 4.81 to 4.86 ns and
+bf_valid's register at 4.94 ns at the slow corner, and the latest clk sink
+of the block at 5.014 ns. These are 0.01 to 0.11 ns later than in release
+1.1 (run 32). The data registers stand behind their own clock gates. The
+trees of the filterbank's gates come earlier than the plan's window of 4.8
+to 5.0 ns, and those of the beamformer's now fall within it.
 Because of those gates, a simulation of the RTL must drive fb_* from a
 flop on clk or away from its rising edge: values assigned in the same
 time step as the rising edge race the gated clock of the port register. The project's flat check times
 fb_* and bf_* against a neighbour clock at 5.1 ns (slow) and 2.13 ns
-(fast), with the port budgets below and minimum delays of 0 ns. Every
-slack was positive, the smallest being bf hold at +0.192 ns (fast) and
-+0.206 ns (slow). The clock arrival at the port registers moves by up
-to 0.2 ns from one layout to the next, and by more when the clock gating
-changes, so a chip that takes a later release must read these figures
-again. The port budgets below are met at
-sign-off with the block's own clock arrival.
+(fast), with the port budgets below and minimum delays of 0 ns. In run 33
+every slack was positive, the smallest being fb hold at +0.448 ns (fast)
+and bf hold at +0.876 ns (slow). The clock arrival at the port registers
+moves by up to 0.2 ns from one layout to the next, and by more when the
+clock gating changes, so a chip that takes a later release must read these
+figures again. The port budgets below are met at sign-off with the block's
+own clock arrival.
 
 2.1 Reset synchronization
 -------------------------
@@ -183,7 +193,7 @@ shapes 0.20 um wide and 0.72 um deep. The supply pins, VDD and VSS, are
 TopMetal2 straps that end on the west and east edges (section 5).
 
 The port groups of the top are listed below, read from the final DEF of the
-layout of release 1.1 (run 32) and checked against
+layout of release 1.2 (run 33) and checked against
 its LEF abstract. Spans are pin centres, in y on the west
 and east edges and in x on the south edge.
 
@@ -193,25 +203,25 @@ and east edges and in x on the south edge.
 ================ ==== ===== ====== ========= ======= ========== ==============
 ports            pins edge  layer  from (um) to (um) pitch (um) order
 ================ ==== ===== ====== ========= ======= ========== ==============
-fb_data[63:0]    64   west  Metal3 427.14    480.06  0.84       bit 0 to north
-fb_data[127:64]  64   west  Metal3 879.06    931.98  0.84       bit 0 to north
-clk              1    west  Metal3 1211.70   1211.70 none       single
-rst_n            1    west  Metal3 1212.54   1212.54 none       single
-fb_valid         1    west  Metal3 1213.38   1213.38 none       single
-fb_data[319:256] 64   west  Metal3 1214.22   1267.14 0.84       bit 0 to north
-fb_data[191:128] 64   west  Metal3 1352.82   1405.74 0.84       bit 0 to north
-fb_data[255:192] 64   west  Metal3 1819.86   1872.78 0.84       bit 0 to north
-bf_data[95:0]    96   east  Metal3 432.18    511.98  0.84       bit 0 to north
-bf_data[191:96]  96   east  Metal3 888.30    968.10  0.84       bit 0 to north
+fb_data[63:0]    64   west  Metal3 569.94    622.86  0.84       bit 0 to north
+fb_data[127:64]  64   west  Metal3 900.90    953.82  0.84       bit 0 to north
+clk              1    west  Metal3 1194.90   1194.90 none       single
+rst_n            1    west  Metal3 1195.74   1195.74 none       single
+fb_valid         1    west  Metal3 1196.58   1196.58 none       single
+fb_data[319:256] 64   west  Metal3 1197.42   1250.34 0.84       bit 0 to north
+fb_data[191:128] 64   west  Metal3 1354.50   1407.42 0.84       bit 0 to north
+fb_data[255:192] 64   west  Metal3 1818.18   1871.10 0.84       bit 0 to north
+bf_data[95:0]    96   east  Metal3 425.46    505.26  0.84       bit 0 to north
+bf_data[191:96]  96   east  Metal3 881.58    961.38  0.84       bit 0 to north
 bf_valid         1    east  Metal3 1213.38   1213.38 none       single
-bf_data[287:192] 96   east  Metal3 1351.98   1431.78 0.84       bit 0 to north
-bf_data[383:288] 96   east  Metal3 1814.82   1894.62 0.84       bit 0 to north
-apb_* (81)       81   south Metal2 150.24    256.80  0.96       mixed
-pclk             1    south Metal2 228.00    228.00  none       single
-presetn          1    south Metal2 228.96    228.96  none       single
+bf_data[287:192] 96   east  Metal3 1349.46   1429.26 0.84       bit 0 to north
+bf_data[383:288] 96   east  Metal3 1807.26   1887.06 0.84       bit 0 to north
+apb_* (81)       81   south Metal2 150.24    247.20  0.96       mixed
+pclk             1    south Metal2 248.16    248.16  none       single
+presetn          1    south Metal2 249.12    249.12  none       single
 scan_in[7:0]     8    south Metal2 1668.00   1684.32 0.96       bit 0 to east
 scan_mode        1    south Metal2 1685.28   1685.28 none       single
-scan_out[8:0]    9    south Metal2 1744.80   1770.72 0.96       mixed
+scan_out[8:0]    9    south Metal2 1700.64   1716.00 0.96       mixed
 scan_en          1    south Metal2 1875.36   1875.36 none       single
 scan_in[8]       1    south Metal2 3077.28   3077.28 none       single
 ================ ==== ===== ====== ========= ======= ========== ==============
@@ -226,27 +236,32 @@ LEF abstract gives the place of each one. ``scan_in[8]`` stands apart from
 the other scan pins, near the east end of the scan region.
 
 The pin placer keeps each group's edge, region and order but not its
-place along the edge, so the new layout of release 1.1 moved the groups
-below against release 1.0.1. These are integration changes: the chip's
-wires to these pins must follow the table above. The other groups, the
-partition's pins and the die stay where they were.
+place along the edge, so a new layout moves the groups along their edges.
+These are integration changes, and the chip's wires to these pins must
+follow the table above. All 81 APB pins moved in release 1.2, so their
+places must be read again from the LEF abstract. ``bf_valid``,
+``scan_in[8:0]``, ``scan_mode``, ``scan_en``, the partition's pins and the
+die stay where they were. The moves from release 1.0.1 to 1.1 are listed
+in the vsetin-rfi integration notes of release 1.1, section 4. The groups
+that the layout of release 1.2 moved against release 1.1 are listed below.
 
-================= ===================== =====================
-ports             release 1.0.1 (um)    release 1.1 (um)
-================= ===================== =====================
-fb_data[63:0]     428.82 to 481.74      427.14 to 480.06
-fb_data[127:64]   1073.10 to 1126.02    879.06 to 931.98
-fb_data[191:128]  1353.66 to 1406.58    1352.82 to 1405.74
-fb_data[255:192]  1817.34 to 1870.26    1819.86 to 1872.78
-bf_data[95:0]     423.78 to 503.58      432.18 to 511.98
-bf_data[191:96]   890.82 to 970.62      888.30 to 968.10
-bf_valid          1232.70               1213.38
-bf_data[287:192]  1353.66 to 1433.46    1351.98 to 1431.78
-apb_* (81)        150.24 to 249.12      150.24 to 256.80
-pclk, presetn     227.04, 228.00        228.00, 228.96
-scan_en           1686.24               1875.36
-scan_out[8:0]     1698.72 to 1709.28    1744.80 to 1770.72
-================= ===================== =====================
+==================== ========================= =========================
+ports                release 1.1 (um)          release 1.2 (um)
+==================== ========================= =========================
+fb_data[63:0]        427.14 to 480.06          569.94 to 622.86
+fb_data[127:64]      879.06 to 931.98          900.90 to 953.82
+clk, rst_n, fb_valid 1211.70, 1212.54, 1213.38 1194.90, 1195.74, 1196.58
+fb_data[319:256]     1214.22 to 1267.14        1197.42 to 1250.34
+fb_data[191:128]     1352.82 to 1405.74        1354.50 to 1407.42
+fb_data[255:192]     1819.86 to 1872.78        1818.18 to 1871.10
+bf_data[95:0]        432.18 to 511.98          425.46 to 505.26
+bf_data[191:96]      888.30 to 968.10          881.58 to 961.38
+bf_data[287:192]     1351.98 to 1431.78        1349.46 to 1429.26
+bf_data[383:288]     1814.82 to 1894.62        1807.26 to 1887.06
+apb_* (81)           150.24 to 256.80          150.24 to 247.20
+pclk, presetn        228.00, 228.96            248.16, 249.12
+scan_out[8:0]        1744.80 to 1770.72        1700.64 to 1716.00
+==================== ========================= =========================
 
 The chip connects to no partition pin. As the top uses it, the partition's
 abstract is 2969.76 x 453.60 um, with its inputs on the west edge and its
@@ -307,7 +322,7 @@ The supply pins hold nothing else. No shape of either level, on any
 layer, reaches past its die: both cores stand one row inside the south and
 north edges and one site inside the west and east edges, so the outermost
 rails and the row-end cells' wells and implants stay inside.
-``make outline`` reads an empty table from both GDS files of run 32. The
+``make outline`` reads an empty table from both GDS files of run 33. The
 chip may abut the block on every layer.
 
 The partition's supply pins are vertical TopMetal1 straps, which the top's
@@ -330,8 +345,8 @@ specification, section 7.2). Sign-off holds each level to 1.5%. It measures
 the top from ideal supplies at the strap ends and the partition from ideal
 supplies at its TopMetal1 pins, so the 3% covers the block from the strap
 ends to its cells. The drop in the chip grid up to the strap ends is not
-part of it and must be budgeted at chip level. Run 32 read 0.340% for the
-top and 0.085% for the partition (run 30: 0.331% and 0.103%).
+part of it and must be budgeted at chip level. Run 33 read 0.448% for the
+top and 0.134% for the partition (run 32: 0.340% and 0.085%).
 
 6 Test
 ======
@@ -485,9 +500,8 @@ block, and both levels keep the module names ``rfi_partition`` and
 depend on the layout, such as clock arrivals and chain lengths, are the
 four-lane block's.
 
-The figures of this section were read from the two-lane build d2, whose
-layouts were made from the RTL of commit b7ea850. They must be read again
-from the build of the derivative's release.
+The figures of this section were read from run 33, which laid out and
+signed off both two-lane levels for release 1.2 from commit 13dcd83.
 
 8.1 Hand-off views
 ------------------
@@ -496,8 +510,10 @@ from the build of the derivative's release.
 levels into ``build/handoff_l2/LEVEL/``, with a manifest of its own. The
 cells carry the four-lane module names, so the views of the two lane counts
 must never be read into one library. ``make LANES=2 handoff-check`` reads
-each SDC back as section 1 describes. On build d2 all 90 figures of both
-levels, modes and corners agreed with its sign-off runs within 0.4 ps.
+each SDC back as section 1 describes. In run 33 all 90 figures of both
+levels, modes and corners agreed with the sign-off runs within 0.4 ps. The
+abstracts give the input gate areas and the partition's input diodes as
+section 1 describes.
 
 8.2 Port timing
 ---------------
@@ -511,16 +527,16 @@ early for ``-min``. These arrivals are listed below.
 ===== ====== ========= ========= ========== =========
 clock corner registers mean (ns) early (ns) late (ns)
 ===== ====== ========= ========= ========== =========
-clk   slow   4587      4.6327    4.4012     4.8645
-clk   typ    4587      2.9574    2.8096     3.1054
-clk   fast   4587      2.0359    1.9341     2.1377
-pclk  slow   94        0.7319    0.6980     0.7715
-pclk  typ    94        0.4688    0.4494     0.4968
-pclk  fast   94        0.3142    0.3032     0.3351
+clk   slow   4587      4.7246    4.4884     4.9609
+clk   typ    4587      3.0149    2.8640     3.1655
+clk   fast   4587      2.0725    1.9689     2.1761
+pclk  slow   94        0.7793    0.7512     0.8303
+pclk  typ    94        0.4932    0.4731     0.5229
+pclk  fast   94        0.3300    0.3092     0.3418
 ===== ====== ========= ========= ========== =========
 
 For example, the func-mode SDC of the slow corner gives fb_* an input delay
-of 3.5 + 4.8645 = 8.3645 ns for ``-max`` and 4.4012 ns for ``-min``.
+of 3.5 + 4.9609 = 8.4609 ns for ``-max`` and 4.4884 ns for ``-min``.
 
 The clock arrival at the port registers, midway between early and late, is
 listed below. The insertion limit is 5.1 ns at the slow corner (vsetin-rfi
@@ -529,29 +545,29 @@ block specification, section 7.3).
 ============================ ============== ==============
 registers                    slow (ns)      fast (ns)
 ============================ ============== ==============
-fb_data registers (320)      4.437 to 4.511 1.877 to 1.924
-fb_valid register            4.790          2.029
-bf_data registers (384)      4.695 to 4.775 2.086 to 2.160
-bf_valid register            4.796          2.151
-latest clk sink of the block 4.993          2.160
+fb_data registers (320)      4.488 to 4.647 1.885 to 1.960
+fb_valid register            4.923          2.067
+bf_data registers (384)      4.779 to 4.897 2.173 to 2.221
+bf_valid register            4.869          2.207
+latest clk sink of the block 5.059          2.221
 ============================ ============== ==============
 
 The flat check times fb_* and bf_* against a neighbour clock at 5.1 ns
-(slow) and 2.13 ns (fast), as section 2 describes. Its results on build d2
-are listed below.
+(slow) and 2.13 ns (fast), as section 2 describes. Its func-mode results
+in run 33 are listed below.
 
 ========= ============= =============
 check     slow (ns)     fast (ns)
 ========= ============= =============
-fb setup  +1.643        +3.157
-fb hold   +1.293        +0.471
-bf setup  +3.653        +4.027
-bf hold   -0.171        +0.014
+fb setup  +1.152        +2.936
+fb hold   +1.038        +0.375
+bf setup  +2.532        +3.509
+bf hold   +0.697        +0.415
 ========= ============= =============
 
-bf hold fails at the slow corner by 0.171 ns, on the path from
-u_output_stage.g_port[0].data_q[12] to bf_data[12], so the layout of
-build d2 does not meet the beamformer's hold at 5.1 ns.
+Every slack is positive, the smallest being fb hold at +0.375 ns at the
+fast corner, on the path from fb_data[96] to
+u_input_stage.g_port[1].data_q[32].
 
 8.3 Pins
 --------
@@ -561,7 +577,7 @@ origin at the south-west corner. The four partitions are placed in
 orientation R0 at x = 199.68 um, with u_partition_0 to u_partition_3 at
 y = 298.62, 744.66, 1190.70 and 1636.74 um. The pin layers and shapes are
 those of section 4. The port groups of the top are listed below, read from
-the final DEF of build d2 and checked against its LEF abstract.
+the final DEF of run 33 and checked against its LEF abstract.
 
 .. table generated: top-pins
    by scripts/integration_tables.py from build/vsetin_rfi_l2/layout/final.def, build/vsetin_rfi_l2/views/vsetin_rfi_l2.lef
@@ -569,33 +585,32 @@ the final DEF of build d2 and checked against its LEF abstract.
 ================ ==== ===== ====== ========= ======= ========== ==============
 ports            pins edge  layer  from (um) to (um) pitch (um) order
 ================ ==== ===== ====== ========= ======= ========== ==============
-fb_data[63:0]    64   west  Metal3 433.86    486.78  0.84       bit 0 to north
-fb_data[127:64]  64   west  Metal3 1057.98   1110.90 0.84       bit 0 to north
-clk              1    west  Metal3 1165.50   1165.50 none       single
-rst_n            1    west  Metal3 1166.34   1166.34 none       single
-fb_valid         1    west  Metal3 1167.18   1167.18 none       single
-fb_data[319:256] 64   west  Metal3 1168.02   1220.94 0.84       bit 0 to north
-fb_data[191:128] 64   west  Metal3 1309.14   1362.06 0.84       bit 0 to north
+fb_data[63:0]    64   west  Metal3 574.14    627.06  0.84       bit 0 to north
+fb_data[127:64]  64   west  Metal3 887.46    940.38  0.84       bit 0 to north
+clk              1    west  Metal3 1153.74   1153.74 none       single
+rst_n            1    west  Metal3 1154.58   1154.58 none       single
+fb_valid         1    west  Metal3 1155.42   1155.42 none       single
+fb_data[319:256] 64   west  Metal3 1156.26   1209.18 0.84       bit 0 to north
+fb_data[191:128] 64   west  Metal3 1307.46   1360.38 0.84       bit 0 to north
 fb_data[255:192] 64   west  Metal3 1755.18   1808.10 0.84       bit 0 to north
-bf_data[95:0]    96   east  Metal3 470.82    550.62  0.84       bit 0 to north
-bf_data[191:96]  96   east  Metal3 915.18    994.98  0.84       bit 0 to north
+bf_data[95:0]    96   east  Metal3 464.10    543.90  0.84       bit 0 to north
+bf_data[191:96]  96   east  Metal3 912.66    992.46  0.84       bit 0 to north
 bf_valid         1    east  Metal3 1175.58   1175.58 none       single
-bf_data[287:192] 96   east  Metal3 1355.34   1435.14 0.84       bit 0 to north
-bf_data[383:288] 96   east  Metal3 1791.30   1871.10 0.84       bit 0 to north
+bf_data[287:192] 96   east  Metal3 1360.38   1440.18 0.84       bit 0 to north
+bf_data[383:288] 96   east  Metal3 1792.98   1872.78 0.84       bit 0 to north
 apb_* (81)       81   south Metal2 150.24    247.20  0.96       mixed
 pclk             1    south Metal2 248.16    248.16  none       single
 presetn          1    south Metal2 249.12    249.12  none       single
 scan_in[8:0]     9    south Metal2 1607.52   1616.16 0.96       bit 0 to east
 scan_mode        1    south Metal2 1615.20   1615.20 none       single
-scan_out[0]      1    south Metal2 1671.84   1671.84 none       single
-scan_out[8:1]    8    south Metal2 1692.96   1708.32 0.96       mixed
+scan_out[8:0]    9    south Metal2 1635.36   1649.76 0.96       bit 0 to east
 scan_en          1    south Metal2 1875.36   1875.36 none       single
 ================ ==== ===== ====== ========= ======= ========== ==============
 
 Unlike the four-lane top, ``scan_in[8]`` stands with the other scan
-inputs, and ``scan_out[0]`` stands apart from ``scan_out[8:1]``. The
-partition's abstract is 2838.72 x 434.70 um, with the pin groups below, in
-y from the partition's south edge.
+inputs, just east of ``scan_mode``, and the scan outputs stand in bit
+order. The partition's abstract is 2838.72 x 434.70 um, with the pin
+groups below, in y from the partition's south edge.
 
 .. table generated: partition-pins
    by scripts/integration_tables.py from build/rfi_partition_l2/views/rfi_partition_l2.lef
@@ -620,7 +635,7 @@ out_* (97)  97   east Metal3 144.90    225.54  0.84
 
 The top's supply pins are horizontal TopMetal2 straps of the widths and
 pitch of section 5. The straps in the final DEF and the LEF abstract of
-build d2 are listed below.
+run 33 are listed below.
 
 .. table generated: top-straps
    by scripts/integration_tables.py from build/vsetin_rfi_l2/layout/final.def, build/vsetin_rfi_l2/views/vsetin_rfi_l2.lef
@@ -647,8 +662,10 @@ VDD TopMetal1 south to north 2.20       37     51.40      2773.00   75.60      0
 VSS TopMetal1 south to north 2.20       38     13.60      2810.80   75.60      0.00 to 434.70
 === ========= ============== ========== ====== ========== ========= ========== =================
 
-The sign-off runs of build d2 read a static IR drop of 0.250% for the top
-and 0.075% for the partition, against 1.5% for each level (section 5).
+Sign-off read a static IR drop of 0.352% for the top and 0.086% for the
+partition in run 33, against 1.5% for each level (section 5).
+``make LANES=2 outline`` reads an empty table from both GDS files of
+run 33, so the chip may abut the derivative on every layer as well.
 
 8.5 Memories
 ------------

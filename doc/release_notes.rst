@@ -1,12 +1,111 @@
 .. ============================================================================
-.. release_notes.rst : vsetin-rfi releases 1.0, 1.0.1 and 1.1
+.. release_notes.rst : vsetin-rfi releases 1.0 to 1.2
 .. ============================================================================
 
 =========================
 vsetin-rfi release notes
 =========================
 
-1 Release 1.1
+1 Release 1.2
+=============
+
+Release 1.2 signs off both lane counts from commit 13dcd83: the four-lane
+levels rfi_partition and vsetin_rfi, laid out again with every flow change
+below, and the two-lane derivative rfi_partition_l2 and vsetin_rfi_l2.
+Run 33 built all four from a clean checkout and an empty build folder
+(runs/release_1_2). The RTL is that of commit b7ea850, unchanged since the
+derivative's freeze.
+
+1.1 Changes
+-----------
+
+* Antenna: every partition input gets a diode beside its pin before
+  global routing, and the partition's abstract gives each input's gate
+  area on its pin layer, so that the router's antenna check at the top
+  reads the nets into the partitions as sign-off does. scan_mode's diode
+  ended behind a slew buffer, so 228 of the 229 inputs carry its
+  diffusion in the abstract.
+* Beamformer hold: the flow times bf hold and fb setup against the
+  neighbours' clock arrival of 5.1 ns (slow) and 2.13 ns (fast) as well as
+  against the block's mean arrival, and the clock-tree stage puts one delay
+  cell after each beamformer port register that misses hold against the
+  beamformer. Sign-off's constraints are unchanged.
+* Global routing: the top's rail stacks to TopMetal1 keep to two cuts in a
+  row, the top's Metal2 and Metal3 reserves are 25% and 20%, the
+  partition's Metal5 reserve is 5%, and the top is placed under 90% (four
+  lanes) or 85% (two lanes) of its routing capacity with the band's units
+  held in the band. The route stage stops above a level's overflow limit,
+  0 edges at three levels and 1 at the four-lane top.
+* Testbench: new reset_core and readback trials, the least start gap test
+  in the registers run, and the four-state script for both lane counts.
+* Two-lane hand-off set, ``make LANES=2 handoff`` (doc/integration.rst,
+  section 8).
+* Integration: the top's abstract gives its input gate areas on the pin
+  layers, and the top's pins moved along their edges (integration notes,
+  sections 1 and 4).
+
+1.2 Sign-off
+------------
+
+Run 33 built commit 13dcd83 from a clean checkout and an empty build
+folder with ``make THREADS=8 signoff`` and ``make LANES=2 THREADS=8
+signoff`` side by side, then ran ``signoff run --release`` on all four
+levels. Every level gave SIGNOFF PASS in its recording run (29 checks for
+the partitions, 30 for the tops) and again in its release run. The sky130
+references of both lane counts passed design, bench and size with 170,692
+and 145,380 cells and no unmapped cell. The own checks passed at both lane
+counts: scan shift, four-state reset, flat timing in both modes and
+corners with the check against the neighbours, the hand-off read-back
+(114 of 114 items each) and the outline. The integration tables first
+failed on the top's pin positions, which follow the port registers and
+moved by up to 171 um, and passed once the notes held run 33's tables.
+
+1.3 Before and after
+--------------------
+
+The figures of run 33 are compared with run 32 (four lanes, release 1.1)
+and the first two-lane pass d2 below. runs/release_1_2 has every figure.
+
+=============================== ============== ============== ============== ==============
+figure                          four lanes, 32 four lanes, 33 two lanes, d2  two lanes, 33
+=============================== ============== ============== ============== ==============
+setup, slow, partition and top  +0.457, +0.305 +0.648, +0.654 +0.556, +0.599 +0.514, +0.715
+hold, fast, partition and top   +0.097, +0.074 +0.078, +0.057 +0.122, +0.063 +0.090, +0.069
+flat bf hold, slow              +0.206         +0.876         -0.171         +0.697
+flat bf hold, fast              +0.192         +0.506         +0.014         +0.415
+flat skew of clk, slow          0.784          0.783          0.676          0.715
+flat insertion, slow            4.976          5.014          4.993          5.059
+antenna at the top              pass           pass           2 nets over    pass
+overflow after global route     692 (no gate)  1              1              0
+placed cells, all levels        196,405        194,749        167,367        169,438
+power at the workload, top      187.6 mW       185.9 mW       138.4 mW       138.6 mW
+static IR drop, top             0.340%         0.448%         0.249%         0.352%
+=============================== ============== ============== ============== ==============
+
+Slacks, skew and insertion are in ns. Overflow is gcell edges over
+capacity at the top after repair; both partitions end without overflow in
+run 33.
+
+1.4 Not run or open
+-------------------
+
+* The four-lane top ends global routing with one track over on one edge
+  atop the band, within that level's limit of one edge
+  (``groute_overflow``). Placement at 85% of routing capacity or clock
+  nets on Metal2 to Metal5 cleared the edge at times, but broke the flat
+  skew (runs/release_1_2, section 5).
+* Placed cells stay above the target of release 1.1 (194,749 against at
+  most 180,000, ``area_recovery``).
+* The four-lane flat skew (0.783 ns) and the two-lane insertion (5.059 ns)
+  stand close to their limits of 0.8 and 5.1 ns.
+* The filterbank port registers stand at 4.49 to 4.65 ns, under the aim of
+  4.8 to 5.0 ns; the beamformer's now stand at 4.78 to 4.94 ns.
+* The top's pins moved along their edges against release 1.1 (integration
+  notes, section 4), by up to 143 um.
+* The project's gate-level benches under tests/gate were not repeated with
+  the new tests; sign-off's gate simulation ran them and passed.
+
+2 Release 1.1
 =============
 
 Release 1.1 is a new full layout of both levels from commit c461b65, signed
@@ -16,7 +115,7 @@ draws nothing past either outline, so the supply ECO stage of 1.0.1 is no
 longer part of the flow. Release 1.0.1 rebuilds from commit a2e7c0a and
 release 1.0 from commit ee22f64.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 * RTL: clock gates on the top's filterbank port register and partition
@@ -41,7 +140,7 @@ release 1.0 from commit ee22f64.
   y = 2158 um of release 1.0.1 is gone; 54 straps of each net remain, all
   from edge to edge.
 
-1.2 Sign-off
+2.2 Sign-off
 ------------
 
 Run 32 built commit c461b65 from a clean checkout and an empty build
@@ -58,7 +157,7 @@ the reset ports' paths under set_max_delay, which sign-off counts; with
 that fixed it passed on the same hand-off set (runs/area_power,
 section 4).
 
-1.3 Before and after
+2.3 Before and after
 --------------------
 
 The figures of release 1.0.1 (run 30) and release 1.1 (run 32) are listed
@@ -89,7 +188,7 @@ since hold is now repaired to 0.05 ns instead of 0.2 ns. runs/area_power,
 section 4, has every figure of both runs as ``scripts/compare_runs.py``
 writes them.
 
-1.4 Not run or open
+2.4 Not run or open
 -------------------
 
 * Placed cells 196,405 against the target of 180,000, and 45,263 cells
@@ -120,11 +219,11 @@ writes them.
 * Equivalence of netlist and RTL rests on random simulation for 491 of
   18,243 compare points of the partition and 185 of 15,635 of the top;
   the netlists are proved equal to synthesis in full.
-* The open items of release 1.0 (section 3.5) stand, except the supply
+* The open items of release 1.0 (section 4.5) stand, except the supply
   overhang, the four-state simulation, the top's global routing overflow,
   the mutants and the equivalence figures, which are given above.
 
-2 Release 1.0.1
+3 Release 1.0.1
 ===============
 
 Release 1.0.1 is a metal-only ECO of release 1.0 that brings the supply
@@ -135,7 +234,7 @@ that reached neither side edge, so the block could not be abutted to a
 neighbour or placed against the chip's core edge, and the chip grid could
 not feed that strap. runs/eco_supply gives the cause and the ECO.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 * ``flow/eco_supply.tcl`` starts from each level's routed database of
@@ -166,7 +265,7 @@ it, which change no layout. Release 1.0 is rebuilt from commit ee22f64
 ``make route`` at release 1.0.1 rebuilds them byte for byte in
 ``build/LEVEL/layout/``.
 
-2.2 Sign-off
+3.2 Sign-off
 ------------
 
 The verdicts of the sign-off command in run 30 are listed below. The
@@ -199,7 +298,7 @@ metal-only against release 1.0         PASS     both levels; 12 and 8 nets with 
 outline                                PASS     nothing above Metal1 past either outline
 ====================================== ======== ==============================================
 
-2.3 Before and after
+3.3 Before and after
 --------------------
 
 The figures of release 1.0 (run 29) and release 1.0.1 (run 30) are listed
@@ -229,7 +328,7 @@ and in 1.0.1 nothing above Metal1 does. runs/eco_supply, section 5, has
 the tables of both levels as ``scripts/compare_runs.py`` writes them and
 the extents layer by layer.
 
-2.4 Not run or open
+3.4 Not run or open
 -------------------
 
 * The Metal1 rails and the cells of the outermost rows reach 0.22 um past
@@ -244,14 +343,14 @@ the extents layer by layer.
 * The drop in the top's north rows, which the carried strap now feeds, was
   not read out on its own; the top's worst drop is elsewhere and is
   unchanged.
-* The open items of release 1.0 (section 3.5) stand, except the supply
+* The open items of release 1.0 (section 4.5) stand, except the supply
   overhang and the four-state simulation, which ran on the netlists of
   release 1.0.1.
 
-3 Release 1.0
+4 Release 1.0
 =============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.0 of vsetin-rfi holds the layouts of commit 55ed0a0 of this
@@ -271,7 +370,7 @@ with ``signoff run --release`` at each level on the same build. The
 hand-off read-back was run again at commit 648db07, which changed only the
 hand-off rules.
 
-3.2 Sign-off
+4.2 Sign-off
 ------------
 
 The verdicts of the sign-off command in run 29 are listed below.
@@ -298,7 +397,7 @@ hand-off read-back                     PASS     114 figures within 0.5 ps
 integration tables                     PASS     pins, straps and SRAM ties
 ====================================== ======== =========================================
 
-3.3 Figures against the targets
+4.3 Figures against the targets
 -------------------------------
 
 The figures of the release against the specification's targets are
@@ -321,7 +420,7 @@ SRAMs                               13                 13
 DRC, LVS, router violations         none               none
 =================================== ================== ==============================
 
-3.4 Changes since the last signed-off layout
+4.4 Changes since the last signed-off layout
 --------------------------------------------
 
 The last layouts signed off before this release were those of commit
@@ -342,7 +441,7 @@ runs/integration_closure and are listed below.
 * The hand-off folder, stand-alone SDC files per mode and corner, and the
   integration notes' pin, strap and SRAM tables.
 
-3.5 Open items and weaknesses
+4.5 Open items and weaknesses
 -----------------------------
 
 Nothing stands in signoff/pending. The items below were not run, are

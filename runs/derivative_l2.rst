@@ -285,6 +285,9 @@ port registers by under 0.05 ns and pushed the core reset synchronizer to
 .. image:: vsetin_rfi_l2_layout.png
    :width: 600
 
+The picture file was drawn again from run 33 for release 1.2
+(runs/release_1_2), whose two-lane top keeps the same regions.
+
 7 Failed or not run
 ===================
 

@@ -51,11 +51,16 @@ derivative_l2 (d1, top)               detail route +0.725   0       +0.057   348
 derivative_l2 (x39, top)              groute       +0.480   0       +0.067   1          n/a     6.474 mm2 die
 derivative_l2 (d2, partition)         sign-off     +0.556   0       +0.122   0          0       1.234 mm2 die
 derivative_l2 (d2, top)               sign-off     +0.599   0       +0.063   1          0       6.474 mm2 die
+release_1_2 (e1 to e9, tops)          groute       n/a      n/a     n/a      0 to 28    n/a     see section 5
+release_1_2 (run 33, partition)       sign-off     +0.648   0       +0.078   0          0       1.347 mm2 die
+release_1_2 (run 33, top, PASS)       sign-off     +0.654   0       +0.057   1          0       6.993 mm2 die
+release_1_2 (run 33, partition_l2)    sign-off     +0.514   0       +0.090   0          0       1.234 mm2 die
+release_1_2 (run 33, top_l2, PASS)    sign-off     +0.715   0       +0.069   0          0       6.474 mm2 die
 ===================================== ============ ======== ======= ======== ========== ======= ==============
 
-The layout pictures beside this file (vsetin_rfi_layout.png and
-rfi_partition_layout.png) show the layouts of release 1.1, area_power run
-32, drawn by flow/picture.tcl with the cells coloured by unit.
+The layout pictures beside this file (vsetin_rfi_layout.png,
+rfi_partition_layout.png and their _l2 twins) show the layouts of release
+1.2, run 33, drawn by flow/picture.tcl with the cells coloured by unit.
 eco_edge_before.png and eco_edge_after.png show the metal stack at the
 south end of one of the top's VSS straps in releases 1.0 and 1.0.1, drawn
 by a script of commit a2e7c0a.
