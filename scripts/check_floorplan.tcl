@@ -5,6 +5,7 @@
 # top, BLOCK_LEF set. Prints one line per check and exits 1 on any failure.
 
 set level    $::env(LEVEL)
+set role     [regsub {_l2$} $level ""]
 set def_file $::env(DEF)
 set platform $::env(PLATFORM_DIR)
 set sram_cell RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -12,7 +13,7 @@ set sram_cell RM_IHPSG13_1P_512x64_c2_bm_bist
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $platform/lef/${sram_cell}.lef
-if {$level eq "vsetin_rfi"} { read_lef $::env(BLOCK_LEF) }
+if {$role eq "vsetin_rfi"} { read_lef $::env(BLOCK_LEF) }
 read_def $def_file
 source flow/settings_${level}.tcl
 
@@ -68,7 +69,7 @@ foreach blockage [$block getBlockages] {
 }
 set utilization [expr {$cell_area / ($core_area - $blocked)}]
 
-if {$level eq "rfi_partition"} {
+if {$role eq "rfi_partition"} {
     set least [expr {$target_utilization - 0.02}]
     set most  [expr {$target_utilization + 0.22}]
     result utilization [expr {$utilization >= $least && $utilization <= $most}] \
@@ -115,7 +116,7 @@ foreach inst $macros {
 # ----------------------------------------------------------------------------
 # Pin sides
 # ----------------------------------------------------------------------------
-if {$level eq "rfi_partition"} {
+if {$role eq "rfi_partition"} {
     set sides {out_* east * west}
 } else {
     set sides {fb_* west bf_* east clk west rst_n west apb_* south scan_* south pclk south presetn south}
@@ -149,7 +150,7 @@ result pin_sides [expr {[llength $wrong] == 0 && $counted > 0}] \
 # The routed wires are held to the limit by the sign-off routing check; this
 # one holds the flow's own setting to it.
 set top_signal [lindex [split $signal_layers -] end]
-set limit [expr {$level eq "rfi_partition" ? "Metal5" : "TopMetal1"}]
+set limit [expr {$role eq "rfi_partition" ? "Metal5" : "TopMetal1"}]
 set order {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
 result signal_layers [expr {[lsearch $order $top_signal] <= [lsearch $order $limit]}] \
     "flow routes signals up to $top_signal (limit $limit)"
@@ -165,7 +166,7 @@ foreach inst [$block getInsts] {
     if {[string match "sg13g2_sdfrbp*" $master]} { incr scan_flops }
 }
 if {[info exists ::env(SCAN_STITCHED)] && $::env(SCAN_STITCHED)} {
-    set chain_inputs [expr {$level eq "rfi_partition" ? 2 : 9}]
+    set chain_inputs [expr {$role eq "rfi_partition" ? 2 : 9}]
     set driven 0
     for {set i 0} {$i < $chain_inputs} {incr i} {
         set bterm [$block findBTerm "scan_in\[$i\]"]
