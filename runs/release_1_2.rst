@@ -463,7 +463,15 @@ neighbour fb setup, slow        +1.490 ns                 +1.152 ns
 hand-off read-back              114 of 114                114 of 114
 integration tables              fail, then pass           fail, then pass
 outline                         pass                      pass
+floorplan, outline ratio        1.496 (3234.2 x 2162.2)   1.487 (3102.7 x 2086.6)
+floorplan, widest channel       11.3 um                   11.3 um
 =============================== ========================= =========================
+
+The floorplan check (scripts/check_floorplan.tcl), which CI runs on the
+four-lane placements, was run by hand on the placed databases of all four
+levels of run 33 and passed. It read the two-lane levels only after it
+learned their names (it took rfi_partition_l2 for a top and stopped on
+vsetin_rfi_l2's DEF), which commit d1b9c31 added after run 33.
 
 11 Records
 ===========
