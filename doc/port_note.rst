@@ -55,7 +55,9 @@ slack at 7.843 ns (est.)    -1.35 ns      -0.15 ns      run 32
 
 The figures come from the synthesis of release 1.1 (run 32, commit
 c461b65), which gave 31,384 cells in each partition and 25,606 in the top,
-151,142 in the whole block. After layout, the same run holds 39,482
+151,142 in the whole block. Release 1.2 (run 33) synthesized the same
+partition and a top of 25,789 cells against the partition's newer timing
+view, 151,325 in all, with the same sky130 count. After layout, the same run holds 39,482
 placed cells in each partition and 38,477 in the top, 196,405 in the whole
 block (release 1.0.1: 151,047 and 208,767). The partition is mapped at the
 balanced goal and the top for speed. The sky130 figures come from one flat
@@ -66,21 +68,23 @@ them, without the SRAM macros, which have a row of their own, and without
 the top's four partition instances.
 
 The two-lane derivative (block specification, section 9) was synthesized
-on both kits from the same RTL with the two-lane lanes package, in the
-first full pass of the derivative (runs/derivative_l2, build d2). Its
-figures are listed below, counted as above.
+on both kits from the same RTL with the two-lane lanes package. Its
+figures are listed below, counted as above, from the derivative's first
+full pass (build d2) and from release 1.2 (run 33), whose top was
+synthesized against the partition's newer timing view.
 
 =========================== ============= ============= ========================
 figure, two lanes           IHP SG13G2    sky130        run
 =========================== ============= ============= ========================
 cells                       125,590       145,380       derivative, build d2
+cells                       125,665       145,380       run 33
 SRAM macros                 13            26
 unmapped cells              none          none
 =========================== ============= ============= ========================
 
-The IHP figure counts 25,013 cells in each partition and 25,538 in the top.
-Sign-off passed the sky130 reference's design, bench and size checks at two
-lanes.
+The IHP figures count 25,013 cells in each partition, and 25,538 (d2) and
+25,613 (run 33) in the top. Sign-off passed the sky130 reference's design,
+bench and size checks at two lanes in both runs.
 
 The slack figures are synthesis estimates with ideal clocks, before repair.
 The IHP levels are timed again in the layout (runs/). The sky130 build is held

@@ -27,7 +27,7 @@ hardened once and placed four times (``u_partition_0`` to ``u_partition_3``).
 Partition p handles elements 4p to 4p+3.
 
 The block is sized by LANES, the number of cross-covariance and subtraction
-lanes in each partition. Release 1.1 has four. A derivative with two lanes
+lanes in each partition. The block has four. A derivative with two lanes
 is built from the same RTL as levels of its own (section 9). Where a figure
 depends on the lane count, both values are given.
 
@@ -868,13 +868,13 @@ overruns. The two-lane workload sends one beat every 8 cycles and
 integrates every beat (STATUS.OVERRUN stays 0), and the exact comparison of
 its outputs enforces this.
 
-The two-lane partition has no outline goal yet. Its outline follows its
-netlist (section 8.3), and it joins the specification's limits as a die
-area goal at the derivative's RTL freeze.
+The two-lane partition's outline follows its netlist (section 8.3). At the
+derivative's RTL freeze it joined the specification's limits as a die area
+goal of at most 1,240,000 um2 (1,233,992 um2 laid out), and the two-lane
+die goal fell to at most 6,550,000 um2 (6,473,990 um2).
 
 The derivative changed RTL files that the four-lane block shares
 (``rfi_pkg``, the output stage and the sequencer). The four-lane netlists
 synthesize equal to those of release 1.1, but sign-off compares each level's
-RTL with the run that it names, so both four-lane levels are signed off
-again from the derivative's release commit. Until then release 1.1 remains
-the four-lane hand-off (design review D4).
+RTL with the run that it names, so both four-lane levels were laid out and
+signed off again with the derivative in release 1.2 (design review D4).
