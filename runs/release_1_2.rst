@@ -481,7 +481,12 @@ written by run 33. The rows of the ECO configurations of release 1.0.1
 (rfi_partition-eco and vsetin_rfi-eco) were last written by run 30
 (runs/eco_supply) and are removed.
 
-@CI@
+CI (``.ci/run`` with an empty HOME, on a fresh clone of commit 884a824
+and an empty build folder) passed 13 of 13 steps in 5 min 5 s, among
+them the four-lane flow through detailed routing at both levels (86 and
+107 s), the two-lane bench (55 s) and the four-lane sign-off steps (219
+and 304 s). The commits after it change records, documents, the tools
+table and the floorplan check's level names.
 
 12 Open and not done
 ====================
