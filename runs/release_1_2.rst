@@ -23,7 +23,9 @@ same build::
 ``make signoff`` synthesizes and lays out both levels, writes their
 views, synthesizes the sky130 reference, runs the sign-off command on both
 levels with ``--record`` and the reference on design, bench and size, and
-runs the project's own checks. The fixes of sections 3 to 5 were found on
+runs the project's own checks. Both make runs ended in an error, from the
+integration tables alone, whose pin tables still held the earlier layouts
+(section 10). The fixes of sections 3 to 5 were found on
 scratch builds of the working tree (e2 at two lanes, e4 and e4b at four
 lanes), whose runs are named e1 to e9 below. Run 33 reproduced the global
 routing of the last two-lane and four-lane trials edge for edge.
