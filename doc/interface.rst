@@ -74,7 +74,7 @@ write to them.
 address   name          access reset      function
 ========= ============= ====== ========== ==============================================
 0x000     ID            RO     0x52464931 block identifier
-0x004     CTRL          RW     0          [0] ENABLE, [1] BYPASS
+0x004     CTRL          RW     0          [0] ENABLE, [1] BYPASS, [2] HOLD
 0x008     INT_FRAMES    RW     1          [9:0] frames per integration, 0 taken as 1
 0x00C     DIAG_LOAD     RW     0          FP32 added to R's diagonal before the solve
 0x010     START_GAP     RW     16         [15:0] idle cycles that start a count,
@@ -106,6 +106,60 @@ COUNTING is set while beats are counted. SOLVER_BUSY is set from the moment
 the solver takes a channel until its broadcast ends. INTEGRATIONS counts the
 frames that end an integration. WEIGHT_DATA reads zero for a channel that has
 had no update since reset.
+
+HOLD exists from release 1.3 on, at four lanes only (section 2.1). In
+release 1.2 and in the two-lane derivative, CTRL bit 2 reads as zero and
+ignores writes.
+
+2.1 Weight hold
+---------------
+
+CTRL.HOLD keeps the weights that every partition holds, for example while
+the station is calibrated. Integrations, solves and outputs go on, and
+outputs are formed with the weights held. HOLD is reset to 0 by rst_n and
+kept through presetn.
+
+Each solve's broadcast is either delivered to the partitions or dropped
+whole. The decision is taken at the broadcast's first beat. A channel's
+broadcast leaves the solver in the cycle that begins 174 clk cycles after
+edge n, where n is the edge at which fb_* is sampled for the channel's last
+beat of the integration. The decision is taken in that cycle. Here HOLD's
+value in a cycle is its value after the clk edge that begins the cycle.
+
+A broadcast is delivered only if HOLD was 0 in every cycle from the one that
+begins at the edge at which the integration's first beat is sampled, up to
+and including the decision cycle. Otherwise it is dropped, and no
+partition's weights or weight-valid map change for it. After HOLD is
+cleared, the first weights delivered therefore come from the first
+integration that starts after the clear. The condition follows each channel
+from its own integration, so channel 63's broadcast, which leaves after the
+next integration has begun, is judged on the integration that it comes from.
+
+An update whose broadcast was delivered completes in every partition, with
+its weights and weight-valid bit written, within 160 clk cycles after its
+decision cycle, whatever HOLD does meanwhile. From then on WEIGHT_DATA reads
+the held weights until a broadcast is delivered again.
+
+A dropped broadcast counts as follows.
+
+============= ======================================================
+register      effect of a dropped broadcast
+============= ======================================================
+SOLVE_FAIL    counted as without HOLD, also for a dropped failed solve
+SOLVE_MISS    counted as without HOLD
+INTEGRATIONS  counted as without HOLD
+STATUS        SOLVER_BUSY as without HOLD, until the broadcast ends
+WEIGHT_SAT    not counted, since no weights are formed
+UPDATE_MAX    no figure taken, since the update never ends
+============= ======================================================
+
+A write to CTRL sets HOLD in the core at a clk edge within the 8 clk cycles
+(62.7 ns) before the pclk edge at which PREADY rises for that write
+(section 3). A decision cycle that begins at or after that pclk edge sees
+the new value, and one that begins more than 8 clk cycles before it sees the
+old value. For a decision cycle in between, the order is free, and the
+broadcast may be delivered or dropped. The same window applies to the cycles
+that decide a broadcast's integration.
 
 3 APB transfers
 ===============
