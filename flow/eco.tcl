@@ -242,24 +242,24 @@ set cell [new_cell eco_ctrl_index sg13g2_nor3_1 $beside]
 connect $cell A $address(5)
 connect $cell B $address(4)
 connect $cell C $address(3)
-set ctrl_index [output_net $cell eco_ctrl_index]
+set ctrl_index [output_net $cell u_regs.ctrl_index]
 
 set cell [new_cell eco_not_readback sg13g2_nand2b_1 $beside]
 connect $cell A_N $state_0
 connect $cell B $state_1
-set not_readback [output_net $cell eco_not_readback]
+set not_readback [output_net $cell u_regs.not_readback]
 
 set cell [new_cell eco_ctrl_hold sg13g2_and4_1 $beside]
 connect $cell A $ctrl_index
 connect $cell B $address(2)
 connect $cell C $not_readback
 connect $cell D $hold
-set ctrl_hold [output_net $cell eco_ctrl_hold]
+set ctrl_hold [output_net $cell u_regs.ctrl_hold_read]
 
 set cell [new_cell eco_rdata_hold sg13g2_or2_1 $beside]
 connect $cell A $readback_bit
 connect $cell B $ctrl_hold
-connect [instance $beside] D [output_net $cell eco_rdata_hold]
+connect [instance $beside] D [output_net $cell u_regs.rdata_hold]
 
 # ----------------------------------------------------------------------------
 # Hold marks
@@ -270,40 +270,40 @@ set cell [new_cell eco_held_int sg13g2_a21o_1 $beside]
 connect $cell A1 $q(u_sequencer.held_int)
 connect $cell A2 $start_n
 connect $cell B1 $hold
-connect $flops(u_sequencer.held_int) D [output_net $cell eco_held_int]
+connect $flops(u_sequencer.held_int) D [output_net $cell u_sequencer.held_int_next]
 
 set cell [new_cell eco_end_load sg13g2_nor2_1 $beside]
 connect $cell A [lindex $end_terms 0]
 connect $cell B [lindex $end_terms 1]
-set end_load [output_net $cell eco_end_load]
+set end_load [output_net $cell u_sequencer.stamp_end_load]
 
 set cell [new_cell eco_held_end_select sg13g2_mux2_1 $beside]
 connect $cell A0 $q(u_sequencer.held_end)
 connect $cell A1 $q(u_sequencer.held_int)
 connect $cell S $end_load
-set end_select [output_net $cell eco_held_end_select]
+set end_select [output_net $cell u_sequencer.held_end_select]
 
 set cell [new_cell eco_held_end sg13g2_or2_1 $beside]
 connect $cell A $end_select
 connect $cell B $hold
-connect $flops(u_sequencer.held_end) D [output_net $cell eco_held_end]
+connect $flops(u_sequencer.held_end) D [output_net $cell u_sequencer.held_end_next]
 
 # The hand-over comes from the refcov at the band's centre, so it is
 # buffered at its register.
 set cell [new_cell eco_handover $eco_long_buffer {u_refcov.handover$_DFF_PP0_}]
 connect $cell A $handover
-set handover_far [output_net $cell eco_handover]
+set handover_far [output_net $cell u_sequencer.handover]
 
 set cell [new_cell eco_held_solver_select sg13g2_mux2_1 $beside]
 connect $cell A0 $q(u_sequencer.held_solver)
 connect $cell A1 $q(u_sequencer.held_end)
 connect $cell S $handover_far
-set solver_select [output_net $cell eco_held_solver_select]
+set solver_select [output_net $cell u_sequencer.held_solver_select]
 
 set cell [new_cell eco_held_solver sg13g2_or2_1 $beside]
 connect $cell A $solver_select
 connect $cell B $hold
-connect $flops(u_sequencer.held_solver) D [output_net $cell eco_held_solver]
+connect $flops(u_sequencer.held_solver) D [output_net $cell u_sequencer.held_solver_next]
 
 # ----------------------------------------------------------------------------
 # Broadcast gate
@@ -311,18 +311,18 @@ connect $flops(u_sequencer.held_solver) D [output_net $cell eco_held_solver]
 set cell [new_cell eco_decision sg13g2_nor2_1 $beside]
 connect $cell A $q(u_sequencer.held_solver)
 connect $cell B $hold
-set decision [output_net $cell eco_decision]
+set decision [output_net $cell u_sequencer.decision]
 
 set cell [new_cell eco_first_beat sg13g2_nor2b_1 $beside]
 connect $cell A $valid_last
 connect $cell B_N $raw_valid
-set first_beat [output_net $cell eco_first_beat]
+set first_beat [output_net $cell u_sequencer.bcast_first]
 
 set cell [new_cell eco_deliver sg13g2_mux2_1 $beside]
 connect $cell A0 $q(u_sequencer.deliver_kept)
 connect $cell A1 $decision
 connect $cell S $first_beat
-set deliver [output_net $cell eco_deliver]
+set deliver [output_net $cell u_sequencer.deliver]
 connect $flops(u_sequencer.deliver_kept) D $deliver
 
 # The broadcast's loads move to the gated valid, except the previous-valid
@@ -349,13 +349,13 @@ puts "ECO: [llength $gated_loads] loads move to the gated valid: [lmap iterm $ga
 set cell [new_cell eco_bcast_valid sg13g2_and2_2 $beside]
 connect $cell A $raw_valid
 connect $cell B $deliver
-set bcast_valid [output_net $cell eco_bcast_valid]
+set bcast_valid [output_net $cell bcast_valid]
 foreach iterm $gated_loads { connect [$iterm getInst] [[$iterm getMTerm] getName] $bcast_valid }
 
 set cell [new_cell eco_bcast_valid_n sg13g2_nand2_1 $beside]
 connect $cell A $raw_valid
 connect $cell B $deliver
-connect [$former_input getInst] [[$former_input getMTerm] getName] [output_net $cell eco_bcast_valid_n]
+connect [$former_input getInst] [[$former_input getMTerm] getName] [output_net $cell u_sequencer.bcast_valid_n]
 
 # ----------------------------------------------------------------------------
 # Scan chains
