@@ -493,14 +493,23 @@ set top_layer    [lindex [split $signal_layers -] 1]
 detailed_route -output_drc $stage_dir/eco_route_drc.rpt \
     -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
 
+proc route_violations {report} {
+    set file [open $report r]
+    set count [regexp -all {violation type:} [read $file]]
+    close $file
+    return $count
+}
+if {[route_violations $stage_dir/eco_route_drc.rpt] > 0} { error "detailed routing left violations" }
+
 set antenna_nets [check_antennas -report_file $stage_dir/eco_antenna_before.rpt]
 if {$antenna_nets > 0} {
     repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin
     global_connect
     detailed_route -output_drc $stage_dir/eco_antenna_drc.rpt \
         -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+    if {[route_violations $stage_dir/eco_antenna_drc.rpt] > 0} { error "routing after the antenna repair left violations" }
 }
-check_antennas -report_file $stage_dir/eco_antenna.rpt
+if {[check_antennas -report_file $stage_dir/eco_antenna.rpt] > 0} { error "antenna violations are left" }
 
 # ----------------------------------------------------------------------------
 # Fill, database and extraction
@@ -520,3 +529,5 @@ puts $report "# nets touched"
 foreach net $touched { puts $report [$net getName] }
 puts $report "# fill cells taken out: $fill_removed"
 close $report
+
+if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} { error "the ECO leaves negative slack" }

@@ -26,8 +26,9 @@ SECTIONS = {"top-pins": "Pins", "partition-pins": "Pins", "top-straps": "Power",
             "srams": "Memories"}
 # Top levels and the part of the notes that holds their tables: the four-lane
 # tables stand in the numbered sections themselves, those of a derivative in
-# the subsections of its own section.
-PARTS = {"vsetin_rfi": None, "vsetin_rfi_l2": "Two-lane derivative"}
+# the subsections of its own section. The weight hold ECO moves no pin, so
+# it is held to the four-lane tables.
+PARTS = {"vsetin_rfi": None, "vsetin_rfi_eco": None, "vsetin_rfi_l2": "Two-lane derivative"}
 
 failures = []
 
