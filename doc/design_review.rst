@@ -281,3 +281,51 @@ D8   met: ``make LANES=2 handoff`` writes the two-lane set with its own
 D9   met: CI runs the two-lane bench as one step, which took 66 s; CI
      passed 13 of 13 steps in about 8 minutes (runs/derivative_l2)
 ==== ==================================================================
+
+6 Review of the weight hold ECO
+===============================
+
+The plan of the weight hold (vsetin-rfi block specification, sections 4.4
+and 10) was reviewed in one round against the statement of work and the
+released design, looking for faults in normal operation, at limits and mode
+changes, and against the budgets. The findings are listed below.
+
+==== ======== ============================================ ============================================ ==================================
+id   severity failing case                                 fix                                          covered by
+==== ======== ============================================ ============================================ ==================================
+E1   serious  At INT_FRAMES = 1 a channel's update ends    The rule is stated from the broadcast side.  bench run ``hold``: HOLD written
+              about 134 to 154 cycles after its            Weights are frozen from the first dropped    at each cycle offset around a
+              broadcast's first beat. A HOLD written one   broadcast, and an update delivered earlier   decision cycle and through the
+              cycle after that beat lets all eight beats   completes within a bound that the interface  update after it, with exact
+              through, and the channel's weights and valid specification gives (160 cycles after the    outputs and readback after the
+              bit change up to about 134 cycles later,     decision cycle). The model completes it.     bound
+              long after PREADY. "While HOLD is set no
+              weights change" is false for about half of
+              all HOLD writes, and a model written from it
+              disagrees with the RTL.
+E2   serious  At INT_FRAMES = 1023, HOLD set at frame 100  A broadcast is delivered only if HOLD was     bench run ``hold``: HOLD set and
+              and cleared at frame 900 delivers every      clear from the first beat of the integration cleared within integrations at
+              channel's solve at the end of that           that its solve comes from until the          INT_FRAMES above 1, with channel
+              integration, so for the next 131 ms the      broadcast's decision cycle. The mark is      63's broadcast across the
+              weights come from R and C of which 800 of    carried with each solve from its channel's   integration boundary, exact
+              1023 frames were taken while held. Channel   last beat, as the update stamps are.         outputs and readback
+              63's broadcast leaves about 200 cycles into
+              the next integration, so releasing at an
+              integration's start is not enough either.
+E3   minor    The core register changes a cycle after the  The interface specification gives a window   bench run ``hold``: CTRL writes
+              request is seen, but PREADY follows only     of 8 clk cycles before the PREADY edge where swept across the window at several
+              after the acknowledge crosses back, 5 to 8   the order is free. Decision cycles at or     clk to pclk phases, either outcome
+              core cycles later by the clock phase. A      after that edge see the new value, earlier   accepted inside it and only the
+              broadcast whose first beat falls in that     ones the old, and the testbench accepts      stated one outside
+              window is held or delivered by phase, so no  either outcome inside it.
+              fixed cycle count from the write's
+              completion exists.
+==== ======== ============================================ ============================================ ==================================
+
+The review found the rest of the plan sound. Gating the solver's valid
+alone blocks the whole broadcast, since the partitions' copies of data,
+channel and status load only with it. The failed-solve and solver-busy
+paths stay ungated, so SOLVE_FAIL, SOLVE_MISS, INTEGRATIONS and STATUS count
+as stated, and a dropped channel gives no WEIGHT_SAT and no update. The
+estimate of a few registers and a few tens of nets lies well within the
+ECO's goals, and the partition's files and GDS are unchanged.

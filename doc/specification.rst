@@ -473,6 +473,36 @@ update therefore ends about 326 cycles after the channel's last integrated
 sample at both lane counts, as the workload run of release 1.1 measured at
 four lanes.
 
+CTRL.HOLD (vsetin-rfi interface specification, section 2.1) keeps every
+partition's weights while a station is calibrated. The sequencer marks an
+integration as held once HOLD is seen set in any cycle from its first beat
+on. The mark is taken with each channel at its last beat of the
+integration, passed to the solver with the channel at the hand-over and
+held until the broadcast, as the update's time stamps are, and a HOLD seen
+set at any time in between also marks it. At the broadcast's first beat the
+sequencer delivers the broadcast only if the mark is clear and HOLD is
+clear, and keeps that decision for the broadcast's eight beats. A dropped
+broadcast loads none of the partitions' broadcast registers, so no weight
+and no weight-valid bit changes, and the weight former sees no broadcast.
+
+The other units work as without the hold. The counters behave as follows
+for a dropped broadcast:
+
+* SOLVE_FAIL counts a failed solve, since the solver raises its failure
+  ahead of the gate.
+* SOLVE_MISS and INTEGRATIONS count in the refcov and the sequencer, which
+  the gate does not reach.
+* STATUS.SOLVER_BUSY takes the solver's own valid and stays set until the
+  dropped broadcast ends.
+* WEIGHT_SAT does not count, because no weights are formed.
+* UPDATE_MAX takes no figure, because the update's stamp is loaded only by a
+  delivered broadcast and no weight write ends it.
+
+Outputs are formed with the weights that the partitions hold, and BYPASS
+and weight readback work as without the hold. The hold exists only in the
+four-lane block of release 1.3 (section 10). Release 1.2 and the two-lane
+derivative do not have it, and their CTRL bit 2 reads as zero.
+
 5 Memories
 ==========
 
@@ -878,3 +908,38 @@ The derivative changed RTL files that the four-lane block shares
 synthesize equal to those of release 1.1, but sign-off compares each level's
 RTL with the run that it names, so both four-lane levels were laid out and
 signed off again with the derivative in release 1.2 (design review D4).
+
+10 Weight hold ECO
+==================
+
+Release 1.3 adds CTRL.HOLD (section 4.4) to the four-lane block as a
+functional ECO on release 1.2's routed top. The partition is unchanged, and
+its files, netlist, layout and sign-off are those of release 1.2. The
+top's RTL change is confined to ``rfi_apb_regs`` (the bit, its reset and its
+read-back), ``rfi_sequencer`` (four registers for the hold marks and the
+decision, and the gate on the solver's valid) and the wiring in
+``vsetin_rfi``. Release 1.2's RTL, testbench, model and cases are kept as
+they are, and the ECO's changes to them are patches in eco/, which make
+applies to a copy of the sources in build/vsetin_rfi_eco/src.
+
+The ECO level is listed below.
+
+============== ===== ========== =========================== =========================== ==============================
+level          lanes top module design description          configuration               limits
+============== ===== ========== =========================== =========================== ==============================
+vsetin_rfi_eco 4     vsetin_rfi designs/vsetin_rfi_eco.json signoff/vsetin_rfi-eco.toml signoff/vsetin_rfi.limits.toml
+============== ===== ========== =========================== =========================== ==============================
+
+The layout stage (flow/eco.tcl) starts from release 1.2's routed top
+database. It finds the nets that the change joins by query, adds the five
+new registers as scan flip-flops and the gates that the resynthesis of the
+patched RTL shows, and places every new cell on free sites in the rows
+beside the registers and the sequencer at the west end of the south band.
+No released cell moves. The new registers take the nearest clock, reset and
+scan enable leaves that stay within the fanout limit, and they join two of
+the top's clk chains behind registers of their own clock. The touched nets
+are routed incrementally, and the database is then filled, extracted and
+written as the flow writes it. The ECO's configuration adds a [frozen]
+table against release 1.2's routed top and goals of at most 100 cells added,
+none moved and at most 400 nets routed again.
+
