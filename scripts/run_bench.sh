@@ -7,6 +7,10 @@
 # LANES=2 builds the two-lane derivative and runs it on its own cases, and
 # NETLIST=FILE runs a synthesized netlist of that kit in place of the RTL.
 # BENCH_WORK=DIR puts the build folders under DIR instead of build/bench.
+# ECO=1 runs the weight hold ECO (release 1.3): the design, testbench and
+# cases patched by eco/ into build/vsetin_rfi_eco/src (make eco-src), from
+# designs/vsetin_rfi_eco.json or its sky130 twin, with that description's
+# own run list, in the folder eco_KIT (four lanes only).
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -14,6 +18,7 @@ cd "$root"
 
 kit=${KIT:-ihp}
 lanes=${LANES:-4}
+eco=${ECO:-}
 threads=${THREADS:-4}
 period_ns=${PERIOD_NS:-7.843}
 
@@ -26,6 +31,10 @@ case $lanes in
      cases=(+cases=tests/cases/lanes2) ;;
   *) echo "unknown lane count $lanes"; exit 2 ;;
 esac
+if [[ -n $eco ]]; then
+  [[ $lanes == 4 ]] || { echo "the ECO is built at four lanes only"; exit 2; }
+  work=$bench_work/eco_$kit
+fi
 mkdir -p "$work/logs"
 
 # Runs, as sign-off passes them
@@ -51,6 +60,18 @@ case $kit:$lanes in
   ihp:2)    description=designs/vsetin_rfi_l2.json ;;
   sky130:2) description=designs/vsetin_rfi_l2_sky130.json ;;
 esac
+# The ECO's own description, sources and run list, as sign-off takes them
+source_root=.
+if [[ -n $eco ]]; then
+  case $kit in
+    ihp)    description=designs/vsetin_rfi_eco.json ;;
+    sky130) description=designs/vsetin_rfi_eco_sky130.json ;;
+  esac
+  source_root=build/vsetin_rfi_eco/src
+  [[ -d $source_root/tb ]] || { echo "no $source_root: run make eco-src first"; exit 1; }
+  mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$description")
+  (( ${#runs[@]} )) || { echo "no runs in $description"; exit 1; }
+fi
 pdk=${PDK_ROOT:-/opt/pdk}
 case $kit in
   ihp)
@@ -69,26 +90,26 @@ esac
 
 mapfile -t design < <(python3 flow/design_files.py "$description")
 (( ${#design[@]} )) || { echo "no sources in $description"; exit 1; }
-bench=(tb/rfi_tb_pkg.sv tb/rfi_tb_beat_monitor.sv tb/vsetin_rfi_tb.sv)
+bench=("$source_root"/tb/rfi_tb_pkg.sv "$source_root"/tb/rfi_tb_beat_monitor.sv "$source_root"/tb/vsetin_rfi_tb.sv)
 
 # A synthesized netlist of the kit in place of the RTL, behind the lane
 # package. The weight cache probe of the start gap run reads RTL registers,
 # so it is built for the RTL only.
 probe=1
 if [[ -n ${NETLIST:-} ]]; then
-  design=("${design[0]}" rtl/rfi_pkg.sv "$NETLIST")
+  design=("${design[0]}" "$source_root"/rtl/rfi_pkg.sv "$NETLIST")
   probe=0
   work=$work-netlist
   # Flop models with nonblocking updates, in place of the kit's primitives
   if [[ $kit == sky130 ]]; then
     flops=(dfxtp_1 dfxtp_2 dfxtp_4 dfrtp_1 dfrtp_2 dfrtp_4 dfstp_1 dfstp_2 edfxtp_1)
     for cell in "${flops[@]}"; do defines+=("-DSKY130_FD_SC_HD__${cell^^}_V"); done
-    models+=(tb/sky130_fd_sc_hd_flops.v)
+    models+=("$source_root"/tb/sky130_fd_sc_hd_flops.v)
   fi
   mkdir -p "$work/logs"
 fi
 if (( probe )); then
-  bench+=(tb/rfi_tb_cache_probe.sv)
+  bench+=("$source_root"/tb/rfi_tb_cache_probe.sv)
   defines+=(-DRFI_TB_CACHE_PROBE)
 fi
 
@@ -123,7 +144,7 @@ for run in "${runs[@]}"; do
   if (( ${#selected[@]} )) && ! printf '%s\n' "${selected[@]}" | grep -qx -e "$name" -e "${test#test=}"; then
     continue
   fi
-  log=$work/logs/$name.log
+  log=$work/logs/${name//\//_}.log
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
   "$binary" $run "${cases[@]}" "+period_ns=$period_ns" > "$log" 2>&1
