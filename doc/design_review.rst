@@ -329,3 +329,24 @@ paths stay ungated, so SOLVE_FAIL, SOLVE_MISS, INTEGRATIONS and STATUS count
 as stated, and a dropped channel gives no WEIGHT_SAT and no update. The
 estimate of a few registers and a few tens of nets lies well within the
 ECO's goals, and the partition's files and GDS are unchanged.
+
+The covers were run for release 1.3 (runs/release_1_3), with the results
+below.
+
+==== ==================================================================
+id   result
+==== ==================================================================
+E1   met: the hold run writes HOLD with its PREADY edge at every whole
+     cycle from 2 before to 10 after a decision cycle and through the
+     160 cycles of the update after it, reads the weights back after the
+     bound, and passes with the IHP and the sky130 models
+E2   met: in the hold run, integration B is held from its first frame to
+     its second and all of it is dropped, channel 63 too, whose
+     broadcast is decided after C began, and C, the first integration
+     to start after the clear, is delivered, with every output beat and
+     the weights compared
+E3   met: the hold run reaches both outcomes and the window for writes
+     that set and clear HOLD, at clk to pclk phases with PREADY edges in
+     three quarters of a clk cycle, and accepts either outcome only
+     inside the window
+==== ==================================================================

@@ -1,12 +1,47 @@
 .. ============================================================================
-.. release_notes.rst : vsetin-rfi releases 1.0 to 1.2
+.. release_notes.rst : vsetin-rfi releases 1.0 to 1.3
 .. ============================================================================
 
 =========================
 vsetin-rfi release notes
 =========================
 
-1 Release 1.2
+1 Release 1.3
+=============
+
+Release 1.3 adds the weight hold, CTRL.HOLD (vsetin-rfi interface
+specification, section 2.1), to the four-lane block as a functional ECO on
+release 1.2's routed top. Its hand-off set is release 1.2's partition,
+file for file, with the top after the ECO (vsetin_rfi-eco). The two-lane
+derivative stays at release 1.2, without the hold. Run 34 built every
+level from one clean checkout and signed off all five configurations
+(runs/release_1_3).
+
+1.1 Changes
+-----------
+
+* Function: CTRL bit 2, HOLD, keeps every partition's weights. A
+  broadcast is delivered only if HOLD was clear from its integration's
+  first beat to its decision cycle, and is otherwise dropped whole. The
+  counters of a dropped broadcast are those of the interface
+  specification, section 2.1.
+* RTL, testbench, model and cases: release 1.2's stay as they are, and the
+  changes are patches in eco/, which make applies to a copy of the
+  sources. The testbench gains the hold run, and the restart and toggle
+  cases share one run, so the ECO keeps twelve.
+* Layout: flow/eco.tcl adds five scan flip-flops and sixteen gates to
+  release 1.2's routed top, moves no released cell, routes the touched nets
+  incrementally and writes the database, GDS and views as the flow does.
+  The new flip-flops join scan chain 0, which grows from 3,358 to 3,363
+  flops.
+* Sign-off: the ECO has its own configuration, signoff/vsetin_rfi-eco.toml,
+  with the locked top limits, a [frozen] table against release 1.2's
+  routed top and goals of at most 100 cells added, none moved and at most
+  400 nets routed again.
+* Integration: no pin, outline or abstract changed. The top's timing views
+  keep their pins and arcs (integration notes, section 9).
+
+2 Release 1.2
 =============
 
 Release 1.2 signs off both lane counts from commit 13dcd83: the four-lane
@@ -16,7 +51,7 @@ Run 33 built all four from a clean checkout and an empty build folder
 (runs/release_1_2). The RTL is that of commit b7ea850, unchanged since the
 derivative's freeze.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 * Antenna: every partition input gets a diode beside its pin before
@@ -44,7 +79,7 @@ derivative's freeze.
   layers, and the top's pins moved along their edges (integration notes,
   sections 1 and 4).
 
-1.2 Sign-off
+2.2 Sign-off
 ------------
 
 Run 33 built commit 13dcd83 from a clean checkout and an empty build
@@ -60,7 +95,7 @@ corners with the check against the neighbours, the hand-off read-back
 failed on the top's pin positions, which follow the port registers and
 moved by up to 171 um, and passed once the notes held run 33's tables.
 
-1.3 Before and after
+2.3 Before and after
 --------------------
 
 The figures of run 33 are compared with run 32 (four lanes, release 1.1)
@@ -86,7 +121,7 @@ Slacks, skew and insertion are in ns. Overflow is gcell edges over
 capacity at the top after repair; both partitions end without overflow in
 run 33.
 
-1.4 Not run or open
+2.4 Not run or open
 -------------------
 
 * The four-lane top ends global routing with one track over on one edge
@@ -105,7 +140,7 @@ run 33.
 * The project's gate-level benches under tests/gate were not repeated with
   the new tests; sign-off's gate simulation ran them and passed.
 
-2 Release 1.1
+3 Release 1.1
 =============
 
 Release 1.1 is a new full layout of both levels from commit c461b65, signed
@@ -115,7 +150,7 @@ draws nothing past either outline, so the supply ECO stage of 1.0.1 is no
 longer part of the flow. Release 1.0.1 rebuilds from commit a2e7c0a and
 release 1.0 from commit ee22f64.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 * RTL: clock gates on the top's filterbank port register and partition
@@ -140,7 +175,7 @@ release 1.0 from commit ee22f64.
   y = 2158 um of release 1.0.1 is gone; 54 straps of each net remain, all
   from edge to edge.
 
-2.2 Sign-off
+3.2 Sign-off
 ------------
 
 Run 32 built commit c461b65 from a clean checkout and an empty build
@@ -157,7 +192,7 @@ the reset ports' paths under set_max_delay, which sign-off counts; with
 that fixed it passed on the same hand-off set (runs/area_power,
 section 4).
 
-2.3 Before and after
+3.3 Before and after
 --------------------
 
 The figures of release 1.0.1 (run 30) and release 1.1 (run 32) are listed
@@ -188,7 +223,7 @@ since hold is now repaired to 0.05 ns instead of 0.2 ns. runs/area_power,
 section 4, has every figure of both runs as ``scripts/compare_runs.py``
 writes them.
 
-2.4 Not run or open
+3.4 Not run or open
 -------------------
 
 * Placed cells 196,405 against the target of 180,000, and 45,263 cells
@@ -223,7 +258,7 @@ writes them.
   overhang, the four-state simulation, the top's global routing overflow,
   the mutants and the equivalence figures, which are given above.
 
-3 Release 1.0.1
+4 Release 1.0.1
 ===============
 
 Release 1.0.1 is a metal-only ECO of release 1.0 that brings the supply
@@ -234,7 +269,7 @@ that reached neither side edge, so the block could not be abutted to a
 neighbour or placed against the chip's core edge, and the chip grid could
 not feed that strap. runs/eco_supply gives the cause and the ECO.
 
-3.1 Changes
+4.1 Changes
 -----------
 
 * ``flow/eco_supply.tcl`` starts from each level's routed database of
@@ -265,7 +300,7 @@ it, which change no layout. Release 1.0 is rebuilt from commit ee22f64
 ``make route`` at release 1.0.1 rebuilds them byte for byte in
 ``build/LEVEL/layout/``.
 
-3.2 Sign-off
+4.2 Sign-off
 ------------
 
 The verdicts of the sign-off command in run 30 are listed below. The
@@ -298,7 +333,7 @@ metal-only against release 1.0         PASS     both levels; 12 and 8 nets with 
 outline                                PASS     nothing above Metal1 past either outline
 ====================================== ======== ==============================================
 
-3.3 Before and after
+4.3 Before and after
 --------------------
 
 The figures of release 1.0 (run 29) and release 1.0.1 (run 30) are listed
@@ -328,7 +363,7 @@ and in 1.0.1 nothing above Metal1 does. runs/eco_supply, section 5, has
 the tables of both levels as ``scripts/compare_runs.py`` writes them and
 the extents layer by layer.
 
-3.4 Not run or open
+4.4 Not run or open
 -------------------
 
 * The Metal1 rails and the cells of the outermost rows reach 0.22 um past
@@ -347,10 +382,10 @@ the extents layer by layer.
   overhang and the four-state simulation, which ran on the netlists of
   release 1.0.1.
 
-4 Release 1.0
+5 Release 1.0
 =============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.0 of vsetin-rfi holds the layouts of commit 55ed0a0 of this
@@ -370,7 +405,7 @@ with ``signoff run --release`` at each level on the same build. The
 hand-off read-back was run again at commit 648db07, which changed only the
 hand-off rules.
 
-4.2 Sign-off
+5.2 Sign-off
 ------------
 
 The verdicts of the sign-off command in run 29 are listed below.
@@ -397,7 +432,7 @@ hand-off read-back                     PASS     114 figures within 0.5 ps
 integration tables                     PASS     pins, straps and SRAM ties
 ====================================== ======== =========================================
 
-4.3 Figures against the targets
+5.3 Figures against the targets
 -------------------------------
 
 The figures of the release against the specification's targets are
@@ -420,7 +455,7 @@ SRAMs                               13                 13
 DRC, LVS, router violations         none               none
 =================================== ================== ==============================
 
-4.4 Changes since the last signed-off layout
+5.4 Changes since the last signed-off layout
 --------------------------------------------
 
 The last layouts signed off before this release were those of commit
@@ -441,7 +476,7 @@ runs/integration_closure and are listed below.
 * The hand-off folder, stand-alone SDC files per mode and corner, and the
   integration notes' pin, strap and SRAM tables.
 
-4.5 Open items and weaknesses
+5.5 Open items and weaknesses
 -----------------------------
 
 Nothing stands in signoff/pending. The items below were not run, are
