@@ -266,7 +266,8 @@ handoff-check: handoff
 	@mkdir -p $(CHECKS)/handoff; status=0; \
 	$(foreach l,$(HANDOFF_LEVELS),( cd $(HANDOFF)/$(l) && sha256sum --quiet -c manifest.txt ) || { echo "FAIL  $(l) manifest"; status=1; }; \
 	$(if $(HANDOFF_RELEASED_$(l)),if [ -s $(HANDOFF_RELEASED_$(l)) ] && [ -s $(HANDOFF)/$(l)/manifest.txt ] && \
-	  diff <(grep -v '^#' $(HANDOFF_RELEASED_$(l)) | sort) <(grep -v '^#' $(HANDOFF)/$(l)/manifest.txt | sort); \
+	  diff <(grep -v '^#' $(HANDOFF_RELEASED_$(l)) | sort) \
+	       <(scripts/view_digests.sh $(HANDOFF)/$(l) $$(grep -v '^#' $(HANDOFF_RELEASED_$(l)) | awk '{print $$2}') | sort); \
 	then echo "PASS  $(l) views equal those listed in $(HANDOFF_RELEASED_$(l))"; \
 	else echo "FAIL  $(l) views differ from those listed in $(HANDOFF_RELEASED_$(l))"; status=1; fi; ) \
 	for run in $(HANDOFF_RUNS); do \
