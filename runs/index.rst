@@ -56,6 +56,7 @@ release_1_2 (run 33, partition)       sign-off     +0.648   0       +0.078   0  
 release_1_2 (run 33, top, PASS)       sign-off     +0.654   0       +0.057   1          0       6.993 mm2 die
 release_1_2 (run 33, partition_l2)    sign-off     +0.514   0       +0.090   0          0       1.234 mm2 die
 release_1_2 (run 33, top_l2, PASS)    sign-off     +0.715   0       +0.069   0          0       6.474 mm2 die
+release_1_3 (run 34, ECO top, PASS)   sign-off     +0.654   0       +0.057   1          0       6.993 mm2 die
 ===================================== ============ ======== ======= ======== ========== ======= ==============
 
 The layout pictures beside this file (vsetin_rfi_layout.png,

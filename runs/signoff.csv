@@ -54,6 +54,25 @@ vsetin_rfi,setup_slack_ns,0.653989
 vsetin_rfi,synth_cells,25789
 vsetin_rfi,timed_endpoints,24503
 vsetin_rfi,wire_length_um,2.53709e+06
+vsetin_rfi-eco,bench_cycles,49186
+vsetin_rfi-eco,bench_latency_cycles,13
+vsetin_rfi-eco,bench_sample_interval_cycles,4
+vsetin_rfi-eco,bench_stream_end_ns,386968
+vsetin_rfi-eco,bench_stream_start_ns,1153
+vsetin_rfi-eco,bench_weight_update_cycles,326
+vsetin_rfi-eco,cell_area_um2,616832
+vsetin_rfi-eco,core_area_um2,6.96643e+06
+vsetin_rfi-eco,die_area_um2,6.99294e+06
+vsetin_rfi-eco,excepted_endpoints,1036
+vsetin_rfi-eco,exceptions,13
+vsetin_rfi-eco,hold_slack_ns,0.057378
+vsetin_rfi-eco,max_delays_ns,13
+vsetin_rfi-eco,period_ns,7.843
+vsetin_rfi-eco,power_mw,185.904
+vsetin_rfi-eco,setup_slack_ns,0.65399
+vsetin_rfi-eco,synth_cells,25849
+vsetin_rfi-eco,timed_endpoints,24528
+vsetin_rfi-eco,wire_length_um,2.53965e+06
 vsetin_rfi_l2,bench_cycles,98338
 vsetin_rfi_l2,bench_latency_cycles,17
 vsetin_rfi_l2,bench_sample_interval_cycles,8
