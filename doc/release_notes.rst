@@ -41,6 +41,53 @@ level from one clean checkout and signed off all five configurations
 * Integration: no pin, outline or abstract changed. The top's timing views
   keep their pins and arcs (integration notes, section 9).
 
+1.2 Sign-off
+------------
+
+Run 34 built commit c6235b0 from a clean checkout and an empty build
+folder with ``make THREADS=8 signoff`` and ``make LANES=2 THREADS=8
+signoff`` side by side, then ran ``signoff run --release`` on all five
+configurations: rfi_partition, vsetin_rfi, vsetin_rfi-eco, rfi_partition_l2
+and vsetin_rfi_l2. Every one gave SIGNOFF PASS in its recording run and
+again in its release run (32 checks for the ECO's release run). Release
+1.2's four levels came out with the figures of run 33, and the partition's
+hand-off equals release 1.2's. The own checks passed at both lane counts
+and on the ECO layout. The four-lane hand-off check first failed on the
+partition's SPEF, which carries the time of its extraction, and passed
+once it compared SPEF files without that line (runs/release_1_3,
+section 1).
+
+1.3 Before and after
+--------------------
+
+The ECO top is compared with release 1.2's top below. runs/release_1_3 has
+every figure.
+
+================================= ================== ==================
+figure                            release 1.2 top    ECO top (run 34)
+================================= ================== ==================
+setup, slow, sign-off             +0.654             +0.654
+hold, fast, sign-off              +0.057             +0.057
+flat hold, fast                   +0.057             +0.043
+clock insertion and skew, flat    5.014, 0.783 ns    5.014, 0.783 ns
+power at the workload             185.88 mW          185.90 mW
+static IR drop, top               0.448%             0.448%
+placed cells, all levels          194,749            194,770
+cells added, moved, nets rerouted                    21, 0, 55
+================================= ================== ==================
+
+1.4 Not run or open
+-------------------
+
+* ``area_recovery``: 194,770 placed cells against at most 180,000.
+* ``groute_overflow``: release 1.2's one edge atop the band stays, within
+  the four-lane top's limit of one.
+* The patched testbench was not run in the four-state simulator.
+* Three hand-drawn mutants of the new logic survive, each with a reason
+  why no output can show it (runs/release_1_3, section 8). Sign-off drew
+  none in the new logic.
+* Flat hold at the fast corner is read at a new register, +0.043 ns.
+
 2 Release 1.2
 =============
 
