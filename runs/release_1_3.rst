@@ -289,7 +289,9 @@ them:
 95a7983 with an empty HOME, while run 34's release runs shared the
 machine. The ECO steps took 365 s (lock, design, bench and mutants), 24 s
 (the ECO stage on the routed top that the run built) and 7 s (equivalence
-of the ECO netlist with the patched RTL).
+of the ECO netlist with the patched RTL). On commit 9cc513f, with the
+records of this release, ``.ci/run`` passed 16 of 16 steps in 7 min 19 s
+on a fresh clone with an empty HOME and the machine otherwise idle.
 
 10 Not run or open
 ==================
