@@ -303,7 +303,7 @@ E1   serious  At INT_FRAMES = 1 a channel's update ends    The rule is stated fr
               weights change" is false for about half of
               all HOLD writes, and a model written from it
               disagrees with the RTL.
-E2   serious  At INT_FRAMES = 1023, HOLD set at frame 100  A broadcast is delivered only if HOLD was     bench run ``hold``: HOLD set and
+E2   serious  At INT_FRAMES = 1023, HOLD set at frame 100  A broadcast is delivered only if HOLD was    bench run ``hold``: HOLD set and
               and cleared at frame 900 delivers every      clear from the first beat of the integration cleared within integrations at
               channel's solve at the end of that           that its solve comes from until the          INT_FRAMES above 1, with channel
               integration, so for the next 131 ms the      broadcast's decision cycle. The mark is      63's broadcast across the
