@@ -9,7 +9,9 @@
 # builds the two-lane derivative and runs it on tests/cases/lanes2, and
 # FOURSTATE_WORK=DIR puts the folder of each kit and lane count under DIR
 # instead of build/bench/fourstate. THREADS=N caps the simulator's threads
-# and build threads at N.
+# and build threads at N. ECO=1 runs the weight hold ECO at four lanes: the
+# design, testbench and cases of build/vsetin_rfi_eco/src (make eco-src),
+# with the run list of its design description.
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -28,6 +30,11 @@ case $lanes in
      cases=(+cases=tests/cases/lanes2) ;;
   *) echo "unknown lane count $lanes"; exit 2 ;;
 esac
+eco=${ECO:-}
+if [[ -n $eco ]]; then
+  [[ $lanes == 4 ]] || { echo "the ECO is built at four lanes only"; exit 2; }
+  work=$base/eco_$kit
+fi
 mkdir -p "$work/logs"
 
 runs=(
@@ -54,6 +61,17 @@ case $kit:$lanes in
   sky130:2) description=designs/vsetin_rfi_l2_sky130.json ;;
   *) echo "unknown kit $kit"; exit 2 ;;
 esac
+source_root=.
+if [[ -n $eco ]]; then
+  case $kit in
+    ihp)    description=designs/vsetin_rfi_eco.json ;;
+    sky130) description=designs/vsetin_rfi_eco_sky130.json ;;
+  esac
+  source_root=build/vsetin_rfi_eco/src
+  [[ -d $source_root/tb ]] || { echo "no $source_root: run make eco-src first"; exit 1; }
+  mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$description")
+  (( ${#runs[@]} )) || { echo "no runs in $description"; exit 1; }
+fi
 pdk=${PDK_ROOT:-/opt/pdk}
 case $kit in
   ihp)
@@ -74,7 +92,7 @@ esac
 {
   printf '%s\n' "${models[@]}"
   python3 flow/design_files.py "$description"
-  printf '%s\n' tb/rfi_tb_pkg.sv tb/rfi_tb_beat_monitor.sv tb/vsetin_rfi_tb.sv
+  printf "$source_root/%s\n" tb/rfi_tb_pkg.sv tb/rfi_tb_beat_monitor.sv tb/vsetin_rfi_tb.sv
 } > "$work/files.f"
 
 # One simulation, judged by its exit code and its last line
@@ -106,7 +124,8 @@ simulate() {
 selected=("$@")
 printf '%-40s %-7s %8s  %s\n' run start seconds verdict
 for run in "${runs[@]}"; do
-  name=$(echo "${run//+/}" | tr ' ' ',')
+  # The case folder is left out of the run's name, which names its log
+  name=$(echo "${run//+/}" | sed 's/ *cases=[^ ]*//' | tr ' ' ',')
   test=${name%%,*}
   if (( ${#selected[@]} )) && ! printf '%s\n' "${selected[@]}" | grep -qx -e "$name" -e "${test#test=}"; then
     continue
