@@ -82,7 +82,6 @@ cells added, moved, nets rerouted                    21, 0, 55
 * ``area_recovery``: 194,770 placed cells against at most 180,000.
 * ``groute_overflow``: release 1.2's one edge atop the band stays, within
   the four-lane top's limit of one.
-* The patched testbench was not run in the four-state simulator.
 * Three hand-drawn mutants of the new logic survive, each with a reason
   why no output can show it (runs/release_1_3, section 8). Sign-off drew
   none in the new logic.

@@ -262,7 +262,9 @@ run 33.
 ===================
 
 The patched testbench's twelve runs pass with the IHP and the sky130
-models (19.9 s and 23.2 s in Verilator, scripts/run_bench.sh ECO=1), and
+models (19.9 s and 23.2 s in Verilator, scripts/run_bench.sh ECO=1) and in
+the four-state simulator (all 16 runs of the four-state script, the reset
+runs also from random two-state starts, with both kits' models), and
 sign-off's bench, gate simulation (24 of 24, on the resynthesis and the
 ECO netlist from three random starts and all ones) and coverage (99.84%
 of lines, 99.36% of branches) passed. Sign-off drew 30 and 20 mutants over
@@ -296,8 +298,6 @@ on a fresh clone with an empty HOME and the machine otherwise idle.
 10 Not run or open
 ==================
 
-* The patched testbench was not run in the four-state simulator, only in
-  Verilator with both kits' models and in sign-off's gate simulation.
 * A Verilator run of the testbench on the routed IHP netlist with the
   kit's cell models fails every run, on release 1.2's signed-off netlist
   as well, so it is not a check of the project. Sign-off's gate
