@@ -31,6 +31,9 @@ LONG_GAP = 500
 MODE1_DELAY = 20
 MODE1_LATEST = 100
 STRETCH = 300
+# Least distance in cycles between a CTRL.HOLD change, anywhere in the span
+# in which its write may take effect, and a cycle that decides a broadcast
+HOLD_MARGIN = 40
 
 
 # ----------------------------------------------------------------------------
@@ -206,6 +209,32 @@ def check_margins(case, result):
                 f"cycles after a solve")
 
 
+def check_hold_margins(case, result):
+    # A write that changes CTRL.HOLD takes effect somewhere between its
+    # start and its completion: a mode 1 write from its beat to MODE1_LATEST
+    # cycles after it, a mode 0 write in the gap before its beat, which the
+    # testbench lengthens. No cycle that decides a broadcast (its
+    # integration's first beat and its decision cycle) may fall in that span.
+    beats, _ = case.timeline()
+    hold = 0
+    points = []
+    for _, _, end, start, _, _ in result.broadcasts:
+        points += [start, end + Params().hold_decision]
+    for beat, mode, addr, data in case.writes:
+        if addr != ADDR["CTRL"] or (data & rfi_model.CTRL_BITS & rfi_model.CTRL_HOLD) == hold:
+            continue
+        hold = data & rfi_model.CTRL_BITS & rfi_model.CTRL_HOLD
+        if mode == 1:
+            first, last = beats[beat].time, beats[beat].time + MODE1_LATEST
+        else:
+            first = beats[beat - 1].time if beat > 0 else 0
+            last = beats[beat].time + STRETCH
+        for point in points:
+            assert not first - HOLD_MARGIN < point < last + HOLD_MARGIN, (
+                f"{case.name}: the HOLD write at beat {beat} may take effect "
+                f"{point - last} to {point - first} cycles before a hold decision")
+
+
 def observable(result):
     return result.outputs, result.final_registers(), result.weights
 
@@ -234,8 +263,14 @@ def check_variants(case, nominal):
 
 
 def check_expect(case, result):
+    dropped = sum(not delivered for *_, delivered, _ in result.broadcasts)
+    if "dropped" in case.expect:
+        assert dropped == case.expect["dropped"], (
+            f"{case.name}: {dropped} broadcasts dropped, expected {case.expect['dropped']}")
     values = result.final_values()
     for key, value in case.expect.items():
+        if key == "dropped":
+            continue
         assert values[key] == value, f"{case.name}: {key} = {values[key]}, expected {value}"
 
 
@@ -515,8 +550,46 @@ def case_toggle():
     return case
 
 
+def case_hold():
+    # Decision cycle of channel c's broadcast, counted from the frame's
+    # first beat, at one beat every INTERVAL cycles
+    def decision(channel):
+        return (SAMPLES * channel + SAMPLES - 1) * INTERVAL + rfi_model.HOLD_DECISION
+
+    def beat_after(time):
+        # Index, in the frame, of the first regular beat at or after a time
+        return -(-time // INTERVAL)
+
+    held_from, held_to = 20, 50
+    case = Case("hold", 606, "Weight hold",
+                f"CTRL.HOLD set by a write after channel {held_from - 1}'s broadcast was "
+                f"decided and cleared after channel {held_to - 1}'s, in one integration. "
+                f"Channels 0 to {held_from - 1} are updated and every later one keeps "
+                "its weights, channel 63 too, whose broadcast is decided after the clear "
+                "and after the next integration began. That integration starts after "
+                "the clear, and its first channels are updated.",
+                "interface 2.1")
+    scenes = [Scene(case.rng, interferers=1 + channel % 2) for channel in range(CHANNELS)]
+    first = len(case.lines)
+    set_beat = first + beat_after(decision(held_from - 1) + 2 * HOLD_MARGIN)
+    clear_beat = first + beat_after(decision(held_to - 1) + 2 * HOLD_MARGIN)
+    for channel in range(CHANNELS):
+        case.send(scenes[channel].draw(case.rng), first_gap=START if channel == 0 else None)
+    for channel in range(4):
+        case.send(scenes[channel].draw(case.rng))
+    case.writes.append((set_beat, 1, ADDR["CTRL"], 5))
+    case.writes.append((clear_beat, 1, ADDR["CTRL"], 1))
+    case.writes.sort(key=lambda write: write[0])
+    case.expect = {"INTEGRATIONS": 1, "SOLVE_MISS": 0, "SOLVE_FAIL": 0, "STATUS": 0,
+                   "dropped": CHANNELS - held_from}
+    return case
+
+
 CASES = [case_workload, case_int2, case_overrun, case_singular, case_restart,
-         case_toggle]
+         case_toggle, case_hold]
+
+# Cases of features that only the four-lane block has
+FOUR_LANES_ONLY = (case_hold,)
 
 
 # ----------------------------------------------------------------------------
@@ -577,9 +650,12 @@ def write_case(case, result, out):
         "int_frames": int_frames,
         "integrated_beats": result.integrated,
         "solves": len(result.accepts),
-        "weight_updates": sum(taken for _, _, taken in result.broadcasts),
+        "weight_updates": sum(broadcast[-1] for broadcast in result.broadcasts),
         "apb_writes": len(case.writes),
     }
+    dropped = sum(not delivered for *_, delivered, _ in result.broadcasts)
+    if dropped:
+        meta["broadcasts_dropped"] = dropped
     for name, value in result.final_values().items():
         meta[name.lower()] = value
     meta.update(figures(case, result))
@@ -646,6 +722,16 @@ lane count.
 """
 
 
+HOLD_NOTE = """\
+The hold case belongs to release 1.3 (the weight hold ECO, interface
+specification, section 2.1) and exists at four lanes only. Its files were
+made by ``model/gen_cases.py`` and ``model/rfi_model.py`` as
+``eco/02_model_weight_hold.patch`` leaves them, with the command
+``python3 model/gen_cases.py --out tests/cases``, which also gives every
+other file here unchanged (``--case hold`` makes the hold files alone).
+"""
+
+
 def case_folder():
     return "tests/cases" if LANES == 4 else f"tests/cases/lanes{LANES}"
 
@@ -665,7 +751,8 @@ def readme_design():
     command = f"``python3 {generator_command()} --out {case_folder()}``"
     if LANES == 4:
         command = (f"The command\n{command} regenerates all of them\n"
-                   "identically, because every random source has a fixed seed.")
+                   "identically, because every random source has a fixed seed.\n\n"
+                   + HOLD_NOTE)
     else:
         command = (f"The command\n{command}\nregenerates all of them identically, because "
                    "every random source has a\nfixed seed.")
@@ -785,6 +872,7 @@ def build(factory):
     case = factory()
     result = case.run()
     check_margins(case, result)
+    check_hold_margins(case, result)
     check_expect(case, result)
     check_variants(case, result)
     return case, result
@@ -846,6 +934,8 @@ def main():
     set_lanes(args.lanes)
 
     factories = [f for f in CASES if not args.case or f.__name__[5:] in args.case]
+    if args.lanes != 4:
+        factories = [f for f in factories if f not in FOUR_LANES_ONLY]
     os.makedirs(args.out, exist_ok=True)
     if args.jobs > 1 and len(factories) > 1:
         import multiprocessing

@@ -35,6 +35,9 @@ def set_lanes(lanes):
     SAMPLE_INTERVAL = 4 * ((4 + lanes - 1) // lanes)
     BURST_CYCLES = SAMPLES * SAMPLE_INTERVAL
     START_GAP_MIN = 12 + SAMPLE_INTERVAL
+    # CTRL.HOLD exists at four lanes only (interface specification, 2.1)
+    global CTRL_BITS
+    CTRL_BITS = 0x7 if lanes == 4 else 0x3
 
 
 set_lanes(4)
@@ -68,6 +71,11 @@ FINAL_REGISTERS = ("STATUS", "SOLVE_FAIL", "SOLVE_MISS", "WEIGHT_SAT",
 COUNTERS = ("SOLVE_FAIL", "SOLVE_MISS", "WEIGHT_SAT", "OUT_SAT", "INTEGRATIONS")
 CTRL_ENABLE = 1
 CTRL_BYPASS = 2
+CTRL_HOLD = 4
+# A broadcast's decision cycle begins this many cycles after the edge that
+# samples the channel's last beat of the integration (interface
+# specification, section 2.1)
+HOLD_DECISION = 174
 
 PAIRS = [(1, 0), (2, 0), (3, 0), (2, 1), (3, 1), (3, 2)]
 
@@ -103,6 +111,9 @@ class Params:
     # The solver takes DIAG_LOAD from an integration that started while it
     # was busy, instead of from the channel's own integration
     diag_from_next: bool = False
+    # Cycles from a channel's last beat to the cycle that decides whether
+    # its broadcast is delivered or dropped under CTRL.HOLD
+    hold_decision: int = HOLD_DECISION
 
 
 @dataclass
@@ -289,6 +300,9 @@ class RfiModel:
     def __init__(self, params=None):
         self.params = params or Params()
         self.ctrl = 0
+        # CTRL.HOLD as (time, value) changes, a change applying from its time
+        self.hold_changes = [(-1, 0)]
+        self.integration_start = None
         self.int_frames_reg = 1
         self.diag_reg = 0
         self.start_gap_reg = START_GAP_RESET
@@ -330,7 +344,11 @@ class RfiModel:
         addr, data = write.addr, write.data & 0xFFFFFFFF
         if addr == ADDR["CTRL"]:
             was_enabled = self.ctrl & CTRL_ENABLE
-            self.ctrl = data & 3
+            self.ctrl = data & CTRL_BITS
+            hold = 1 if self.ctrl & CTRL_HOLD else 0
+            if hold != self.hold_changes[-1][1]:
+                assert write.time >= self.hold_changes[-1][0]
+                self.hold_changes.append((write.time, hold))
             if not was_enabled and self.ctrl & CTRL_ENABLE:
                 self.state = "armed"
                 self.enable_time = write.time
@@ -359,27 +377,52 @@ class RfiModel:
             self.solver_idle_at = time + self.params.solver_window
             self.pending.append((time + self.params.solver_window, channel, time,
                                  self.refcov_store[channel],
-                                 self.cross_store[channel], self.diag))
+                                 self.cross_store[channel], self.diag,
+                                 self.integration_start))
             self.result.accepts.append((time, channel))
             return True
         self.count("SOLVE_MISS")
         return False
 
+    def held(self, first, last):
+        # CTRL.HOLD was 1 in some cycle from first to last
+        for index, (time, value) in enumerate(self.hold_changes):
+            following = self.hold_changes[index + 1][0] if index + 1 < len(self.hold_changes) \
+                else float("inf")
+            if value and time <= last and following > first:
+                return True
+        return False
+
+    def hold_points(self):
+        # Cycles at which a broadcast's hold condition is decided: the first
+        # beat of its integration and its decision cycle
+        points = []
+        for _, channel, end, start, delivered, taken in self.result.broadcasts:
+            points += [start, end + self.params.hold_decision]
+        return points
+
     def deliver(self, until):
-        while self.pending and self.pending[0][0] <= until:
-            arrival, channel, end, refcov, cross, diag = self.pending.pop(0)
+        # A broadcast is judged once its decision cycle has passed, so the
+        # writes up to it must be known: deliver() is called with the time
+        # of the next beat, and the writes before that beat are applied
+        while self.pending and max(self.pending[0][0],
+                                   self.pending[0][2] + self.params.hold_decision) <= until:
+            arrival, channel, end, refcov, cross, diag, start = self.pending.pop(0)
             if self.params.diag_from_next:
-                for start, value in self.diag_history:
-                    if end < start <= arrival:
+                for began, value in self.diag_history:
+                    if end < began <= arrival:
                         diag = value
             weights, saturated, ok = solve_channel(refcov, cross, diag)
             if not ok:
                 self.count("SOLVE_FAIL")
-            taken = self.cross_final[channel]
+            # A broadcast is dropped whole if HOLD was set in any cycle from
+            # its integration's first beat to its decision cycle
+            delivered = not self.held(start, end + self.params.hold_decision)
+            taken = self.cross_final[channel] and delivered
             if taken:
                 self.history[channel].append((end, weights))
                 self.count("WEIGHT_SAT", saturated)
-            self.result.broadcasts.append((arrival, channel, taken))
+            self.result.broadcasts.append((arrival, channel, end, start, delivered, taken))
 
     def weights_at(self, channel, start):
         current = ZERO_WEIGHTS
@@ -419,6 +462,7 @@ class RfiModel:
             return
 
         if self.integration_pending:
+            self.integration_start = time
             self.int_frames = max(1, self.int_frames_reg)
             self.diag = self.diag_reg
             self.diag_history.append((time, self.diag))

@@ -60,7 +60,32 @@ def test_miss_keeps_earlier_update():
     result = model.run(stream(gaps, beat_data((10, 3), (7, -2))),
                        ENABLE + [Write(0, ADDR["DIAG_LOAD"], 0x3F800000)])
     assert result.counters["SOLVE_MISS"] == 1
-    assert [channel for _, channel, taken in result.broadcasts if taken] == [0, 2]
+    assert [broadcast[1] for broadcast in result.broadcasts if broadcast[-1]] == [0, 2]
+
+
+def test_hold_drops_broadcasts():
+    # Channels 0 and 1 end while HOLD is set, and a restart after the clear
+    # begins an integration whose channel 0 is updated. A dropped broadcast
+    # still counts its failed solve, and no saturated weight.
+    gaps = [20] + [3] * 127 + [200] + [3] * 63
+    zero_refs = model.pack_input([(5, 5)] * 16, [(0, 0)] * 4)
+    beats = stream(gaps, beat_data((10, 3), (7, -2)))
+    for index in range(64, 128):
+        beats[index] = Beat(beats[index].time, zero_refs)
+    writes = [Write(0, ADDR["CTRL"], 5), Write(700, ADDR["CTRL"], 1)]
+    result = model.run(beats, writes)
+    assert [(b[1], b[-1]) for b in result.broadcasts] == [(0, False), (1, False), (0, True)]
+    assert result.counters["SOLVE_FAIL"] == 1
+    # The same clear after the restart drops channel 0 again
+    writes = [Write(0, ADDR["CTRL"], 5), Write(900, ADDR["CTRL"], 1)]
+    result = model.run(beats, writes)
+    assert [b[-1] for b in result.broadcasts] == [False, False, False]
+    assert result.weights == model.RfiModel().finish().weights
+    # A clear after channel 1's last beat but before its decision cycle
+    # still drops it
+    writes = [Write(0, ADDR["CTRL"], 5), Write(beats[127].time + 100, ADDR["CTRL"], 1)]
+    result = model.run(beats, writes)
+    assert [b[-1] for b in result.broadcasts] == [False, False, True]
 
 
 def test_interval_and_overrun():
