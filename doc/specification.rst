@@ -80,9 +80,9 @@ as written and taken as START_GAP_MIN. The least value covers the weight
 cache's fetch of channel 0 after a stop in channel 63. When the stop comes
 right behind a first beat of channel 63 that was not integrated, that fetch
 ends 12 + SAMPLE_INTERVAL cycles after the beat, and a restart must not swap
-the fetched bank in any sooner. The same value keeps a new integration's
-first frame from overwriting channel 0's C while the weight former still
-reads it (design review F3).
+the fetched bank in any sooner. A new integration's first frame does not
+overwrite a C that the weight former still reads, because the solver's
+take guards the channel (section 2.3).
 
 Idle cycles count towards START_GAP whether or not ENABLE is set. Only a
 change of ENABLE from 0 to 1 arms the sequencer, so a write that leaves
@@ -128,6 +128,22 @@ it took before. Otherwise the channel keeps its old weights and SOLVE_MISS is
 counted. The earlier channel still gets its update, so a miss costs only the
 missed channel. The solver uses the DIAG_LOAD sampled for the integration
 that produced the channel's R.
+
+The solver's take guards the channel's C until the weight former has read
+it. Let channel c's last beat of an integration be sampled on fb_* at edge n
+and be taken by the solver. A later burst of channel c whose last beat
+(sample 63, integrated or not) is sampled before edge n + 269 is not added
+into C or R, and channel c is left out of the integration in progress. None
+of its bursts is added until that integration ends, it keeps its weights
+(the update of the take arrives as usual, within 384 cycles of n), and at
+its last beat of the integration no solve is started and SOLVE_MISS is
+counted. The rule holds at both lane counts, for a new integration started
+by a restart gap or by setting ENABLE again, and whatever HOLD does.
+
+At legal spacing (beats SAMPLE_INTERVAL apart and a start gap of at least
+START_GAP_MIN) a burst of channel c ends at edge n + 269 or later, and no
+channel is left out. Only a new integration whose beats overrun can
+leave a channel out, and only channels 0 to 3.
 
 3 Arithmetic
 ============
@@ -380,6 +396,10 @@ sts_out_sat       one-cycle pulse per output beat with a saturated component
 out_valid         output beat of an integrated beat, out_data element e' at
                   [24e'+23:24e']
 ================= =============================================================
+
+The sequencer does not raise smp_last for a burst of a channel that is left
+out of its integration (section 2.3), so neither the refcov nor the
+partitions store that burst.
 
 Each lane keeps its burst sums in two banks. A new burst takes the bank
 other than the one being stored while a store is pending or active, and
