@@ -303,6 +303,15 @@ An output beat with any component saturated in a partition is counted in
 OUT_SAT (once per partition and beat). With CTRL.BYPASS set, ``y_e = 8 x_e``
 for integrated beats and the weights are not used.
 
+BYPASS is taken once for each beat, so every output beat is either wholly
+cancelled or wholly 8 x_e. An integrated beat sampled on fb_* at edge n
+takes CTRL.BYPASS as the core register holds it after edge n + 3. With the
+register write window (vsetin-rfi interface specification, section 3), a
+write that changes BYPASS switches the mode once, between two integrated
+beats. A beat sampled no earlier than 3 clk cycles before the pclk edge at
+which PREADY rises for the write takes the new value, and a beat sampled
+more than 11 clk cycles before that edge takes the old value.
+
 3.7 Failed solve
 ----------------
 
@@ -390,7 +399,8 @@ rbk_req           one-cycle pulse requesting weight rbk_addr
                   (channel x 16 + e x 4 + k)
 rbk_ack           one-cycle pulse; rbk_data holds the weight from then until
                   the next rbk_ack
-cfg_bypass        CTRL.BYPASS, static
+cfg_bypass        CTRL.BYPASS, taken at the second edge after the input
+                  register takes a beat (section 3.6)
 sts_weight_sat    one-cycle pulse per saturated weight
 sts_out_sat       one-cycle pulse per output beat with a saturated component
 out_valid         output beat of an integrated beat, out_data element e' at
