@@ -896,7 +896,12 @@ targets as the four-lane block, and its levels keep the module names
 ``rfi_lanes_pkg`` alone, in ``rtl/rfi_lanes_pkg.sv`` (4) or
 ``rtl/lanes2/rfi_lanes_pkg.sv`` (2). Each design description lists one of
 the two ahead of ``rtl/rfi_pkg.sv``, which derives SAMPLE_INTERVAL, LATENCY
-and START_GAP_MIN from it. LANES = 3 is not used (design review R13).
+and START_GAP_MIN from it.
+
+The requirements accept 2 to 4 lanes. LANES = 3 is not built, and both
+``rfi_partition`` and ``vsetin_rfi`` stop elaboration with an error for
+any LANES other than 2 or 4 (design review R13). This is a miss against
+the requirements' range.
 
 The levels and the sky130 references of both lane counts are listed below.
 
@@ -912,8 +917,8 @@ vsetin_rfi_l2_sky130 2     vsetin_rfi    designs/vsetin_rfi_l2_sky130.json signo
 ==================== ===== ============= ================================= ================================= ====================================
 
 ``make LANES=2`` builds the two-lane levels into build/rfi_partition_l2 and
-build/vsetin_rfi_l2, and ``make`` without LANES builds the four-lane levels
-as before. The two-lane hand-off views carry the four-lane module names, so
+build/vsetin_rfi_l2, and ``make`` without LANES builds the four-lane
+levels. The two-lane hand-off views carry the four-lane module names, so
 they go to a hand-off folder of their own (build/handoff_l2). Sign-off finds
 a level's run by its GDS digest, so the shared module names do not collide
 there.
@@ -933,11 +938,10 @@ derivative's RTL freeze it joined the specification's limits as a die area
 goal of at most 1,240,000 um2 (1,233,992 um2 laid out), and the two-lane
 die goal fell to at most 6,550,000 um2 (6,473,990 um2).
 
-The derivative changed RTL files that the four-lane block shares
-(``rfi_pkg``, the output stage and the sequencer). The four-lane netlists
-synthesize equal to those of release 1.1, but sign-off compares each level's
-RTL with the run that it names, so both four-lane levels were laid out and
-signed off again with the derivative in release 1.2 (design review D4).
+The two lane counts share every RTL file but the lanes package, and
+sign-off compares each level's RTL with the run that it names (design
+review D4). A change to a shared file is therefore laid out and signed off
+again at both lane counts, as every level of release 1.3.1 is.
 
 10 Weight hold ECO
 ==================
