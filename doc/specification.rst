@@ -529,9 +529,13 @@ for a dropped broadcast:
   delivered broadcast and no weight write ends it.
 
 Outputs are formed with the weights that the partitions hold, and BYPASS
-and weight readback work as without the hold. The hold exists only in the
-four-lane block of release 1.3 (section 10). Release 1.2 and the two-lane
-derivative do not have it, and their CTRL bit 2 reads as zero.
+and weight readback work as without the hold.
+
+The hold is built where ``rfi_pkg`` sets HOLD_BUILT, that is at four lanes.
+It stands in ``rfi_apb_regs`` (the bit, its reset and its read-back),
+``rfi_sequencer`` (four registers for the hold marks and the decision, and
+the gate on the solver's valid) and the wiring in ``vsetin_rfi``. The
+two-lane block does not have it, and its CTRL bit 2 reads as zero.
 
 5 Memories
 ==========
@@ -923,6 +927,11 @@ they go to a hand-off folder of their own (build/handoff_l2). Sign-off finds
 a level's run by its GDS digest, so the shared module names do not collide
 there.
 
+Every level is laid out from the sources. The weight hold ECO of release
+1.3 (its patches in eco/, its stage flow/eco.tcl, its design descriptions
+and its configuration signoff/vsetin_rfi-eco.toml) takes no part in the
+build, and its files are kept as they ran at commit c6235b0.
+
 9.2 Limits and sign-off
 -----------------------
 
@@ -940,40 +949,5 @@ die goal fell to at most 6,550,000 um2 (6,473,990 um2).
 
 The two lane counts share every RTL file but the lanes package, and
 sign-off compares each level's RTL with the run that it names (design
-review D4). A change to a shared file is therefore laid out and signed off
-again at both lane counts, as every level of release 1.3.1 is.
-
-10 Weight hold ECO
-==================
-
-Release 1.3 adds CTRL.HOLD (section 4.4) to the four-lane block as a
-functional ECO on release 1.2's routed top. The partition is unchanged, and
-its files, netlist, layout and sign-off are those of release 1.2. The
-top's RTL change is confined to ``rfi_apb_regs`` (the bit, its reset and its
-read-back), ``rfi_sequencer`` (four registers for the hold marks and the
-decision, and the gate on the solver's valid) and the wiring in
-``vsetin_rfi``. Release 1.2's RTL, testbench, model and cases are kept as
-they are, and the ECO's changes to them are patches in eco/, which make
-applies to a copy of the sources in build/vsetin_rfi_eco/src.
-
-The ECO level is listed below.
-
-============== ===== ========== =========================== =========================== ==============================
-level          lanes top module design description          configuration               limits
-============== ===== ========== =========================== =========================== ==============================
-vsetin_rfi_eco 4     vsetin_rfi designs/vsetin_rfi_eco.json signoff/vsetin_rfi-eco.toml signoff/vsetin_rfi.limits.toml
-============== ===== ========== =========================== =========================== ==============================
-
-The layout stage (flow/eco.tcl) starts from release 1.2's routed top
-database. It finds the nets that the change joins by query, adds the five
-new registers as scan flip-flops and the gates that the resynthesis of the
-patched RTL shows, and places every new cell on free sites in the rows
-beside the registers and the sequencer at the west end of the south band.
-No released cell moves. The new registers take the nearest clock, reset and
-scan enable leaves that stay within the fanout limit, and they join two of
-the top's clk chains behind registers of their own clock. The touched nets
-are routed incrementally, and the database is then filled, extracted and
-written as the flow writes it. The ECO's configuration adds a [frozen]
-table against release 1.2's routed top and goals of at most 100 cells added,
-none moved and at most 400 nets routed again.
-
+review D4). After a change to a shared file the levels of both lane counts
+are therefore laid out and signed off again, as they are for release 1.3.1.
