@@ -60,8 +60,8 @@ R11  minor    Port registers at 4.7 ns pass sign-off but   Clock arrival windows
 R12  minor    scan_out leaves partition pins up to         Chains start and end on top flops beside the timing in both modes, scan shift
               1,900 um from the south edge and cannot meet south edge, and scan_out is forced low when  simulation
               8 ns in the func mode.                       scan_mode is 0.
-R13  minor    At LANES = 3 the interval is 8 cycles, as at LANES = 3 is not used.                       none needed
-              2, so the third lane adds cells for nothing.
+R13  minor    At LANES = 3 the interval is 8 cycles, as at LANES = 3 is not built, and elaboration      none needed
+              2, so the third lane adds cells for nothing. refuses it.
 ==== ======== ============================================ ============================================ ==================================
 
 2 Second review
@@ -125,14 +125,16 @@ F2   serious  The weight cache fetched a channel only when The cache fetches aga
               smp_channel changed, so after a restart or   former writes the channel it holds.          330 cycles after a last-frame
               an ENABLE toggle it held stale or mixed                                                   channel)
               weights.
-F3   minor    With START_GAP below about 12 a new          START_GAP values below 16 are taken as 16.   register run, case ``restart``
-              integration's first frame overwrote channel
-              0's C while the former still read it.
+F3   minor    With START_GAP below about 12 a new          The solver's take guards the channel until   bench run ``relaunch``
+              integration's first frame overwrote channel  269 cycles after its last beat, and a burst
+              0's C while the former still read it.        that ends sooner leaves the channel out of
+                                                           the integration (block specification,
+                                                           section 2.3).
 F4   minor    A missed channel made the former ignore the  The former keeps a C-final flag per channel  case ``overrun`` (bursts of 116 to
               earlier channel's broadcast, depending on    and accepts any broadcast whose flag is set. 199 cycles)
               the burst length.
-F5   minor    The channel 63 restart rule failed for       Covered by the START_GAP minimum of F3.      case ``restart``
-              START_GAP of 10 or less.
+F5   minor    The channel 63 restart rule failed for       Covered by START_GAP_MIN (block              case ``restart``
+              START_GAP of 10 or less.                     specification, section 2.2).
 F6   minor    The PSLVERR windows after each reset did not The outcome is specified by pclk cycle after bench runs ``reset_core`` and
               match the bridge.                            each reset.                                  ``reset_apb``
 F7   minor    The clock windows left the SRAM input hold   The hold need is stated (section 7.3) and    hold at the SRAM pins at both
@@ -285,8 +287,8 @@ D9   met: CI runs the two-lane bench as one step, which took 66 s; CI
 6 Review of the weight hold ECO
 ===============================
 
-The plan of the weight hold (vsetin-rfi block specification, sections 4.4
-and 10) was reviewed in one round against the statement of work and the
+The plan of the weight hold (vsetin-rfi block specification, section 4.4)
+was reviewed in one round against the statement of work and the
 released design, looking for faults in normal operation, at limits and mode
 changes, and against the budgets. The findings are listed below.
 
