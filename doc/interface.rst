@@ -67,8 +67,10 @@ is not listed, or with apb_paddr[1:0] not zero, ends with PSLVERR and changes
 nothing. A write to a read-only register or field is ignored without error.
 Bits that are not listed read as zero and ignore writes. A register reads
 back as written, also where the value is taken otherwise (INT_FRAMES and
-START_GAP). Counters are 16 bits, stop at 0xFFFF and are cleared by any
-write to them.
+START_GAP). The access codes are RO (read only), RW (read and write) and WC
+(read, cleared by a write). WC registers are not changed by a read and are
+cleared by any write. The counters among them are 16 bits and stop at
+0xFFFF.
 
 ========= ============= ====== ========== ==============================================
 address   name          access reset      function
@@ -82,13 +84,14 @@ address   name          access reset      function
                                           START_GAP_MIN
 0x014     STATUS        mixed  0          [0] OVERRUN (write 1 to clear),
                                           [1] ARMED, [2] COUNTING, [3] SOLVER_BUSY (RO)
-0x018     SOLVE_FAIL    RC     0          channels whose solve failed
-0x01C     SOLVE_MISS    RC     0          channels that ended while the solver was busy
-0x020     WEIGHT_SAT    RC     0          weights with a saturated component
-0x024     OUT_SAT       RC     0          partition output beats with a saturated
+0x018     SOLVE_FAIL    WC     0          channels whose solve failed
+0x01C     SOLVE_MISS    WC     0          channels that ended while the solver was busy
+                                          or that were left out of the integration
+0x020     WEIGHT_SAT    WC     0          weights with a saturated component
+0x024     OUT_SAT       WC     0          partition output beats with a saturated
                                           component
-0x028     UPDATE_MAX    RC     0          [15:0] largest weight update latency, cycles
-0x02C     INTEGRATIONS  RC     0          integrations completed
+0x028     UPDATE_MAX    WC     0          [15:0] largest weight update latency, cycles
+0x02C     INTEGRATIONS  WC     0          integrations completed
 0x030     WEIGHT_ADDR   RW     0          [11:10] partition, [9:4] channel,
                                           [3:2] element, [1:0] reference
 0x034     WEIGHT_DATA   RO     0          [23:0] the addressed weight {im, re}; each
@@ -106,6 +109,28 @@ COUNTING is set while beats are counted. SOLVER_BUSY is set from the moment
 the solver takes a channel until its broadcast ends. INTEGRATIONS counts the
 frames that end an integration. WEIGHT_DATA reads zero for a channel that has
 had no update since reset.
+
+Counters and STATUS bits follow their events within the bounds below, in clk
+edges after edge n at which fb_* is sampled for the beat that causes the
+event (for a solve, the channel's last beat of the integration, and for
+INTEGRATIONS, channel 63's).
+
+=============================================== =================================
+register or bit                                 moves
+=============================================== =================================
+STATUS.OVERRUN set                              by n + 4
+STATUS.ARMED cleared and COUNTING set at a      by n + 3
+start
+INTEGRATIONS, SOLVE_MISS                        by n + 40
+SOLVE_FAIL                                      by n + 182
+STATUS.SOLVER_BUSY                              set by n + 40, cleared from
+                                                n + 180 to n + 186
+WEIGHT_SAT, UPDATE_MAX                          from n + 174 to n + 336
+OUT_SAT                                         by n + LATENCY + 3
+STATUS.ARMED and COUNTING after a write to      within four clk cycles after the
+ENABLE                                          write is done in the core
+                                                (section 3)
+=============================================== =================================
 
 HOLD exists from release 1.3 on, at four lanes only (section 2.1). In
 release 1.2 and in the two-lane derivative, CTRL bit 2 reads as zero and
@@ -153,12 +178,11 @@ WEIGHT_SAT    not counted, since no weights are formed
 UPDATE_MAX    no figure taken, since the update never ends
 ============= ======================================================
 
-A write to CTRL sets HOLD in the core at a clk edge within the 8 clk cycles
-(62.7 ns) before the pclk edge at which PREADY rises for that write
-(section 3). A decision cycle that begins at or after that pclk edge sees
-the new value, and one that begins more than 8 clk cycles before it sees the
-old value. For a decision cycle in between, the order is free, and the
-broadcast may be delivered or dropped. The same window applies to the cycles
+A write to CTRL sets HOLD in the core within the write window of section 3.
+A decision cycle that begins at or after the pclk edge at which PREADY rises
+for that write sees the new value, and one that begins more than 8 clk
+cycles before it sees the old value. For a decision cycle in between, the
+order is free, and the broadcast may be delivered or dropped. The same window applies to the cycles
 that decide a broadcast's integration.
 
 3 APB transfers
@@ -179,12 +203,13 @@ returns the weight as the SRAM holds it at the read. A readback of a channel
 whose weights are being rewritten returns the old or the new weight; the
 order is free.
 
-A write to CTRL, INT_FRAMES, DIAG_LOAD or START_GAP takes effect in the core
-cycle after the request is seen. INT_FRAMES and DIAG_LOAD are sampled at the
-start of each integration, so a change during an integration applies to the
-next. Clearing ENABLE stops counting at the next cycle and abandons the
-integration. A counter write and an increment in the same cycle leave the
-counter at zero.
+Every register write is done in the core at a clk edge within the 8 clk
+cycles (62.7 ns) before the pclk edge at which PREADY rises for it.
+INT_FRAMES and DIAG_LOAD are sampled at the start of each integration, so a
+change during an integration applies to the next. Clearing ENABLE stops
+counting in the cycle after the write is done and abandons the integration.
+A write to a WC register at the clk edge at which an event would change it
+leaves the register at zero.
 
 4 Resets
 ========
