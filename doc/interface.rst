@@ -224,28 +224,39 @@ integration writes before it reads. While the core is in reset, including the
 two synchronizer cycles after rst_n rises, ``fb_valid`` is ignored and
 ``bf_valid`` is low. Beats in the pipeline when rst_n falls are lost.
 
-An APB access while the core is in reset, or one that is waiting for the core
-when rst_n falls, ends at once with PSLVERR and read data zero. The bridge
-sees the core leave reset through a synchronized flag that it must see for
-two pclk cycles, so the outcome of an access depends on the pclk cycle of its
-setup phase after rst_n rises, as listed below. A write caught by the core
-reset is not done (the core registers hold their reset values).
+An access whose setup phase is sampled while the core is in reset ends with
+at most four wait states, with PSLVERR and read data zero. An access whose
+setup phase is sampled less than two clk cycles before rst_n falls is not
+performed, and ends with PSLVERR and read data zero. An older access in
+flight may have been performed, and then ends either normally, with read
+data from before the reset, or with PSLVERR. An access that is waiting for
+the core when rst_n falls ends by the fifth rising edge of pclk after the
+fall. A write caught by the core reset leaves the core registers at their
+reset values.
 
-=============================== ===========================================
-setup phase after rst_n rises   outcome
-=============================== ===========================================
-pclk cycle 1                    PSLVERR
-pclk cycles 2 to 4              PSLVERR or performed (depends on the phase
-                                of clk against pclk)
-pclk cycle 5 and later          performed
-=============================== ===========================================
+The bridge sees the core leave reset through a synchronized flag that it
+must see for two pclk cycles, so the outcome of an access depends on the
+rising edge of pclk that samples its setup phase, as listed below.
+
+=================================================== ==========================
+rising edge of pclk that samples the setup phase,   outcome
+counted from the first after rst_n rises
+=================================================== ==========================
+1                                                   PSLVERR
+2 to 4                                              PSLVERR or performed
+                                                    (depends on the phase of
+                                                    clk against pclk)
+5 and later                                         performed
+=================================================== ==========================
 
 The table holds while the bridge is idle. After presetn the bridge first
 waits for the core-busy level to be low (section 4.2), and an access that
 arrives in that wait is held until the wait ends. When rst_n rises within
-four pclk cycles after presetn, an access in pclk cycle 1 after rst_n can be
-held in that wait until the core is seen out of reset, and is then
-performed, so its outcome is PSLVERR or performed.
+four pclk cycles after presetn, an access whose setup phase is sampled at
+edge 1 can be held in that wait until the core is seen out of reset, and is
+then performed, so its outcome is PSLVERR or performed. The same wait can
+hold an access whose setup phase is sampled while the core is in reset
+beyond four wait states.
 
 4.2 APB reset (presetn)
 -----------------------
@@ -253,7 +264,9 @@ performed, so its outcome is PSLVERR or performed.
 presetn clears only the APB state machine, the request and the bridge's copy
 of the read data. The address, data and direction registers of the request
 and the core's read-data register have no reset, so a reset on one side never
-changes what the other side is reading. While presetn is low PREADY is low. The core registers and the stream are not affected.
+changes what the other side is reading. While presetn is low PREADY is low.
+The core registers and the stream are not affected. The APB master is reset
+with presetn, so no access phase is held through it.
 
 A write caught by presetn is done whole if the core saw the request before it
 fell, otherwise not at all. Software reads the register back to know which.
