@@ -80,9 +80,9 @@ as written and taken as START_GAP_MIN. The least value covers the weight
 cache's fetch of channel 0 after a stop in channel 63. When the stop comes
 right behind a first beat of channel 63 that was not integrated, that fetch
 ends 12 + SAMPLE_INTERVAL cycles after the beat, and a restart must not swap
-the fetched bank in any sooner. The same value keeps a new integration's
-first frame from overwriting channel 0's C while the weight former still
-reads it (design review F3).
+the fetched bank in any sooner. A new integration's first frame does not
+overwrite a C that the weight former still reads, because the solver's
+take guards the channel (section 2.3).
 
 Idle cycles count towards START_GAP whether or not ENABLE is set. Only a
 change of ENABLE from 0 to 1 arms the sequencer, so a write that leaves
@@ -128,6 +128,22 @@ it took before. Otherwise the channel keeps its old weights and SOLVE_MISS is
 counted. The earlier channel still gets its update, so a miss costs only the
 missed channel. The solver uses the DIAG_LOAD sampled for the integration
 that produced the channel's R.
+
+The solver's take guards the channel's C until the weight former has read
+it. Let channel c's last beat of an integration be sampled on fb_* at edge n
+and be taken by the solver. A later burst of channel c whose last beat
+(sample 63, integrated or not) is sampled before edge n + 269 is not added
+into C or R, and channel c is left out of the integration in progress. None
+of its bursts is added until that integration ends, it keeps its weights
+(the update of the take arrives as usual, within 384 cycles of n), and at
+its last beat of the integration no solve is started and SOLVE_MISS is
+counted. The rule holds at both lane counts, for a new integration started
+by a restart gap or by setting ENABLE again, and whatever HOLD does.
+
+At legal spacing (beats SAMPLE_INTERVAL apart and a start gap of at least
+START_GAP_MIN) a burst of channel c ends at edge n + 269 or later, and no
+channel is left out. Only a new integration whose beats overrun can
+leave a channel out, and only channels 0 to 3.
 
 3 Arithmetic
 ============
@@ -287,6 +303,15 @@ An output beat with any component saturated in a partition is counted in
 OUT_SAT (once per partition and beat). With CTRL.BYPASS set, ``y_e = 8 x_e``
 for integrated beats and the weights are not used.
 
+BYPASS is taken once for each beat, so every output beat is either wholly
+cancelled or wholly 8 x_e. An integrated beat sampled on fb_* at edge n
+takes CTRL.BYPASS as the core register holds it after edge n + 3. With the
+register write window (vsetin-rfi interface specification, section 3), a
+write that changes BYPASS switches the mode once, between two integrated
+beats. A beat sampled no earlier than 3 clk cycles before the pclk edge at
+which PREADY rises for the write takes the new value, and a beat sampled
+more than 11 clk cycles before that edge takes the old value.
+
 3.7 Failed solve
 ----------------
 
@@ -374,12 +399,17 @@ rbk_req           one-cycle pulse requesting weight rbk_addr
                   (channel x 16 + e x 4 + k)
 rbk_ack           one-cycle pulse; rbk_data holds the weight from then until
                   the next rbk_ack
-cfg_bypass        CTRL.BYPASS, static
+cfg_bypass        CTRL.BYPASS, taken at the second edge after the input
+                  register takes a beat (section 3.6)
 sts_weight_sat    one-cycle pulse per saturated weight
 sts_out_sat       one-cycle pulse per output beat with a saturated component
 out_valid         output beat of an integrated beat, out_data element e' at
                   [24e'+23:24e']
 ================= =============================================================
+
+The sequencer does not raise smp_last for a burst of a channel that is left
+out of its integration (section 2.3), so neither the refcov nor the
+partitions store that burst.
 
 Each lane keeps its burst sums in two banks. A new burst takes the bank
 other than the one being stored while a store is pending or active, and
@@ -499,9 +529,13 @@ for a dropped broadcast:
   delivered broadcast and no weight write ends it.
 
 Outputs are formed with the weights that the partitions hold, and BYPASS
-and weight readback work as without the hold. The hold exists only in the
-four-lane block of release 1.3 (section 10). Release 1.2 and the two-lane
-derivative do not have it, and their CTRL bit 2 reads as zero.
+and weight readback work as without the hold.
+
+The hold is built where ``rfi_pkg`` sets HOLD_BUILT, that is at four lanes.
+It stands in ``rfi_apb_regs`` (the bit, its reset and its read-back),
+``rfi_sequencer`` (four registers for the hold marks and the decision, and
+the gate on the solver's valid) and the wiring in ``vsetin_rfi``. The
+two-lane block does not have it, and its CTRL bit 2 reads as zero.
 
 5 Memories
 ==========
@@ -866,7 +900,12 @@ targets as the four-lane block, and its levels keep the module names
 ``rfi_lanes_pkg`` alone, in ``rtl/rfi_lanes_pkg.sv`` (4) or
 ``rtl/lanes2/rfi_lanes_pkg.sv`` (2). Each design description lists one of
 the two ahead of ``rtl/rfi_pkg.sv``, which derives SAMPLE_INTERVAL, LATENCY
-and START_GAP_MIN from it. LANES = 3 is not used (design review R13).
+and START_GAP_MIN from it.
+
+The requirements accept 2 to 4 lanes. LANES = 3 is not built, and both
+``rfi_partition`` and ``vsetin_rfi`` stop elaboration with an error for
+any LANES other than 2 or 4 (design review R13). This is a miss against
+the requirements' range.
 
 The levels and the sky130 references of both lane counts are listed below.
 
@@ -882,11 +921,16 @@ vsetin_rfi_l2_sky130 2     vsetin_rfi    designs/vsetin_rfi_l2_sky130.json signo
 ==================== ===== ============= ================================= ================================= ====================================
 
 ``make LANES=2`` builds the two-lane levels into build/rfi_partition_l2 and
-build/vsetin_rfi_l2, and ``make`` without LANES builds the four-lane levels
-as before. The two-lane hand-off views carry the four-lane module names, so
+build/vsetin_rfi_l2, and ``make`` without LANES builds the four-lane
+levels. The two-lane hand-off views carry the four-lane module names, so
 they go to a hand-off folder of their own (build/handoff_l2). Sign-off finds
 a level's run by its GDS digest, so the shared module names do not collide
 there.
+
+Every level is laid out from the sources. The weight hold ECO of release
+1.3 (its patches in eco/, its stage flow/eco.tcl, its design descriptions
+and its configuration signoff/vsetin_rfi-eco.toml) takes no part in the
+build, and its files are kept as they ran at commit c6235b0.
 
 9.2 Limits and sign-off
 -----------------------
@@ -903,43 +947,7 @@ derivative's RTL freeze it joined the specification's limits as a die area
 goal of at most 1,240,000 um2 (1,233,992 um2 laid out), and the two-lane
 die goal fell to at most 6,550,000 um2 (6,473,990 um2).
 
-The derivative changed RTL files that the four-lane block shares
-(``rfi_pkg``, the output stage and the sequencer). The four-lane netlists
-synthesize equal to those of release 1.1, but sign-off compares each level's
-RTL with the run that it names, so both four-lane levels were laid out and
-signed off again with the derivative in release 1.2 (design review D4).
-
-10 Weight hold ECO
-==================
-
-Release 1.3 adds CTRL.HOLD (section 4.4) to the four-lane block as a
-functional ECO on release 1.2's routed top. The partition is unchanged, and
-its files, netlist, layout and sign-off are those of release 1.2. The
-top's RTL change is confined to ``rfi_apb_regs`` (the bit, its reset and its
-read-back), ``rfi_sequencer`` (four registers for the hold marks and the
-decision, and the gate on the solver's valid) and the wiring in
-``vsetin_rfi``. Release 1.2's RTL, testbench, model and cases are kept as
-they are, and the ECO's changes to them are patches in eco/, which make
-applies to a copy of the sources in build/vsetin_rfi_eco/src.
-
-The ECO level is listed below.
-
-============== ===== ========== =========================== =========================== ==============================
-level          lanes top module design description          configuration               limits
-============== ===== ========== =========================== =========================== ==============================
-vsetin_rfi_eco 4     vsetin_rfi designs/vsetin_rfi_eco.json signoff/vsetin_rfi-eco.toml signoff/vsetin_rfi.limits.toml
-============== ===== ========== =========================== =========================== ==============================
-
-The layout stage (flow/eco.tcl) starts from release 1.2's routed top
-database. It finds the nets that the change joins by query, adds the five
-new registers as scan flip-flops and the gates that the resynthesis of the
-patched RTL shows, and places every new cell on free sites in the rows
-beside the registers and the sequencer at the west end of the south band.
-No released cell moves. The new registers take the nearest clock, reset and
-scan enable leaves that stay within the fanout limit, and they join two of
-the top's clk chains behind registers of their own clock. The touched nets
-are routed incrementally, and the database is then filled, extracted and
-written as the flow writes it. The ECO's configuration adds a [frozen]
-table against release 1.2's routed top and goals of at most 100 cells added,
-none moved and at most 400 nets routed again.
-
+The two lane counts share every RTL file but the lanes package, and
+sign-off compares each level's RTL with the run that it names (design
+review D4). After a change to a shared file the levels of both lane counts
+are therefore laid out and signed off again, as they are for release 1.3.1.
