@@ -143,7 +143,9 @@ by a restart gap or by setting ENABLE again, and whatever HOLD does.
 At legal spacing (beats SAMPLE_INTERVAL apart and a start gap of at least
 START_GAP_MIN) a burst of channel c ends at edge n + 269 or later, and no
 channel is left out. Only a new integration whose beats overrun can
-leave a channel out, and only channels 0 to 3.
+leave a channel out. Its burst of channel c ends at least 80 + 64c cycles
+after the last beat before the start gap (84 + 64c at two lanes), so only
+channels 0 to 2 can be left out.
 
 3 Arithmetic
 ============
