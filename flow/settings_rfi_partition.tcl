@@ -72,6 +72,11 @@ set input_diode_cell    sg13g2_antennanp
 set groute_overflow_limit 0
 set layer_adjustments   {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.05}
 
+# Every net is routed again after repair. The incremental route left one
+# Metal3 edge a track over beside the clock trunk's middle tap, among the
+# repair's new buffers, where the route before repair had none.
+set groute_after_repair full
+
 # With the extraction as sign-off's, the routed partition of release 1.0.1
 # read 0.106 ns of hold in the flow and 0.104 ns at sign-off, so hold is
 # repaired to the 0.05 ns uncertainty and as much again.
