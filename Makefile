@@ -141,7 +141,8 @@ $(1)_COMMON := flow/setup.tcl $(wildcard flow/settings_$(MODULE_$(1)).tcl flow/s
                $(wildcard constraints/$(MODULE_$(1))_neighbours.sdc)
 $(1)_EFFORT := $(LAYOUT_EFFORT_$(MODULE_$(1)))
 
-$(BUILD)/$(1)/layout/floorplan.odb: $(2) flow/$(MODULE_$(1))_floorplan.tcl flow/register_placement.tcl $$($(1)_COMMON) $(4)
+$(BUILD)/$(1)/layout/floorplan.odb: $(2) flow/$(MODULE_$(1))_floorplan.tcl flow/register_placement.tcl $$($(1)_COMMON) $(4) \
+                                     $(wildcard flow/pins_$(1).tcl)
 	mkdir -p $$(@D) && $$($(1)_ENV) $$(call layout,flow/$(MODULE_$(1))_floorplan.tcl,$$(@D)/floorplan.log,$$($(1)_EFFORT))
 $(BUILD)/$(1)/layout/grid.odb: $(BUILD)/$(1)/layout/floorplan.odb flow/$(MODULE_$(1))_grid.tcl $$($(1)_COMMON)
 	$$($(1)_ENV) $$(call layout,flow/$(MODULE_$(1))_grid.tcl,$$(@D)/grid.log,$$($(1)_EFFORT))

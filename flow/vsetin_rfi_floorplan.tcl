@@ -147,7 +147,15 @@ for {set x $tm1_strap_offset} {$x < $width} {set x [expr {$x + $tm1_strap_pitch}
     lappend excluded -exclude [format "bottom:%.2f-%.2f" [expr {$x - 4.0}] [expr {$x + $tm1_strap_width + 4.0}]]
 }
 
-place_pins -hor_layers $pin_layers_h -ver_layers $pin_layers_v -corner_avoidance 10 {*}$excluded
+# A level with a pin file keeps the pins of the release that the file was
+# read from, so that a new layout moves no pin of the chip's interface.
+set pin_file flow/pins_$::env(LEVEL).tcl
+if {[file exists $pin_file]} {
+    source $pin_file
+    puts "Pins: placed from $pin_file"
+} else {
+    place_pins -hor_layers $pin_layers_h -ver_layers $pin_layers_v -corner_avoidance 10 {*}$excluded
+}
 
 # ----------------------------------------------------------------------------
 # Port registers
