@@ -9,9 +9,8 @@
 # builds the two-lane derivative and runs it on tests/cases/lanes2, and
 # FOURSTATE_WORK=DIR puts the folder of each kit and lane count under DIR
 # instead of build/bench/fourstate. THREADS=N caps the simulator's threads
-# and build threads at N. ECO=1 runs the weight hold ECO at four lanes: the
-# design, testbench and cases of build/vsetin_rfi_eco/src (make eco-src),
-# with the run list of its design description.
+# and build threads at N. The runs are those of the design description's
+# bench, as sign-off passes them.
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -30,27 +29,7 @@ case $lanes in
      cases=(+cases=tests/cases/lanes2) ;;
   *) echo "unknown lane count $lanes"; exit 2 ;;
 esac
-eco=${ECO:-}
-if [[ -n $eco ]]; then
-  [[ $lanes == 4 ]] || { echo "the ECO is built at four lanes only"; exit 2; }
-  work=$base/eco_$kit
-fi
 mkdir -p "$work/logs"
-
-runs=(
-  "+test=workload"
-  "+test=int2"
-  "+test=overrun"
-  "+test=singular"
-  "+test=restart"
-  "+test=toggle"
-  "+test=registers"
-  "+test=readback +seed=1"
-  "+test=reset_core +seed=2"
-  "+test=reset_apb +seed=3"
-  "+test=reset_both +seed=4"
-  "+test=reset_both +seed=5"
-)
 
 # Sources: the design description of the kit and lane count, as
 # scripts/run_bench.sh takes it
@@ -61,17 +40,8 @@ case $kit:$lanes in
   sky130:2) description=designs/vsetin_rfi_l2_sky130.json ;;
   *) echo "unknown kit $kit"; exit 2 ;;
 esac
-source_root=.
-if [[ -n $eco ]]; then
-  case $kit in
-    ihp)    description=designs/vsetin_rfi_eco.json ;;
-    sky130) description=designs/vsetin_rfi_eco_sky130.json ;;
-  esac
-  source_root=build/vsetin_rfi_eco/src
-  [[ -d $source_root/tb ]] || { echo "no $source_root: run make eco-src first"; exit 1; }
-  mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$description")
-  (( ${#runs[@]} )) || { echo "no runs in $description"; exit 1; }
-fi
+mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$description")
+(( ${#runs[@]} )) || { echo "no runs in $description"; exit 1; }
 pdk=${PDK_ROOT:-/opt/pdk}
 case $kit in
   ihp)
@@ -92,7 +62,7 @@ esac
 {
   printf '%s\n' "${models[@]}"
   python3 flow/design_files.py "$description"
-  printf "$source_root/%s\n" tb/rfi_tb_pkg.sv tb/rfi_tb_beat_monitor.sv tb/vsetin_rfi_tb.sv
+  printf '%s\n' tb/rfi_tb_pkg.sv tb/rfi_tb_beat_monitor.sv tb/vsetin_rfi_tb.sv
 } > "$work/files.f"
 
 # One simulation, judged by its exit code and its last line
@@ -104,7 +74,7 @@ simulate() {
   local begin
   begin=$(date +%s.%N)
   poppy sim --timescale 1ns/1ps -f "$work/files.f" --top vsetin_rfi_tb --seed 1 \
-    --cache "$work/cache" "${threads[@]}" "$@" "${cases[@]}" "+period_ns=$period_ns" > "$log" 2>&1
+    --cache "$work/cache" "${threads[@]}" "$@" "+period_ns=$period_ns" > "$log" 2>&1
   local code=$?
   local seconds
   seconds=$(echo "$(date +%s.%N) - $begin" | bc)
@@ -130,11 +100,14 @@ for run in "${runs[@]}"; do
   if (( ${#selected[@]} )) && ! printf '%s\n' "${selected[@]}" | grep -qx -e "$name" -e "${test#test=}"; then
     continue
   fi
+  # A run that names its case folder keeps it
+  folder=("${cases[@]}")
+  [[ $run == *+cases=* ]] && folder=()
   # shellcheck disable=SC2086
-  simulate "$name" X $run
+  simulate "$name" X $run "${folder[@]}"
   if [[ $test == test=reset_* ]]; then
     # shellcheck disable=SC2086
-    simulate "$name,random" random --two-state=random:7 --two-state-module vsetin_rfi $run
+    simulate "$name,random" random --two-state=random:7 --two-state-module vsetin_rfi $run "${folder[@]}"
   fi
 done
 exit $((failed > 0))
