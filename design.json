@@ -70,14 +70,14 @@
       "+test=int2",
       "+test=overrun",
       "+test=singular",
-      "+test=restart",
-      "+test=toggle",
+      "+test=restart_toggle",
       "+test=registers",
       "+test=readback +seed=1",
       "+test=reset_core +seed=2",
       "+test=reset_apb +seed=3",
       "+test=reset_both +seed=4",
-      "+test=reset_both +seed=5"
+      "+test=reset_both +seed=5",
+      "+test=hold +seed=6"
     ]
   },
   "spec": "doc/specification.rst",

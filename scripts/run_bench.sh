@@ -7,10 +7,8 @@
 # LANES=2 builds the two-lane derivative and runs it on its own cases, and
 # NETLIST=FILE runs a synthesized netlist of that kit in place of the RTL.
 # BENCH_WORK=DIR puts the build folders under DIR instead of build/bench.
-# ECO=1 runs the weight hold ECO (release 1.3): the design, testbench and
-# cases patched by eco/ into build/vsetin_rfi_eco/src (make eco-src), from
-# designs/vsetin_rfi_eco.json or its sky130 twin, with that description's
-# own run list, in the folder eco_KIT (four lanes only).
+# The runs are those of the design description's bench, as sign-off passes
+# them.
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -18,7 +16,6 @@ cd "$root"
 
 kit=${KIT:-ihp}
 lanes=${LANES:-4}
-eco=${ECO:-}
 threads=${THREADS:-4}
 period_ns=${PERIOD_NS:-7.843}
 
@@ -31,27 +28,7 @@ case $lanes in
      cases=(+cases=tests/cases/lanes2) ;;
   *) echo "unknown lane count $lanes"; exit 2 ;;
 esac
-if [[ -n $eco ]]; then
-  [[ $lanes == 4 ]] || { echo "the ECO is built at four lanes only"; exit 2; }
-  work=$bench_work/eco_$kit
-fi
 mkdir -p "$work/logs"
-
-# Runs, as sign-off passes them
-runs=(
-  "+test=workload"
-  "+test=int2"
-  "+test=overrun"
-  "+test=singular"
-  "+test=restart"
-  "+test=toggle"
-  "+test=registers"
-  "+test=readback +seed=1"
-  "+test=reset_core +seed=2"
-  "+test=reset_apb +seed=3"
-  "+test=reset_both +seed=4"
-  "+test=reset_both +seed=5"
-)
 
 # Sources: the design description of the kit and lane count
 case $kit:$lanes in
@@ -59,19 +36,13 @@ case $kit:$lanes in
   sky130:4) description=designs/vsetin_rfi_sky130.json ;;
   ihp:2)    description=designs/vsetin_rfi_l2.json ;;
   sky130:2) description=designs/vsetin_rfi_l2_sky130.json ;;
+  *) echo "unknown kit $kit"; exit 2 ;;
 esac
-# The ECO's own description, sources and run list, as sign-off takes them
-source_root=.
-if [[ -n $eco ]]; then
-  case $kit in
-    ihp)    description=designs/vsetin_rfi_eco.json ;;
-    sky130) description=designs/vsetin_rfi_eco_sky130.json ;;
-  esac
-  source_root=build/vsetin_rfi_eco/src
-  [[ -d $source_root/tb ]] || { echo "no $source_root: run make eco-src first"; exit 1; }
-  mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$description")
-  (( ${#runs[@]} )) || { echo "no runs in $description"; exit 1; }
-fi
+
+# Runs, as sign-off passes them. A run that names its case folder keeps
+# it, and the others are given the folder of the lane count.
+mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$description")
+(( ${#runs[@]} )) || { echo "no runs in $description"; exit 1; }
 pdk=${PDK_ROOT:-/opt/pdk}
 case $kit in
   ihp)
@@ -90,26 +61,26 @@ esac
 
 mapfile -t design < <(python3 flow/design_files.py "$description")
 (( ${#design[@]} )) || { echo "no sources in $description"; exit 1; }
-bench=("$source_root"/tb/rfi_tb_pkg.sv "$source_root"/tb/rfi_tb_beat_monitor.sv "$source_root"/tb/vsetin_rfi_tb.sv)
+bench=(tb/rfi_tb_pkg.sv tb/rfi_tb_beat_monitor.sv tb/vsetin_rfi_tb.sv)
 
 # A synthesized netlist of the kit in place of the RTL, behind the lane
 # package. The weight cache probe of the start gap run reads RTL registers,
 # so it is built for the RTL only.
 probe=1
 if [[ -n ${NETLIST:-} ]]; then
-  design=("${design[0]}" "$source_root"/rtl/rfi_pkg.sv "$NETLIST")
+  design=("${design[0]}" rtl/rfi_pkg.sv "$NETLIST")
   probe=0
   work=$work-netlist
   # Flop models with nonblocking updates, in place of the kit's primitives
   if [[ $kit == sky130 ]]; then
     flops=(dfxtp_1 dfxtp_2 dfxtp_4 dfrtp_1 dfrtp_2 dfrtp_4 dfstp_1 dfstp_2 edfxtp_1)
     for cell in "${flops[@]}"; do defines+=("-DSKY130_FD_SC_HD__${cell^^}_V"); done
-    models+=("$source_root"/tb/sky130_fd_sc_hd_flops.v)
+    models+=(tb/sky130_fd_sc_hd_flops.v)
   fi
   mkdir -p "$work/logs"
 fi
 if (( probe )); then
-  bench+=("$source_root"/tb/rfi_tb_cache_probe.sv)
+  bench+=(tb/rfi_tb_cache_probe.sv)
   defines+=(-DRFI_TB_CACHE_PROBE)
 fi
 
@@ -126,7 +97,7 @@ fi
 # Runs named on the command line that sign-off does not pass, such as
 # start_gap (the last part of the registers run), are run as given
 selected=("$@")
-listed=$(printf '%s\n' "${runs[@]}" | sed 's/^+test=//; s/ +/,/g')
+listed=$(printf '%s\n' "${runs[@]}" | sed 's/ *+cases=[^ ]*//; s/^+test=//; s/ +/,/g')
 for chosen in "${selected[@]}"; do
   chosen=${chosen#test=}
   if ! grep -qx -e "$chosen" -e "${chosen%%,*}" <(echo "$listed"; echo "$listed" | cut -d, -f1); then
@@ -139,15 +110,18 @@ failed=0
 total=0
 printf '%-28s %8s  %s\n' run seconds verdict
 for run in "${runs[@]}"; do
-  name=$(echo "${run//+/}" | tr ' ' ',')
+  # The case folder is left out of the run's name, which names its log
+  name=$(echo "${run//+/}" | sed 's/ *cases=[^ ]*//' | tr ' ' ',')
   test=${name%%,*}
   if (( ${#selected[@]} )) && ! printf '%s\n' "${selected[@]}" | grep -qx -e "$name" -e "${test#test=}"; then
     continue
   fi
-  log=$work/logs/${name//\//_}.log
+  log=$work/logs/$name.log
+  folder=("${cases[@]}")
+  [[ $run == *+cases=* ]] && folder=()
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  "$binary" $run "${cases[@]}" "+period_ns=$period_ns" > "$log" 2>&1
+  "$binary" $run "${folder[@]}" "+period_ns=$period_ns" > "$log" 2>&1
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   total=$(echo "$total + $seconds" | bc)
   last=$(grep -v '^- ' "$log" | tail -1)
