@@ -27,6 +27,10 @@ SOLVER_MARGIN = 60
 EARLIEST_APPLY = 300
 REUSE_GUARD = 700
 SETTLE = 450
+# No broadcast lands before the solver's longest dependency chain has passed
+FIRST_BROADCAST = 162
+# Relaunch case: mode 0 writes sit in gaps longer than a CTRL write
+RELAUNCH_STRETCH = 40
 LONG_GAP = 500
 MODE1_DELAY = 20
 MODE1_LATEST = 100
@@ -126,6 +130,8 @@ class Case:
         self.writes = []
         self.expect = {}
         self.start_gap = start_gap
+        self.stretch = STRETCH
+        self.guard_edge = False
         self.write("INT_FRAMES", int_frames, 0)
         self.write("DIAG_LOAD", diag, 0)
         self.write("START_GAP", start_gap, 0)
@@ -197,13 +203,15 @@ def check_margins(case, result):
     for accepted, channel in result.accepts:
         later = [start for start, c, held in result.bursts
                  if c == channel and start > accepted and held]
-        if later:
+        if later and later[0] - accepted >= FIRST_BROADCAST:
             assert later[0] - accepted > REUSE_GUARD, (
                 f"{case.name}: channel {channel} restarts {later[0] - accepted} "
                 f"cycles after its update")
-        # The former reads the channel's C until about 330 cycles after its end
+        # The former reads the channel's C until about 330 cycles after its
+        # end. A burst that ends sooner is left out and not stored, so only
+        # a case that shows the guard's edge stores one earlier.
         ends = [end for end, c in result.ends if c == channel and end > accepted]
-        if ends:
+        if ends and not case.guard_edge:
             assert ends[0] - accepted > SETTLE, (
                 f"{case.name}: channel {channel} is stored again {ends[0] - accepted} "
                 f"cycles after a solve")
@@ -251,7 +259,7 @@ def check_variants(case, nominal):
          Params(solver_window=SOLVER_WINDOW, diag_from_next=True), {}),
         ("immediate writes", None, {"mode1_delay": 0}),
         ("slow writes", None, {"mode1_delay": MODE1_LATEST}),
-        ("lengthened write gaps", None, {"stretch": STRETCH}),
+        ("lengthened write gaps", None, {"stretch": case.stretch}),
     ]
     reference = observable(nominal)
     for label, params, timing in variants:
@@ -585,8 +593,107 @@ def case_hold():
     return case
 
 
+def case_relaunch():
+    guard = rfi_model.RELAUNCH_GUARD
+    case = Case("relaunch", 707, "Restarts inside a channel's update",
+                f"Channel 0 is solved and the count starts again after the least gap, "
+                f"or after ENABLE is cleared and set, with beats closer than the interval. "
+                f"A burst of the channel that ends fewer than {guard} cycles after the "
+                "solved one is left out of its integration, which counts a missed solve "
+                "and keeps the update, at one and two frames. The edge of the rule is "
+                "shown at both parities of the solved burst's end.",
+                "2.2, 2.3")
+    case.guard_edge = True
+    case.stretch = RELAUNCH_STRETCH
+    rng = case.rng
+    scenes = [Scene(rng, interferers=1 + channel % 2) for channel in range(4)]
+    zero = ([(0, 0)] * 16, [(0, 0)] * 4)
+
+    def now():
+        return sum(gap + 1 for gap, _ in case.lines) - 1
+
+    def zeros(count, gap):
+        for _ in range(count):
+            case.beat(zero, gap)
+
+    def burst(channel, gaps, first_gap=None):
+        case.send(scenes[channel].draw(rng), gaps, first_gap=first_gap)
+        return now()
+
+    def relaunch(end):
+        # Channel 0 again after the least gap, its last beat at end
+        first = now() + GAP_MIN + 1
+        base, extra = divmod(end - first - (SAMPLES - 1), SAMPLES - 1)
+        assert base >= 0
+        gaps = [GAP_MIN] + [base + (1 if index < extra else 0) for index in range(SAMPLES - 1)]
+        assert burst(0, gaps) == end
+        return end
+
+    def rearm(taken, parity=None, writes=()):
+        # ENABLE cleared and set by mode 1 writes on zero beats, each given
+        # the latest write time, then channel 0 at the interval with its own
+        # weights, well after the last update
+        case.write("CTRL", 0, 1)
+        zeros(MODE1_LATEST // 2 + 4, 1)
+        case.write("CTRL", 1, 1)
+        set_at = now() + 2
+        zeros(1, 1)
+        while now() < max(set_at + MODE1_LATEST + 8, taken + REUSE_GUARD):
+            zeros(1, 1)
+        gap = START
+        if parity is not None and (now() + gap + 1 + (SAMPLES - 1) * INTERVAL) % 2 != parity:
+            gap += 1
+        # Writes on the burst's second beat apply from the next integration
+        for register, value in writes:
+            case.writes.append((len(case.lines) + 1, 1, ADDR[register], value))
+        return burst(0, REGULAR, first_gap=gap)
+
+    # Weights in channels 0 to 3
+    for channel in range(4):
+        taken = burst(channel, REGULAR, first_gap=START if channel == 0 else None)
+
+    # One frame: beats one, two and three cycles apart
+    for spacing in (1, 2, 3):
+        taken = rearm(taken)
+        relaunch(taken + GAP_MIN + 1 + (SAMPLES - 1) * spacing)
+
+    # The guard's edge: last beats at n + guard and n + guard - 1, each at
+    # both parities of n
+    first = rearm(taken)
+    second = relaunch(first + guard)
+    relaunch(second + guard - 1)
+    taken = rearm(second, parity=first % 2)
+    relaunch(taken + guard - 1)
+    taken = rearm(taken, parity=second % 2)
+    taken = relaunch(taken + guard)
+
+    # ENABLE cleared and set in gaps longer than a write, then beats at once
+    taken = rearm(taken)
+    case.write("CTRL", 0, 0)
+    zeros(1, START)
+    zeros(3, 0)
+    case.write("CTRL", 1, 0)
+    zeros(1, START)
+    burst(0, 0, first_gap=START)
+
+    # Two frames: the restart after channel 0 of the second frame, then the
+    # channel left out of both frames of the next integration
+    taken = rearm(taken, writes=[("INT_FRAMES", 2)])
+    rearm(taken)
+    zeros((CHANNELS - 1) * SAMPLES, 0)
+    taken = burst(0, REGULAR)
+    relaunch(taken + GAP_MIN + SAMPLES)
+    zeros(SAMPLES, 0)
+    case.write("INT_FRAMES", 1, 1)
+    zeros((CHANNELS - 2) * SAMPLES, 0)
+    burst(0, 0)
+    rearm(taken)
+    case.expect = {"SOLVE_MISS": 7, "SOLVE_FAIL": 0, "STATUS": 1}
+    return case
+
+
 CASES = [case_workload, case_int2, case_overrun, case_singular, case_restart,
-         case_toggle, case_hold]
+         case_toggle, case_hold, case_relaunch]
 
 # Cases of features that only the four-lane block has
 FOUR_LANES_ONLY = (case_hold,)
@@ -723,12 +830,8 @@ lane count.
 
 
 HOLD_NOTE = """\
-The hold case belongs to release 1.3 (the weight hold ECO, interface
-specification, section 2.1) and exists at four lanes only. Its files were
-made by ``model/gen_cases.py`` and ``model/rfi_model.py`` as
-``eco/02_model_weight_hold.patch`` leaves them, with the command
-``python3 model/gen_cases.py --out tests/cases``, which also gives every
-other file here unchanged (``--case hold`` makes the hold files alone).
+The hold case exists at four lanes only, because CTRL.HOLD (interface
+specification, section 2.1) is built at four lanes only.
 """
 
 
@@ -804,6 +907,19 @@ then a start gap. A zero beat gives a zero output beat whether or not it is
 counted, so the outcome does not depend on how long the write takes.
 """
 
+README_RELAUNCH = """
+In the relaunch case the guard of the block specification, section 2.3,
+decides every restart exactly, so two of these margins are kept only in
+part. A burst of channel 0 that ends {guard} cycles after the solved one is
+stored, and the bursts that the guard leaves out start as soon as {gap}
+cycles after it, before any broadcast can land ({first} cycles, the
+solver's longest dependency chain). The case's restarts are timed
+without mode 0 writes, and ENABLE is cleared and set there by mode 1 writes
+on zero beats, each followed by the latest time of a mode 1 write. Only the
+restart after ENABLE set again at once uses mode 0 writes, in gaps of
+{start} cycles, and its variant lengthens them by {stretch} cycles.
+"""
+
 
 def write_readme(out, entries):
     parts = [readme_design()]
@@ -852,14 +968,17 @@ def write_readme(out, entries):
           f"no channel ends {low + 1} to {high - 1} cycles after a channel the solver took"],
          ["new weights used by a burst that starts this long after the channel's last beat",
           f"{Params().weight_apply} cycles",
-          f"no burst that uses a solved channel's weights starts within {REUSE_GUARD} "
-          "cycles of its last beat"],
+          f"no burst that uses a solved channel's weights starts {FIRST_BROADCAST} to "
+          f"{REUSE_GUARD} cycles after its last beat"],
          ["a solved channel's sums stored again after its last beat", "",
-          f"more than {SETTLE} cycles"],
+          f"more than {SETTLE} cycles, but in the relaunch case"],
          ["mode 1 write takes effect after its beat", f"{MODE1_DELAY} cycles",
           f"same outcome for 0 and {MODE1_LATEST} cycles"]],
         [40, 10, 36]))
     parts.append(README_CHECKS.format(stretch=STRETCH, burst=rfi_model.BURST_CYCLES))
+    parts.append(README_RELAUNCH.format(guard=rfi_model.RELAUNCH_GUARD, first=FIRST_BROADCAST,
+                                        gap=GAP_MIN + 1, stretch=RELAUNCH_STRETCH,
+                                        start=START))
     with open(os.path.join(out, "README.rst"), "w") as handle:
         handle.write("".join(parts))
 

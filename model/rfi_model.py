@@ -76,6 +76,10 @@ CTRL_HOLD = 4
 # samples the channel's last beat of the integration (interface
 # specification, section 2.1)
 HOLD_DECISION = 174
+# A channel's burst whose last beat comes fewer than this many cycles after
+# the channel's last beat that the solver took is left out of its
+# integration (block specification, section 2.3)
+RELAUNCH_GUARD = 269
 
 PAIRS = [(1, 0), (2, 0), (3, 0), (2, 1), (3, 1), (3, 2)]
 
@@ -128,6 +132,7 @@ class Result:
     ends: list = field(default_factory=list)
     broadcasts: list = field(default_factory=list)
     starts: list = field(default_factory=list)
+    left_out: list = field(default_factory=list)
     integrated: int = 0
     frames: int = 0
 
@@ -330,6 +335,10 @@ class RfiModel:
         self.diag_history = []
         self.pending = []
         self.cross_final = [False] * CHANNELS
+        # Last beats that the solver took, and the channels left out of the
+        # integration in progress
+        self.takes = []
+        self.left_out = set()
         self.history = [[] for _ in range(CHANNELS)]
 
         self.result = Result(outputs=[], counters=self.counters, overrun=0,
@@ -380,6 +389,8 @@ class RfiModel:
                                  self.cross_store[channel], self.diag,
                                  self.integration_start))
             self.result.accepts.append((time, channel))
+            self.takes = [take for take in self.takes if time - take[0] < RELAUNCH_GUARD]
+            self.takes.append((time, channel))
             return True
         self.count("SOLVE_MISS")
         return False
@@ -463,6 +474,7 @@ class RfiModel:
 
         if self.integration_pending:
             self.integration_start = time
+            self.left_out = set()
             self.int_frames = max(1, self.int_frames_reg)
             self.diag = self.diag_reg
             self.diag_history.append((time, self.diag))
@@ -510,6 +522,18 @@ class RfiModel:
 
     def end_burst(self, time):
         channel = self.channel
+        last_frame = self.frame == self.int_frames - 1
+        # A burst that ends too soon after the channel's last take leaves the
+        # channel out: nothing is stored, the update in flight arrives, and
+        # the integration's last burst counts a miss instead of a solve
+        guarded = any(c == channel and time - taken < RELAUNCH_GUARD
+                      for taken, c in self.takes)
+        if guarded or channel in self.left_out:
+            self.left_out.add(channel)
+            self.result.left_out.append((time, channel))
+            if last_frame:
+                self.count("SOLVE_MISS")
+            return
         self.result.ends.append((time, channel))
         if self.frame == 0:
             self.cross_store[channel] = tuple(tuple(row) for row in self.burst_cross)

@@ -88,6 +88,25 @@ def test_hold_drops_broadcasts():
     assert [b[-1] for b in result.broadcasts] == [False, False, True]
 
 
+def test_relaunch_guard():
+    # Channel 0 is solved, and after the least gap a burst of channel 0
+    # ends 268 or 269 cycles after the solved one. The first is left out
+    # and counts a miss, the second is stored and solved.
+    gap = model.START_GAP_MIN
+    for distance, left_out in ((268, True), (269, False), (80, True)):
+        spacing = (distance - gap - 1) / 63
+        gaps = [20] + [3] * 63 + [gap]
+        gaps += [int((index + 1) * spacing) - int(index * spacing) - 1 for index in range(63)]
+        beats = stream(gaps)
+        assert beats[127].time - beats[63].time == distance
+        result = model.run(beats, ENABLE)
+        assert bool(result.left_out) == left_out
+        assert result.counters["SOLVE_MISS"] == (1 if left_out else 0)
+        assert len(result.accepts) == (1 if left_out else 2)
+        # The first burst's update arrives in every case
+        assert [b[-1] for b in result.broadcasts] == [True] * len(result.accepts)
+
+
 def test_interval_and_overrun():
     result = model.run(stream([20, 1, 1, 1, 1]), ENABLE)
     integrated = [output != 0 for output in result.outputs]
