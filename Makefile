@@ -506,7 +506,7 @@ endif
 # ----------------------------------------------------------------------------
 # Simulation and model
 # ----------------------------------------------------------------------------
-.PHONY: rtl-gen cases bench bench-sky130 unit
+.PHONY: rtl-gen cases bench bench-sky130 unit lane-count
 rtl-gen:
 	python3 rtl/gen/gen_solver.py
 
@@ -521,6 +521,10 @@ bench:
 
 bench-sky130:
 	KIT=sky130 scripts/run_bench.sh
+
+# Both levels must refuse to elaborate at three lanes
+lane-count:
+	tests/lanes/check_lane_count.sh
 
 unit:
 	bash tests/unit/run_fp_units.sh
