@@ -21,7 +21,6 @@ TOP_MODULE    := vsetin_rfi
 ifeq ($(LANES),4)
 LEVEL_SUFFIX  :=
 TOP_DESIGN    := design.json
-ECO           := $(TOP_MODULE)_eco
 else ifeq ($(LANES),2)
 LEVEL_SUFFIX  := _l2
 TOP_DESIGN    := designs/vsetin_rfi_l2.json
@@ -216,7 +215,7 @@ SIGNOFF_CORNER_typ  := typ_1p20V_25C
 SIGNOFF_CORNER_fast := fast_1p32V_m40C
 
 # A level's sign-off folder takes the name of its configuration.
-signoff_dir = $(or $(SIGNOFF_DIR_$(1)),$(BUILD)/signoff/$(1))
+signoff_dir = $(BUILD)/signoff/$(1)
 
 # $(call handoff,LEVEL,BLOCK_VIEWS,BLOCK_LIBS)
 define handoff
@@ -245,15 +244,8 @@ $(eval $(call handoff,$(PARTITION),,))
 PARTITION_LIBS := $(foreach c,slow typ fast,$(PARTITION_VIEWS)/$(PARTITION)_$(c).lib)
 $(eval $(call handoff,$(TOP),$(PARTITION_BLOCK),$(PARTITION_LIBS)))
 
-# At four lanes the set is that of release 1.3, release 1.2's partition
-# with the ECO's top, and the partition's files must equal those of release
-# 1.2. HANDOFF_LEVELS='rfi_partition vsetin_rfi' writes and checks release
-# 1.2's set.
-HANDOFF_LEVELS := $(if $(ECO),$(PARTITION) $(ECO),$(LEVELS))
-HANDOFF_RELEASED_$(PARTITION) := $(if $(ECO),runs/release_1_2_partition_digests.txt)
-
 .PHONY: handoff handoff-check $(foreach l,$(LEVELS),handoff-$(l))
-handoff: $(foreach l,$(HANDOFF_LEVELS),handoff-$(l))
+handoff: $(foreach l,$(LEVELS),handoff-$(l))
 
 # Each SDC is read back on the hand-off netlist and SPEF of its corner, the
 # top with the partition's timing views, and its worst slack is held to the
@@ -264,12 +256,7 @@ HANDOFF_LIBS_$(TOP) := $(HANDOFF)/$(PARTITION)/$(PARTITION)
 HANDOFF_RUNS        := $(foreach m,$(HANDOFF_MODES),$(foreach c,$(HANDOFF_CORNERS),$(m)/$(c)/$(HANDOFF_PARASITICS)))
 handoff-check: handoff
 	@mkdir -p $(CHECKS)/handoff; status=0; \
-	$(foreach l,$(HANDOFF_LEVELS),( cd $(HANDOFF)/$(l) && sha256sum --quiet -c manifest.txt ) || { echo "FAIL  $(l) manifest"; status=1; }; \
-	$(if $(HANDOFF_RELEASED_$(l)),if [ -s $(HANDOFF_RELEASED_$(l)) ] && [ -s $(HANDOFF)/$(l)/manifest.txt ] && \
-	  diff <(grep -v '^#' $(HANDOFF_RELEASED_$(l)) | sort) \
-	       <(scripts/view_digests.sh $(HANDOFF)/$(l) $$(grep -v '^#' $(HANDOFF_RELEASED_$(l)) | awk '{print $$2}') | sort); \
-	then echo "PASS  $(l) views equal those listed in $(HANDOFF_RELEASED_$(l))"; \
-	else echo "FAIL  $(l) views differ from those listed in $(HANDOFF_RELEASED_$(l))"; status=1; fi; ) \
+	$(foreach l,$(LEVELS),( cd $(HANDOFF)/$(l) && sha256sum --quiet -c manifest.txt ) || { echo "FAIL  $(l) manifest"; status=1; }; \
 	for run in $(HANDOFF_RUNS); do \
 	  IFS=/ read mode corner parasitics <<< "$$run"; log=$(CHECKS)/handoff/$(l)_$${mode}_$${corner}_$$parasitics.log; \
 	  LEVEL=$(l) DESIGN=$(MODULE_$(l)) MODE=$$mode CORNER=$$corner PARASITICS=$$parasitics PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -293,7 +280,6 @@ signoff: views sky130
 	status=0; \
 	signoff run signoff/$(PARTITION).toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
-	$(if $(ECO_SIGNOFF),signoff run $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) || status=1; )\
 	signoff run signoff/$(TOP)_sky130.toml --only design,bench,size --out $(BUILD)/signoff/$(TOP)_sky130 || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
@@ -369,139 +355,6 @@ EQUIV_HELD_$(PARTITION)   := scan_en scan_mode scan_in[0] scan_in[1]
 EQUIV_HELD_$(TOP)         := scan_en scan_mode $(foreach i,0 1 2 3 4 5 6 7 8,scan_in[$(i)])
 equivalence-%: $(BUILD)/%/synth/synth.v
 	$(call equivalence,$(MODULE_$*),$(BUILD)/$*/equivalence,$(firstword $(wildcard $(BUILD)/$*/layout/final.v) $<),$(BUILD)/$*/synth,$(BUILD)/$*/files.txt,$(IHP_SLOW_LIBS),$(if $(filter $(TOP),$*),$(PARTITION_MODULE)),$(EQUIV_CLOCKS_$*),scan_out,$(EQUIV_HELD_$*))
-
-# ----------------------------------------------------------------------------
-# Weight hold ECO (release 1.3)
-# ----------------------------------------------------------------------------
-# Four lanes only. Release 1.2's RTL, testbench, model and cases stay as
-# they are, so that the stages above rebuild its databases. The ECO's
-# changes are patches in eco/, applied in name order to a copy of those
-# sources. The copy is replaced only when its content changes.
-ifeq ($(LANES),4)
-ECO_DIR       := $(BUILD)/$(ECO)
-ECO_SRC       := $(ECO_DIR)/src
-ECO_PATCHES   := $(sort $(wildcard eco/*.patch))
-ECO_CHECKS    := $(CHECKS)/$(ECO)
-MODULE_$(ECO) := $(TOP_MODULE)
-
-.PHONY: eco eco-src eco-synth eco-layout eco-views clean-eco
-eco-src: $(ECO_DIR)/src.sha
-$(ECO_DIR)/src.sha: $(ECO_PATCHES) FORCE
-	@rm -rf $(ECO_DIR)/src.new && mkdir -p $(ECO_DIR)/src.new
-	@cp -r rtl tb model tests $(ECO_DIR)/src.new/
-	@for patch in $(ECO_PATCHES); do \
-	  patch -s -p1 -d $(ECO_DIR)/src.new < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
-	done
-	@find $(ECO_DIR)/src.new -name '*.orig' -delete
-	@if diff -rq $(ECO_SRC) $(ECO_DIR)/src.new > /dev/null 2>&1; then rm -rf $(ECO_DIR)/src.new; \
-	 else rm -rf $(ECO_SRC) && mv $(ECO_DIR)/src.new $(ECO_SRC); fi
-	@cd $(ECO_SRC) && find . -type f | sort | xargs sha256sum > ../src.sha.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
-
-$(ECO_DIR)/files.txt: $(ECO_DIR)/src.sha
-$(eval $(call source_list,$(ECO),designs/$(ECO).json,,constraints/$(TOP_MODULE)*.sdc tools/synth.tcl tools/tools.mk $(PARTITION_SLOW_LIB)))
-$(ECO_DIR)/sources.sha: $(PARTITION_SLOW_LIB)
-
-# The patched RTL's resynthesis, read beside the released netlist to derive
-# the change, and the reference of the equivalence checks.
-eco-synth: $(ECO_DIR)/synth/synth.v
-$(ECO_DIR)/synth/synth.v: $(ECO_DIR)/sources.sha
-	$(call synthesize,$(TOP_MODULE),$(@D),$(ECO_DIR)/files.txt,constraints/$(TOP_MODULE)_flow.sdc,$(IHP_SLOW_LIBS) $(PARTITION_SLOW_LIB),$(IHP_LEFS),$(SYNTH_DONT_USE_IHP),$(PARTITION_MODULE),rst_n presetn)
-
-# Layout stage
-# The stage changes release 1.2's routed top in place: it reads that
-# level's final database with the partition's views, as the top's stages
-# do, and writes the same final files as the fill stage with its own
-# report (eco.rpt).
-$(ECO)_ENV    := LEVEL=$(ECO) DESIGN=$(TOP_MODULE) RESULTS_DIR=$(ECO_DIR)/layout PLATFORM_DIR=$(PLATFORM_DIR) \
-                 NETLIST=$(ECO_DIR)/synth/synth.v FLOW_SDC=constraints/$(TOP_MODULE)_flow.sdc \
-                 BLOCK_VIEWS='$(PARTITION_BLOCK)' ECO_START=$(BUILD)/$(TOP)/layout/final.odb
-$(ECO)_EFFORT := $(LAYOUT_EFFORT_$(TOP_MODULE))
-
-eco-layout: $(ECO_DIR)/layout/final.odb
-$(ECO_DIR)/layout/final.odb: $(BUILD)/$(TOP)/layout/final.odb $(ECO_DIR)/synth/synth.v flow/eco.tcl \
-                             flow/settings_$(ECO).tcl $($(TOP)_COMMON)
-	mkdir -p $(@D) && $($(ECO)_ENV) $(call layout,flow/eco.tcl,$(@D)/eco.log,$($(ECO)_EFFORT))
-
-# GDS, picture and views
-$(ECO_DIR)/final.gds: $(ECO_DIR)/layout/final.odb flow/gds.py
-	$(call gds_merge,$(ECO_DIR)/layout/final.def,$@,$(ECO_DIR)/layout/gds.log,$(IHP_LEFS) $(PARTITION_VIEWS)/$(PARTITION).lef,$(GDS_INPUTS) $(BUILD)/$(PARTITION)/final.gds)
-$(ECO_DIR)/layout/final.png: $(ECO_DIR)/layout/final.odb flow/picture.tcl
-	$(call picture,$(ECO_DIR)/layout/final.def,$@,$(PARTITION_VIEWS)/$(PARTITION).lef)
-
-# Close view of the south band's west end with the new cells marked
-ECO_PICTURE_AREA := 20 60 260 300
-$(ECO_DIR)/layout/eco_cells.png: $(ECO_DIR)/layout/final.odb flow/eco_picture.tcl
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(ECO_DIR)/layout/final.def PICTURE_PNG=$@ \
-	  PICTURE_LEFS=$(PARTITION_VIEWS)/$(PARTITION).lef PICTURE_MARK=$(ECO_DIR)/layout/eco.rpt \
-	  PICTURE_AREA='$(ECO_PICTURE_AREA)' $(LAYOUT_VIEWER) -no_init -exit flow/eco_picture.tcl > $@.log 2>&1 \
-	  || { tail -20 $@.log; exit 1; }
-
-$(eval $(call views,$(ECO)))
-eco-views: $(ECO)-views
-eco: $(ECO)-views $(ECO_DIR)/layout/final.png $(ECO_DIR)/layout/eco_cells.png
-
-# Hand-off and sign-off
-SIGNOFF_DIR_$(ECO)  := $(BUILD)/signoff/$(TOP_MODULE)-eco
-HANDOFF_LIBS_$(ECO) := $(HANDOFF)/$(PARTITION)/$(PARTITION)
-$(eval $(call handoff,$(ECO),$(PARTITION_BLOCK),$(PARTITION_LIBS)))
-.PHONY: handoff-$(ECO)
-
-ECO_SIGNOFF := signoff/$(TOP_MODULE)-eco.toml
-signoff: eco
-
-# Equivalence
-# The routed netlist is required, so that the resynthesis never stands in
-# for it as it does for the other levels before layout.
-.PHONY: equivalence-$(ECO)
-equivalence-$(ECO): $(ECO_DIR)/layout/final.odb
-	$(call equivalence,$(TOP_MODULE),$(ECO_DIR)/equivalence,$(ECO_DIR)/layout/final.v,$(ECO_DIR)/synth,$(ECO_DIR)/files.txt,$(IHP_SLOW_LIBS),$(PARTITION_MODULE),$(EQUIV_CLOCKS_$(TOP)),scan_out,$(EQUIV_HELD_$(TOP)))
-
-# Own checks
-# They run with release 1.2's own checks, and handoff-check reads the ECO's
-# hand-off back. The ECO moves no pin, so its tables are held to the
-# four-lane ones of the integration notes and are never written there.
-ECO_OWN_CHECKS := eco-scan-shift eco-reset-x eco-flat-timing eco-integration-tables eco-outline eco-floorplan
-OWN_CHECKS     += $(ECO_OWN_CHECKS)
-.PHONY: eco-own-checks $(ECO_OWN_CHECKS)
-eco-own-checks:
-	status=0; \
-	$(foreach check,$(ECO_OWN_CHECKS) handoff-check,$(MAKE) --no-print-directory $(check) || status=1; ) \
-	exit $$status
-
-eco-scan-shift:
-	python3 scripts/scan_shift.py --level $(TOP_MODULE) --netlist $(ECO_DIR)/layout/final.v \
-	  --block-netlist $(BUILD)/$(PARTITION)/layout/final.v --work $(ECO_CHECKS)/scan_shift
-
-eco-reset-x:
-	python3 scripts/reset_x.py --level $(TOP_MODULE) --netlist $(ECO_DIR)/layout/final.v \
-	  --block-netlist $(BUILD)/$(PARTITION)/layout/final.v --work $(ECO_CHECKS)/reset_x
-
-eco-flat-timing:
-	$(call flat_timing,$(ECO),$(ECO_CHECKS)/flat_timing)
-
-eco-integration-tables:
-	@mkdir -p $(ECO_CHECKS)
-	python3 scripts/integration_tables.py --level $(ECO) --def $(ECO_DIR)/layout/final.def --lef $(ECO_DIR)/views/$(ECO).lef \
-	  --block-lef $(PARTITION_VIEWS)/$(PARTITION).lef --netlist $(ECO_DIR)/layout/final.v \
-	  --block-netlist $(BUILD)/$(PARTITION)/layout/final.v --doc doc/integration.rst > $(ECO_CHECKS)/integration_tables.rst
-
-eco-outline: $(ECO_DIR)/final.gds
-	@mkdir -p $(ECO_CHECKS)
-	$(OUTLINE_PYTHON) scripts/outline_extents.py --level $(ECO) --def $(ECO_DIR)/layout/final.def \
-	  --gds $(ECO_DIR)/final.gds > $(ECO_CHECKS)/outline.rst
-
-eco-floorplan:
-	@mkdir -p $(ECO_CHECKS)
-	@LEVEL=$(ECO) DEF=$(ECO_DIR)/layout/final.def PLATFORM_DIR=$(PLATFORM_DIR) SCAN_STITCHED=1 \
-	  BLOCK_LEF=$(PARTITION_VIEWS)/$(PARTITION).lef $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl \
-	  > $(ECO_CHECKS)/floorplan.log 2>&1; status=$$?; \
-	  grep -E '^(PASS|FAIL)|check_floorplan' $(ECO_CHECKS)/floorplan.log; exit $$status
-
-clean: clean-eco
-clean-eco:
-	rm -rf $(ECO_DIR) $(ECO_CHECKS)
-endif
 
 # ----------------------------------------------------------------------------
 # Simulation and model

@@ -17,8 +17,8 @@ CI_MAKE       := $(MAKE) --no-print-directory -f Makefile -f ci.mk
 # Every step records its verdict and time. A step whose prerequisite failed
 # records nothing and is counted as failed. Make starts the steps in this
 # order, so the long ones come first.
-CI_STEPS := signoff-$(TOP) signoff-$(PARTITION) bench-l2 $(if $(ECO),signoff-$(ECO)) \
-            flow-$(PARTITION) flow-$(TOP) $(if $(ECO),flow-$(ECO) equivalence-$(ECO)) \
+CI_STEPS := signoff-$(TOP) signoff-$(PARTITION) bench-l2 \
+            flow-$(PARTITION) flow-$(TOP) \
             $(foreach check,flow-check equivalence early floorplan,$(check)-$(PARTITION) $(check)-$(TOP))
 
 # $(call ci_step,NAME,COMMANDS)
@@ -94,30 +94,6 @@ ci-floorplan-$(1): ci-flow-$(1)
 	  > $$(CI_DIR)/floorplan-$(1).log 2>&1; status=$$$$?; grep -E '^(PASS|FAIL)|check_floorplan' $$(CI_DIR)/floorplan-$(1).log; exit $$$$status)
 endef
 $(foreach level,$(PARTITION) $(TOP),$(eval $(call ci_level,$(level))))
-
-# ----------------------------------------------------------------------------
-# Weight hold ECO
-# ----------------------------------------------------------------------------
-# The ECO stage runs on the top that this run routed, and its netlist is
-# proved equal to the patched RTL. The ECO's bench and mutants run on the
-# patched copy of the sources, which is made once before both steps read it.
-ifeq ($(LANES),4)
-CI_ONLY_$(ECO) := lock,design,bench,mutants
-CI_OUT_$(ECO)  := $(BUILD)/signoff/ci_eco
-
-.PHONY: ci-eco-src ci-signoff-$(ECO) ci-flow-$(ECO) ci-equivalence-$(ECO)
-ci-eco-src:
-	@$(CI_MAKE) eco-src
-
-ci-signoff-$(ECO): ci-eco-src
-	$(call ci_step,signoff-$(ECO),signoff run $(ECO_SIGNOFF) -j $(THREADS) --only $(CI_ONLY_$(ECO)) --out $(CI_OUT_$(ECO)))
-
-ci-flow-$(ECO): ci-flow-$(TOP) ci-eco-src
-	$(call ci_step,flow-$(ECO),$(CI_MAKE) $(ECO_DIR)/layout/final.odb)
-
-ci-equivalence-$(ECO): ci-flow-$(ECO)
-	$(call ci_step,equivalence-$(ECO),$(CI_MAKE) equivalence-$(ECO))
-endif
 
 # ----------------------------------------------------------------------------
 # Two-lane derivative

@@ -5,7 +5,7 @@
 # top, BLOCK_LEF set. Prints one line per check and exits 1 on any failure.
 
 set level    $::env(LEVEL)
-set role     [regsub {_(l2|eco)$} $level ""]
+set role     [regsub {_l2$} $level ""]
 set def_file $::env(DEF)
 set platform $::env(PLATFORM_DIR)
 set sram_cell RM_IHPSG13_1P_512x64_c2_bm_bist
