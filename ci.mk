@@ -12,14 +12,39 @@ CI_PENDING    := signoff/pending
 CI_MAKE       := $(MAKE) --no-print-directory -f Makefile -f ci.mk
 
 # ----------------------------------------------------------------------------
+# Levels
+# ----------------------------------------------------------------------------
+# Both lane counts run from one make. Every step of a level runs its make
+# with that level's LANES, so the names, folders and views are its own.
+CI_PARTITIONS := $(PARTITION_MODULE) $(PARTITION_MODULE)_l2
+CI_TOPS       := $(TOP_MODULE) $(TOP_MODULE)_l2
+CI_LEVELS     := $(CI_PARTITIONS) $(CI_TOPS)
+
+# $(call ci_lanes,SUFFIX,LANES)
+define ci_lanes
+CI_LANES_$(PARTITION_MODULE)$(1)  := $(2)
+CI_LANES_$(TOP_MODULE)$(1)        := $(2)
+CI_MODULE_$(PARTITION_MODULE)$(1) := $(PARTITION_MODULE)
+CI_MODULE_$(TOP_MODULE)$(1)       := $(TOP_MODULE)
+endef
+$(eval $(call ci_lanes,,4))
+$(eval $(call ci_lanes,_l2,2))
+
+# ----------------------------------------------------------------------------
 # Steps
 # ----------------------------------------------------------------------------
 # Every step records its verdict and time. A step whose prerequisite failed
 # records nothing and is counted as failed. Make starts the steps in this
 # order, so the long ones come first.
-CI_STEPS := signoff-$(TOP) signoff-$(PARTITION) bench-l2 \
-            flow-$(PARTITION) flow-$(TOP) \
-            $(foreach check,flow-check equivalence early floorplan,$(check)-$(PARTITION) $(check)-$(TOP))
+CI_STEPS := $(foreach level,$(CI_TOPS) $(CI_PARTITIONS),signoff-$(level)) \
+            $(foreach level,$(CI_PARTITIONS) $(CI_TOPS),flow-$(level)) \
+            $(foreach check,flow-check equivalence early floorplan,$(foreach level,$(CI_LEVELS),$(check)-$(level)))
+
+# The machine's 15 cores are shared among the jobs. THREADS given on the
+# command line or in the environment is taken as it stands.
+CI_CORES   ?= 15
+CI_JOBS    ?= 3
+CI_THREADS  = $(if $(filter file default undefined,$(origin THREADS)),$(shell expr $(CI_CORES) / $(CI_JOBS)),$(THREADS))
 
 # $(call ci_step,NAME,COMMANDS)
 define ci_step
@@ -35,7 +60,7 @@ endef
 
 ci:
 	@mkdir -p $(CI_DIR) && rm -f $(CI_RESULTS)
-	@$(CI_MAKE) -k -j 3 $(addprefix ci-,$(CI_STEPS)) || true
+	@$(CI_MAKE) -k -j $(CI_JOBS) THREADS=$(CI_THREADS) $(addprefix ci-,$(CI_STEPS)) || true
 	@passed=0; failed=0; \
 	  printf '%-28s %-8s %8s\n' step verdict seconds; \
 	  for step in $(CI_STEPS); do \
@@ -52,10 +77,7 @@ ci:
 # ----------------------------------------------------------------------------
 # A FAIL or ERROR verdict exits non-zero, while OPEN and PARTIAL exit 0.
 # Coverage runs from RTL freeze on.
-CI_ONLY_$(TOP)       := lock,design,bench,mutants,coverage
-CI_ONLY_$(PARTITION) := lock,design,bench,mutants,coverage
-CI_OUT_$(TOP)        := $(BUILD)/signoff/ci_top
-CI_OUT_$(PARTITION)  := $(BUILD)/signoff/ci_partition
+CI_ONLY := lock,design,bench,mutants,coverage
 
 # ----------------------------------------------------------------------------
 # Flow by level
@@ -63,27 +85,32 @@ CI_OUT_$(PARTITION)  := $(BUILD)/signoff/ci_partition
 # The partition's abstract and timing views are made with its layout, so
 # that the top is synthesized against the slow view rather than a black box.
 # The typical view is read by the top's early sign-off run.
-CI_FLOW_$(PARTITION) := $(BUILD)/$(PARTITION)/layout/final.odb $(PARTITION_VIEWS)/$(PARTITION).lef \
-                        $(foreach corner,slow typ fast,$(PARTITION_VIEWS)/$(PARTITION)_$(corner).lib)
-CI_FLOW_$(TOP)       := $(BUILD)/$(TOP)/layout/final.odb
-CI_AFTER_$(TOP)      := ci-flow-$(PARTITION)
-
-CI_BLOCK_$(TOP)      := --block-lef $(PARTITION_VIEWS)/$(PARTITION).lef \
-                        --block-lib $(PARTITION_VIEWS)/$(PARTITION)_slow.lib
-CI_FLOORPLAN_$(TOP)  := BLOCK_LEF=$(PARTITION_VIEWS)/$(PARTITION).lef
+# $(call ci_block,SUFFIX)
+define ci_block
+CI_VIEWS_$(1)                  := $(BUILD)/$(PARTITION_MODULE)$(1)/views/$(PARTITION_MODULE)$(1)
+CI_FLOW_$(PARTITION_MODULE)$(1)  := $(BUILD)/$(PARTITION_MODULE)$(1)/layout/final.odb $$(CI_VIEWS_$(1)).lef \
+                                  $$(foreach corner,slow typ fast,$$(CI_VIEWS_$(1))_$$(corner).lib)
+CI_FLOW_$(TOP_MODULE)$(1)      := $(BUILD)/$(TOP_MODULE)$(1)/layout/final.odb
+CI_AFTER_$(TOP_MODULE)$(1)     := ci-flow-$(PARTITION_MODULE)$(1)
+CI_BLOCK_$(TOP_MODULE)$(1)     := --block-lef $$(CI_VIEWS_$(1)).lef --block-lib $$(CI_VIEWS_$(1))_slow.lib
+CI_FLOORPLAN_$(TOP_MODULE)$(1) := BLOCK_LEF=$$(CI_VIEWS_$(1)).lef
+endef
+$(eval $(call ci_block,))
+$(eval $(call ci_block,_l2))
 
 define ci_level
 ci-signoff-$(1):
-	$$(call ci_step,signoff-$(1),signoff run signoff/$(1).toml -j $$(THREADS) --only $$(CI_ONLY_$(1)) --out $$(CI_OUT_$(1)))
+	$$(call ci_step,signoff-$(1),signoff run signoff/$(1).toml -j $$(THREADS) --only $$(CI_ONLY) --out $$(BUILD)/signoff/ci_$(1))
 
 ci-flow-$(1): $$(CI_AFTER_$(1))
-	$$(call ci_step,flow-$(1),$$(CI_MAKE) $$(CI_FLOW_$(1)))
+	$$(call ci_step,flow-$(1),$$(CI_MAKE) LANES=$$(CI_LANES_$(1)) $$(CI_FLOW_$(1)))
 
 ci-flow-check-$(1): ci-flow-$(1)
-	$$(call ci_step,flow-check-$(1),python3 scripts/check_flow.py $(1) --platform $$(PLATFORM_DIR) --pending $$(CI_PENDING) $$(CI_BLOCK_$(1)))
+	$$(call ci_step,flow-check-$(1),python3 scripts/check_flow.py $(1) --sdc constraints/$$(CI_MODULE_$(1)).sdc \
+	  --platform $$(PLATFORM_DIR) --pending $$(CI_PENDING) $$(CI_BLOCK_$(1)))
 
 ci-equivalence-$(1): ci-flow-$(1)
-	$$(call ci_step,equivalence-$(1),$$(CI_MAKE) equivalence-$(1))
+	$$(call ci_step,equivalence-$(1),$$(CI_MAKE) LANES=$$(CI_LANES_$(1)) equivalence-$(1))
 
 ci-early-$(1): ci-flow-$(1)
 	$$(call ci_step,early-$(1),signoff run signoff/$(1).toml -j $$(THREADS) --early $$(BUILD)/$(1)/layout/place.def)
@@ -93,16 +120,6 @@ ci-floorplan-$(1): ci-flow-$(1)
 	  SCAN_STITCHED=1 $$(CI_FLOORPLAN_$(1)) $$(OPENROAD) -exit -no_init scripts/check_floorplan.tcl \
 	  > $$(CI_DIR)/floorplan-$(1).log 2>&1; status=$$$$?; grep -E '^(PASS|FAIL)|check_floorplan' $$(CI_DIR)/floorplan-$(1).log; exit $$$$status)
 endef
-$(foreach level,$(PARTITION) $(TOP),$(eval $(call ci_level,$(level))))
-
-# ----------------------------------------------------------------------------
-# Two-lane derivative
-# ----------------------------------------------------------------------------
-# Its bench runs beside the four-lane one; its mutants, coverage and flow
-# run at sign-off only, which keeps CI within its time.
-.PHONY: ci-bench-l2
-CI_ONLY_L2 := lock,design,bench
-ci-bench-l2:
-	$(call ci_step,bench-l2,signoff run signoff/vsetin_rfi_l2.toml -j $(THREADS) --only $(CI_ONLY_L2) --out $(BUILD)/signoff/ci_top_l2)
+$(foreach level,$(CI_LEVELS),$(eval $(call ci_level,$(level))))
 
 endif
