@@ -37,7 +37,7 @@ $(eval $(call ci_lanes,_l2,2))
 # records nothing and is counted as failed. Make starts the steps in this
 # order, so the long ones come first.
 CI_STEPS := $(foreach level,$(CI_TOPS) $(CI_PARTITIONS),signoff-$(level)) \
-            $(foreach level,$(CI_PARTITIONS) $(CI_TOPS),flow-$(level)) \
+            $(foreach level,$(CI_PARTITIONS) $(CI_TOPS),place-$(level) flow-$(level)) \
             $(foreach check,flow-check equivalence early floorplan,$(foreach level,$(CI_LEVELS),$(check)-$(level)))
 
 # The machine's 15 cores are shared among the jobs. THREADS given on the
@@ -82,9 +82,12 @@ CI_ONLY := lock,design,bench,mutants,coverage
 # ----------------------------------------------------------------------------
 # Flow by level
 # ----------------------------------------------------------------------------
-# The partition's abstract and timing views are made with its layout, so
-# that the top is synthesized against the slow view rather than a black box.
-# The typical view is read by the top's early sign-off run.
+# The placement step runs synthesis to placement, and the flow step goes on
+# from there, so that the early run and the floorplan check judge the placed
+# DEF even when routing fails. The partition's abstract and timing views are
+# made with its layout, so that the top is synthesized against the slow view
+# rather than a black box. The typical view is read by the top's early
+# sign-off run.
 # $(call ci_block,SUFFIX)
 define ci_block
 CI_VIEWS_$(1)                  := $(BUILD)/$(PARTITION_MODULE)$(1)/views/$(PARTITION_MODULE)$(1)
@@ -102,7 +105,10 @@ define ci_level
 ci-signoff-$(1):
 	$$(call ci_step,signoff-$(1),signoff run signoff/$(1).toml -j $$(THREADS) --only $$(CI_ONLY) --out $$(BUILD)/signoff/ci_$(1))
 
-ci-flow-$(1): $$(CI_AFTER_$(1))
+ci-place-$(1): $$(CI_AFTER_$(1))
+	$$(call ci_step,place-$(1),$$(CI_MAKE) LANES=$$(CI_LANES_$(1)) $$(BUILD)/$(1)/layout/place.odb)
+
+ci-flow-$(1): ci-place-$(1)
 	$$(call ci_step,flow-$(1),$$(CI_MAKE) LANES=$$(CI_LANES_$(1)) $$(CI_FLOW_$(1)))
 
 ci-flow-check-$(1): ci-flow-$(1)
@@ -112,10 +118,10 @@ ci-flow-check-$(1): ci-flow-$(1)
 ci-equivalence-$(1): ci-flow-$(1)
 	$$(call ci_step,equivalence-$(1),$$(CI_MAKE) LANES=$$(CI_LANES_$(1)) equivalence-$(1))
 
-ci-early-$(1): ci-flow-$(1)
+ci-early-$(1): ci-place-$(1)
 	$$(call ci_step,early-$(1),signoff run signoff/$(1).toml -j $$(THREADS) --early $$(BUILD)/$(1)/layout/place.def)
 
-ci-floorplan-$(1): ci-flow-$(1)
+ci-floorplan-$(1): ci-place-$(1)
 	$$(call ci_step,floorplan-$(1),LEVEL=$(1) DEF=$$(BUILD)/$(1)/layout/place.def PLATFORM_DIR=$$(PLATFORM_DIR) \
 	  SCAN_STITCHED=1 $$(CI_FLOORPLAN_$(1)) $$(OPENROAD) -exit -no_init scripts/check_floorplan.tcl \
 	  > $$(CI_DIR)/floorplan-$(1).log 2>&1; status=$$$$?; grep -E '^(PASS|FAIL)|check_floorplan' $$(CI_DIR)/floorplan-$(1).log; exit $$$$status)
