@@ -38,7 +38,8 @@ $(eval $(call ci_lanes,_l2,2))
 # order, so the long ones come first.
 CI_STEPS := $(foreach level,$(CI_TOPS) $(CI_PARTITIONS),signoff-$(level)) \
             $(foreach level,$(CI_PARTITIONS) $(CI_TOPS),place-$(level) flow-$(level)) \
-            $(foreach check,flow-check equivalence early floorplan,$(foreach level,$(CI_LEVELS),$(check)-$(level)))
+            $(foreach check,flow-check equivalence early floorplan,$(foreach level,$(CI_LEVELS),$(check)-$(level))) \
+            lane-count
 
 # The machine's 15 cores are shared among the jobs. THREADS given on the
 # command line or in the environment is taken as it stands.
@@ -127,5 +128,12 @@ ci-floorplan-$(1): ci-place-$(1)
 	  > $$(CI_DIR)/floorplan-$(1).log 2>&1; status=$$$$?; grep -E '^(PASS|FAIL)|check_floorplan' $$(CI_DIR)/floorplan-$(1).log; exit $$$$status)
 endef
 $(foreach level,$(CI_LEVELS),$(eval $(call ci_level,$(level))))
+
+# ----------------------------------------------------------------------------
+# Lane count
+# ----------------------------------------------------------------------------
+# Both levels elaborate at four and two lanes and refuse three.
+ci-lane-count:
+	$(call ci_step,lane-count,$(CI_MAKE) lane-count)
 
 endif
