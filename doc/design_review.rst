@@ -352,3 +352,53 @@ E3   met: the hold run reaches both outcomes and the window for writes
      three quarters of a clk cycle, and accepts either outcome only
      inside the window
 ==== ==================================================================
+
+7 Review of the release 1.3.1 mends
+===================================
+
+The mends of release 1.3.1 (block specification, sections 2.2, 2.3, 3.6
+and 9.1) were reviewed in one round against the statement of work and the
+released specifications, looking for faults at restarts of every spacing,
+at both lane counts, with HOLD, failed and missed solves, and around
+BYPASS writes. The findings are listed below.
+
+==== ======== ============================================ ============================================ ==================================
+id   severity failing case                                 fix                                          covered by
+==== ======== ============================================ ============================================ ==================================
+M1   serious  After a stop behind channel 0 and a gap of   The bound was derived from the store's and   bench run ``relaunch`` (part of
+              16 cycles, the new burst of channel 0 ends   the former's orders. The former reads RAM 1  ``restart_toggle`` at four lanes):
+              at n + 269, outside the guard. The former    word 4 for the last time at the SRAM edge    bursts ending at n + 268 (left out)
+              reads C until about n + 306, so the store,   P + 124 at the latest after its accept at    and n + 269 (added) at both phases
+              which writes without reading, may tear it    P, and the store starting at A writes it at  of the partition's two-cycle count,
+              unless it starts well after the burst ends.  A + 24, so the store is safe from A >=       weights read back and outputs
+                                                           P + 101, a burst end at n + 269.             compared exactly
+M2   serious  The BYPASS register loads at n + 3, when     None. The register loads at edge n + 4, at   bench run ``bypass_switch`` (part
+              reference 0's weight operand of the beat     the end of the cycle in which beat[1] is     of ``restart_toggle`` at four
+              sampled at n would already be formed, so     set, and the first weight step uses beat[2]  lanes): writes at every offset
+              every change would split one beat.           in the next cycle, so the step and the       over two beat intervals, every
+                                                           register agree.                              beat wholly cancelled or 8 x_e
+M3   minor    The rule's edge and the write window at a    The specification states the value after     bench run ``bypass_switch``, the
+              faster clock.                                edge n + 3, which the register takes at      switch inside the stated window
+                                                           n + 4. The window in time is a matter of
+                                                           the 140 MHz plan (F1).
+M4   serious  The mends change the partition, but release  Every level is laid out again from the       make signoff at both lane counts
+              1.3 kept release 1.2's partition and added   sources. The hold is folded into the RTL at  (runs/release_1_3_1)
+              the hold as an ECO within 100 cells.         four lanes, and the ECO leaves the build.
+M5   minor    Channel c's burst ends at least 80 + 64c     The left-out map holds channels 0 to 2       the specification's bound, and
+              cycles after the last beat before a start    only.                                        bench run ``relaunch`` for
+              gap, so only channels 0 to 2 can be left                                                  channel 0
+              out, not 0 to 3.
+M6   minor    The interface specification counts in        The SOLVE_MISS row names left-out channels.  bench run ``relaunch``: SOLVE_MISS
+              SOLVE_MISS only channels that end while the                                               read after each trial
+              solver is busy.
+M7   minor    The requirements accept LANES = 3.           None. The design is not built at three       make lane-count (in CI)
+                                                           lanes, elaboration refuses it, and the
+                                                           specification lists this as a miss.
+==== ======== ============================================ ============================================ ==================================
+
+The review found the rest sound. The worst legal restart ends the new
+burst exactly 269 cycles after n at four lanes and 525 at two, so legal
+spacing never leaves a channel out. The solver takes channels at least 178
+cycles apart and a guard lasts 269 cycles, so two guard entries suffice.
+A second restart inside a guard is caught, the update still ends within
+384 cycles, and rst_n clears the guards with the C-final flags.
