@@ -393,6 +393,20 @@ proc branch_chain {node} {
     return [expr {$cells + 1}]
 }
 
+# Taps that hold a copy of an alike block are balanced by the block's pin
+# further down, not by their mean, which mixes the pin with the registers
+# beside it.
+set alike_roots {}
+set alike_pins {}
+if {[info exists alike_blocks]} {
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $alike_blocks} continue
+        set pin [$inst findITerm $alike_clock_pin]
+        lappend alike_pins $pin
+        lappend alike_roots [tree_of $pin $tap_roots]
+    }
+}
+
 set added 0
 foreach node $trunk_nodes {
     set below {}
@@ -401,6 +415,7 @@ foreach node $trunk_nodes {
         if {$node in $path} { lappend below [list $name $deficit] }
     }
     if {![llength $below]} continue
+    if {[llength $below] == 1 && [lindex $below 0 0] in $alike_roots} continue
     lassign [lindex [lsort -real -index 1 $below] 0] limit deficit
     if {$deficit < $balance_tolerance} continue
     set cells [chain_before [[$block findInst $node] findITerm A] $deficit]
@@ -420,7 +435,7 @@ foreach {label roots} [list taps $tap_roots gates $gate_roots] {
         if {$balance_to_latest} { set goal [expr {max($goal, [tcl::mathfunc::max {*}[dict values $means]])}] }
         set added 0
         dict for {root mean} $means {
-            if {![dict exists $roots $root]} continue
+            if {![dict exists $roots $root] || $root in $alike_roots} continue
             set deficit [expr {$goal + [root_target $root] - $clock_target - $mean}]
             if {$deficit < $balance_tolerance} continue
             set net [$block findNet $root]
@@ -448,6 +463,32 @@ foreach {label roots} [list taps $tap_roots gates $gate_roots] {
             [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $added]
         if {$added == 0} break
     }
+}
+
+# Copies of one hardened block are one design, so their clock pins are set
+# alike_pin_delay after the latest copy's pin, each by a chain that drives
+# the pin alone beside its tap. The registers on the tap stay at the tap's
+# time, since they are among the top's latest sinks.
+for {set round 0} {$round < $balance_rounds && [llength $alike_pins] > 1} {incr round} {
+    estimate_parasitics -placement
+    set arrivals {}
+    foreach pin $alike_pins {
+        dict set arrivals $pin [pin_latency "[[$pin getInst] getName]/$alike_clock_pin"]
+    }
+    if {$round == 0} {
+        set alike_goal [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] + $alike_pin_delay}]
+    }
+    set added 0
+    dict for {pin arrival} $arrivals {
+        set deficit [expr {$alike_goal - $arrival}]
+        puts [format "Balance block %s: %.3f ns, %.3f ns short" [[$pin getInst] getName] $arrival $deficit]
+        if {$deficit < $balance_tolerance} continue
+        set tap ""
+        foreach iterm [[$pin getNet] getITerms] { if {[$iterm isOutputSignal]} { set tap [$iterm getInst] } }
+        lassign [[$tap findITerm X] getAvgXY] found x y
+        incr added [delay_chain [$pin getNet] [list $pin] [list $x $y] $deficit]
+    }
+    if {$added == 0} break
 }
 
 for {set round 0} {$round < $balance_rounds} {incr round} {

@@ -197,6 +197,9 @@ set clock_target        4.45
 set balance_to_latest   0
 set tap_offsets         {clock_trunk_partition_* 0.37 clock_trunk_fb_* 0.28 clock_trunk_east_* 0.09}
 set partition_tap_inset 10.0
+set alike_blocks        {rfi_partition}
+set alike_clock_pin     clk
+set alike_pin_delay     0.12
 set sram_lead           0.3
 set balance_tolerance   0.06
 set balance_rounds      4
