@@ -187,7 +187,9 @@ proc compare_name {a b} { string compare [$a getName] [$b getName] }
 # the partition's clock pin and the copy registers beside it, and the tree
 # builder sets it by the partition's latest flop, which lies about 0.17 ns
 # after the partition's mean. The partition taps aim 0.37 ns later than the
-# top's trees, which puts the partitions' SRAM clock pins at the start of
+# top's trees. The four partitions' clock pins are then set alike, 0.12 ns
+# after the latest of them, by chains that leave the copy registers at the
+# tap's time, which puts the partitions' SRAM clock pins at the start of
 # their window of 4.25 to 4.40 ns. The filterbank and beamformer port
 # registers belong in 4.8 to 5.0 ns, because both neighbours are balanced to
 # 5.1 ns. The filterbank taps aim 0.28 ns after the target. The east
