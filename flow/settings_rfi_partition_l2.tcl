@@ -6,8 +6,10 @@ source flow/settings_rfi_partition.tcl
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# The outline follows from the two-lane netlist's measured area.
-set frozen_outline      {}
+# The outline of release 1.2, width and height in um. It first followed
+# from the two-lane netlist's measured area, and the top's die and its pin
+# places follow from it.
+set frozen_outline      {2838.72 434.70}
 
 # The logic band is 19 um lower than at four lanes, and the 259 west pins
 # on every second Metal3 track no longer fit between margins of 8 um.
