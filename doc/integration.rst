@@ -235,15 +235,16 @@ the TopMetal1 straps. The APB pins are therefore not in bit order, and the
 LEF abstract gives the place of each one. ``scan_in[8]`` stands apart from
 the other scan pins, near the east end of the scan region.
 
-The pin placer keeps each group's edge, region and order but not its
-place along the edge, so a new layout moves the groups along their edges.
-These are integration changes, and the chip's wires to these pins must
-follow the table above. All 81 APB pins moved in release 1.2, so their
-places must be read again from the LEF abstract. ``bf_valid``,
-``scan_in[8:0]``, ``scan_mode``, ``scan_en``, the partition's pins and the
-die stay where they were. The moves from release 1.0.1 to 1.1 are listed
-in the vsetin-rfi integration notes of release 1.1, section 4. The groups
-that the layout of release 1.2 moved against release 1.1 are listed below.
+The top's signal pins are placed from a pin file, flow/pins_vsetin_rfi.tcl
+(flow/pins_vsetin_rfi_l2.tcl at two lanes), which scripts/pin_file.py wrote
+from the routed DEF of release 1.3's top at commit c6235b0. Release 1.3
+kept release 1.2's pins, so every pin of both tops stands where it stood in
+releases 1.2 and 1.3, and the table above is unchanged. The partition's
+pins are placed by the pin placer and may move along their edges with a
+new layout, which the chip does not see. The moves from release 1.0.1 to
+1.1 are listed in the vsetin-rfi integration notes of release 1.1, section
+4. The groups that the layout of release 1.2 moved against release 1.1 are
+listed below.
 
 ==================== ========================= =========================
 ports                release 1.1 (um)          release 1.2 (um)
@@ -283,7 +284,7 @@ inv_* (72)  72   west Metal3 54.18     113.82  0.84
 clk         1    west Metal3 114.66    114.66  none
 rst_n       1    west Metal3 115.50    115.50  none
 smp_* (139) 139  west Metal3 122.22    238.14  0.84
-out_* (97)  97   east Metal3 100.38    181.02  0.84
+out_* (97)  97   east Metal3 109.62    190.26  0.84
 =========== ==== ==== ====== ========= ======= ==========
 
 The pin tables of this section, the strap tables of section 5 and the SRAM
@@ -626,8 +627,8 @@ wgt_done    1    west Metal3 43.26     43.26   none
 inv_* (72)  72   west Metal3 44.94     104.58  0.84
 clk         1    west Metal3 105.42    105.42  none
 rst_n       1    west Metal3 106.26    106.26  none
-smp_* (139) 139  west Metal3 115.50    231.42  0.84
-out_* (97)  97   east Metal3 144.90    225.54  0.84
+smp_* (139) 139  west Metal3 113.82    229.74  0.84
+out_* (97)  97   east Metal3 124.74    205.38  0.84
 =========== ==== ==== ====== ========= ======= ==========
 
 8.4 Power
