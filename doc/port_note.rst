@@ -48,6 +48,8 @@ figure                      IHP SG13G2    sky130        run
 =========================== ============= ============= ========================
 cells                       151,142       170,692       run 32
 registers                   27,732        27,728        run 32
+cells                       151,280       168,598       run 35
+registers                   27,778        27,774        run 35
 SRAM macros                 13            26
 unmapped cells              none          none
 slack at 7.843 ns (est.)    -1.35 ns      -0.15 ns      run 32
@@ -60,7 +62,10 @@ partition and a top of 25,789 cells against the partition's newer timing
 view, 151,325 in all, with the same sky130 count. After layout, the same run holds 39,482
 placed cells in each partition and 38,477 in the top, 196,405 in the whole
 block (release 1.0.1: 151,047 and 208,767). The partition is mapped at the
-balanced goal and the top for speed. The sky130 figures come from one flat
+balanced goal and the top for speed. Release 1.3.1 (run 35, commit
+8d1054d) synthesized the mended RTL with the weight hold to 31,361 cells
+in each partition and 25,836 in the top, and the sky130 reference of the
+same RTL to 168,598 cells with 26 macros and no unmapped cell. The sky130 figures come from one flat
 synthesis of the same RTL in the same run. The IHP slack is the
 partition's worst estimated slack; the sky130 figure is the estimated
 period of 7.99 ns against 7.843 ns. Cells are counted as sign-off counts
@@ -78,13 +83,15 @@ figure, two lanes           IHP SG13G2    sky130        run
 =========================== ============= ============= ========================
 cells                       125,590       145,380       derivative, build d2
 cells                       125,665       145,380       run 33
+cells                       126,226       147,260       run 35
 SRAM macros                 13            26
 unmapped cells              none          none
 =========================== ============= ============= ========================
 
-The IHP figures count 25,013 cells in each partition, and 25,538 (d2) and
-25,613 (run 33) in the top. Sign-off passed the sky130 reference's design,
-bench and size checks at two lanes in both runs.
+The IHP figures count 25,013 cells in each partition (25,135 in run 35),
+and 25,538 (d2), 25,613 (run 33) and 25,686 (run 35) in the top. Sign-off
+passed the sky130 reference's design, bench and size checks at two lanes in
+all three runs.
 
 The slack figures are synthesis estimates with ideal clocks, before repair.
 The IHP levels are timed again in the layout (runs/). The sky130 build is held
