@@ -57,11 +57,15 @@ release_1_2 (run 33, top, PASS)       sign-off     +0.654   0       +0.057   1  
 release_1_2 (run 33, partition_l2)    sign-off     +0.514   0       +0.090   0          0       1.234 mm2 die
 release_1_2 (run 33, top_l2, PASS)    sign-off     +0.715   0       +0.069   0          0       6.474 mm2 die
 release_1_3 (run 34, ECO top, PASS)   sign-off     +0.654   0       +0.057   1          0       6.993 mm2 die
+release_1_3_1 (run 35, partition)     sign-off     +0.700   0       +0.098   0          0       1.347 mm2 die
+release_1_3_1 (run 35, top, PASS)     sign-off     +0.756   0       +0.057   0          0       6.993 mm2 die
+release_1_3_1 (run 35, partition_l2)  sign-off     +0.401   0       +0.050   0          0       1.234 mm2 die
+release_1_3_1 (run 35, top_l2, PASS)  sign-off     +0.752   0       +0.067   1          0       6.474 mm2 die
 ===================================== ============ ======== ======= ======== ========== ======= ==============
 
 The layout pictures beside this file (vsetin_rfi_layout.png,
 rfi_partition_layout.png and their _l2 twins) show the layouts of release
-1.2, run 33, drawn by flow/picture.tcl with the cells coloured by unit.
+1.3.1, run 35, drawn by flow/picture.tcl with the cells coloured by unit.
 eco_edge_before.png and eco_edge_after.png show the metal stack at the
 south end of one of the top's VSS straps in releases 1.0 and 1.0.1, drawn
 by a script of commit a2e7c0a.
