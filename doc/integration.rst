@@ -43,10 +43,10 @@ timing and its GDS for DRC and LVS. The flat timing check (``make
 flat-timing``) times the top with the partition's netlist and SPEF instead.
 
 From release 1.2 the partition places an antenna diode (sg13g2_antennanp)
-beside each of its 229 inputs. On 228 of them the diode stays on the pin's
-net, and the partition's abstract gives its diffusion area on the pin
-(ANTENNADIFFAREA 2.0154 um2). On scan_mode a buffer stands between the pin
-and its diode, so that pin carries no diffusion area. The abstracts
+beside each of its 229 inputs. In the partition of run 35 the diode stays on
+the pin's net on 228 of them, and the abstract gives its diffusion area on
+the pin (ANTENNADIFFAREA 2.0154 um2). On scan_mode a buffer stands between
+the pin and its diode, so that pin carries no diffusion area. The abstracts
 of both levels now give each input's gate area (ANTENNAGATEAREA) on the
 layer of its pin, Metal3 on the partition and Metal2 or Metal3 on the top
 (flow/abstract_antenna.py), so that a router counts the gate from the pin
@@ -70,9 +70,10 @@ own extraction as the hand-off SPEF it failed in run 29 by up to 87 ps (the
 top's recovery at the slow corner), so the hand-off now carries sign-off's
 extraction, and the SDC's clock arrival is read on it too. Since release
 1.1 the read-back also times the reset ports' recovery, which the
-constraints bound with set_max_delay. For release 1.2 all 90 figures of
-both levels, modes and corners agreed within 0.5 ps (run 33, ``make
-own-checks`` at commit 13dcd83), as they did for release 1.1 (run 32).
+constraints bound with set_max_delay. For release 1.3.1 all 90 figures of
+both levels, modes and corners agreed within 0.4 ps (run 35, ``make
+signoff`` at commit 8d1054d). In runs 32 and 33 (releases 1.1 and 1.2) they
+agreed within 0.5 ps.
 
 2 Clocks and resets
 ===================
@@ -82,25 +83,47 @@ own-checks`` at commit 13dcd83), as they did for release 1.1 (run 32).
 crossings inside the block are the APB handshake and the reset-state flags.
 The filterbank and the beamformer must be balanced to a core clock insertion
 of 5.1 ns at the slow corner (vsetin-rfi block specification, section 7.3).
-In the layout of release 1.2 (run 33) the
-filterbank data registers are clocked at 4.54 to 4.63 ns and fb_valid's
-register at 4.88 ns, the beamformer data registers at 4.81 to 4.86 ns and
-bf_valid's register at 4.94 ns at the slow corner, and the latest clk sink
-of the block at 5.014 ns. These are 0.01 to 0.11 ns later than in release
-1.1 (run 32). The data registers stand behind their own clock gates. The
-trees of the filterbank's gates come earlier than the plan's window of 4.8
-to 5.0 ns, and those of the beamformer's now fall within it.
+The data registers of the ports stand behind their own clock gates. Their
+clock arrival in run 35, midway between early and late, is listed below.
+
+============================ ============== ==============
+registers                    slow (ns)      fast (ns)
+============================ ============== ==============
+fb_data registers (320)      4.408 to 4.483 1.866 to 1.901
+fb_valid register            4.725          1.994
+bf_data registers (384)      4.697 to 4.855 2.097 to 2.181
+bf_valid register            4.853          2.166
+latest clk sink of the block 4.987          2.181
+============================ ============== ==============
+
+At the slow corner the filterbank's port registers are clocked 0.13 to
+0.16 ns earlier than in run 33 (release 1.2), and the beamformer's up to
+0.11 ns earlier. The trees of the filterbank's gates come earlier than the
+flat check's window of 4.8 to 5.0 ns, and those of the beamformer's fall
+within it, except that of bf_data[95:0] at 4.70 ns.
 Because of those gates, a simulation of the RTL must drive fb_* from a
 flop on clk or away from its rising edge: values assigned in the same
-time step as the rising edge race the gated clock of the port register. The project's flat check times
-fb_* and bf_* against a neighbour clock at 5.1 ns (slow) and 2.13 ns
-(fast), with the port budgets below and minimum delays of 0 ns. In run 33
-every slack was positive, the smallest being fb hold at +0.448 ns (fast)
-and bf hold at +0.876 ns (slow). The clock arrival at the port registers
-moves by up to 0.2 ns from one layout to the next, and by more when the
-clock gating changes, so a chip that takes a later release must read these
-figures again. The port budgets below are met at sign-off with the block's
-own clock arrival.
+time step as the rising edge race the gated clock of the port register.
+
+The project's flat check times fb_* and bf_* against a neighbour clock at
+5.1 ns (slow) and 2.13 ns (fast), with the port budgets below and minimum
+delays of 0 ns. Its func-mode results in run 35 are listed below.
+
+========= ============= =============
+check     slow (ns)     fast (ns)
+========= ============= =============
+fb setup  +1.764        +3.179
+fb hold   +1.276        +0.453
+bf setup  +2.467        +3.511
+bf hold   +0.827        +0.446
+========= ============= =============
+
+Every slack is positive, the smallest being bf hold at +0.446 ns at the
+fast corner, on the path from u_output_stage.g_port[0].data_q[34] to
+bf_data[34]. The clock arrival at the port registers moves by up to 0.2 ns
+from one layout to the next, and by more when the clock gating changes, so
+a chip that takes a later release must read these figures again. The port
+budgets below are met at sign-off with the block's own clock arrival.
 
 2.1 Reset synchronization
 -------------------------
@@ -180,6 +203,25 @@ scan_*         clk      9.0 ns          8.0 ns
 
 Inputs are taken as driven by sg13g2_buf_2 and outputs load 20 fF.
 
+Each port delay of a hand-off SDC is the budget plus the clock arrival at
+the register nearest the mean arrival of the clock's registers, late for
+``-max`` and early for ``-min`` (section 1). The arrivals of run 35 are
+listed below.
+
+===== ====== ========= ========= ========== =========
+clock corner registers mean (ns) early (ns) late (ns)
+===== ====== ========= ========= ========== =========
+clk   slow   4624      4.6396    4.4076     4.8716
+clk   typ    4624      2.9569    2.8090     3.1047
+clk   fast   4624      2.0313    1.9297     2.1329
+pclk  slow   94        0.7086    0.6788     0.7503
+pclk  typ    94        0.4529    0.4336     0.4793
+pclk  fast   94        0.3029    0.2886     0.3190
+===== ====== ========= ========= ========== =========
+
+For example, the func-mode SDC of the slow corner gives fb_* an input delay
+of 3.5 + 4.8716 = 8.3716 ns for ``-max`` and 4.4076 ns for ``-min``.
+
 4 Pins
 ======
 
@@ -192,10 +234,9 @@ shapes 0.72 um deep and 0.20 um wide, and pins on the south edge are Metal2
 shapes 0.20 um wide and 0.72 um deep. The supply pins, VDD and VSS, are
 TopMetal2 straps that end on the west and east edges (section 5).
 
-The port groups of the top are listed below, read from the final DEF of the
-layout of release 1.2 (run 33) and checked against
-its LEF abstract. Spans are pin centres, in y on the west
-and east edges and in x on the south edge.
+The port groups of the top are listed below, read from the final DEF of
+run 35 (release 1.3.1) and checked against its LEF abstract. Spans are pin
+centres, in y on the west and east edges and in x on the south edge.
 
 .. table generated: top-pins
    by scripts/integration_tables.py from build/vsetin_rfi/layout/final.def, build/vsetin_rfi/views/vsetin_rfi.lef
@@ -264,10 +305,10 @@ pclk, presetn        228.00, 228.96            248.16, 249.12
 scan_out[8:0]        1744.80 to 1770.72        1700.64 to 1716.00
 ==================== ========================= =========================
 
-The chip connects to no partition pin. As the top uses it, the partition's
-abstract is 2969.76 x 453.60 um, with its inputs on the west edge and its
-outputs on the east edge. Its pin groups are listed below, in y from the
-partition's south edge.
+The chip connects to no partition pin. As the top of run 35 uses it, the
+partition's abstract is 2969.76 x 453.60 um, with its inputs on the west
+edge and its outputs on the east edge. Its pin groups are listed below, in
+y from the partition's south edge.
 
 .. table generated: partition-pins
    by scripts/integration_tables.py from build/rfi_partition/views/rfi_partition.lef
@@ -300,8 +341,8 @@ hold 13 SRAMs or a test pin of an SRAM is not tied.
 The top's supply pins, VDD and VSS, are horizontal TopMetal2 straps that
 carry power only. The power grid settings of the top give them a width of
 4 um, a pitch of 40 um for each net and an offset of 10 um. The straps in
-the final DEF and the LEF abstract are listed below, with their centres
-in y.
+the final DEF and the LEF abstract of run 35 are listed below, with their
+centres in y.
 
 .. table generated: top-straps
    by scripts/integration_tables.py from build/vsetin_rfi/layout/final.def, build/vsetin_rfi/views/vsetin_rfi.lef
@@ -323,7 +364,7 @@ The supply pins hold nothing else. No shape of either level, on any
 layer, reaches past its die: both cores stand one row inside the south and
 north edges and one site inside the west and east edges, so the outermost
 rails and the row-end cells' wells and implants stay inside.
-``make outline`` reads an empty table from both GDS files of run 33. The
+``make outline`` reads an empty table from both GDS files of run 35. The
 chip may abut the block on every layer.
 
 The partition's supply pins are vertical TopMetal1 straps, which the top's
@@ -346,8 +387,8 @@ specification, section 7.2). Sign-off holds each level to 1.5%. It measures
 the top from ideal supplies at the strap ends and the partition from ideal
 supplies at its TopMetal1 pins, so the 3% covers the block from the strap
 ends to its cells. The drop in the chip grid up to the strap ends is not
-part of it and must be budgeted at chip level. Run 33 read 0.448% for the
-top and 0.134% for the partition (run 32: 0.340% and 0.085%).
+part of it and must be budgeted at chip level. Run 35 read 0.396% for the
+top and 0.083% for the partition (run 33: 0.448% and 0.134%).
 
 6 Test
 ======
@@ -380,32 +421,31 @@ holds the pclk domain. Each chain holds the flops of one clock, because the
 stitch groups flops by the clock port behind their clock pin. A core chain
 runs from its scan_in pin through the top flops nearest that pin, through
 one partition chain, through a second group of top flops and an AND gate to
-its scan_out pin. The chains of the final netlists are listed below, with
-the lengths that ``scripts/scan_shift.py`` reported.
+its scan_out pin. The chains of the final netlists of run 35 are listed
+below, with the lengths that ``scripts/scan_shift.py`` reported.
 
 ===== ===== ============ ============= ============================= ========= ========= ======
 chain clock scan-in      scan-out      partition chain               top flops partition length
                                                                                flops
 ===== ===== ============ ============= ============================= ========= ========= ======
-0     clk   scan_in[0]   scan_out[0]   u_partition_0, scan_in[0]     564       2794      3358
-1     clk   scan_in[1]   scan_out[1]   u_partition_0, scan_in[1]     564       2795      3359
-2     clk   scan_in[2]   scan_out[2]   u_partition_1, scan_in[0]     564       2794      3358
-3     clk   scan_in[3]   scan_out[3]   u_partition_1, scan_in[1]     564       2795      3359
-4     clk   scan_in[4]   scan_out[4]   u_partition_2, scan_in[0]     564       2794      3358
-5     clk   scan_in[5]   scan_out[5]   u_partition_2, scan_in[1]     564       2795      3359
-6     clk   scan_in[6]   scan_out[6]   u_partition_3, scan_in[0]     564       2794      3358
-7     clk   scan_in[7]   scan_out[7]   u_partition_3, scan_in[1]     562       2795      3357
+0     clk   scan_in[0]   scan_out[0]   u_partition_0, scan_in[0]     570       2794      3364
+1     clk   scan_in[1]   scan_out[1]   u_partition_0, scan_in[1]     570       2795      3365
+2     clk   scan_in[2]   scan_out[2]   u_partition_1, scan_in[0]     570       2794      3364
+3     clk   scan_in[3]   scan_out[3]   u_partition_1, scan_in[1]     570       2795      3365
+4     clk   scan_in[4]   scan_out[4]   u_partition_2, scan_in[0]     570       2794      3364
+5     clk   scan_in[5]   scan_out[5]   u_partition_2, scan_in[1]     570       2795      3365
+6     clk   scan_in[6]   scan_out[6]   u_partition_3, scan_in[0]     570       2794      3364
+7     clk   scan_in[7]   scan_out[7]   u_partition_3, scan_in[1]     566       2795      3361
 8     pclk  scan_in[8]   scan_out[8]   none                          86        0         86
 ===== ===== ============ ============= ============================= ========= ========= ======
 
 ``scripts/scan_shift.py`` was run as ``make scan-shift`` runs it, on the
-final netlists of the layout that the current scripts build. It follows
-each chain from its scan_in port into the scan data input (SCD) of a scan
-flop and on from that flop's Q, through buffers, hold delay cells and the
-scan_out AND gate, and fails on an inversion, a fork, a loop or a wrong
+final netlists of run 35. It follows each chain from its scan_in port into
+the scan data input (SCD) of a scan flop and on from that flop's Q, through
+buffers, hold delay cells and the scan_out AND gate, and fails on an inversion, a fork, a loop or a wrong
 scan_out port. Where a chain enters a partition's scan_in pin, it adds the
 length of that partition chain, traced the same way in the partition's
-netlist, and resumes at the matching scan_out pin. All 4,596 scan flops of
+netlist, and resumes at the matching scan_out pin. All 4,642 scan flops of
 the top and all 5,589 of the partition are on a chain. The script then
 shifted a 96-bit pattern through every chain of both levels in a four-state
 simulation of the netlists, with no wrong bit.
@@ -413,7 +453,8 @@ simulation of the netlists, with no wrong bit.
 6.3 Flops outside the chains
 ----------------------------
 
-The flops that stay plain, counted in the final netlists, are listed below.
+The flops that stay plain, counted in the final netlists of run 35, are
+listed below.
 
 ========== ======================================== ===== ==========================================
 level      flops                                    count reason
@@ -459,8 +500,8 @@ A_DLY                              internal timing adjustment, to be tied to  1
 A_BM[63:0]                         bit mask of the A port                     all 1
 ================================== ========================================== =========
 
-Every SRAM instance in the final netlists of both levels is listed below,
-with the value that reaches each pin group from its tie
+Every SRAM instance in the final netlists of both levels of run 35 is
+listed below, with the value that reaches each pin group from its tie
 cells. The twelve partition instances come from the one partition netlist
 that each u_partition_p instantiates.
 
@@ -499,10 +540,10 @@ block, and both levels keep the module names ``rfi_partition`` and
 ``vsetin_rfi``. The resets, the test rules and the SRAM ties of sections 2,
 6 and 7 hold for the derivative as well. Figures of those sections that
 depend on the layout, such as clock arrivals and chain lengths, are the
-four-lane block's.
+four-lane block's, and the derivative's own are given in this section.
 
-The figures of this section were read from run 33, which laid out and
-signed off both two-lane levels for release 1.2 from commit 13dcd83.
+The figures of this section were read from run 35, which laid out and
+signed off both two-lane levels for release 1.3.1 from commit 8d1054d.
 
 8.1 Hand-off views
 ------------------
@@ -511,10 +552,12 @@ signed off both two-lane levels for release 1.2 from commit 13dcd83.
 levels into ``build/handoff_l2/LEVEL/``, with a manifest of its own. The
 cells carry the four-lane module names, so the views of the two lane counts
 must never be read into one library. ``make LANES=2 handoff-check`` reads
-each SDC back as section 1 describes. In run 33 all 90 figures of both
-levels, modes and corners agreed with the sign-off runs within 0.4 ps. The
-abstracts give the input gate areas and the partition's input diodes as
-section 1 describes.
+each SDC back as section 1 describes. In run 35 all 90 figures of both
+levels, modes and corners agreed with the sign-off runs within 0.5 ps. The
+abstracts give the input gate areas as section 1 describes. In the two-lane
+partition of run 35 the diode of scan_mode also stays on the pin's net,
+with no buffer between, so its abstract gives the diffusion area
+(ANTENNADIFFAREA 2.0154 um2) on all 229 inputs.
 
 8.2 Port timing
 ---------------
@@ -523,52 +566,52 @@ Both lane counts read the same constraints, so the port budgets, drivers
 and loads of section 3 hold for the derivative. Each port delay of a
 two-lane hand-off SDC is the budget plus the clock arrival at the register
 nearest the mean arrival of the clock's registers, late for ``-max`` and
-early for ``-min``. These arrivals are listed below.
+early for ``-min``. The arrivals of run 35 are listed below.
 
 ===== ====== ========= ========= ========== =========
 clock corner registers mean (ns) early (ns) late (ns)
 ===== ====== ========= ========= ========== =========
-clk   slow   4587      4.7246    4.4884     4.9609
-clk   typ    4587      3.0149    2.8640     3.1655
-clk   fast   4587      2.0725    1.9689     2.1761
-pclk  slow   94        0.7793    0.7512     0.8303
-pclk  typ    94        0.4932    0.4731     0.5229
-pclk  fast   94        0.3300    0.3092     0.3418
+clk   slow   4629      4.6448    4.4126     4.8771
+clk   typ    4629      2.9648    2.8165     3.1130
+clk   fast   4629      2.0396    1.9376     2.1416
+pclk  slow   94        0.7276    0.7048     0.7789
+pclk  typ    94        0.4693    0.4481     0.4953
+pclk  fast   94        0.3150    0.3000     0.3315
 ===== ====== ========= ========= ========== =========
 
 For example, the func-mode SDC of the slow corner gives fb_* an input delay
-of 3.5 + 4.9609 = 8.4609 ns for ``-max`` and 4.4884 ns for ``-min``.
+of 3.5 + 4.8771 = 8.3771 ns for ``-max`` and 4.4126 ns for ``-min``.
 
-The clock arrival at the port registers, midway between early and late, is
-listed below. The insertion limit is 5.1 ns at the slow corner (vsetin-rfi
-block specification, section 7.3).
+The clock arrival at the port registers in run 35, midway between early
+and late, is listed below. The insertion limit is 5.1 ns at the slow corner
+(vsetin-rfi block specification, section 7.3).
 
 ============================ ============== ==============
 registers                    slow (ns)      fast (ns)
 ============================ ============== ==============
-fb_data registers (320)      4.488 to 4.647 1.885 to 1.960
-fb_valid register            4.923          2.067
-bf_data registers (384)      4.779 to 4.897 2.173 to 2.221
-bf_valid register            4.869          2.207
-latest clk sink of the block 5.059          2.221
+fb_data registers (320)      4.409 to 4.530 1.870 to 1.920
+fb_valid register            4.851          2.052
+bf_data registers (384)      4.668 to 4.799 2.090 to 2.153
+bf_valid register            4.886          2.193
+latest clk sink of the block 4.909          2.194
 ============================ ============== ==============
 
 The flat check times fb_* and bf_* against a neighbour clock at 5.1 ns
 (slow) and 2.13 ns (fast), as section 2 describes. Its func-mode results
-in run 33 are listed below.
+in run 35 are listed below.
 
 ========= ============= =============
 check     slow (ns)     fast (ns)
 ========= ============= =============
-fb setup  +1.152        +2.936
-fb hold   +1.038        +0.375
-bf setup  +2.532        +3.509
-bf hold   +0.697        +0.415
+fb setup  +1.744        +3.179
+fb hold   +1.245        +0.437
+bf setup  +2.582        +3.557
+bf hold   +0.813        +0.441
 ========= ============= =============
 
-Every slack is positive, the smallest being fb hold at +0.375 ns at the
-fast corner, on the path from fb_data[96] to
-u_input_stage.g_port[1].data_q[32].
+Every slack is positive, the smallest being fb hold at +0.437 ns at the
+fast corner, on the path from fb_valid to the enable (GATE) of the clock
+gate u_input_stage.g_port[0].u_gate.u_cell.
 
 8.3 Pins
 --------
@@ -578,7 +621,7 @@ origin at the south-west corner. The four partitions are placed in
 orientation R0 at x = 199.68 um, with u_partition_0 to u_partition_3 at
 y = 298.62, 744.66, 1190.70 and 1636.74 um. The pin layers and shapes are
 those of section 4. The port groups of the top are listed below, read from
-the final DEF of run 33 and checked against its LEF abstract.
+the final DEF of run 35 and checked against its LEF abstract.
 
 .. table generated: top-pins
    by scripts/integration_tables.py from build/vsetin_rfi_l2/layout/final.def, build/vsetin_rfi_l2/views/vsetin_rfi_l2.lef
@@ -636,7 +679,7 @@ out_* (97)  97   east Metal3 124.74    205.38  0.84
 
 The top's supply pins are horizontal TopMetal2 straps of the widths and
 pitch of section 5. The straps in the final DEF and the LEF abstract of
-run 33 are listed below.
+run 35 are listed below.
 
 .. table generated: top-straps
    by scripts/integration_tables.py from build/vsetin_rfi_l2/layout/final.def, build/vsetin_rfi_l2/views/vsetin_rfi_l2.lef
@@ -663,10 +706,10 @@ VDD TopMetal1 south to north 2.20       37     51.40      2773.00   75.60      0
 VSS TopMetal1 south to north 2.20       38     13.60      2810.80   75.60      0.00 to 434.70
 === ========= ============== ========== ====== ========== ========= ========== =================
 
-Sign-off read a static IR drop of 0.352% for the top and 0.086% for the
-partition in run 33, against 1.5% for each level (section 5).
+Sign-off read a static IR drop of 0.395% for the top and 0.082% for the
+partition in run 35, against 1.5% for each level (section 5).
 ``make LANES=2 outline`` reads an empty table from both GDS files of
-run 33, so the chip may abut the derivative on every layer as well.
+run 35, so the chip may abut the derivative on every layer as well.
 
 8.5 Memories
 ------------
@@ -699,6 +742,33 @@ The tables of sections 8.3 to 8.5 are generated by
 ``scripts/integration_tables.py`` (``make LANES=2 integration-tables``),
 which checks them against this section.
 
+8.6 Test
+--------
+
+The chains of the two-lane top are stitched as section 6.2 describes. The
+chains of the final netlists of run 35 are listed below, with the lengths
+that ``scripts/scan_shift.py`` reported at two lanes.
+
+===== ===== ============ ============= ============================= ========= ========= ======
+chain clock scan-in      scan-out      partition chain               top flops partition length
+                                                                               flops
+===== ===== ============ ============= ============================= ========= ========= ======
+0     clk   scan_in[0]   scan_out[0]   u_partition_0, scan_in[0]     571       2645      3216
+1     clk   scan_in[1]   scan_out[1]   u_partition_0, scan_in[1]     571       2646      3217
+2     clk   scan_in[2]   scan_out[2]   u_partition_1, scan_in[0]     571       2645      3216
+3     clk   scan_in[3]   scan_out[3]   u_partition_1, scan_in[1]     571       2646      3217
+4     clk   scan_in[4]   scan_out[4]   u_partition_2, scan_in[0]     571       2645      3216
+5     clk   scan_in[5]   scan_out[5]   u_partition_2, scan_in[1]     571       2646      3217
+6     clk   scan_in[6]   scan_out[6]   u_partition_3, scan_in[0]     571       2645      3216
+7     clk   scan_in[7]   scan_out[7]   u_partition_3, scan_in[1]     564       2646      3210
+8     pclk  scan_in[8]   scan_out[8]   none                          86        0         86
+===== ===== ============ ============= ============================= ========= ========= ======
+
+All 4,647 scan flops of the top and all 5,291 of the partition are on a
+chain, and a 96-bit pattern was shifted through every chain of both levels
+with no wrong bit. The flops outside the chains are those of section 6.3, with
+the same counts.
+
 9 Release 1.3.1
 ===============
 
@@ -714,16 +784,19 @@ The hand-off set is each lane count's partition and top, as listed below.
 ``make handoff`` writes the four-lane levels and ``make LANES=2 handoff``
 the two-lane levels, each with the views and manifest of section 1, and
 ``make handoff-check`` and ``make LANES=2 handoff-check`` read each SDC back
-as section 1 describes.
+as section 1 describes. Run 35 wrote the set from commit 8d1054d. Each
+manifest lists its 15 views and shows the work tree modified only in
+runs/signoff.csv, to which sign-off writes its figures earlier in the same
+run. The first digits of the sha256 of each GDS are given below.
 
-================================== ==========================================
-folder                             contents
-================================== ==========================================
-build/handoff/rfi_partition        four-lane partition
-build/handoff/vsetin_rfi           four-lane top, with the weight hold
-build/handoff_l2/rfi_partition_l2  two-lane partition
-build/handoff_l2/vsetin_rfi_l2     two-lane top
-================================== ==========================================
+================================== =================================== ================
+folder                             contents                            GDS sha256
+================================== =================================== ================
+build/handoff/rfi_partition        four-lane partition                 86ae3aaee66cdd4d
+build/handoff/vsetin_rfi           four-lane top, with the weight hold 2b92806b5edba77d
+build/handoff_l2/rfi_partition_l2  two-lane partition                  27794455b9da6689
+build/handoff_l2/vsetin_rfi_l2     two-lane top                        d477c308dd46c564
+================================== =================================== ================
 
 9.2 Changes seen by integration
 -------------------------------
@@ -740,14 +813,19 @@ registers            none in the map. A channel can be left out of an
                      SOLVE_MISS, and BYPASS is taken once for each beat
                      (vsetin-rfi block specification, sections 2.3 and 3.6)
 ports                none
-pins and outline     read again from the new layouts: the pin, strap and SRAM
-                     tables of sections 4, 5 and 8 are generated from them
-                     (run record of release 1.3.1)
+pins and outline     none at either top. The pin, strap and SRAM tables of
+                     sections 4, 5, 7 and 8, generated again from the layouts
+                     of run 35, show the tops unchanged. The partitions' pins
+                     moved along their edges, which the chip does not see
 abstracts and timing new files for every level, with the same pin names and
-views                directions
+views                directions. The two-lane partition's abstract gives a
+                     diffusion area on scan_mode as well (section 8.1)
+port clock arrival   port registers clocked up to 0.16 ns earlier than in
+                     release 1.2 (run 33) at the slow corner, and bf_valid's
+                     register at two lanes 0.02 ns later. The hand-off SDCs
+                     carry the arrivals of sections 3 and 8.2
 scan                 chains stitched again in every level, with the hold's
                      registers (four lanes) and the sequencer's guard
-                     registers on them. Section 6.2 gives the lengths of
-                     release 1.2, and test patterns must use those of the
-                     run record of release 1.3.1
+                     registers on them. Test patterns must use the lengths of
+                     run 35 in sections 6.2 and 8.6
 ==================== ============================================================
