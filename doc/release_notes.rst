@@ -1,12 +1,100 @@
 .. ============================================================================
-.. release_notes.rst : vsetin-rfi releases 1.0 to 1.3
+.. release_notes.rst : vsetin-rfi releases 1.0 to 1.3.1
 .. ============================================================================
 
 =========================
 vsetin-rfi release notes
 =========================
 
-1 Release 1.3
+1 Release 1.3.1
+===============
+
+Release 1.3.1 mends three defects of the RTL at both lane counts. A new
+integration whose beats overrun no longer drops or tears the update of the
+integration before it, BYPASS is taken once for each beat, and elaboration
+refuses a lane count that is not built. The partition changes, so every
+level is laid out again from the sources. The weight hold of release 1.3
+is now part of the four-lane RTL, and the ECO that added it takes no part
+in the build (eco/README.rst). Run 35 built and signed off all four levels
+from commit 8d1054d (runs/release_1_3_1).
+
+1.1 Changes
+-----------
+
+* Function: the solver's take of a channel guards that channel's C for
+  269 cycles from its last beat. A burst of the channel that ends sooner
+  is not added into C or R, and the channel is left out of the integration
+  in progress, keeps its weights and counts SOLVE_MISS at its last beat of
+  that integration. Only an integration whose beats overrun can leave a
+  channel out, and only channels 0 to 2 (block specification, section 2.3).
+* Function: each integrated beat takes CTRL.BYPASS once, so every output
+  beat is wholly cancelled or wholly 8 x_e (block specification, section
+  3.6).
+* RTL: rfi_partition and vsetin_rfi stop elaboration with a fatal error
+  unless LANES is 2 or 4. The requirements accept three lanes, which is not
+  built, and this is listed as a miss.
+* RTL: the weight hold stands in rfi_apb_regs, rfi_sequencer and
+  vsetin_rfi behind HOLD_BUILT (four lanes). The two-lane block has no
+  hold, as before.
+* Testbench, model and cases: the hold's patches are folded in, the relaunch
+  case and the BYPASS trials join the restart and toggle runs, the readback
+  run expects every update delivered across restarts, and ``make
+  lane-count`` elaborates both levels at four, two and three lanes. The run
+  lists keep twelve runs.
+* Layout: the tops place their signal pins from pin files read from
+  release 1.3's tops, so no pin of the chip's interface moves. The four
+  partitions' clock pins are balanced alike at the top, which keeps the
+  flat clock skew within 0.8 ns. The four-lane partition routes every net
+  again after repair, and the two-lane partition keeps release 1.2's
+  outline and places under 90% of the routing capacity.
+* CI: every delivered level (both partitions and both tops) gets its
+  sign-off step with coverage and mutants, the flow through detailed
+  routing, the flow gate, equivalence, the early run and the floorplan
+  check, and the lane count test runs too.
+* Integration: pins, outlines, die sizes, supply straps and SRAM places of
+  both tops are those of release 1.3. The partitions' pins moved along
+  their edges (integration notes, section 4).
+
+1.2 Sign-off
+------------
+
+Run 35 built commit 8d1054d from a clean checkout and an empty build
+folder with ``make THREADS=8 signoff`` and ``make LANES=2 THREADS=8
+signoff`` side by side, then ran ``signoff run --release`` on the four
+configurations. Every one gave SIGNOFF PASS in its recording run and again in its release run, and
+both ``make signoff`` runs ended with every own check passing.
+
+1.3 Before and after
+--------------------
+
+The four-lane block is compared with release 1.3 below. runs/release_1_3_1
+has every figure of both lane counts.
+
+================================= ================== ==================
+figure                            release 1.3        release 1.3.1
+================================= ================== ==================
+setup, slow, sign-off (top)       +0.654 ns          +0.756 ns
+hold, fast, sign-off (top)        +0.057 ns          +0.057 ns
+flat hold, fast                   +0.043 ns          +0.057 ns
+clock insertion and skew, flat    5.014, 0.783 ns    4.987, 0.776 ns
+power at the workload             185.90 mW          185.92 mW
+static IR drop, top               0.448%             0.396%
+placed cells, all levels          194,770            195,030
+global routing overflow, top      1 edge             none
+================================= ================== ==================
+
+1.4 Not run or open
+-------------------
+
+* ``area_recovery``: 195,030 placed cells against at most 180,000.
+* ``groute_overflow``: the two-lane top keeps one edge atop the band,
+  within its limit of one. The four-lane top has none.
+* The partitions' C-final flags can no longer refuse a broadcast, so one
+  mutant of each top's draw cannot be caught (runs/release_1_3_1, section 6).
+* The left-out map's places for channels 1 and 2 are not tested.
+* LANES = 3 is refused, not built.
+
+2 Release 1.3
 =============
 
 Release 1.3 adds the weight hold, CTRL.HOLD (vsetin-rfi interface
@@ -17,7 +105,7 @@ derivative stays at release 1.2, without the hold. Run 34 built every
 level from one clean checkout and signed off all five configurations
 (runs/release_1_3).
 
-1.1 Changes
+2.1 Changes
 -----------
 
 * Function: CTRL bit 2, HOLD, keeps every partition's weights. A
@@ -41,7 +129,7 @@ level from one clean checkout and signed off all five configurations
 * Integration: no pin, outline or abstract changed. The top's timing views
   keep their pins and arcs (integration notes, section 9).
 
-1.2 Sign-off
+2.2 Sign-off
 ------------
 
 Run 34 built commit c6235b0 from a clean checkout and an empty build
@@ -57,7 +145,7 @@ partition's SPEF, which carries the time of its extraction, and passed
 once it compared SPEF files without that line (runs/release_1_3,
 section 1).
 
-1.3 Before and after
+2.3 Before and after
 --------------------
 
 The ECO top is compared with release 1.2's top below. runs/release_1_3 has
@@ -76,7 +164,7 @@ placed cells, all levels          194,749            194,770
 cells added, moved, nets rerouted                    21, 0, 55
 ================================= ================== ==================
 
-1.4 Not run or open
+2.4 Not run or open
 -------------------
 
 * ``area_recovery``: 194,770 placed cells against at most 180,000.
@@ -87,7 +175,7 @@ cells added, moved, nets rerouted                    21, 0, 55
   none in the new logic.
 * Flat hold at the fast corner is read at a new register, +0.043 ns.
 
-2 Release 1.2
+3 Release 1.2
 =============
 
 Release 1.2 signs off both lane counts from commit 13dcd83: the four-lane
@@ -97,7 +185,7 @@ Run 33 built all four from a clean checkout and an empty build folder
 (runs/release_1_2). The RTL is that of commit b7ea850, unchanged since the
 derivative's freeze.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 * Antenna: every partition input gets a diode beside its pin before
@@ -125,7 +213,7 @@ derivative's freeze.
   layers, and the top's pins moved along their edges (integration notes,
   sections 1 and 4).
 
-2.2 Sign-off
+3.2 Sign-off
 ------------
 
 Run 33 built commit 13dcd83 from a clean checkout and an empty build
@@ -141,7 +229,7 @@ corners with the check against the neighbours, the hand-off read-back
 failed on the top's pin positions, which follow the port registers and
 moved by up to 171 um, and passed once the notes held run 33's tables.
 
-2.3 Before and after
+3.3 Before and after
 --------------------
 
 The figures of run 33 are compared with run 32 (four lanes, release 1.1)
@@ -167,7 +255,7 @@ Slacks, skew and insertion are in ns. Overflow is gcell edges over
 capacity at the top after repair; both partitions end without overflow in
 run 33.
 
-2.4 Not run or open
+3.4 Not run or open
 -------------------
 
 * The four-lane top ends global routing with one track over on one edge
@@ -186,7 +274,7 @@ run 33.
 * The project's gate-level benches under tests/gate were not repeated with
   the new tests; sign-off's gate simulation ran them and passed.
 
-3 Release 1.1
+4 Release 1.1
 =============
 
 Release 1.1 is a new full layout of both levels from commit c461b65, signed
@@ -196,7 +284,7 @@ draws nothing past either outline, so the supply ECO stage of 1.0.1 is no
 longer part of the flow. Release 1.0.1 rebuilds from commit a2e7c0a and
 release 1.0 from commit ee22f64.
 
-3.1 Changes
+4.1 Changes
 -----------
 
 * RTL: clock gates on the top's filterbank port register and partition
@@ -221,7 +309,7 @@ release 1.0 from commit ee22f64.
   y = 2158 um of release 1.0.1 is gone; 54 straps of each net remain, all
   from edge to edge.
 
-3.2 Sign-off
+4.2 Sign-off
 ------------
 
 Run 32 built commit c461b65 from a clean checkout and an empty build
@@ -238,7 +326,7 @@ the reset ports' paths under set_max_delay, which sign-off counts; with
 that fixed it passed on the same hand-off set (runs/area_power,
 section 4).
 
-3.3 Before and after
+4.3 Before and after
 --------------------
 
 The figures of release 1.0.1 (run 30) and release 1.1 (run 32) are listed
@@ -263,13 +351,13 @@ shapes past the outline         rails, wells, none     rails, wells, none
 =============================== ====================== ======================
 
 The top's power counts the four partitions. The setup slack fell by about
-0.25 ns at both levels, which a layout of release 1.0.1's netlists with
+1.25 ns at both levels, which a layout of release 1.0.1's netlists with
 the core inset alone showed as well, and the top's hold slack by 0.10 ns,
 since hold is now repaired to 0.05 ns instead of 0.2 ns. runs/area_power,
 section 4, has every figure of both runs as ``scripts/compare_runs.py``
 writes them.
 
-3.4 Not run or open
+4.4 Not run or open
 -------------------
 
 * Placed cells 196,405 against the target of 180,000, and 45,263 cells
@@ -304,7 +392,7 @@ writes them.
   overhang, the four-state simulation, the top's global routing overflow,
   the mutants and the equivalence figures, which are given above.
 
-4 Release 1.0.1
+5 Release 1.0.1
 ===============
 
 Release 1.0.1 is a metal-only ECO of release 1.0 that brings the supply
@@ -315,7 +403,7 @@ that reached neither side edge, so the block could not be abutted to a
 neighbour or placed against the chip's core edge, and the chip grid could
 not feed that strap. runs/eco_supply gives the cause and the ECO.
 
-4.1 Changes
+5.1 Changes
 -----------
 
 * ``flow/eco_supply.tcl`` starts from each level's routed database of
@@ -346,7 +434,7 @@ it, which change no layout. Release 1.0 is rebuilt from commit ee22f64
 ``make route`` at release 1.0.1 rebuilds them byte for byte in
 ``build/LEVEL/layout/``.
 
-4.2 Sign-off
+5.2 Sign-off
 ------------
 
 The verdicts of the sign-off command in run 30 are listed below. The
@@ -379,7 +467,7 @@ metal-only against release 1.0         PASS     both levels; 12 and 8 nets with 
 outline                                PASS     nothing above Metal1 past either outline
 ====================================== ======== ==============================================
 
-4.3 Before and after
+5.3 Before and after
 --------------------
 
 The figures of release 1.0 (run 29) and release 1.0.1 (run 30) are listed
@@ -404,12 +492,12 @@ supply metal past the outline   0.63 um, none         0.63 um, none
 =============================== ===================== =====================
 
 Slack is in ns. Supply metal counts every shape above Metal1: in release
-1.0 the TopMetal1 straps reached 0.63 um past the south and north edges,
+2.0 the TopMetal1 straps reached 0.63 um past the south and north edges,
 and in 1.0.1 nothing above Metal1 does. runs/eco_supply, section 5, has
 the tables of both levels as ``scripts/compare_runs.py`` writes them and
 the extents layer by layer.
 
-4.4 Not run or open
+5.4 Not run or open
 -------------------
 
 * The Metal1 rails and the cells of the outermost rows reach 0.22 um past
@@ -428,10 +516,10 @@ the extents layer by layer.
   overhang and the four-state simulation, which ran on the netlists of
   release 1.0.1.
 
-5 Release 1.0
+6 Release 1.0
 =============
 
-5.1 Release
+6.1 Release
 -----------
 
 Release 1.0 of vsetin-rfi holds the layouts of commit 55ed0a0 of this
@@ -451,7 +539,7 @@ with ``signoff run --release`` at each level on the same build. The
 hand-off read-back was run again at commit 648db07, which changed only the
 hand-off rules.
 
-5.2 Sign-off
+6.2 Sign-off
 ------------
 
 The verdicts of the sign-off command in run 29 are listed below.
@@ -478,7 +566,7 @@ hand-off read-back                     PASS     114 figures within 0.5 ps
 integration tables                     PASS     pins, straps and SRAM ties
 ====================================== ======== =========================================
 
-5.3 Figures against the targets
+6.3 Figures against the targets
 -------------------------------
 
 The figures of the release against the specification's targets are
@@ -501,7 +589,7 @@ SRAMs                               13                 13
 DRC, LVS, router violations         none               none
 =================================== ================== ==============================
 
-5.4 Changes since the last signed-off layout
+6.4 Changes since the last signed-off layout
 --------------------------------------------
 
 The last layouts signed off before this release were those of commit
@@ -522,7 +610,7 @@ runs/integration_closure and are listed below.
 * The hand-off folder, stand-alone SDC files per mode and corner, and the
   integration notes' pin, strap and SRAM tables.
 
-5.5 Open items and weaknesses
+6.5 Open items and weaknesses
 -----------------------------
 
 Nothing stands in signoff/pending. The items below were not run, are
