@@ -134,8 +134,8 @@ phases of the partition's two-cycle count, and reads back all 64 weights
 of channel 0. The readback run's restarts, which used to expect some
 updates refused, now expect every update delivered. With the mends, the
 bench passed all 12 runs at both lane counts with the IHP and the sky130
-models, and ``make lane-count`` passed (``FAIL`` only at three lanes, with
-the design's own message).
+models, and ``make lane-count`` passed, with the design's own message at
+three lanes.
 
 4 Layout
 ========
@@ -219,7 +219,7 @@ partition setup, hold               +0.648,      +0.700,      +0.514,      +0.40
                                     +0.078 ns    +0.098 ns    +0.090 ns    +0.050 ns
 top setup, hold                     +0.654,      +0.756,      +0.715,      +0.752,
                                     +0.057 ns    +0.057 ns    +0.069 ns    +0.067 ns
-top shift setup, slow               +2.655 ns    +2.267 ns    n/a          +2.639 ns
+top shift setup, slow               +2.655 ns    +2.267 ns    +2.445 ns    +2.639 ns
 flat setup, slow / hold, fast       +0.651 /     +0.696 /     +0.444 /     +0.341 /
                                     +0.043 ns    +0.057 ns    +0.069 ns    +0.056 ns
 flat insertion, slow                5.014 ns     4.987 ns     5.059 ns     4.909 ns
@@ -272,8 +272,27 @@ weakness is listed in section 8.
 7 CI
 ====
 
-CI (``make ci``) ran on a fresh clone with an empty HOME, as section 9
-records.
+``make ci`` ran through .ci/run on a fresh clone of commit 642e0f7 (run
+35's sources with the release's documents), with an empty HOME and an empty
+build folder, alone on the machine, and passed all 29 steps in about 12
+minutes (14:01 to 14:13 by its step log). Every delivered level took every
+step: sign-off with lock, design, bench, mutants and coverage (479 s at
+the four-lane top, the longest), placement, the flow through detailed
+routing, the flow gate, equivalence, the early run and the floorplan and
+scan check. The lane count test took 5 s. The step times are listed below.
+
+=========================== ======= ======= ======= =======
+step                        part. 4 top 4   part. 2 top 2
+=========================== ======= ======= ======= =======
+sign-off (with mutants and  328 s   479 s   282 s   437 s
+coverage)
+placement                   34 s    21 s    29 s    20 s
+flow to the final database  43 s    54 s    42 s    53 s
+flow gate                   18 s    28 s    14 s    29 s
+equivalence                 15 s    3 s     12 s    3 s
+early run                   30 s    27 s    24 s    27 s
+floorplan and scan check    1 s     1 s     1 s     1 s
+=========================== ======= ======= ======= =======
 
 8 Not run and open
 ==================
@@ -295,5 +314,11 @@ records.
 * The four-state bench script (tools/run_bench_fourstate.sh) was not run
   for this release. The Verilator bench ran with both kits' models at
   both lane counts.
+* The interface specification (section 4.1) bounds an access that waits
+  for the core when rst_n falls by the fifth rising edge of pclk after the
+  fall. Read from the bridge's RTL, an access whose setup phase is sampled
+  while the bridge still waits for a previous acknowledge to fall can end
+  at the sixth edge if that synchronizer resolves late. No run tests the
+  bound at that point.
 * The Verilator bench on the routed IHP netlists with the kit's cell models
   was not run; sign-off's gatesim stands for it (24 of 24 at both tops).
