@@ -230,7 +230,7 @@ setup phase is sampled less than two clk cycles before rst_n falls is not
 performed, and ends with PSLVERR and read data zero. An older access in
 flight may have been performed, and then ends either normally, with read
 data from before the reset, or with PSLVERR. An access that is waiting for
-the core when rst_n falls ends by the fifth rising edge of pclk after the
+the core when rst_n falls ends by the sixth rising edge of pclk after the
 fall. A write caught by the core reset leaves the core registers at their
 reset values.
 

@@ -314,11 +314,12 @@ floorplan and scan check    1 s     1 s     1 s     1 s
 * The four-state bench script (tools/run_bench_fourstate.sh) was not run
   for this release. The Verilator bench ran with both kits' models at
   both lane counts.
-* The interface specification (section 4.1) bounds an access that waits
-  for the core when rst_n falls by the fifth rising edge of pclk after the
-  fall. Read from the bridge's RTL, an access whose setup phase is sampled
-  while the bridge still waits for a previous acknowledge to fall can end
-  at the sixth edge if that synchronizer resolves late. No run tests the
-  bound at that point.
+* At this release the interface specification (section 4.1) bounded an
+  access that waits for the core when rst_n falls by the fifth rising edge
+  of pclk after the fall. Read from the bridge's RTL, an access whose setup
+  phase is sampled while the bridge still waits for a previous acknowledge
+  to fall ends at the sixth edge if the first flop of the acknowledge's
+  synchronizer keeps 1 at the first edge. Section 4.1 now states the sixth
+  edge. No run tests the bound at that point.
 * The Verilator bench on the routed IHP netlists with the kit's cell models
   was not run; sign-off's gatesim stands for it (24 of 24 at both tops).
